@@ -1,0 +1,48 @@
+# Timer slice: RTL checks, layout flow, hand-off views and sign-off
+
+SHELL := /bin/bash
+THREADS ?= 4
+SIGNOFF_CONFIG := signoff/timer_slice.toml
+BUILD := build
+
+.PHONY: all test ci bench mutants early check-floorplan bank-latency cases model-test signoff views clean
+
+all: views
+
+-include flow/flow.mk
+
+# Directed cases from the reference model
+cases:
+	python3 model/cases.py
+
+model-test:
+	python3 -m pytest -q model
+
+# Bench on the RTL (and mutants once the bench passes)
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff/mutants
+
+bank-latency:
+	python3 scripts/bank_latency.py
+
+# Constraints and taps on the placed database
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/place.odb --out $(BUILD)/signoff/early
+
+check-floorplan: place
+	python3 scripts/check_floorplan.py --def $(BUILD)/flow/place.def --config flow/config.mk
+
+# What CI runs on every landing
+ci: test
+test:
+	bash scripts/ci_checks.sh
+
+# The whole sign-off from a clean checkout
+signoff: views
+	bash scripts/signoff_all.sh
+
+clean:
+	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/views

@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by readers who had no part in
+it, and a second review worked further cases through it before the RTL. Rows
+R1 to R9 are the first review's findings and rows S1 to S6 the second's, each
+with the fix now in the specification and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 37 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A cancel issued one cycle after an arm of the same handle read the
+       table word before the arm's write-back was queued, so the cancel was
+       lost and the timer fired, and handles sharing a word overwrote each
+       other the same way.
+     - high
+     - An operation waits at H0 while another holds its word, from the read
+       until the write-back is queued, and takes the newest data from the
+       write queue. A one-word stream runs at one operation every 4 cycles.
+     - ``test=r1_handle_spacing``
+   * - R2
+     - The scan freed way 0 of slot 10 while handle 1's entry still named it,
+       handle 2 took the way, and a cancel of handle 1 then cleared handle 2's
+       way, so handle 2 never expired.
+     - high
+     - The scanner sends a compare-and-clear through the handle table and
+       emits and frees the way only on a match. Only the operation that moves
+       an entry away from a way clears it, and scanner updates take a table
+       cycle by force after 8 cycles.
+     - ``test=r2_scan_races``
+   * - R3
+     - A far record with deadline 6,000 matched a re-arm as keepalive for
+       2,004,848, which has the same deadline bits 13:0, so the stale record
+       fired at refill and the live timer was dropped.
+     - high
+     - A far entry names its bin, with the deadline's offset within the ring
+       or as FARX beyond it, and every command rewrites it. A refilled record
+       is live only while its handle's entry names that bin, and bins are read
+       newest first.
+     - ``test=r3_far_alias``
+   * - R4
+     - A core reset in the middle of a write burst and an outstanding read
+       left the far end running, so the next batch completed the old burst
+       and a stale response was taken as new.
+     - high
+     - The AXI4 far end is reset by the same ``rst_n``, and the integration
+       notes require it.
+     - ``test=resets``
+   * - R5
+     - After a core reset far batches went to the reset value of the host
+       base before software had set it, and a later change of the base
+       stranded the records already written.
+     - high
+     - CTRL.enable, 0 after reset, holds ``arm_ready`` low. HOST_BASE and
+       BIN_SHIFT take writes only while enable is 0, and SLVERR otherwise.
+     - ``test=r5_enable``
+   * - R6
+     - An arm at counter 256c - 1 with a deadline in window c + 1 was staged
+       after the tick, when the prefetch of bin c + 1 had already latched its
+       counts, so its record was lost or came back 16 ms late.
+     - medium
+     - The prefetch waits until no operation at H3 holds a far decision made
+       before the tick, the staging write FIFO is empty and the bin has no
+       drain or write response pending.
+     - ``test=r6_window_edge``
+   * - R7
+     - With ``exp_ready`` low across a window boundary or a slow host,
+       refilled records landed in slots already passed and fired 512 us late,
+       and far arms after a long stall wrote into a bin still being read.
+     - medium
+     - A record whose microsecond has ended leaves at once as late (S2), no
+       record targets a bin under prefetch (S3), and the integration notes
+       bound the host round trip.
+     - ``test=far_slow_host``
+   * - R8
+     - A core sized from the cells alone left too little room beside the
+       handle-table block, the wheel and the east column, put the north strip
+       on the north bank row, and came to 66% once macros were counted.
+     - high
+     - Utilization counts cells and macros over the core, giving about 213 by
+       164 um. The bands are drawn from the LEF sizes, and the north strip
+       lies above the north bank row.
+     - ``make check-floorplan``
+   * - R9
+     - Hold at the fast corner needs three to five buffers on each of the
+       1,800 or so driven macro inputs, about 7,000 cells that the estimate
+       left out and that fill the pin channels to about half.
+     - noted
+     - Counted in the plan's sizes and channel widths.
+     - first full layout pass
+   * - S1
+     - An arm with timeout 0 took a way in the last cycle before the tick, and
+       the scanner's read of that way could reach the bank with the write, so
+       the scan read a stale record, the new timer never expired and its
+       entry kept naming the way.
+     - high
+     - The scan of a newly due slot starts no earlier than 4 cycles after its
+       tick, and an insert reaches the request register one cycle after
+       taking its way, so the bank sees every such write before the read.
+     - ``test=r2_scan_races``
+   * - S2
+     - An arm with timeout 0 accepted one cycle before the tick was still in
+       the pipeline when the scan found its slot empty, and then took a way
+       there and expired 512 us late.
+     - high
+     - The late check is repeated at commit with the live counter, for every
+       source, and a record whose microsecond has ended leaves at once as
+       late.
+     - ``test=r2_scan_races``
+   * - S3
+     - With the prefetch of bin 10 unfinished when the counter entered window
+       11, a rebinned keepalive went to the farthest bin, 11 + 63, which is
+       bin 10 again, so the rebin and the prefetch waited for each other.
+     - high
+     - The farthest bin is counted from ``pf_w``, the oldest window not yet
+       refilled, so no record ever targets the bin being read and nothing
+       waits for it.
+     - ``test=far_slow_host``
+   * - S4
+     - An expiry of handle 5 waited in the output queue while the engine
+       cancelled and re-armed the handle, and then left and was taken as the
+       new timer's expiry.
+     - high
+     - The port ordering rule takes the place of a generation field. Once the
+       arm port has accepted a command for a handle, no older record of it
+       leaves, and such records are counted in DROPPED.
+     - ``test=order_rule``
+   * - S5
+     - Connections re-arming 2 ms timers on every acknowledgement appended a
+       record per re-arm, so a bin of 2,048 records filled in 2.3 us and far
+       arms were held to 0.009 a cycle.
+     - high
+     - A far entry holds the type and the deadline's offset, so a re-arm into
+       the bin its entry names rewrites the entry and writes no record. FARX
+       arms, beyond the ring, still append a record each, so this case stays
+       partly open, and the interface states the rate.
+     - ``test=far_rearm``
+   * - S6
+     - With arms offered every cycle and refill given priority only near its
+       window, the other 15 round trips of a full bin started late and ended
+       about 130 us into the window, so its early timers expired late.
+     - medium
+     - Refill records take the pipeline whenever one is offered, from the
+       start of each prefetch. A full bin takes 2,048 of the window's 230,400
+       cycles.
+     - ``test=workload``

@@ -1,0 +1,160 @@
+Integration notes
+=================
+
+The NIC top carries four copies of the timer slice, one for each quarter of
+the connections. Each copy is the flat block ``timer_slice``, with its ports
+as given in the interface, section Ports. These notes cover what the top must
+provide around a copy and what it receives from us.
+
+Clocks
+------
+
+``clk`` is the NIC core clock at 900 MHz. ``lite_clk`` comes from the NIC's
+divider of ``clk`` by two, with its rising edges on rising edges of ``clk``,
+and reaches the block on its own pin. The two clocks are timed together and
+the block has no synchronizer, so the top must deliver both with the
+alignment that the block's timing views assume. Paths between them inside the
+block are timed at one core period.
+
+The insertion delay from each clock pin to the block's registers and macros,
+at each corner, will be given here from the layout runs. The top balances its
+own trees to those figures.
+
+Resets
+------
+
+``rst_n`` and ``lite_rst_n`` are synchronous and active low. Each must come
+from a register on its own clock at the top, within the port budget, and be
+held low for at least 2 cycles of that clock. What each does alone is given
+in the interface, section Resets.
+
+The far end of the AXI4 port, in the host DMA fabric, must be reset by the
+same ``rst_n`` as the slice, as AXI4 resets both ends of a link together. The
+AXI4-Lite manager must be reset with ``lite_rst_n``, because an access that
+the reset drops gets no response. After a core reset the transport engine
+must take every timer of that slice as lost and arm again once ``arm_ready``
+returns, which happens only after the table clear and the enable write.
+
+Ports
+-----
+
+The port budgets are the interface's, section Ports, counted from the mean
+clock arrival at the block's registers with a minimum delay of 0 ps. The arm
+and expiry ports face the transport engine on the west edge, the AXI4 port
+faces the host interface on the east edge, and the register port, clocks,
+resets and scan are on the north edge.
+
+The arm port can stay closed for about 2,048 cycles once a window while a
+full bin is refilled (interface, section Rates), and the engine must tolerate
+that. The AXI4 port has no cache, protection, lock, QoS or region signals,
+and the top ties them as its fabric needs.
+
+Host memory
+-----------
+
+Each slice needs its own region of 64 * 2^BIN_SHIFT bytes (1 MiB at the reset
+value of BIN_SHIFT) at a 64-byte aligned base, which software writes to
+HOST_BASE with BIN_SHIFT before it sets enable. A read issued after a write's
+response must return the data written.
+
+A full bin holds 2^BIN_SHIFT / 8 records, and with 16 batches of eight records
+in flight its refill needs records / 128 host round trips. The refill of a
+window starts when the counter enters the window before it, after one more
+round trip for the bin's last write response, and its records also take one
+cycle each in the pipeline. It must end within that 256 us window, so the
+refill of a full bin takes about (round trips + 1) times the round trip plus
+the pipeline time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 16 14 20 22
+
+   * - BIN_SHIFT
+     - Records
+     - Round trips
+     - Pipeline
+     - Longest round trip
+     - Required round trip
+   * - 14
+     - 2,048
+     - 16
+     - 2.3 us
+     - 14.9 us
+     - 7 us
+   * - 16
+     - 8,192
+     - 64
+     - 9.1 us
+     - 3.8 us
+     - 1.8 us
+
+A round trip is counted at the block's pins, from an AR accepted to the last R
+beat of that burst, and from the last W beat to its B, with all four slices
+loading the fabric. The required figure ends a full bin's refill within half
+the window. Between the two figures a full bin's timers due early in the
+window can come out late, and past the longest they will. None is lost, and
+late records leave with the late status.
+
+Layout
+------
+
+The outline is fixed at RTL freeze. Its planned size and the position of the
+process and voltage monitor's keep-out are given in the plan, section
+Floorplan. The block keeps cells, signal routing and power below M8 out of
+the keep-out for the top's monitor, and its own M8 and M9 power mesh crosses
+it.
+
+The flow generates the block's pin order as placed, which gives every pin
+its edge, layer and position, and writes it beside the LEF. The top takes its
+own pin positions for each copy from that file. The block's signals stay on M7
+and below, and its power mesh is on M8 and M9 with the supply pins on M9. The
+top joins the block's supply from M9 and routes no signal over the block.
+
+Power and IR drop
+-----------------
+
+The block's power at the workload's activity comes from the sign-off runs,
+and the macros' share is derived in the plan, section Sizes and margins. The
+static drop limit is shared between the levels because their drops add. The
+block takes the plan's limit per rail for itself, measured from its own M9
+supply pins. The top must deliver the supply to those pins with its own drop
+counted separately, and the two together must stay within the chip's
+budget.
+
+Scan
+----
+
+The block has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``, with
+chains 0 to 6 on ``clk`` and chain 7 on ``lite_clk``. The top connects them to
+its test controller. In shift mode ``scan_en`` is 1 and both clocks come from
+the tester at 10 ns.
+
+Hand-off views
+--------------
+
+The Makefile builds the hand-off views from the routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - View
+     - Contents
+   * - GDS
+     - the routed layout, streamed with the platform's layer map
+   * - LEF
+     - the abstract, with pins, obstructions and the keep-out
+   * - Liberty
+     - the timing model at SS, TT and FF, each written in a session with
+       only that corner loaded, so that no corner takes another's
+       clock-to-output
+   * - netlist
+     - the final Verilog netlist with its scan chains
+   * - SPEF
+     - the extracted parasitics at each corner
+   * - SDC
+     - the constraints for ``func`` and ``shift``
+
+The macros' own timing comes from the platform's typical-only views derated
+by 10%, so every arc of the block's Liberty that passes through a macro is an
+estimate.

@@ -1,0 +1,35 @@
+#!/usr/bin/env bash
+# Checks run on every landing; prints one line per step and a closing count
+set -u
+cd "$(dirname "$0")/.."
+THREADS=${THREADS:-8}
+mkdir -p build/ci
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+        tail -n 25 "$log" | sed 's/^/    /'
+    fi
+}
+
+
+step model_tests python3 -m pytest -q model
+step bank_latency python3 scripts/bank_latency.py
+step signoff_function signoff run signoff/timer_slice.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
+step flow_place make -s place THREADS="$THREADS"
+step signoff_early signoff run signoff/timer_slice.toml --early build/flow/place.odb --out build/signoff/ci_early
+step floorplan_targets python3 scripts/check_floorplan.py --def build/flow/place.def --config flow/config.mk
+step floorplan_check_fails bash -c '! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --config flow/config.mk'
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
