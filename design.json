@@ -48,6 +48,8 @@
     "top": "timer_slice_tb",
     "files": [
       "tb/host_memory.sv",
+      "tb/axi_checker.sv",
+      "tb/scoreboard.sv",
       "tb/timer_slice_tb.sv"
     ],
     "inc": [],

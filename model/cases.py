@@ -149,12 +149,30 @@ def hex_lines(name, items, outcome):
     return lines
 
 
-def build(path):
+def render(path):
     items = parse(path)
     outcome = expected(items)
-    lines = hex_lines(path.stem, items, outcome)
-    path.with_suffix(".hex").write_text("\n".join(lines) + "\n")
-    return items, outcome
+    return items, outcome, "\n".join(hex_lines(path.stem, items, outcome)) + "\n"
+
+
+def check(paths):
+    stale = []
+    for path in paths:
+        try:
+            _, _, text = render(path)
+        except (CaseError, ModelError) as error:
+            print(f"{path.stem}: {error}")
+            stale.append(path)
+            continue
+        target = path.with_suffix(".hex")
+        if not target.exists():
+            print(f"{target}: missing")
+            stale.append(path)
+        elif target.read_text() != text:
+            print(f"{target}: differs from what {path.name} gives, run model/cases.py")
+            stale.append(path)
+    print(f"{len(paths) - len(stale)} of {len(paths)} hex files match their cases")
+    return 1 if stale else 0
 
 
 def show_host(items):
@@ -173,18 +191,26 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("names", nargs="*", help="case names (default: every case)")
     parser.add_argument("--host", action="store_true", help="print host memory traffic of the nominal timing")
+    parser.add_argument("--check", action="store_true",
+                        help="write nothing, and fail if a committed hex file differs from its case")
+    parser.add_argument("--cases", type=Path, default=CASES, help="folder of the case files")
     arguments = parser.parse_args()
-    paths = [CASES / f"{name}.case" for name in arguments.names] or sorted(CASES.glob("*.case"))
+    folder = arguments.cases
+    paths = [folder / f"{name}.case" for name in arguments.names] or sorted(folder.glob("*.case"))
+    if arguments.check:
+        return check(paths)
     failed = False
     for path in paths:
         try:
-            items, outcome = build(path)
+            items, outcome, text = render(path)
         except (CaseError, ModelError) as error:
             print(f"{path.stem}: {error}")
             failed = True
             continue
+        path.with_suffix(".hex").write_text(text)
         timed = sum(time is not None for _, time, _ in outcome.records)
-        print(f"{path.stem}: {len(outcome.records)} records ({timed} timed), end at {items[-1].time} us")
+        print(f"{path.stem}: {len(outcome.records)} records ({timed} timed), end at {items[-1].time} us "
+              f"after about {outcome.starts[-1]} cycles")
         for record, times in outcome.loose:
             print(f"  {record} leaves in {times[0]}..{times[-1]}, written as any time")
         if arguments.host:

@@ -7,6 +7,7 @@ import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
+from cases import CASES, render  # noqa: E402
 from timer_model import (  # noqa: E402
     ADDRESSES, ARM, BIN_FULL, CANCEL, KEEPALIVE, LATE, OKAY, ON_TIME, RETRANSMISSION, SLOT_FULL, SLVERR,
     Command, End, Entry, Hold, Host, ModelError, Read, Record, Reset, Slice, Write, classify, command, expected,
@@ -114,6 +115,16 @@ def test_aliasing_deadlines_of_one_handle():
     assert model.table[0x123] == Entry("farx", bin=1)
 
 
+def test_shorter_aliasing_pair():
+    # Bits 13:0 agree, and the keepalive lies beyond the ring
+    assert 520 & 0x3FFF == 16_904 & 0x3FFF
+    assert classify(520, 15, 2) == ("far", 2) and classify(16_904, 15, 2) == ("farx", 1)
+    model, records, _ = run([arm(15, 0x123, 520), arm(16, 0x456, 520), arm(17, 0x123, 16_904, KEEPALIVE),
+                             End(530)])
+    assert records == [on_time(0x456, 520)]
+    assert model.table[0x123] == Entry("farx", bin=1)
+
+
 def test_long_timer_is_rebinned_and_expires_on_time():
     deadline = 40_000
     model, records, _ = run([arm(5, 0x77, deadline, KEEPALIVE), End(deadline + 20)])
@@ -182,6 +193,61 @@ def test_core_reset_drops_timers():
     model, records, _ = run([arm(5, 0x10, 30), Reset(10, False, 20), Write(0, ADDRESSES["TICK_DIV"], 100),
                              Write(0, ADDRESSES["CTRL"], 1), arm(5, 0x11, 10), End(40)])
     assert records == [on_time(0x11, 10)]
+
+
+# Bench timing
+
+def divider(value):
+    return [Write(0, ADDRESSES["TICK_DIV"], value)]
+
+
+def at_divider(value, items):
+    return expected(START[:-1] + divider(value) + START[-1:] + items)
+
+
+def test_one_command_a_microsecond_needs_a_divider_of_19():
+    at_divider(19, [arm(20, 0x10, 30), arm(21, 0x11, 31), End(40)])
+    with pytest.raises(ModelError, match="differs|its microsecond|its end"):
+        at_divider(19, [arm(20, 0x10, 30), arm(20, 0x11, 31), End(40)])
+    with pytest.raises(ModelError, match="differs|its microsecond|its end"):
+        at_divider(16, [arm(20, 0x10, 30), End(40)])
+
+
+def test_records_keep_their_microsecond_above_64_cycles():
+    items = [arm(20, 0x10, 30), End(40)]
+    assert at_divider(65, items).loose == []
+    assert at_divider(19, items).loose != []
+
+
+def test_lower_divider_waits_for_the_bench_to_resync():
+    lower = Write(10, ADDRESSES["TICK_DIV"], 20)
+    expected(START + [lower, arm(20, 0x10, 30), End(40)])
+    with pytest.raises(ModelError, match="into its middle"):
+        expected(START + [lower, arm(11, 0x10, 30), End(40)])
+
+
+def test_higher_divider_takes_effect_with_the_counter_held():
+    with pytest.raises(ModelError, match="its end"):
+        at_divider(19, [Write(20, ADDRESSES["TICK_DIV"], 100), End(40)])
+    held = [Write(20, ADDRESSES["CTRL"], 0), Write(20, ADDRESSES["TICK_DIV"], 100), Write(20, ADDRESSES["CTRL"], 1)]
+    outcome = at_divider(19, held + [arm(30, 0x10, 35), End(40)])
+    assert [(time, record) for _, time, record in outcome.records] == [on_time(0x10, 35)]
+
+
+def test_reads_with_the_counter_held():
+    # With a short divider the disable lands in one of a few microseconds, and the items that
+    # follow carry the microsecond of the disabling write
+    outcome = at_divider(19, [arm(20, 0x10, 25), Write(40, ADDRESSES["CTRL"], 0), Read(40, ADDRESSES["EXPIRED"]),
+                              End(40)])
+    assert outcome.results[-2][0] == 1
+    with pytest.raises(ModelError, match="while the counter is held|falls due"):
+        at_divider(19, [arm(20, 0x10, 40), Write(40, ADDRESSES["CTRL"], 0), Read(40, ADDRESSES["EXPIRED"]),
+                        End(45)])
+
+
+def test_committed_hex_files_match_their_cases():
+    for path in sorted(CASES.glob("*.case")):
+        assert render(path)[2] == path.with_suffix(".hex").read_text(), path.name
 
 
 def test_variants_reject_a_read_that_races_a_commit():

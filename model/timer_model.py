@@ -179,7 +179,7 @@ class End(Item):
 class Timing:
     """Delays that the specification bounds but does not fix, for one run of the model."""
 
-    mid: float = 0.5
+    phase: int = 0
     bench_gap: int = 1
     register_cycles: int = 24
     read_sample: int = 12
@@ -204,9 +204,9 @@ PIPE = {
                  host_overhead=80, write_latency=None),
 }
 BENCH = {
-    "early": dict(mid=0.45, bench_gap=0, register_cycles=12, read_sample=6, write_apply=6,
+    "early": dict(phase=-6, bench_gap=0, register_cycles=12, read_sample=6, write_apply=6,
                   accept_delay=1, host_latency=16),
-    "late": dict(mid=0.55, bench_gap=1, register_cycles=40, read_sample=30, write_apply=30,
+    "late": dict(phase=6, bench_gap=1, register_cycles=40, read_sample=30, write_apply=30,
                  accept_delay=150, host_latency=400),
 }
 VARIANTS = [
@@ -281,6 +281,7 @@ class Slice:
         self.generation += 1
         self.wakes = set()
         self.enable = False
+        self.held_time = None
         self.tick_div = 900
         self.bin_shift = 14
         self.host_base = 0
@@ -293,6 +294,7 @@ class Slice:
         self.next_tick = NEVER
         self.port_open = NEVER
         self.cursor = 0
+        self.ticks = deque(maxlen=8)
         self.table = {}
         self.wheel = [[None] * self.ways for _ in range(SLOTS)]
         self.bins = [Bin() for _ in range(BINS)]
@@ -334,6 +336,7 @@ class Slice:
     def set_enable(self, on):
         if on and not self.enable:
             self.enable = True
+            self.held_time = None
             self.last_tick = self.cycle - self.counted
             self.next_tick = self.cycle + max(self.tick_div - self.counted, 1)
             self.at(self.next_tick, self.tick, self.next_tick, first=True)
@@ -356,21 +359,26 @@ class Slice:
             return
         self.now = (self.now + 1) & MASK40
         self.last_tick = self.cycle
+        self.ticks.append((self.now, self.cycle))
         self.counted = 0
         self.next_tick = self.cycle + self.tick_div
         self.at(self.next_tick, self.tick, self.next_tick, first=True)
         if self.now & 255 == 0:
             self.prefetch_try()
-        self.at(self.cycle + self.timing.scan, self.scan)
+        self.at(self.cycle + max(self.timing.scan, 4), self.scan)
 
     # Expiry scanner and port
 
     def due(self, time):
-        # The slot made due by the latest tick waits 4 cycles, so that every insert that took
-        # a way in it before the tick has been written to its bank.
+        # A slot waits at least 4 cycles after the tick that made it due, so that every insert
+        # that took a way in it before the tick has been written to its bank. The scan delay is
+        # counted from that tick, so that it holds with a divider below it too.
         if not before(time, self.now):
             return False
-        return time != (self.now - 1) & MASK40 or self.cycle >= self.last_tick + 4
+        for value, cycle in self.ticks:
+            if value == (time + 1) & MASK40:
+                return self.cycle >= cycle + max(self.timing.scan, 4)
+        return True
 
     def scan(self):
         while self.due(self.cursor):
@@ -406,6 +414,10 @@ class Slice:
             return
         while self.output:
             record = self.output.popleft()
+            # The bench guesses the held counter from its own phase, so a case leaves the
+            # slice idle while it is disabled.
+            if self.held_time is not None:
+                raise ModelError(f"record {record} leaves while the counter is held at {self.now}")
             self.records.append((self.cycle, self.now, record))
             if record.status == ON_TIME:
                 self.counters["EXPIRED"] += 1
@@ -749,7 +761,7 @@ class Slice:
 
     def start_of(self, time):
         if not self.enable:
-            if time != self.now:
+            if time not in (self.now, self.held_time):
                 raise ModelError(f"item at {time} while the counter is held at {self.now}")
             return max(self.cycle, self.bench_free)
         if time == self.now and self.bench_time == time:
@@ -759,7 +771,9 @@ class Slice:
                 raise ModelError(f"item at {time} comes after the counter reached {self.now}")
             while self.now != time:
                 self.run_until(self.next_tick)
-            start = self.last_tick + round(self.timing.mid * self.tick_div)
+            # The bench finds the tick phase from two register reads, so its middle of a
+            # microsecond is known to a few cycles whatever the divider.
+            start = self.last_tick + self.tick_div // 2 + self.timing.phase
             if start < self.bench_free:
                 raise ModelError(f"items before microsecond {time} run into its middle")
         if start >= self.next_tick:
@@ -780,6 +794,7 @@ class Slice:
         self.run_until(start)
         tick = self.next_tick
         was_enabled = self.enable
+        divider = self.tick_div
         result = None
         if isinstance(item, Command):
             self.waiting.append(item)
@@ -820,8 +835,16 @@ class Slice:
                 self.bench_time = None
         else:
             raise TypeError(item)
+        # After an enable or a lower divider the bench reads NOW_LO until it steps, which takes
+        # up to a microsecond and three reads more, so a write that ends the microsecond early
+        # is harmless. A higher divider must take effect inside the write's own microsecond.
+        resync = self.enable and (not was_enabled or self.tick_div < divider)
+        if resync:
+            end += self.tick_div + 3 * self.timing.register_cycles
+        if was_enabled and not self.enable:
+            self.held_time = item.time
         self.bench_free = end + self.timing.bench_gap
-        if self.enable and was_enabled:
+        if self.enable and was_enabled and not resync:
             if end >= tick:
                 raise ModelError(f"items of microsecond {item.time} run past its end")
             self.bench_time = item.time

@@ -1,9 +1,10 @@
 // AXI4 manager for the far tier
 //
-// Batch drains become 4-beat write bursts with IDs 0 to 3, each collected in its own beat buffer
-// before it is sent, and every write response goes back to the stager as dr_done. Prefetch reads
-// go out as 4-beat read bursts with the refill slot as ID, and their beats are passed on as they
-// come. Each channel passes a 2-entry skid buffer at the port, so every output but the fixed
+// Batch drains become 4-beat write bursts with IDs 0 to 3. Their beats pass through one of two
+// beat buffers on the way to W, and a buffer is free again once its last beat has left, while
+// the burst's ID stays taken until the write response, which goes back to the stager as dr_done.
+// Prefetch reads go out as 4-beat read bursts with the refill slot as ID, and their beats are
+// passed on as they come. Each channel passes a 2-entry skid buffer at the port, so every output but the fixed
 // burst fields is a register and no path runs from one port to another. A response other than
 // OKAY is counted once per burst.
 module axi_dma (
@@ -65,16 +66,17 @@ module axi_dma (
   output logic          dma_error_pulse
 );
 
-  localparam int WRITE_SLOTS = 4;
+  localparam int WRITE_IDS = 4;
+  localparam int BUFFERS = 2;
   localparam int BEATS = 4;
   localparam int READ_IDS = 16;
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] BURST_INCR = 2'b01;
 
-  function automatic logic [1:0] free_entry(input logic [WRITE_SLOTS-1:0] bits);
+  function automatic logic [1:0] free_entry(input logic [WRITE_IDS-1:0] bits);
     logic [1:0] index;
     index = '0;
-    for (int i = WRITE_SLOTS - 1; i >= 0; i--) begin
+    for (int i = WRITE_IDS - 1; i >= 0; i--) begin
       if (!bits[i]) begin
         index = 2'(i);
       end
@@ -91,21 +93,20 @@ module axi_dma (
   assign m_axi_arsize = 3'd4;
   assign m_axi_arburst = BURST_INCR;
 
-  // Write slots
-  logic [WRITE_SLOTS-1:0] slot_busy;
-  logic [WRITE_SLOTS-1:0] slot_sent;
-  logic [5:0] slot_bin [WRITE_SLOTS];
-  logic [1:0] free_slot;
+  // Write IDs, each busy from the burst's acceptance to its response
+  logic [WRITE_IDS-1:0] id_busy;
+  logic [WRITE_IDS-1:0] id_sent;
+  logic [5:0] id_bin [WRITE_IDS];
+  logic [1:0] free_id;
   logic write_accept;
   logic aw_in_ready;
-  logic filling;
-  logic [1:0] fill_slot;
-  logic [1:0] fill_beat;
 
-  // A burst is taken only into a free slot, with the previous burst's beats all in, because the
-  // stager sends the four beats without a handshake.
-  assign free_slot = free_entry(slot_busy);
-  assign dr_ready = !(&slot_busy) && !filling && aw_in_ready;
+  // A burst is taken only with a free ID and a free beat buffer, because the stager sends the
+  // four beats without a handshake.
+  logic [1:0] buffers_used;
+
+  assign free_id = free_entry(id_busy);
+  assign dr_ready = !(&id_busy) && buffers_used != 2'(BUFFERS) && aw_in_ready;
   assign write_accept = dr_valid && dr_ready;
 
   skid_buffer #(
@@ -115,57 +116,55 @@ module axi_dma (
     .rst_n     (rst_n),
     .in_valid  (write_accept),
     .in_ready  (aw_in_ready),
-    .in_data   ({2'b00, free_slot, dr_addr}),
+    .in_data   ({2'b00, free_id, dr_addr}),
     .out_valid (m_axi_awvalid),
     .out_ready (m_axi_awready),
     .out_data  ({m_axi_awid, m_axi_awaddr})
   );
 
-  // Burst buffers, one clock gate per beat
-  logic [127:0] beat_buffer [WRITE_SLOTS * BEATS];
+  // Beat buffers
+  // Bursts take the two buffers in turn, in the order they are accepted, and beats arrive and
+  // leave on W in that same order, so a beat position counts on for each. A buffer is free
+  // again once its last beat has gone into the W skid.
+  logic [2:0] fill_position;
+  logic [2:0] send_position;
+  logic [3:0] beats_held;
+  logic [127:0] beat_buffer [BUFFERS * BEATS];
 
-  for (genvar s = 0; s < WRITE_SLOTS; s++) begin : g_slot
-    for (genvar k = 0; k < BEATS; k++) begin : g_beat
-      logic beat_enable;
-      logic beat_clk;
-      logic [127:0] data;
+  for (genvar k = 0; k < BUFFERS * BEATS; k++) begin : g_beat
+    logic beat_enable;
+    logic beat_clk;
+    logic [127:0] data;
 
-      assign beat_enable = dr_beat_valid && fill_slot == 2'(s) && fill_beat == 2'(k);
+    assign beat_enable = dr_beat_valid && fill_position == 3'(k);
 
-      clock_gate u_gate (
-        .clk       (clk),
-        .enable    (beat_enable),
-        .scan_en   (scan_en),
-        .gated_clk (beat_clk)
-      );
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (beat_enable),
+      .scan_en   (scan_en),
+      .gated_clk (beat_clk)
+    );
 
-      always_ff @(posedge beat_clk) begin
-        data <= dr_beat_data;
-      end
-
-      assign beat_buffer[s * BEATS + k] = data;
+    always_ff @(posedge beat_clk) begin
+      data <= dr_beat_data;
     end
+
+    assign beat_buffer[k] = data;
   end
 
-  // Send order, the order in which bursts were taken
-  logic [1:0] order_slot [WRITE_SLOTS];
-  logic [1:0] order_write_pointer;
-  logic [1:0] order_read_pointer;
-  logic [2:0] order_count;
-  logic [1:0] head_slot;
-  logic [1:0] send_beat;
-  logic head_has_beat;
+  // Send order
+  logic [1:0] buffer_id [BUFFERS];
+  logic accept_buffer;
+  logic [1:0] send_id;
   logic w_in_valid;
   logic w_in_ready;
   logic w_push;
   logic last_push;
 
-  assign head_slot = order_slot[order_read_pointer];
-  assign head_has_beat = order_count != 3'd0
-                         && (!filling || fill_slot != head_slot || send_beat < fill_beat);
-  assign w_in_valid = head_has_beat;
+  assign send_id = buffer_id[send_position[2]];
+  assign w_in_valid = beats_held != 4'd0;
   assign w_push = w_in_valid && w_in_ready;
-  assign last_push = w_push && send_beat == 2'd3;
+  assign last_push = w_push && send_position[1:0] == 2'd3;
 
   skid_buffer #(
     .WIDTH (129)
@@ -174,7 +173,7 @@ module axi_dma (
     .rst_n     (rst_n),
     .in_valid  (w_in_valid),
     .in_ready  (w_in_ready),
-    .in_data   ({send_beat == 2'd3, beat_buffer[{head_slot, send_beat}]}),
+    .in_data   ({send_position[1:0] == 2'd3, beat_buffer[send_position]}),
     .out_valid (m_axi_wvalid),
     .out_ready (m_axi_wready),
     .out_data  ({m_axi_wlast, m_axi_wdata})
@@ -206,49 +205,44 @@ module axi_dma (
   // Write control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_busy <= '0;
-      slot_sent <= '0;
-      filling <= 1'b0;
-      fill_slot <= '0;
-      fill_beat <= '0;
-      order_write_pointer <= '0;
-      order_read_pointer <= '0;
-      order_count <= '0;
-      send_beat <= '0;
+      id_busy <= '0;
+      id_sent <= '0;
+      buffers_used <= '0;
+      accept_buffer <= 1'b0;
+      fill_position <= '0;
+      send_position <= '0;
+      beats_held <= '0;
       dr_done_valid <= 1'b0;
       dr_done_bin <= '0;
-      for (int s = 0; s < WRITE_SLOTS; s++) begin
-        slot_bin[s] <= '0;
-        order_slot[s] <= '0;
+      for (int s = 0; s < WRITE_IDS; s++) begin
+        id_bin[s] <= '0;
+      end
+      for (int s = 0; s < BUFFERS; s++) begin
+        buffer_id[s] <= '0;
       end
     end else begin
       if (write_accept) begin
-        slot_busy[free_slot] <= 1'b1;
-        slot_sent[free_slot] <= 1'b0;
-        slot_bin[free_slot] <= dr_bin;
-        order_slot[order_write_pointer] <= free_slot;
-        order_write_pointer <= order_write_pointer + 2'd1;
-        filling <= 1'b1;
-        fill_slot <= free_slot;
-        fill_beat <= '0;
-      end else if (dr_beat_valid) begin
-        fill_beat <= fill_beat + 2'd1;
-        if (fill_beat == 2'd3) begin
-          filling <= 1'b0;
-        end
+        id_busy[free_id] <= 1'b1;
+        id_sent[free_id] <= 1'b0;
+        id_bin[free_id] <= dr_bin;
+        buffer_id[accept_buffer] <= free_id;
+        accept_buffer <= !accept_buffer;
+      end
+      if (dr_beat_valid) begin
+        fill_position <= fill_position + 3'd1;
       end
       if (w_push) begin
-        send_beat <= send_beat + 2'd1;
+        send_position <= send_position + 3'd1;
       end
       if (last_push) begin
-        slot_sent[head_slot] <= 1'b1;
-        order_read_pointer <= order_read_pointer + 2'd1;
+        id_sent[send_id] <= 1'b1;
       end
-      order_count <= order_count + 3'(write_accept) - 3'(last_push);
+      buffers_used <= buffers_used + 2'(write_accept) - 2'(last_push);
+      beats_held <= beats_held + 4'(dr_beat_valid) - 4'(w_push);
       dr_done_valid <= b_valid;
       if (b_valid) begin
-        slot_busy[b_slot] <= 1'b0;
-        dr_done_bin <= slot_bin[b_slot];
+        id_busy[b_slot] <= 1'b0;
+        dr_done_bin <= id_bin[b_slot];
       end
     end
   end
@@ -326,24 +320,27 @@ module axi_dma (
   end
 
   // Checks
-  // The burst addresses are kept only for the read-after-write check.
-  logic [63:6] slot_address [WRITE_SLOTS];
-  logic [WRITE_SLOTS-1:0] address_in_flight;
+  // The burst addresses and the beats still due are kept only for the assertions.
+  logic [63:6] id_address [WRITE_IDS];
+  logic [WRITE_IDS-1:0] address_in_flight;
+  logic [3:0] beats_due;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int s = 0; s < WRITE_SLOTS; s++) begin
-        slot_address[s] <= '0;
+      beats_due <= '0;
+      for (int s = 0; s < WRITE_IDS; s++) begin
+        id_address[s] <= '0;
       end
     end else begin
+      beats_due <= beats_due + (write_accept ? 4'd4 : 4'd0) - 4'(dr_beat_valid);
       if (write_accept) begin
-        slot_address[free_slot] <= dr_addr[63:6];
+        id_address[free_id] <= dr_addr[63:6];
       end
     end
   end
 
-  for (genvar s = 0; s < WRITE_SLOTS; s++) begin : g_check
-    assign address_in_flight[s] = slot_busy[s] && slot_address[s] == rd_req_addr[63:6];
+  for (genvar s = 0; s < WRITE_IDS; s++) begin : g_check
+    assign address_in_flight[s] = id_busy[s] && id_address[s] == rd_req_addr[63:6];
   end
 
   always @(posedge clk) begin
@@ -351,8 +348,9 @@ module axi_dma (
       a_read_after_write_response: assert (!(rd_req_valid && rd_req_ready)
                                            || !(|address_in_flight));
       a_response_known: assert (!b_valid
-                                || (b_id[3:2] == 2'b00 && slot_busy[b_slot] && slot_sent[b_slot]));
-      a_beat_expected: assert (!dr_beat_valid || (filling && !write_accept));
+                                || (b_id[3:2] == 2'b00 && id_busy[b_slot] && id_sent[b_slot]));
+      a_beat_expected: assert (!dr_beat_valid || beats_due != 4'd0);
+      a_beats_buffered: assert (beats_held <= 4'(BEATS) * 4'(buffers_used));
       a_errors_bounded: assert (errors_due <= 3'd3);
     end
   end

@@ -1,0 +1,2256 @@
+`timescale 1ns/1ps
+// Top-level testbench of the timer slice
+module timer_slice_tb;
+  import timer_pkg::*;
+
+  // Register map
+  localparam logic [11:0] CTRL = 12'h000;
+  localparam logic [11:0] STATUS = 12'h004;
+  localparam logic [11:0] TICK_DIV = 12'h008;
+  localparam logic [11:0] BIN_SHIFT = 12'h00c;
+  localparam logic [11:0] HOST_BASE_LO = 12'h010;
+  localparam logic [11:0] HOST_BASE_HI = 12'h014;
+  localparam logic [11:0] NOW_LO = 12'h018;
+  localparam logic [11:0] NOW_HI = 12'h01c;
+  localparam logic [11:0] ARMS = 12'h020;
+  localparam logic [11:0] CANCELS = 12'h024;
+  localparam logic [11:0] EXPIRED = 12'h028;
+  localparam logic [11:0] LATE = 12'h02c;
+  localparam logic [11:0] SLOT_FULL = 12'h030;
+  localparam logic [11:0] BIN_FULL = 12'h034;
+  localparam logic [11:0] REFILLS = 12'h038;
+  localparam logic [11:0] DMA_ERRORS = 12'h03c;
+  localparam logic [11:0] DROPPED = 12'h040;
+  localparam logic [11:0] BAD_CMDS = 12'h044;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  localparam logic [63:0] HOST_BASE = 64'h0000_0123_4560_0000;
+  localparam int CALIBRATION_ARMS = 40;
+  localparam int CASE_ITEMS = 16384;
+  localparam int LITE_TIMEOUT = 4000;
+  localparam int MOST_FAULTS = 40;
+  localparam int TABLE_CLEAR_CYCLES = 256;
+  localparam int HANDLES = 4096;
+
+  // Clocks and resets
+  real period_ns;
+  int period_ps;
+  logic clk = 1'b0;
+  logic lite_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic lite_rst_n = 1'b0;
+  longint cycle = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.111;
+    end
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    forever begin
+      #((period_ps - period_ps / 2) / 1000.0);
+      clk = 1'b1;
+      lite_clk = !lite_clk;
+      #((period_ps / 2) / 1000.0);
+      clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // Ports of the slice
+  logic         arm_valid = 1'b0;
+  logic         arm_ready;
+  logic [63:0]  arm_data = '0;
+  logic         exp_valid;
+  logic         exp_ready = 1'b0;
+  logic [63:0]  exp_data;
+  logic [3:0]   m_axi_awid;
+  logic [63:0]  m_axi_awaddr;
+  logic [7:0]   m_axi_awlen;
+  logic [2:0]   m_axi_awsize;
+  logic [1:0]   m_axi_awburst;
+  logic         m_axi_awvalid;
+  logic         m_axi_awready;
+  logic [127:0] m_axi_wdata;
+  logic [15:0]  m_axi_wstrb;
+  logic         m_axi_wlast;
+  logic         m_axi_wvalid;
+  logic         m_axi_wready;
+  logic [3:0]   m_axi_bid;
+  logic [1:0]   m_axi_bresp;
+  logic         m_axi_bvalid;
+  logic         m_axi_bready;
+  logic [3:0]   m_axi_arid;
+  logic [63:0]  m_axi_araddr;
+  logic [7:0]   m_axi_arlen;
+  logic [2:0]   m_axi_arsize;
+  logic [1:0]   m_axi_arburst;
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [3:0]   m_axi_rid;
+  logic [127:0] m_axi_rdata;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+  logic [11:0]  s_axil_awaddr = '0;
+  logic         s_axil_awvalid = 1'b0;
+  logic         s_axil_awready;
+  logic [31:0]  s_axil_wdata = '0;
+  logic [3:0]   s_axil_wstrb = '0;
+  logic         s_axil_wvalid = 1'b0;
+  logic         s_axil_wready;
+  logic [1:0]   s_axil_bresp;
+  logic         s_axil_bvalid;
+  logic         s_axil_bready = 1'b0;
+  logic [11:0]  s_axil_araddr = '0;
+  logic         s_axil_arvalid = 1'b0;
+  logic         s_axil_arready;
+  logic [31:0]  s_axil_rdata;
+  logic [1:0]   s_axil_rresp;
+  logic         s_axil_rvalid;
+  logic         s_axil_rready = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+
+  timer_slice dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .lite_clk(lite_clk),
+    .lite_rst_n(lite_rst_n),
+    .arm_valid(arm_valid),
+    .arm_ready(arm_ready),
+    .arm_data(arm_data),
+    .exp_valid(exp_valid),
+    .exp_ready(exp_ready),
+    .exp_data(exp_data),
+    .m_axi_awid(m_axi_awid),
+    .m_axi_awaddr(m_axi_awaddr),
+    .m_axi_awlen(m_axi_awlen),
+    .m_axi_awsize(m_axi_awsize),
+    .m_axi_awburst(m_axi_awburst),
+    .m_axi_awvalid(m_axi_awvalid),
+    .m_axi_awready(m_axi_awready),
+    .m_axi_wdata(m_axi_wdata),
+    .m_axi_wstrb(m_axi_wstrb),
+    .m_axi_wlast(m_axi_wlast),
+    .m_axi_wvalid(m_axi_wvalid),
+    .m_axi_wready(m_axi_wready),
+    .m_axi_bid(m_axi_bid),
+    .m_axi_bresp(m_axi_bresp),
+    .m_axi_bvalid(m_axi_bvalid),
+    .m_axi_bready(m_axi_bready),
+    .m_axi_arid(m_axi_arid),
+    .m_axi_araddr(m_axi_araddr),
+    .m_axi_arlen(m_axi_arlen),
+    .m_axi_arsize(m_axi_arsize),
+    .m_axi_arburst(m_axi_arburst),
+    .m_axi_arvalid(m_axi_arvalid),
+    .m_axi_arready(m_axi_arready),
+    .m_axi_rid(m_axi_rid),
+    .m_axi_rdata(m_axi_rdata),
+    .m_axi_rresp(m_axi_rresp),
+    .m_axi_rlast(m_axi_rlast),
+    .m_axi_rvalid(m_axi_rvalid),
+    .m_axi_rready(m_axi_rready),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Host memory, reset with the core as the AXI4 link requires
+  logic [15:0]  host_read_latency = 16'd40;
+  logic [15:0]  host_write_latency = 16'd20;
+  logic         host_reorder = 1'b0;
+  logic         host_interleave = 1'b0;
+  logic [6:0]   host_stall = 7'd0;
+  logic         host_read_error = 1'b0;
+  logic         host_write_error = 1'b0;
+  logic [31:0]  host_seed = 32'h1234_5678;
+  logic         host_error_seen;
+  logic         host_error_is_read;
+  logic [63:0]  host_error_addr;
+  logic [511:0] host_error_data;
+  int           host_faults;
+  int           host_reads_done;
+  int           host_writes_done;
+
+  host_memory memory (
+    .clk(clk),
+    .rst_n(rst_n),
+    .read_latency(host_read_latency),
+    .write_latency(host_write_latency),
+    .reorder(host_reorder),
+    .interleave(host_interleave),
+    .stall_percent(host_stall),
+    .read_error_arm(host_read_error),
+    .write_error_arm(host_write_error),
+    .seed(host_seed),
+    .awid(m_axi_awid),
+    .awaddr(m_axi_awaddr),
+    .awlen(m_axi_awlen),
+    .awsize(m_axi_awsize),
+    .awburst(m_axi_awburst),
+    .awvalid(m_axi_awvalid),
+    .awready(m_axi_awready),
+    .wdata(m_axi_wdata),
+    .wstrb(m_axi_wstrb),
+    .wlast(m_axi_wlast),
+    .wvalid(m_axi_wvalid),
+    .wready(m_axi_wready),
+    .bid(m_axi_bid),
+    .bresp(m_axi_bresp),
+    .bvalid(m_axi_bvalid),
+    .bready(m_axi_bready),
+    .arid(m_axi_arid),
+    .araddr(m_axi_araddr),
+    .arlen(m_axi_arlen),
+    .arsize(m_axi_arsize),
+    .arburst(m_axi_arburst),
+    .arvalid(m_axi_arvalid),
+    .arready(m_axi_arready),
+    .rid(m_axi_rid),
+    .rdata(m_axi_rdata),
+    .rresp(m_axi_rresp),
+    .rlast(m_axi_rlast),
+    .rvalid(m_axi_rvalid),
+    .rready(m_axi_rready),
+    .error_seen(host_error_seen),
+    .error_is_read(host_error_is_read),
+    .error_addr(host_error_addr),
+    .error_data(host_error_data),
+    .faults(host_faults),
+    .reads_done(host_reads_done),
+    .writes_done(host_writes_done)
+  );
+
+  // Manager port rules
+  logic [63:0] cfg_host_base = '0;
+  logic [4:0]  cfg_bin_shift = 5'd14;
+  int          axi_faults;
+  int          axi_write_bursts;
+  int          axi_write_beats;
+  int          axi_read_bursts;
+  int          axi_writes_open;
+  int          axi_reads_open;
+
+  axi_checker axi (
+    .clk(clk),
+    .rst_n(rst_n),
+    .host_base(cfg_host_base),
+    .bin_shift(cfg_bin_shift),
+    .awid(m_axi_awid),
+    .awaddr(m_axi_awaddr),
+    .awlen(m_axi_awlen),
+    .awsize(m_axi_awsize),
+    .awburst(m_axi_awburst),
+    .awvalid(m_axi_awvalid),
+    .awready(m_axi_awready),
+    .wdata(m_axi_wdata),
+    .wstrb(m_axi_wstrb),
+    .wlast(m_axi_wlast),
+    .wvalid(m_axi_wvalid),
+    .wready(m_axi_wready),
+    .bid(m_axi_bid),
+    .bresp(m_axi_bresp),
+    .bvalid(m_axi_bvalid),
+    .bready(m_axi_bready),
+    .arid(m_axi_arid),
+    .araddr(m_axi_araddr),
+    .arlen(m_axi_arlen),
+    .arsize(m_axi_arsize),
+    .arburst(m_axi_arburst),
+    .arvalid(m_axi_arvalid),
+    .arready(m_axi_arready),
+    .rid(m_axi_rid),
+    .rresp(m_axi_rresp),
+    .rlast(m_axi_rlast),
+    .rvalid(m_axi_rvalid),
+    .rready(m_axi_rready),
+    .faults(axi_faults),
+    .write_bursts(axi_write_bursts),
+    .write_beats_total(axi_write_beats),
+    .read_bursts(axi_read_bursts),
+    .writes_open(axi_writes_open),
+    .reads_open(axi_reads_open)
+  );
+
+  scoreboard board ();
+
+  // Bench state
+  string  test_name;
+  int     faults = 0;
+  logic   give_up = 1'b0;
+  longint cycle_limit = 60000;
+  logic [31:0] random_state = 32'h2545_f491;
+
+  function automatic void fault(input string text);
+    faults++;
+    if (faults <= MOST_FAULTS) begin
+      $display("ERROR cycle %0d: %s", cycle, text);
+    end
+    if (faults >= MOST_FAULTS) begin
+      give_up = 1'b1;
+    end
+  endfunction
+
+  function automatic logic [31:0] random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(random() % 32'(high - low + 1));
+  endfunction
+
+  function automatic logic [63:0] make_arm(input int handle, input logic [1:0] timer_type, input longint timeout);
+    return {OP_ARM, timer_type, 12'(handle), 8'h00, 40'(timeout)};
+  endfunction
+
+  function automatic logic [63:0] make_cancel(input int handle);
+    return {OP_CANCEL, 2'b00, 12'(handle), 48'h0};
+  endfunction
+
+  function automatic int calibration_handle(input int index);
+    return 32'hc00 | (index << 4) | (index & 3);
+  endfunction
+
+  function automatic logic is_calibration_handle(input int handle);
+    return handle[11:10] == 2'b11 && handle[11:4] < 8'hfe;
+  endfunction
+
+  function automatic logic is_filler_handle(input int handle);
+    return handle[11:4] == 8'hfe || handle[11:4] == 8'hff;
+  endfunction
+
+  // Reset bookkeeping
+  int     core_reset_edges = 0;
+  int     lite_reset_edges = 0;
+  longint reset_released = 0;
+  logic   enable_state = 1'b0;
+  longint enable_changed = 0;
+  logic   time_known = 1'b0;
+  logic   frozen_known = 1'b1;
+  longint frozen_now = 0;
+  longint phase_cycle = 0;
+  longint phase_now = 0;
+  longint tick_div = 900;
+  longint tick_div_cfg = 900;
+
+  // Counts since the last core reset
+  int arms_sent = 0;
+  int cancels_sent = 0;
+  int bad_sent = 0;
+  int on_time_seen = 0;
+  int late_seen = 0;
+  int slot_full_seen = 0;
+  int bin_full_seen = 0;
+
+  // Arm port driver
+  logic [63:0] commands [$];
+  logic   generator_on = 1'b0;
+  logic   pad_on = 1'b0;
+  int     pad_pending = 0;
+  int     filler_index = 0;
+  longint count_from = 0;
+  longint count_to = 0;
+  longint counted_commands = 0;
+  longint last_accept [HANDLES];
+
+  // Expiry port state
+  longint exp_low_until = 0;
+  int     exp_random_percent = 0;
+  int     exp_burst_left = 0;
+  longint last_leave [HANDLES];
+  logic [63:0] last_record [HANDLES];
+  int     leaves [HANDLES];
+  logic   board_on = 1'b0;
+  logic   case_mode = 1'b0;
+  logic   calibrating = 1'b0;
+
+  // Kill at the port: hold a record of one handle at the port and send a command for it
+  int     port_kill_handle = -1;
+  int     port_kill_state = 0;
+  logic [63:0] port_kill_command = '0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      core_reset_edges <= core_reset_edges + 1;
+      if (core_reset_edges == 0) begin
+        core_reset_bookkeeping();
+      end
+      if (core_reset_edges >= 1) begin
+        if (arm_ready) begin
+          fault("arm_ready high in core reset");
+        end
+        if (exp_valid) begin
+          fault("exp_valid high in core reset");
+        end
+      end
+    end else begin
+      if (core_reset_edges != 0) begin
+        reset_released <= cycle;
+      end
+      core_reset_edges <= 0;
+      if (arm_ready && cycle < reset_released + TABLE_CLEAR_CYCLES) begin
+        fault($sformatf("arm_ready high %0d cycles after reset, while the handle table clears", cycle - reset_released));
+      end
+      if (arm_ready && !enable_state && cycle > enable_changed + 8) begin
+        fault("arm_ready high with enable 0");
+      end
+    end
+    if (scan_out != 8'h00) begin
+      fault($sformatf("scan_out %h outside scan", scan_out));
+    end
+  end
+
+  function automatic void core_reset_bookkeeping();
+    board.reset_all();
+    time_known = 1'b0;
+    frozen_known = 1'b1;
+    frozen_now = 0;
+    enable_state = 1'b0;
+    enable_changed = cycle;
+    tick_div_cfg = 900;
+    cfg_host_base = '0;
+    cfg_bin_shift = 5'd14;
+    arms_sent = 0;
+    cancels_sent = 0;
+    bad_sent = 0;
+    on_time_seen = 0;
+    late_seen = 0;
+    slot_full_seen = 0;
+    bin_full_seen = 0;
+    calibrating = 1'b0;
+  endfunction
+
+  // Arm port
+  function automatic logic [63:0] filler();
+    int handle;
+    handle = ((filler_index & 4) != 0 ? 32'hff0 : 32'hfe0) | (filler_index & 3);
+    filler_index++;
+    return make_cancel(handle);
+  endfunction
+
+  always @(posedge clk) begin
+    if (arm_valid && arm_ready && rst_n) begin
+      on_accept(arm_data);
+      if (commands.size() > 0) begin
+        void'(commands.pop_front());
+      end
+    end
+    if (commands.size() == 0 && generator_on && rst_n) begin
+      workload_offer();
+    end
+    if (commands.size() == 0 && pad_on && pad_pending > 0) begin
+      commands.push_back(filler());
+      pad_pending--;
+    end
+    if (commands.size() > 0) begin
+      arm_valid <= 1'b1;
+      arm_data <= commands[0];
+    end else begin
+      arm_valid <= 1'b0;
+    end
+  end
+
+  function automatic void on_accept(input logic [63:0] command);
+    int handle;
+    logic [1:0] op;
+    logic [1:0] timer_type;
+    handle = int'(cmd_handle(command));
+    op = cmd_op(command);
+    timer_type = cmd_type(command);
+    if (cycle >= count_from && cycle < count_to) begin
+      counted_commands++;
+    end
+    if ((op == OP_ARM || op == OP_CANCEL) && !timer_type[1]) begin
+      if (op == OP_ARM) begin
+        arms_sent++;
+      end else begin
+        cancels_sent++;
+      end
+      last_accept[handle] = cycle;
+    end else begin
+      bad_sent++;
+    end
+    if (!is_filler_handle(handle)) begin
+      pad_pending = 3;
+    end
+    if (calibrating && is_calibration_handle(handle)) begin
+      calibration_accept(command);
+    end
+    if (board_on) begin
+      board.on_accept(cycle, command);
+    end
+    if (port_kill_state == 2 && handle == port_kill_handle) begin
+      port_kill_state = 3;
+    end
+  endfunction
+
+  // Expiry port
+  always @(posedge clk) begin
+    board.on_cycle(cycle, exp_ready);
+    if (exp_valid && exp_ready && rst_n) begin
+      on_record(exp_data);
+    end
+    if (port_kill_state == 1 && exp_valid && !exp_ready && rst_n && int'(rec_handle(exp_data)) == port_kill_handle) begin
+      commands.push_back(port_kill_command);
+      port_kill_state = 2;
+    end
+    exp_ready <= next_exp_ready();
+  end
+
+  // While a record of the kill handle is awaited, other records at the port are taken one
+  // at a time with a single cycle of exp_ready, so that the awaited one stops at the port
+  function automatic logic next_exp_ready();
+    if (port_kill_state == 1) begin
+      return exp_valid && !exp_ready && int'(rec_handle(exp_data)) != port_kill_handle;
+    end
+    if (port_kill_state == 2) begin
+      return 1'b0;
+    end
+    if (cycle < exp_low_until) begin
+      return 1'b0;
+    end
+    if (exp_burst_left > 0) begin
+      exp_burst_left--;
+      return 1'b0;
+    end
+    if (exp_random_percent > 0 && int'(random() % 100) < exp_random_percent) begin
+      exp_burst_left = random_range(0, 2);
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void on_record(input logic [63:0] record);
+    int handle;
+    handle = int'(rec_handle(record));
+    last_leave[handle] = cycle;
+    last_record[handle] = record;
+    leaves[handle]++;
+    case (rec_status(record))
+      ST_ON_TIME: on_time_seen++;
+      ST_LATE: late_seen++;
+      ST_SLOT_FULL: slot_full_seen++;
+      default: bin_full_seen++;
+    endcase
+    if (calibrating && is_calibration_handle(handle)) begin
+      calibration_record(record);
+    end else if (case_mode) begin
+      case_record(record);
+    end else if (board_on) begin
+      board.on_record(cycle, record);
+    end else begin
+      fault($sformatf("record %h with no timer armed", record));
+    end
+  endfunction
+
+  // Lost records of a batch answered with an error
+  always @(posedge clk) begin
+    if (host_error_seen && host_error_is_read) begin
+      $display("NOTE cycle %0d: read of %h answered with SLVERR", cycle, host_error_addr);
+      for (int index = 0; index < 8; index++) begin
+        board.mark_lost(host_error_data[64*index +: 64]);
+      end
+    end
+  end
+
+  // Register port
+  logic   lite_busy = 1'b0;
+  longint lite_issued = 0;
+  longint lite_answered = 0;
+  int     lite_writes_open = 0;
+  int     lite_reads_open = 0;
+  logic   lite_held_b = 1'b0;
+  logic   lite_held_r = 1'b0;
+  logic [1:0]  lite_last_bresp;
+  logic [1:0]  lite_last_rresp;
+  logic [31:0] lite_last_rdata;
+  int     lite_core_reset_edges = 0;
+
+  always @(posedge lite_clk) begin
+    lite_core_reset_edges <= rst_n ? 0 : lite_core_reset_edges + 1;
+    if (!lite_rst_n) begin
+      lite_reset_edges <= lite_reset_edges + 1;
+      lite_writes_open <= 0;
+      lite_reads_open <= 0;
+      lite_held_b <= 1'b0;
+      lite_held_r <= 1'b0;
+      if (lite_reset_edges >= 1 && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid)) begin
+        fault($sformatf("register port active in lite reset (awready %b wready %b arready %b bvalid %b rvalid %b)",
+                        s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
+      end
+    end else begin
+      lite_reset_edges <= 0;
+      if (lite_held_b && !(s_axil_bvalid && s_axil_bresp == lite_last_bresp)) begin
+        fault("write response changed or dropped before bready");
+      end
+      if (lite_held_r && !(s_axil_rvalid && s_axil_rresp == lite_last_rresp && s_axil_rdata == lite_last_rdata)) begin
+        fault("read response changed or dropped before rready");
+      end
+      lite_held_b <= s_axil_bvalid && !s_axil_bready;
+      lite_held_r <= s_axil_rvalid && !s_axil_rready;
+      lite_last_bresp <= s_axil_bresp;
+      lite_last_rresp <= s_axil_rresp;
+      lite_last_rdata <= s_axil_rdata;
+      if (s_axil_bvalid && s_axil_bready && lite_writes_open == 0) begin
+        fault("write response with no write open");
+      end
+      if (s_axil_rvalid && s_axil_rready && lite_reads_open == 0) begin
+        fault("read response with no read open");
+      end
+      if ((s_axil_bvalid && s_axil_bresp != OKAY && s_axil_bresp != SLVERR) ||
+          (s_axil_rvalid && s_axil_rresp != OKAY && s_axil_rresp != SLVERR)) begin
+        fault("register response neither OKAY nor SLVERR");
+      end
+      if (lite_core_reset_edges >= 3 && ((s_axil_awvalid && s_axil_awready) || (s_axil_arvalid && s_axil_arready))) begin
+        fault("register port took a request while the core is in reset");
+      end
+      lite_writes_open <= lite_writes_open + int'(s_axil_awvalid && s_axil_awready) - int'(s_axil_bvalid && s_axil_bready);
+      lite_reads_open <= lite_reads_open + int'(s_axil_arvalid && s_axil_arready) - int'(s_axil_rvalid && s_axil_rready);
+    end
+  end
+
+  // Every input of the slice is driven from a clocked block. Verilator commits the
+  // nonblocking assignments of a suspended task before the design's clocked blocks run,
+  // so a task that drove the port at an edge would race the slice. Tasks post requests.
+
+  // Resets, released on an edge of both clocks
+  int core_reset_asked = 0;
+  int core_reset_served = 0;
+  int core_release_asked = 0;
+  int core_release_served = 0;
+  int lite_reset_asked = 0;
+  int lite_reset_served = 0;
+  int lite_release_asked = 0;
+  int lite_release_served = 0;
+
+  always @(posedge clk) begin
+    if (core_reset_asked != core_reset_served) begin
+      rst_n <= 1'b0;
+      core_reset_served <= core_reset_asked;
+    end else if (core_release_asked != core_release_served && lite_clk) begin
+      rst_n <= 1'b1;
+      core_release_served <= core_release_asked;
+    end
+  end
+
+  // Register port master. reset_after is 0 for none, 1 for a core reset and 2 for a lite
+  // reset, at the edge that completes the request. answered stays 0 when a lite reset
+  // dropped the access.
+  int          lite_asked = 0;
+  int          lite_served = 0;
+  int          lite_replied = 0;
+  logic        lite_request_write;
+  logic [11:0] lite_request_addr;
+  logic [31:0] lite_request_data;
+  logic [3:0]  lite_request_strb;
+  int          lite_request_reset;
+  logic [31:0] lite_reply_data;
+  logic [1:0]  lite_reply_resp;
+  logic        lite_reply_answered;
+  int          lite_phase = 0;
+  logic        lite_address_done;
+  logic        lite_data_done;
+  int          lite_waited;
+  logic        lite_clean;
+  longint      lite_address_cycle = 0;
+  longint      lite_released = 0;
+
+  task automatic lite_access(input logic write, input logic [11:0] addr, input logic [31:0] data,
+                             input logic [3:0] strb, input int reset_after,
+                             output logic [31:0] rdata, output logic [1:0] resp, output logic answered);
+    int ticket;
+    while (lite_busy) begin
+      @(posedge clk);
+    end
+    lite_busy = 1'b1;
+    lite_request_write = write;
+    lite_request_addr = addr;
+    lite_request_data = data;
+    lite_request_strb = strb;
+    lite_request_reset = reset_after;
+    lite_asked++;
+    ticket = lite_asked;
+    wait (lite_replied == ticket);
+    rdata = lite_reply_data;
+    resp = lite_reply_resp;
+    answered = lite_reply_answered;
+    lite_busy = 1'b0;
+  endtask
+
+  // With bready and rready held high, an access away from any reset completes within 16
+  // lite_clk cycles, and a read answered SLVERR returns 0
+  function automatic void lite_finish(input logic answered);
+    lite_reply_answered = answered;
+    lite_answered = cycle;
+    lite_phase = 0;
+    lite_replied = lite_served;
+    if (answered && lite_clean && rst_n && cycle - lite_issued > 32) begin
+      fault($sformatf("register access to %h took %0d lite_clk cycles", lite_request_addr, (cycle - lite_issued) / 2));
+    end
+    if (answered && !lite_request_write && lite_reply_resp == SLVERR && lite_reply_data != 32'h0) begin
+      fault($sformatf("read of %h answered SLVERR with data %h", lite_request_addr, lite_reply_data));
+    end
+  endfunction
+
+  always @(posedge lite_clk) begin
+    logic in_reset_after_edge;
+    in_reset_after_edge = !lite_rst_n;
+    if (lite_reset_asked != lite_reset_served) begin
+      lite_rst_n <= 1'b0;
+      lite_reset_served <= lite_reset_asked;
+      in_reset_after_edge = 1'b1;
+    end else if (lite_release_asked != lite_release_served) begin
+      lite_rst_n <= 1'b1;
+      lite_release_served <= lite_release_asked;
+      in_reset_after_edge = 1'b0;
+      lite_released = cycle;
+    end
+    if (!rst_n) begin
+      lite_clean = 1'b0;
+    end
+
+    case (lite_phase)
+      0: begin
+        if (lite_asked != lite_served && !in_reset_after_edge) begin
+          lite_served = lite_served + 1;
+          lite_issued = cycle;
+          lite_reply_data = '0;
+          lite_reply_resp = 2'b11;
+          lite_address_done = 1'b0;
+          lite_data_done = !lite_request_write;
+          lite_waited = 0;
+          lite_clean = rst_n && cycle > reset_released + 16 && cycle > lite_released + 16;
+          if (lite_request_write) begin
+            s_axil_awaddr <= lite_request_addr;
+            s_axil_awvalid <= 1'b1;
+            s_axil_wdata <= lite_request_data;
+            s_axil_wstrb <= lite_request_strb;
+            s_axil_wvalid <= 1'b1;
+            s_axil_bready <= 1'b1;
+          end else begin
+            s_axil_araddr <= lite_request_addr;
+            s_axil_arvalid <= 1'b1;
+            s_axil_rready <= 1'b1;
+          end
+          lite_phase = 1;
+        end
+      end
+      1: begin
+        if (!lite_rst_n) begin
+          s_axil_awvalid <= 1'b0;
+          s_axil_wvalid <= 1'b0;
+          s_axil_arvalid <= 1'b0;
+          s_axil_bready <= 1'b0;
+          s_axil_rready <= 1'b0;
+          lite_finish(1'b0);
+        end else begin
+          if (lite_request_write) begin
+            if (s_axil_awvalid && s_axil_awready) begin
+              lite_address_done = 1'b1;
+              s_axil_awvalid <= 1'b0;
+            end
+            if (s_axil_wvalid && s_axil_wready) begin
+              lite_data_done = 1'b1;
+              s_axil_wvalid <= 1'b0;
+            end
+          end else if (s_axil_arvalid && s_axil_arready) begin
+            lite_address_done = 1'b1;
+            s_axil_arvalid <= 1'b0;
+          end
+          lite_waited++;
+          if (lite_address_done && lite_data_done) begin
+            lite_address_cycle = cycle;
+            if (lite_request_reset == 1) begin
+              core_reset_asked++;
+            end else if (lite_request_reset == 2) begin
+              lite_rst_n <= 1'b0;
+            end
+            lite_waited = 0;
+            lite_phase = 2;
+          end else if (lite_waited > LITE_TIMEOUT) begin
+            fault($sformatf("register %s of %h not accepted", lite_request_write ? "write" : "read", lite_request_addr));
+            s_axil_awvalid <= 1'b0;
+            s_axil_wvalid <= 1'b0;
+            s_axil_arvalid <= 1'b0;
+            s_axil_bready <= 1'b0;
+            s_axil_rready <= 1'b0;
+            lite_finish(1'b0);
+          end
+        end
+      end
+      default: begin
+        lite_waited++;
+        if (!lite_rst_n) begin
+          s_axil_bready <= 1'b0;
+          s_axil_rready <= 1'b0;
+          lite_finish(1'b0);
+        end else if (lite_request_write && s_axil_bvalid && s_axil_bready) begin
+          lite_reply_resp = s_axil_bresp;
+          s_axil_bready <= 1'b0;
+          lite_finish(1'b1);
+        end else if (!lite_request_write && s_axil_rvalid && s_axil_rready) begin
+          lite_reply_resp = s_axil_rresp;
+          lite_reply_data = s_axil_rdata;
+          s_axil_rready <= 1'b0;
+          lite_finish(1'b1);
+        end else if (lite_waited > LITE_TIMEOUT) begin
+          fault($sformatf("no response to the register %s of %h", lite_request_write ? "write" : "read", lite_request_addr));
+          s_axil_bready <= 1'b0;
+          s_axil_rready <= 1'b0;
+          lite_finish(1'b0);
+        end
+      end
+    endcase
+  end
+
+  // Bench knowledge of the registers follows every accepted write
+  function automatic void note_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb);
+    case (addr)
+      CTRL: begin
+        if (strb[0] && !data[0] && enable_state) begin
+          frozen_known = time_known;
+          frozen_now = time_known ? now_at(cycle) : 0;
+          enable_state = 1'b0;
+          enable_changed = cycle;
+          time_known = 1'b0;
+          board.time_known = 1'b0;
+        end
+      end
+      TICK_DIV: begin
+        if (strb[0]) begin
+          tick_div_cfg[7:0] = data[7:0];
+        end
+        if (strb[1]) begin
+          tick_div_cfg[15:8] = data[15:8];
+        end
+      end
+      BIN_SHIFT: begin
+        if (strb[0]) begin
+          cfg_bin_shift = data[4:0];
+        end
+      end
+      HOST_BASE_LO: begin
+        for (int lane = 0; lane < 4; lane++) begin
+          if (strb[lane]) begin
+            cfg_host_base[8*lane +: 8] = data[8*lane +: 8];
+          end
+        end
+        cfg_host_base[5:0] = 6'd0;
+      end
+      HOST_BASE_HI: begin
+        for (int lane = 0; lane < 4; lane++) begin
+          if (strb[lane]) begin
+            cfg_host_base[32 + 8*lane +: 8] = data[8*lane +: 8];
+          end
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data, input logic [1:0] expected = OKAY,
+                           input logic [3:0] strb = 4'hf);
+    logic [31:0] unused;
+    logic [1:0] resp;
+    logic answered;
+    if (addr == CTRL && strb[0] && data[0]) begin
+      enable_state = 1'b1;
+      enable_changed = cycle;
+    end
+    lite_access(1'b1, addr, data, strb, 0, unused, resp, answered);
+    if (!answered) begin
+      return;
+    end
+    if (resp != expected) begin
+      fault($sformatf("write of %h to register %h answered %0d, expected %0d", data, addr, resp, expected));
+    end
+    if (resp == OKAY) begin
+      note_write(addr, data, strb);
+    end else if (addr == CTRL && strb[0] && data[0]) begin
+      enable_state = 1'b0;
+      enable_changed = cycle;
+    end
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data, input logic [1:0] expected = OKAY);
+    logic [1:0] resp;
+    logic answered;
+    lite_access(1'b0, addr, '0, 4'h0, 0, data, resp, answered);
+    if (answered && resp != expected) begin
+      fault($sformatf("read of register %h answered %0d, expected %0d", addr, resp, expected));
+    end
+  endtask
+
+  task automatic reg_check(input logic [11:0] addr, input logic [31:0] value, input logic [31:0] mask = 32'hffff_ffff);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) != (value & mask)) begin
+      fault($sformatf("register %h reads %h, expected %h under mask %h", addr, data, value, mask));
+    end
+  endtask
+
+  // Counter registers move while records leave, so a read is held to the counts
+  // seen when it was issued and when it was answered
+  task automatic counter_check(input logic [11:0] addr, input string name, ref int seen, input int slack = 0);
+    logic [31:0] data;
+    int first;
+    first = seen;
+    reg_read(addr, data);
+    if (int'(data) < first - slack || int'(data) > seen + slack) begin
+      fault($sformatf("%s reads %0d, the port showed %0d to %0d", name, data, first, seen));
+    end
+  endtask
+
+  // Time base
+  function automatic longint now_at(input longint at);
+    longint delta;
+    delta = at - phase_cycle;
+    if (delta >= 0) begin
+      return phase_now + delta / tick_div;
+    end
+    return phase_now - ((-delta + tick_div - 1) / tick_div);
+  endfunction
+
+  function automatic longint tick_at(input longint microsecond);
+    return phase_cycle + (microsecond - phase_now) * tick_div;
+  endfunction
+
+  task automatic wait_cycles(input longint count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_until_cycle(input longint target);
+    while (cycle < target) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_until_now(input longint microsecond, input longint offset = 0);
+    wait_until_cycle(tick_at(microsecond) + offset);
+  endtask
+
+  // The counter is sampled somewhere inside each read, so the change is put in the middle
+  // of the two reads that straddle it
+  task automatic sync_time();
+    logic [31:0] first;
+    logic [31:0] value;
+    longint previous_issue;
+    longint previous_answer;
+    longint start;
+    reg_read(NOW_LO, first);
+    previous_issue = lite_issued;
+    previous_answer = lite_answered;
+    start = cycle;
+    forever begin
+      reg_read(NOW_LO, value);
+      if (value != first) begin
+        if (value != first + 1) begin
+          fault($sformatf("NOW_LO stepped from %0d to %0d", first, value));
+        end
+        tick_div = tick_div_cfg;
+        phase_now = longint'(value);
+        phase_cycle = (previous_issue + previous_answer + lite_issued + lite_answered) / 4;
+        time_known = 1'b1;
+        break;
+      end
+      previous_issue = lite_issued;
+      previous_answer = lite_answered;
+      if (cycle > start + 3 * tick_div_cfg + 200) begin
+        fault($sformatf("NOW_LO stays at %0d with the slice enabled", first));
+        break;
+      end
+    end
+    reg_check(NOW_HI, 32'h0, 32'hff);
+  endtask
+
+  // Calibration: arms in consecutive cycles, each with its own slot, show the cycle at which
+  // the deadline of an accepted command moves on to the next microsecond
+  longint calibration_accepted [CALIBRATION_ARMS];
+  longint calibration_left [CALIBRATION_ARMS];
+  longint calibration_deadline [CALIBRATION_ARMS];
+  int     calibration_records = 0;
+
+  function automatic int calibration_index(input int handle);
+    return (handle >> 4) & 8'h3f;
+  endfunction
+
+  function automatic void calibration_accept(input logic [63:0] command);
+    int index;
+    index = calibration_index(int'(cmd_handle(command)));
+    if (index < CALIBRATION_ARMS) begin
+      calibration_accepted[index] = cycle;
+    end
+  endfunction
+
+  function automatic void calibration_record(input logic [63:0] record);
+    int index;
+    index = calibration_index(int'(rec_handle(record)));
+    if (index >= CALIBRATION_ARMS || calibration_left[index] >= 0) begin
+      fault($sformatf("unexpected calibration record %h", record));
+      return;
+    end
+    if (rec_status(record) != ST_ON_TIME || rec_type(record) != TYPE_RETRANSMIT || record[47:40] != 8'h00) begin
+      fault($sformatf("calibration record %h is not an on-time retransmission record", record));
+    end
+    calibration_left[index] = cycle;
+    calibration_deadline[index] = longint'(rec_deadline(record));
+    calibration_records++;
+  endfunction
+
+  task automatic calibrate();
+    longint start;
+    longint counted [CALIBRATION_ARMS];
+    int anchor;
+    longint coarse;
+    for (int index = 0; index < CALIBRATION_ARMS; index++) begin
+      calibration_left[index] = -1;
+      calibration_accepted[index] = -1;
+    end
+    calibration_records = 0;
+    calibrating = 1'b1;
+    for (int index = 0; index < CALIBRATION_ARMS; index++) begin
+      commands.push_back(make_arm(calibration_handle(index), TYPE_RETRANSMIT, 3 + index));
+    end
+    start = cycle;
+    while (calibration_records < CALIBRATION_ARMS && cycle < start + (CALIBRATION_ARMS + 12) * tick_div + 2000) begin
+      @(posedge clk);
+    end
+    calibrating = 1'b0;
+    if (calibration_records < CALIBRATION_ARMS) begin
+      fault($sformatf("only %0d of %0d calibration timers expired", calibration_records, CALIBRATION_ARMS));
+      return;
+    end
+
+    // The first step between two arms accepted in consecutive cycles is the phase
+    anchor = -1;
+    for (int index = 0; index < CALIBRATION_ARMS; index++) begin
+      counted[index] = calibration_deadline[index] - longint'(3 + index);
+      if (index > 0) begin
+        longint step;
+        step = counted[index] - counted[index - 1];
+        if (step < 0 || step > 1) begin
+          fault($sformatf("calibration arm %0d decoded at microsecond %0d after %0d", index, counted[index], counted[index - 1]));
+        end
+        if (step == 1 && (anchor < 0 || (calibration_accepted[anchor] != calibration_accepted[anchor - 1] + 1 &&
+            calibration_accepted[index] - calibration_accepted[index - 1] <
+            calibration_accepted[anchor] - calibration_accepted[anchor - 1]))) begin
+          anchor = index;
+        end
+      end
+    end
+    if (anchor < 0) begin
+      fault("no tick fell between the calibration arms");
+      return;
+    end
+    if (calibration_accepted[anchor] != calibration_accepted[anchor - 1] + 1) begin
+      $display("NOTE calibration: no tick between arms accepted back to back, phase known to %0d cycles",
+               calibration_accepted[anchor] - calibration_accepted[anchor - 1]);
+    end
+    coarse = now_at(calibration_accepted[anchor]);
+    phase_cycle = calibration_accepted[anchor];
+    phase_now = counted[anchor];
+    tick_div = tick_div_cfg;
+    time_known = 1'b1;
+    if (coarse < phase_now - 1 || coarse > phase_now + 1) begin
+      fault($sformatf("NOW_LO gave microsecond %0d where the deadlines give %0d", coarse, phase_now));
+    end
+
+    // Every arm follows one tick every TICK_DIV cycles and leaves in the microsecond after its deadline
+    for (int index = 0; index < CALIBRATION_ARMS; index++) begin
+      longint release_cycle;
+      release_cycle = index + 3 < CALIBRATION_ARMS ? calibration_accepted[index + 3] : calibration_accepted[index] + 8;
+      if (counted[index] < now_at(calibration_accepted[index]) || counted[index] > now_at(release_cycle)) begin
+        fault($sformatf("calibration arm %0d accepted at cycle %0d decoded at microsecond %0d, not %0d",
+                        index, calibration_accepted[index], counted[index], now_at(calibration_accepted[index])));
+      end
+      if (calibration_left[index] <= tick_at(calibration_deadline[index] + 1) ||
+          calibration_left[index] > tick_at(calibration_deadline[index] + 1) + board.latency) begin
+        fault($sformatf("calibration record %0d left at cycle %0d, its microsecond ended at %0d",
+                        index, calibration_left[index], tick_at(calibration_deadline[index] + 1)));
+      end
+    end
+    board.set_time(phase_cycle, phase_now, tick_div);
+    $display("NOTE cycle %0d: tick phase at cycle %0d for microsecond %0d, %0d cycles each",
+             cycle, phase_cycle, phase_now, tick_div);
+  endtask
+
+  // Resets and start-up
+  task automatic apply_reset(input logic core, input logic lite, input int hold);
+    if (core) begin
+      core_reset_asked++;
+    end
+    if (lite) begin
+      lite_reset_asked++;
+    end
+    while ((core && rst_n) || (lite && lite_rst_n)) begin
+      @(posedge clk);
+    end
+    repeat (hold) @(posedge clk);
+    if (core) begin
+      core_release_asked++;
+    end
+    if (lite) begin
+      lite_release_asked++;
+    end
+    while ((core && !rst_n) || (lite && !lite_rst_n)) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_table_clear();
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    forever begin
+      reg_read(STATUS, status);
+      if (status[0]) begin
+        break;
+      end
+      if (rst_n && lite_issued > reset_released + 300) begin
+        fault($sformatf("STATUS bit 0 still 0 at cycle %0d after the core reset ended", lite_issued - reset_released));
+        break;
+      end
+      if (cycle > start + 4 * TABLE_CLEAR_CYCLES + 400) begin
+        fault("STATUS never shows the handle table cleared");
+        break;
+      end
+    end
+  endtask
+
+  task automatic set_host(input int read_latency, input int write_latency, input logic reorder,
+                          input logic interleave, input int stall);
+    host_read_latency = 16'(read_latency);
+    host_write_latency = 16'(write_latency);
+    host_reorder = reorder;
+    host_interleave = interleave;
+    host_stall = 7'(stall);
+  endtask
+
+  int read_errors_asked = 0;
+  int read_errors_served = 0;
+  int write_errors_asked = 0;
+  int write_errors_served = 0;
+
+  always @(posedge clk) begin
+    host_read_error <= read_errors_asked != read_errors_served;
+    host_write_error <= write_errors_asked != write_errors_served;
+    read_errors_served <= read_errors_asked;
+    write_errors_served <= write_errors_asked;
+  end
+
+  task automatic pulse_read_error();
+    read_errors_asked++;
+  endtask
+
+  task automatic pulse_write_error();
+    write_errors_asked++;
+  endtask
+
+  task automatic configure_slice(input int divider, input int shift, input logic [63:0] base);
+    reg_write(TICK_DIV, 32'(divider));
+    reg_write(BIN_SHIFT, 32'(shift));
+    reg_write(HOST_BASE_LO, base[31:0]);
+    reg_write(HOST_BASE_HI, base[63:32]);
+    reg_check(TICK_DIV, 32'(divider), 32'hffff);
+    reg_check(BIN_SHIFT, 32'(shift), 32'h1f);
+    reg_check(HOST_BASE_LO, {base[31:6], 6'd0});
+    reg_check(HOST_BASE_HI, base[63:32]);
+  endtask
+
+  task automatic start_slice(input int divider, input int shift, input logic [63:0] base);
+    wait_table_clear();
+    configure_slice(divider, shift, base);
+    reg_write(CTRL, 32'h1);
+    sync_time();
+  endtask
+
+  task automatic wait_commands_sent(input longint limit);
+    longint start;
+    start = cycle;
+    while ((commands.size() > 0 || arm_valid) && cycle < start + limit) begin
+      @(posedge clk);
+    end
+    if (commands.size() > 0 || arm_valid) begin
+      fault($sformatf("%0d commands still waiting at the arm port", commands.size()));
+    end
+  endtask
+
+  task automatic send(input logic [63:0] command);
+    commands.push_back(command);
+  endtask
+
+  task automatic send_at(input longint at, input logic [63:0] command);
+    wait_until_cycle(at);
+    commands.push_back(command);
+  endtask
+
+  // Workload traffic. Each connection handle keeps its own retransmission timeout, always
+  // near, and is re-armed or cancelled at random. Far handles are armed once and then re-armed
+  // within their bin, as keepalives are. Shares are per mille of the commands offered.
+  int  workload_count = 0;
+  int  generator_percent = 100;
+  int  share_rearm = 600;
+  int  share_short = 20;
+  int  share_far = 30;
+  int  share_far_rearm = 30;
+  int  far_count [4];
+  int  recent_word [4][2];
+  int  retransmit_timeout [HANDLES];
+  int  recent_far [4][16];
+  int  recent_far_count [4];
+  int  fast_words = 8;
+  logic mixed_timeouts = 1'b0;
+
+  function automatic int fast_handle(input int bank);
+    int word;
+    word = random_range(0, fast_words - 1);
+    while (word == recent_word[bank][0] || word == recent_word[bank][1]) begin
+      word = random_range(0, fast_words - 1);
+    end
+    recent_word[bank][1] = recent_word[bank][0];
+    recent_word[bank][0] = word;
+    return (word << 4) | (random_range(0, 3) << 2) | bank;
+  endfunction
+
+  function automatic int far_handle(input int bank);
+    int index;
+    int handle;
+    index = far_count[bank] % 256;
+    far_count[bank]++;
+    handle = 32'h800 | ((index % 64) << 4) | ((index / 64) << 2) | bank;
+    recent_far[bank][recent_far_count[bank] % 16] = handle;
+    recent_far_count[bank]++;
+    return handle;
+  endfunction
+
+  // A re-arm gets a deadline away from the one it replaces, so that the two records differ
+  function automatic longint fresh_timeout(input int handle, input longint timeout);
+    longint deadline;
+    deadline = board.now_at(cycle) + timeout;
+    if (board.latest[handle].valid && board.latest[handle].arm &&
+        deadline >= board.latest[handle].earliest - 3 && deadline <= board.latest[handle].earliest + 3) begin
+      return timeout + 7;
+    end
+    return timeout;
+  endfunction
+
+  // A far re-arm keeps the window of the handle's live timer, so that only its entry changes
+  function automatic logic [63:0] far_rearm(input int bank, input logic [1:0] timer_type);
+    int handle;
+    longint now;
+    longint window;
+    longint deadline;
+    if (recent_far_count[bank] == 0) begin
+      return '0;
+    end
+    handle = recent_far[bank][random_range(0, recent_far_count[bank] < 16 ? recent_far_count[bank] - 1 : 15)];
+    now = board.now_at(cycle);
+    if (!board.latest[handle].valid || !board.latest[handle].arm || board.latest[handle].left) begin
+      return '0;
+    end
+    window = board.latest[handle].earliest >> 8;
+    if (window < (now >> 8) + 3) begin
+      return '0;
+    end
+    deadline = (window << 8) + longint'(random_range(0, 250));
+    if (deadline >= board.latest[handle].earliest - 3 && deadline <= board.latest[handle].earliest + 3) begin
+      deadline = deadline > (window << 8) + 125 ? deadline - 40 : deadline + 40;
+    end
+    return make_arm(handle, timer_type, deadline - now);
+  endfunction
+
+  function automatic void workload_offer();
+    int bank;
+    int roll;
+    int handle;
+    logic [1:0] timer_type;
+    logic [63:0] command;
+    if (int'(random() % 100) >= generator_percent) begin
+      return;
+    end
+    bank = workload_count % 4;
+    workload_count++;
+    roll = random_range(0, 999);
+    timer_type = random_range(0, 1) == 0 ? TYPE_RETRANSMIT : TYPE_KEEPALIVE;
+    command = '0;
+    if (roll < share_far_rearm) begin
+      command = far_rearm(bank, TYPE_KEEPALIVE);
+    end
+    if (command == '0 && roll < share_far_rearm + share_far) begin
+      handle = far_handle(bank);
+      command = make_arm(handle, TYPE_KEEPALIVE, fresh_timeout(handle, longint'(random_range(520, 760))));
+    end
+    if (command == '0) begin
+      handle = fast_handle(bank);
+      if (roll < share_far_rearm + share_far + share_short) begin
+        command = make_arm(handle, timer_type, fresh_timeout(handle, longint'(random_range(2, 40))));
+      end else if (roll < share_far_rearm + share_far + share_short + share_rearm) begin
+        // Mixed timeouts move handles between the tiers and bins at every re-arm
+        command = make_arm(handle, mixed_timeouts ? timer_type : TYPE_RETRANSMIT,
+                           fresh_timeout(handle, mixed_timeouts ? longint'(random_range(40, 450)) :
+                                                                 longint'(retransmit_timeout[handle] + random_range(0, 3))));
+      end else begin
+        command = make_cancel(handle);
+      end
+    end
+    commands.push_back(command);
+  endfunction
+
+  // Directed case files
+  logic [127:0] case_items [CASE_ITEMS];
+  logic [63:0]  case_expected [$];
+  longint       case_expected_time [$];
+  logic         case_expected_seen [$];
+
+  function automatic void case_record(input logic [63:0] record);
+    longint early;
+    longint late;
+    int wrong_time;
+    wrong_time = -1;
+    if (time_known) begin
+      early = now_at(cycle - 16);
+      late = now_at(cycle + 16);
+    end else if (frozen_known) begin
+      early = frozen_now;
+      late = frozen_now;
+    end else begin
+      early = -1;
+      late = -1;
+    end
+    for (int index = 0; index < case_expected.size(); index++) begin
+      if (!case_expected_seen[index] && case_expected[index] == record) begin
+        if (case_expected_time[index] == 64'hfff_ffff ||
+            (case_expected_time[index] >= early && case_expected_time[index] <= late)) begin
+          case_expected_seen[index] = 1'b1;
+          return;
+        end
+        wrong_time = index;
+      end
+    end
+    if (wrong_time >= 0) begin
+      fault($sformatf("record %h left in microsecond %0d to %0d, expected in %0d", record,
+                      early, late, case_expected_time[wrong_time]));
+    end else begin
+      fault($sformatf("record %h is not among the case's records", record));
+    end
+  endfunction
+
+  // Items of a microsecond the bench has already been in follow each other at once, as
+  // do all items while the counter holds
+  task automatic case_wait(input longint microsecond, input longint previous);
+    if (!time_known || !enable_state || microsecond == previous) begin
+      return;
+    end
+    wait_until_cycle(tick_at(microsecond) + tick_div / 2);
+  endtask
+
+  // Commands offered before enable stay offered, so the wait is bounded and quiet
+  task automatic case_settle();
+    longint start;
+    start = cycle;
+    while ((commands.size() > 0 || arm_valid) && cycle < start + 2 * tick_div_cfg + 64) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // A new TICK_DIV ends the microsecond in progress once its count reaches the new value
+  task automatic case_divider(input longint issued, input longint old_divider);
+    longint microsecond;
+    longint started;
+    microsecond = now_at(issued);
+    started = tick_at(microsecond);
+    if (started + tick_div_cfg > cycle + 2) begin
+      phase_cycle = started + tick_div_cfg;
+      phase_now = microsecond + 1;
+      tick_div = tick_div_cfg;
+    end else begin
+      sync_time();
+    end
+  endtask
+
+  task automatic case_item(input logic [127:0] item);
+    logic [3:0] kind;
+    logic [11:0] addr;
+    logic [1:0] resp;
+    kind = item[127:124];
+    addr = item[75:64];
+    resp = item[77:76];
+    case (kind)
+      4'd1: begin
+        commands.push_back(item[63:0]);
+        if (enable_state) begin
+          case_settle();
+        end
+      end
+      4'd2: begin
+        logic was_enabled;
+        longint issued;
+        longint old_divider;
+        was_enabled = enable_state;
+        issued = cycle;
+        old_divider = tick_div_cfg;
+        reg_write(addr, item[31:0], resp, item[35:32]);
+        if (resp == OKAY && addr == TICK_DIV && enable_state && time_known && tick_div_cfg != old_divider) begin
+          case_divider(issued, old_divider);
+        end
+        if (resp == OKAY && addr == CTRL && item[32] && item[0] && !was_enabled) begin
+          sync_time();
+        end
+      end
+      4'd3: begin
+        logic [31:0] data;
+        reg_read(addr, data, resp);
+        if ((data & item[63:32]) != (item[31:0] & item[63:32])) begin
+          fault($sformatf("case register %h reads %h, expected %h under mask %h", addr, data, item[31:0], item[63:32]));
+        end
+      end
+      4'd4: begin
+        exp_low_until = cycle + 1 + longint'(item[95:64]);
+      end
+      4'd6: begin
+        host_read_latency = item[79:64];
+        host_reorder = item[80];
+        host_interleave = item[80];
+        if (item[81]) begin
+          pulse_read_error();
+        end
+        if (item[82]) begin
+          pulse_write_error();
+        end
+      end
+      4'd7: begin
+        int hold;
+        hold = int'(item[95:80]) < 2 ? 2 : int'(item[95:80]);
+        if (!item[64]) begin
+          commands.delete();
+          apply_reset(1'b1, 1'b0, hold);
+        end else begin
+          apply_reset(1'b0, 1'b1, hold);
+        end
+      end
+      default: begin
+        fault($sformatf("case item of kind %0d", kind));
+      end
+    endcase
+  endtask
+
+  task automatic run_case(input string name);
+    string path;
+    int count;
+    logic divider_set;
+    logic enable_set;
+    logic first_stretch;
+    longint previous;
+    longint end_time;
+    path = {"tests/cases/", name, ".hex"};
+    for (int index = 0; index < CASE_ITEMS; index++) begin
+      case_items[index] = '0;
+    end
+    $readmemh(path, case_items);
+    count = 0;
+    while (count < CASE_ITEMS && case_items[count][127:124] != 4'd0) begin
+      count++;
+    end
+    if (count == 0 || count == CASE_ITEMS) begin
+      fault($sformatf("case file %s holds no items or no end", path));
+      return;
+    end
+    end_time = longint'(case_items[count][123:96]);
+
+    case_expected.delete();
+    case_expected_time.delete();
+    case_expected_seen.delete();
+    divider_set = 1'b0;
+    enable_set = 1'b0;
+    first_stretch = 1'b1;
+    for (int index = 0; index < count; index++) begin
+      logic [127:0] item;
+      item = case_items[index];
+      if (item[127:124] == 4'd5) begin
+        case_expected.push_back(item[63:0]);
+        case_expected_time.push_back(longint'(item[123:96]));
+        case_expected_seen.push_back(1'b0);
+      end else if (item[127:124] == 4'd7 && !item[64]) begin
+        first_stretch = 1'b0;
+      end else if (first_stretch && item[123:96] == 0 && item[127:124] == 4'd2 && item[75:64] == TICK_DIV) begin
+        divider_set = 1'b1;
+      end else if (first_stretch && item[123:96] == 0 && item[127:124] == 4'd2 && item[75:64] == CTRL && item[0]) begin
+        enable_set = 1'b1;
+      end
+    end
+    $display("NOTE case %s: %0d items, %0d records expected, ends at microsecond %0d", name, count,
+             case_expected.size(), end_time);
+
+    case_mode = 1'b1;
+    set_host(40, 20, 1'b0, 1'b0, 0);
+    if (!divider_set) begin
+      reg_write(TICK_DIV, 32'd100);
+    end
+    previous = -1;
+    for (int index = 0; index < count; index++) begin
+      logic [127:0] item;
+      longint at;
+      logic was_enabled;
+      item = case_items[index];
+      at = longint'(item[123:96]);
+      if (item[127:124] == 4'd5) begin
+        continue;
+      end
+      if (at != 0 && !enable_set && !enable_state) begin
+        reg_write(CTRL, 32'h1);
+        sync_time();
+        enable_set = 1'b1;
+      end
+      case_wait(at, previous);
+      was_enabled = enable_state && time_known;
+      case_item(item);
+      previous = (was_enabled && enable_state && time_known && item[127:124] != 4'd7) ? at : -1;
+      if (cycle_limit < cycle + 2000000) begin
+        cycle_limit = cycle + 2000000;
+      end
+    end
+    if (time_known && enable_state) begin
+      cycle_limit = tick_at(end_time) + 100000;
+      wait_until_cycle(tick_at(end_time));
+    end else begin
+      wait_cycles(400);
+    end
+    for (int index = 0; index < case_expected.size(); index++) begin
+      if (!case_expected_seen[index]) begin
+        fault($sformatf("record %h expected in microsecond %0d never left", case_expected[index], case_expected_time[index]));
+      end
+    end
+  endtask
+
+  // Runs
+
+  task automatic test_workload();
+    logic [31:0] refills_before;
+    logic [31:0] refills_after;
+    longint window_start;
+    longint window_end;
+    longint commands_in_window;
+    longint operations;
+    longint scaled;
+    set_host(60, 30, 1'b1, 1'b1, 10);
+    start_slice(16, 14, HOST_BASE);
+    calibrate();
+    board.configure(1'b0, 1'b0, 1'b1, 0);
+    board_on = 1'b1;
+    pad_on = 1'b1;
+    exp_random_percent = 2;
+    generator_on = 1'b1;
+    wait_cycles(1800);
+
+    // Fixed window in steady state, three window ticks with refills inside it. Both reads of
+    // REFILLS start two cycles into the window's ends, so they count over a window as long.
+    @(posedge lite_clk);
+    window_start = cycle;
+    window_end = window_start + 12000;
+    counted_commands = 0;
+    count_from = window_start;
+    count_to = window_end;
+    reg_read(REFILLS, refills_before);
+    wait_until_cycle(window_end);
+    commands_in_window = counted_commands;
+    reg_read(REFILLS, refills_after);
+    operations = commands_in_window + longint'(refills_after - refills_before);
+    scaled = operations * 10000 / (window_end - window_start);
+    $display("NOTE workload: %0d commands and %0d refill inserts in %0d cycles", commands_in_window,
+             refills_after - refills_before, window_end - window_start);
+    if (refills_after == refills_before) begin
+      fault("no refill insert in the measured window");
+    end
+    $display("FIGURE ops_per_cycle %0d.%04d", scaled / 10000, scaled % 10000);
+
+    wait_cycles(3200);
+    generator_on = 1'b0;
+    wait_cycles(800);
+    finish_checks();
+  endtask
+
+  task automatic test_full_slot();
+    int group [4];
+    longint target;
+    longint accepted [5];
+    set_host(40, 20, 1'b0, 1'b0, 0);
+    start_slice(16, 6, HOST_BASE);
+    calibrate();
+    board.configure(1'b0, 1'b1, 1'b1, 0);
+    board_on = 1'b1;
+    pad_on = 1'b1;
+
+    // Four arms into one slot from four banks, accepted back to back
+    group = '{12'h010, 12'h021, 12'h032, 12'h043};
+    target = now_at(cycle) + 24;
+    wait_until_now(target - 20, 3);
+    for (int index = 0; index < 4; index++) begin
+      send(make_arm(group[index], index[0] ? TYPE_KEEPALIVE : TYPE_RETRANSMIT, 20));
+    end
+    wait_commands_sent(64);
+    for (int index = 0; index < 4; index++) begin
+      accepted[index] = last_accept[group[index]];
+    end
+    for (int index = 1; index < 4; index++) begin
+      if (accepted[index] != accepted[index - 1] + 1) begin
+        fault($sformatf("arms into one slot were not accepted back to back (cycles %0d and %0d)", accepted[index - 1], accepted[index]));
+      end
+    end
+    wait_until_now(target + 5);
+    check_consecutive(group, target, "four banks");
+
+    // Four arms into one slot from one bank, four words
+    group = '{12'h100, 12'h110, 12'h120, 12'h130};
+    target = now_at(cycle) + 24;
+    wait_until_now(target - 20, 3);
+    for (int index = 0; index < 4; index++) begin
+      send(make_arm(group[index], TYPE_RETRANSMIT, 20));
+    end
+    wait_until_now(target + 5);
+    check_consecutive(group, target, "one bank");
+
+    // A fifth arm into a full slot
+    group = '{12'h204, 12'h215, 12'h226, 12'h237};
+    target = now_at(cycle) + 24;
+    wait_until_now(target - 20, 3);
+    for (int index = 0; index < 4; index++) begin
+      send(make_arm(group[index], TYPE_KEEPALIVE, 20));
+    end
+    send(make_arm(12'h248, TYPE_RETRANSMIT, 20));
+    wait_commands_sent(64);
+    wait_cycles(80);
+    // With nothing waiting, the slot-full record is on the port within 16 cycles of the accept
+    if (leaves[12'h248] != 1 || rec_status(last_record[12'h248]) != ST_SLOT_FULL) begin
+      fault("the fifth arm into a full slot did not come back at once as slot full");
+    end else if (last_leave[12'h248] > last_accept[12'h248] + 17) begin
+      fault($sformatf("the slot-full record left %0d cycles after its arm was accepted", last_leave[12'h248] - last_accept[12'h248]));
+    end
+    wait_until_now(target + 5);
+    check_consecutive(group, target, "full slot");
+    reg_check(SLOT_FULL, 32'd1);
+
+    // Bin of eight records: the ninth and tenth far arms overflow, a re-arm in the bin does not
+    target = (now_at(cycle) >> 8) + 2;
+    for (int index = 0; index < 10; index++) begin
+      send(make_arm(12'h900 + (index << 4) + (index & 3), TYPE_KEEPALIVE,
+                    (target << 8) + 40 + index * 9 - now_at(cycle)));
+    end
+    wait_commands_sent(64);
+    wait_cycles(120);
+    for (int index = 0; index < 10; index++) begin
+      int handle;
+      handle = 12'h900 + (index << 4) + (index & 3);
+      if (index < 8 && leaves[handle] != 0) begin
+        fault($sformatf("far arm %0d into a bin with room came back at once", index));
+      end
+      if (index >= 8 && (leaves[handle] != 1 || rec_status(last_record[handle]) != ST_BIN_FULL)) begin
+        fault($sformatf("far arm %0d into a full bin did not come back as bin full", index));
+      end
+    end
+    send(make_arm(12'h910 + 1, TYPE_RETRANSMIT, (target << 8) + 200 - now_at(cycle)));
+    wait_commands_sent(64);
+    wait_cycles(120);
+    if (leaves[12'h911] != 0) begin
+      fault("a re-arm within its own bin came back although it adds no record");
+    end
+    reg_check(BIN_FULL, 32'd2);
+    cycle_limit = tick_at((target << 8) + 256) + 20000;
+    wait_until_now((target << 8) + 204);
+    for (int index = 0; index < 8; index++) begin
+      int handle;
+      handle = 12'h900 + (index << 4) + (index & 3);
+      if (leaves[handle] != 1) begin
+        fault($sformatf("far timer %h did not come back from host memory", handle));
+      end
+    end
+    reg_check(REFILLS, 32'd8);
+    finish_checks();
+  endtask
+
+  task automatic check_consecutive(input int group [4], input longint target, input string what);
+    for (int index = 0; index < 4; index++) begin
+      if (leaves[group[index]] == 0 || rec_deadline(last_record[group[index]]) != 40'(target)) begin
+        fault($sformatf("%s: timer %h due at %0d did not expire", what, group[index], target));
+        return;
+      end
+    end
+    for (int index = 0; index < 4; index++) begin
+      for (int other = 0; other < 4; other++) begin
+        if (last_leave[group[other]] > last_leave[group[index]] + 3) begin
+          fault($sformatf("%s: the slot took more than four cycles to leave (cycles %0d and %0d)",
+                          what, last_leave[group[index]], last_leave[group[other]]));
+          return;
+        end
+        if (other != index && last_leave[group[other]] == last_leave[group[index]]) begin
+          fault($sformatf("%s: two records left in one cycle", what));
+          return;
+        end
+      end
+    end
+  endtask
+
+  task automatic test_order_rule();
+    int first [12];
+    longint target;
+    logic [31:0] dropped_before;
+    logic [31:0] dropped_after;
+    logic [31:0] value;
+    set_host(40, 20, 1'b0, 1'b0, 0);
+    start_slice(16, 14, HOST_BASE);
+    calibrate();
+    board.configure(1'b0, 1'b0, 1'b1, 0);
+    board_on = 1'b1;
+    pad_on = 1'b1;
+
+    // Commands for records held in the output queue
+    reg_read(DROPPED, dropped_before);
+    target = now_at(cycle) + 30;
+    wait_until_now(target - 26, 1);
+    for (int index = 0; index < 12; index++) begin
+      first[index] = 12'h300 + (index << 4) + (index & 3);
+      send(make_arm(first[index], TYPE_RETRANSMIT, 26 + index / 4));
+    end
+    wait_commands_sent(64);
+    exp_low_until = tick_at(target + 7);
+    wait_until_now(target + 5);
+    send(make_cancel(first[0]));
+    send(make_cancel(first[1]));
+    send(make_arm(first[2], TYPE_KEEPALIVE, 40));
+    send(make_arm(first[3], TYPE_RETRANSMIT, 41));
+    send(make_cancel(first[11]));
+    wait_commands_sent(64);
+    wait_until_now(target + 20);
+    reg_read(DROPPED, dropped_after);
+    if (dropped_after - dropped_before < 4 || dropped_after - dropped_before > 5) begin
+      fault($sformatf("DROPPED rose by %0d for four queued records overtaken", dropped_after - dropped_before));
+    end
+    for (int index = 4; index < 11; index++) begin
+      if (leaves[first[index]] != 1) begin
+        fault($sformatf("queued timer %h left %0d times", first[index], leaves[first[index]]));
+      end
+    end
+
+    // A command accepted while its record waits at the port
+    for (int round = 0; round < 2; round++) begin
+      int handle;
+      handle = 12'h440 + round;
+      target = now_at(cycle) + 6;
+      send(make_arm(handle, TYPE_RETRANSMIT, 6));
+      wait_commands_sent(64);
+      port_kill_handle = handle;
+      port_kill_command = round == 0 ? make_cancel(handle) : make_arm(handle, TYPE_KEEPALIVE, 12);
+      port_kill_state = 1;
+      wait_until_now(target + 4);
+      if (port_kill_state != 3) begin
+        fault($sformatf("record of handle %h never waited at the port", handle));
+      end
+      port_kill_state = 0;
+      wait_until_now(target + 18);
+      if (leaves[handle] != round) begin
+        fault($sformatf("handle %h left %0d times after a command met its record at the port", handle, leaves[handle]));
+      end
+    end
+
+    // Cancels and re-arms at every cycle offset around the tick that makes a timer due
+    for (int offset = -6; offset <= 26; offset += 2) begin
+      for (int rearm = 0; rearm < 2; rearm++) begin
+        int handle;
+        handle = 12'h500 + (((offset + 6) / 2) << 4) + (rearm << 2) + ((offset / 2 + rearm) & 3);
+        target = now_at(cycle) + 3;
+        wait_until_now(target - 2, 4);
+        send(make_arm(handle, TYPE_RETRANSMIT, 2));
+        send_at(tick_at(target + 1) + offset, rearm ? make_arm(handle, TYPE_KEEPALIVE, 9) : make_cancel(handle));
+        wait_cycles(24);
+      end
+    end
+    wait_cycles(20 * tick_div);
+
+    // Slot-full records with a command right behind them
+    reg_read(DROPPED, dropped_before);
+    target = now_at(cycle) + 30;
+    wait_until_now(target - 26, 1);
+    for (int index = 0; index < 4; index++) begin
+      send(make_arm(12'h600 + (index << 4) + index, TYPE_RETRANSMIT, 26));
+    end
+    send(make_arm(12'h6a0, TYPE_RETRANSMIT, 26));
+    send(make_arm(12'h6b1, TYPE_RETRANSMIT, 26));
+    send(make_cancel(12'h6a0));
+    send(make_arm(12'h6b1, TYPE_KEEPALIVE, 33));
+    wait_commands_sent(64);
+    wait_until_now(target + 8);
+    reg_read(DROPPED, dropped_after);
+    if (dropped_after - dropped_before != 2) begin
+      fault($sformatf("DROPPED rose by %0d for two slot-full records overtaken at once", dropped_after - dropped_before));
+    end
+    reg_check(SLOT_FULL, 32'd2);
+    wait_cycles(20 * tick_div);
+    finish_checks();
+  endtask
+
+  task automatic test_far_slow_host();
+    longint boundary [6];
+    logic [31:0] status;
+    set_host(1200, 200, 1'b1, 1'b1, 20);
+    start_slice(16, 12, HOST_BASE);
+    calibrate();
+    board.configure(1'b1, 1'b0, 1'b1, 8000);
+    board_on = 1'b1;
+    pad_on = 1'b1;
+    for (int window = 0; window < 6; window++) begin
+      boundary[window] = tick_at(256 * window);
+    end
+    share_far = 200;
+    share_far_rearm = 50;
+    share_short = 30;
+    share_rearm = 400;
+    generator_percent = 25;
+    generator_on = 1'b1;
+    cycle_limit = boundary[5] + 12000;
+
+    // One read answered with SLVERR during the refill of bin 2
+    wait_until_cycle(boundary[1] + 40);
+    pulse_read_error();
+
+    // exp_ready low from early in window 1 and across the ticks into windows 2 and 3. The
+    // scanner stops near microsecond 300, so the refill of window 3 must wait for slots that
+    // are not yet scanned, and its earliest records come back late.
+    wait_until_now(300);
+    generator_on = 1'b0;
+    exp_low_until = boundary[3] + 600;
+    wait_until_cycle(boundary[3] + 300);
+    reg_read(STATUS, status);
+    if (!status[2]) begin
+      fault("STATUS does not show the prefetch behind while its refill is held up");
+    end
+    wait_until_cycle(boundary[5] + 6000);
+    if (board.lost_marked == 0) begin
+      fault("the read answered with SLVERR held no live record");
+    end
+    if (board.late == 0) begin
+      fault("no refill came back late although exp_ready was held low across two window ticks");
+    end
+    reg_check(DMA_ERRORS, 32'd1);
+    reg_check(STATUS, 32'h2, 32'h2);
+    reg_write(STATUS, 32'h2);
+    reg_check(STATUS, 32'h0, 32'h2);
+    finish_checks();
+    $display("NOTE far: %0d on time, %0d late, %0d lost with the failed batch", board.on_time, board.late, board.lost_timers);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] value;
+    logic [31:0] arms_before;
+    logic [1:0] resp;
+    logic answered;
+    int started;
+    logic write_done;
+    logic [1:0] write_resp;
+    logic read_done;
+    logic [1:0] read_resp;
+    logic [31:0] read_value;
+    set_host(400, 40, 1'b1, 1'b0, 0);
+    start_slice(16, 12, HOST_BASE);
+    calibrate();
+    board.configure(1'b0, 1'b0, 1'b1, 0);
+    board_on = 1'b1;
+    pad_on = 1'b1;
+    share_far = 60;
+    generator_percent = 60;
+
+    // Traffic, reserved commands and far batches, then a core reset with bursts in flight
+    send({2'b11, 2'b00, 12'h123, 48'h0});
+    send({OP_ARM, 2'b10, 12'h124, 48'h10});
+    for (int index = 0; index < 16; index++) begin
+      send(make_arm(12'h800 + (index << 4) + (index & 3), TYPE_RETRANSMIT, 600 - now_at(cycle) + index));
+    end
+    wait_commands_sent(2000);
+    reg_check(BAD_CMDS, 32'd2);
+    generator_on = 1'b1;
+    wait_until_now(257, 20);
+    for (int index = 0; index < 8; index++) begin
+      send(make_arm(12'h880 + (index << 4) + (index & 3), TYPE_KEEPALIVE, 800 - now_at(cycle) + index));
+    end
+    host_stall = 7'd90;
+    started = 0;
+    while (!(axi_reads_open > 0 && axi_write_beats < 4 * axi_write_bursts && axi_write_beats % 4 != 0) && started < 3000) begin
+      @(posedge clk);
+      started++;
+    end
+    if (started >= 3000) begin
+      fault("no point with a read open and a write burst half sent");
+    end
+    $display("NOTE cycle %0d: core reset with %0d reads open and a write at beat %0d", cycle, axi_reads_open, axi_write_beats % 4);
+    generator_on = 1'b0;
+    while (commands.size() > 1) begin
+      void'(commands.pop_back());
+    end
+
+    // A register write in flight when the core reset asserts gets SLVERR
+    write_done = 1'b0;
+    fork
+      begin
+        logic [31:0] unused;
+        logic write_answered;
+        lite_access(1'b1, TICK_DIV, 32'h0123, 4'hf, 1, unused, write_resp, write_answered);
+        write_done = 1'b1;
+      end
+    join_none
+    while (rst_n) begin
+      @(posedge clk);
+    end
+    board_on = 1'b0;
+    pad_on = 1'b0;
+    commands.delete();
+    while (!write_done && core_reset_edges < 400) begin
+      @(posedge clk);
+    end
+    if (!write_done) begin
+      fault("the register write in flight at the core reset got no response in reset");
+    end else if (write_resp != SLVERR) begin
+      fault($sformatf("the register write in flight at the core reset answered %0d, not SLVERR", write_resp));
+    end
+
+    // A read and an arm offered in reset are taken only after it, the arm only once the table is clear
+    read_done = 1'b0;
+    fork
+      begin
+        logic read_answered;
+        lite_access(1'b0, STATUS, '0, 4'h0, 0, read_value, read_resp, read_answered);
+        read_done = 1'b1;
+      end
+    join_none
+    commands.push_back(make_arm(12'h0a4, TYPE_RETRANSMIT, 400));
+    wait_cycles(24);
+    core_release_asked++;
+    while (!rst_n) begin
+      @(posedge clk);
+    end
+    started = 0;
+    while (!read_done && started < 800) begin
+      @(posedge clk);
+      started++;
+    end
+    if (!read_done) begin
+      fault("the read offered in core reset got no response after it");
+    end else if (read_resp != OKAY || read_value[0]) begin
+      fault($sformatf("STATUS read at the end of the core reset answered %0d with %h", read_resp, read_value));
+    end else if (lite_address_cycle > reset_released + 8) begin
+      fault($sformatf("the register port took its first access %0d cycles after the core reset ended", lite_address_cycle - reset_released));
+    end
+    axi.check_settled();
+    if (axi_reads_open != 0 || axi_writes_open != 0) begin
+      fault("AXI4 bursts outlived the core reset");
+    end
+
+    // Registers after a core reset, and the rules while enabled
+    reg_write(CTRL, 32'h1);
+    reg_check(CTRL, 32'h1);
+    reg_check(TICK_DIV, 32'd900, 32'hffff);
+    reg_check(BIN_SHIFT, 32'd14, 32'h1f);
+    reg_check(HOST_BASE_LO, 32'h0);
+    reg_check(HOST_BASE_HI, 32'h0);
+    reg_check(STATUS, 32'h0, 32'h2);
+    for (logic [11:0] addr = ARMS; addr <= BAD_CMDS; addr += 4) begin
+      if (addr != ARMS) begin
+        reg_check(addr, 32'h0);
+      end
+    end
+    reg_write(HOST_BASE_LO, 32'h0000_4000, SLVERR);
+    reg_write(BIN_SHIFT, 32'd10, SLVERR);
+    reg_check(HOST_BASE_LO, 32'h0);
+    reg_check(BIN_SHIFT, 32'd14, 32'h1f);
+    wait_table_clear();
+    wait_commands_sent(400);
+    reg_check(ARMS, 32'd1);
+    reg_write(CTRL, 32'h0);
+    reg_check(NOW_HI, 32'h0, 32'hff);
+
+    // Register rules while disabled
+    reg_write(TICK_DIV, 32'd15, SLVERR);
+    reg_check(TICK_DIV, 32'd900, 32'hffff);
+    reg_write(TICK_DIV, 32'h0000_1111, OKAY, 4'b0001);
+    reg_check(TICK_DIV, 32'h0311, 32'hffff);
+    reg_write(BIN_SHIFT, 32'd5, SLVERR);
+    reg_write(BIN_SHIFT, 32'd17, SLVERR);
+    reg_write(HOST_BASE_LO, 32'h1234_567f);
+    reg_check(HOST_BASE_LO, 32'h1234_5640);
+    reg_write(ARMS, 32'h55);
+    reg_check(ARMS, 32'd1);
+    reg_write(12'h048, 32'h1, SLVERR);
+    reg_read(12'h048, value, SLVERR);
+    reg_write(12'hffc, 32'h1, SLVERR);
+    reg_read(12'h100, value, SLVERR);
+    reg_read(NOW_LO, value);
+    reg_read(NOW_LO, arms_before);
+    if (value != arms_before) begin
+      fault("NOW_LO moves with enable 0");
+    end
+
+    // Traffic again after the reset, through a window tick
+    set_host(60, 30, 1'b1, 1'b1, 10);
+    configure_slice(16, 12, HOST_BASE);
+    reg_write(CTRL, 32'h1);
+    sync_time();
+    calibrate();
+    board.configure(1'b0, 1'b0, 1'b1, 0);
+    board_on = 1'b1;
+    pad_on = 1'b1;
+    send(make_cancel(12'h0a4));
+    generator_on = 1'b1;
+    cycle_limit = cycle + 16000;
+    wait_until_now(now_at(cycle) + 300);
+
+    // Lite reset alone with a read in flight, then with a write in flight. Each time the
+    // next access is offered in reset, so that it starts in the first cycle after it.
+    reg_read(ARMS, arms_before);
+    lite_access(1'b0, ARMS, '0, 4'h0, 2, value, resp, answered);
+    if (answered) begin
+      fault("a read in flight at a lite reset was answered");
+    end
+    read_done = 1'b0;
+    fork
+      begin
+        logic read_answered;
+        lite_access(1'b0, CTRL, '0, 4'h0, 0, read_value, read_resp, read_answered);
+        read_done = read_answered;
+      end
+    join_none
+    repeat (10) @(posedge lite_clk);
+    lite_release_asked++;
+    wait_cycles(60);
+    if (!read_done || read_resp != OKAY || read_value != 32'h1) begin
+      fault($sformatf("CTRL read in the first cycle after a lite reset answered %0d with %h", read_resp, read_value));
+    end else if (lite_address_cycle > lite_released + 8) begin
+      fault($sformatf("the register port took its first access %0d cycles after the lite reset ended", lite_address_cycle - lite_released));
+    end
+    reg_check(TICK_DIV, 32'd16, 32'hffff);
+    reg_read(ARMS, value);
+    if (value <= arms_before) begin
+      fault("ARMS stopped counting across a lite reset");
+    end
+    lite_access(1'b1, TICK_DIV, 32'd16, 4'hf, 2, value, resp, answered);
+    if (answered) begin
+      fault("a write in flight at a lite reset was answered");
+    end
+    read_done = 1'b0;
+    fork
+      begin
+        logic [31:0] unused;
+        logic write_answered;
+        lite_access(1'b1, STATUS, 32'h2, 4'hf, 0, unused, read_resp, write_answered);
+        read_done = write_answered;
+      end
+    join_none
+    repeat (6) @(posedge lite_clk);
+    lite_release_asked++;
+    wait_cycles(60);
+    if (!read_done || read_resp != OKAY) begin
+      fault($sformatf("STATUS write in the first cycle after a lite reset answered %0d", read_resp));
+    end
+    reg_check(TICK_DIV, 32'd16, 32'hffff);
+    wait_cycles(1200);
+    if (host_reads_done == 0) begin
+      fault("no refill read after the core reset");
+    end
+    generator_on = 1'b0;
+    wait_cycles(800);
+    finish_checks();
+  endtask
+
+  // End of every scoreboard run
+  logic [31:0] latest_value;
+
+  task automatic finish_checks();
+    generator_on = 1'b0;
+    wait_commands_sent(2000);
+    wait_cycles(200);
+    board.final_check(cycle);
+    axi.check_settled();
+    reg_check(ARMS, 32'(arms_sent));
+    reg_check(CANCELS, 32'(cancels_sent));
+    reg_check(BAD_CMDS, 32'(bad_sent));
+    counter_check(EXPIRED, "EXPIRED", on_time_seen, 8);
+    reg_read(LATE, latest_value);
+    if (int'(latest_value) < late_seen) begin
+      fault($sformatf("LATE reads %0d below the %0d late records seen", latest_value, late_seen));
+    end
+    reg_read(SLOT_FULL, latest_value);
+    if (int'(latest_value) < slot_full_seen) begin
+      fault($sformatf("SLOT_FULL reads %0d below the %0d slot-full records seen", latest_value, slot_full_seen));
+    end
+    reg_read(BIN_FULL, latest_value);
+    if (int'(latest_value) < bin_full_seen) begin
+      fault($sformatf("BIN_FULL reads %0d below the %0d bin-full records seen", latest_value, bin_full_seen));
+    end
+    $display("NOTE scoreboard: %0d arms, %0d cancels, %0d on time, %0d late, %0d slot full, %0d bin full, %0d still armed",
+             board.arms, board.cancels, board.on_time, board.late, board.slot_full, board.bin_full, board.open_timers);
+  endtask
+
+  task automatic end_run();
+    int total;
+    total = faults + board.faults + axi_faults + host_faults;
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d faults (bench %0d, scoreboard %0d, AXI4 %0d, host memory %0d)", total, faults,
+               board.faults, axi_faults, host_faults);
+    end
+    $finish;
+  endtask
+
+  // Watchdog
+  always @(posedge clk) begin
+    if (give_up || board.faults >= MOST_FAULTS) begin
+      $display("NOTE cycle %0d: stopped after too many faults", cycle);
+      end_run();
+    end
+    if (cycle > cycle_limit) begin
+      fault($sformatf("watchdog: run %s passed %0d cycles", test_name, cycle_limit));
+      end_run();
+    end
+  end
+
+  initial begin
+    int seed;
+    for (int handle = 0; handle < HANDLES; handle++) begin
+      last_accept[handle] = -1;
+      last_leave[handle] = -1;
+      last_record[handle] = '0;
+      leaves[handle] = 0;
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      far_count[bank] = 0;
+      recent_far_count[bank] = 0;
+      recent_word[bank][0] = -1;
+      recent_word[bank][1] = -1;
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      random_state = 32'(seed) * 32'h9e37_79b9 + 32'h1;
+      host_seed = 32'(seed) * 32'h85eb_ca6b + 32'h3;
+    end
+    for (int handle = 0; handle < HANDLES; handle++) begin
+      retransmit_timeout[handle] = random_range(100, 250);
+    end
+    // Traffic mix of the generator, for reproducing a failure with other shares
+    void'($value$plusargs("share_far=%d", share_far));
+    void'($value$plusargs("share_far_rearm=%d", share_far_rearm));
+    void'($value$plusargs("share_short=%d", share_short));
+    void'($value$plusargs("share_rearm=%d", share_rearm));
+    void'($value$plusargs("fast_words=%d", fast_words));
+    if ($test$plusargs("mixed")) begin
+      mixed_timeouts = 1'b1;
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+
+    // Both resets low at start, outputs checked at their reset values
+    repeat (20) @(posedge clk);
+    core_release_asked++;
+    lite_release_asked++;
+    while (!rst_n || !lite_rst_n) begin
+      @(posedge clk);
+    end
+
+    run_started = 1'b1;
+  end
+
+  // One process for each run keeps each coroutine of a size that compiles quickly
+  logic run_started = 1'b0;
+
+  initial begin
+    wait (run_started);
+    if (test_name == "workload") begin
+      test_workload();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "full_slot") begin
+      test_full_slot();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "resets") begin
+      test_resets();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "far_slow_host") begin
+      test_far_slow_host();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "order_rule") begin
+      test_order_rule();
+      end_run();
+    end
+  end
+
+  // A case run is named +test=case +case=NAME, or +test=NAME for a file tests/cases/NAME.hex.
+  // Several cases, separated by commas, run one after another with both resets between.
+  initial begin
+    string case_name;
+    int first;
+    wait (run_started);
+    if (!(test_name inside {"workload", "full_slot", "resets", "far_slow_host", "order_rule"})) begin
+      case_name = test_name;
+      if (test_name == "case" && !$value$plusargs("case=%s", case_name)) begin
+        fault("+test=case needs +case=NAME");
+        case_name = "";
+      end
+      first = 0;
+      for (int position = 0; position <= case_name.len() && case_name.len() > 0; position++) begin
+        if (position == case_name.len() || case_name.getc(position) == ",") begin
+          if (first > 0) begin
+            case_mode = 1'b0;
+            apply_reset(1'b1, 1'b1, 8);
+          end
+          run_case(case_name.substr(first, position - 1));
+          first = position + 1;
+        end
+      end
+      end_run();
+    end
+  end
+
+endmodule
