@@ -4,9 +4,9 @@
 // beat buffers on the way to W, and a buffer is free again once its last beat has left, while
 // the burst's ID stays taken until the write response, which goes back to the stager as dr_done.
 // Prefetch reads go out as 4-beat read bursts with the refill slot as ID, and their beats are
-// passed on as they come. Each channel passes a 2-entry skid buffer at the port, so every output but the fixed
-// burst fields is a register and no path runs from one port to another. A response other than
-// OKAY is counted once per burst.
+// passed on as they come. Each channel passes a 2-entry skid buffer at the port, so every output
+// but the fixed burst fields is a register and no path runs from one port to another. A response
+// other than OKAY is counted once per burst.
 module axi_dma (
   input  logic          clk,
   input  logic          rst_n,

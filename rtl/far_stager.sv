@@ -2,7 +2,7 @@
 //
 // Every bin keeps one batch of 8 records in the two staging macros, with record position p of
 // bin b in macro p[0] at address {b, p[2:1]}, and its fill and batch count in flops. Appends are
-// counted as they arrive and queued in one write FIFO per macro, so the ingress waits only for
+// counted as they arrive and queue in one write FIFO per macro, so the ingress waits only for
 // FIFO room. A batch whose eight records are written is drained to the DMA as four 128-bit
 // beats, and the first record of the bin's next batch waits at its FIFO head until the drain
 // has read the old one. The prefetch latches and clears a bin's counts before it reads the
@@ -683,11 +683,14 @@ module far_stager
           dr_valid <= 1'b1;
           drain_state <= DRAIN_OFFER;
         end
-        default: begin
+        DRAIN_OFFER: begin
           if (dr_ready) begin
             dr_valid <= 1'b0;
             drain_state <= DRAIN_IDLE;
           end
+        end
+        default: begin
+          drain_state <= DRAIN_IDLE;
         end
       endcase
     end
@@ -769,7 +772,8 @@ module far_stager
       a_write_in_order_1: assert (!write_go[1] || head_address[1][1:0] == 2'd0
                                   || check_held[1][head_address[1] - 8'd1]);
       a_drain_complete: assert (!drain_accept
-                                || (check_held[0][4 * drain_bin +: 4] == 4'hf
+                                || (bin_complete[drain_bin]
+                                    && check_held[0][4 * drain_bin +: 4] == 4'hf
                                     && check_held[1][4 * drain_bin +: 4] == 4'hf));
       a_drain_index: assert (!drain_accept || check_index == check_drained[drain_bin]);
       a_one_burst: assert (!(drain_accept && burst_active));

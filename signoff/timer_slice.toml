@@ -37,3 +37,40 @@ reason = "every burst is four beats of 16 bytes, incrementing, with all strobes 
 [power]
 mode = "func"
 workload = "test=workload"
+
+# Ports that the locked limits leave open: resets take the budget of the interface on their own
+# clock, scan ports 40% of the period at each end, and the tester drives every port in shift mode.
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "lite_rst_n"
+modes = ["func"]
+input_ns = [0.0, 1.100]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*clk"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10

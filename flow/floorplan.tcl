@@ -1,0 +1,312 @@
+# Floorplan of the timer slice: outline, macros, keep-out, taps and pins
+
+source [file join [file dirname [info script]] common.tcl]
+read_db $build_dir/synth.odb
+read_constraints
+check_constraints
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set tech [$db getTech]
+
+proc microns {dbu} {
+    return [ord::dbu_to_microns $dbu]
+}
+
+# Outline
+# The core holds the cells and macros at the target utilization, at 1.3 times as wide as tall. The
+# cell area after scan swap comes from the flow's settings, so that it can be fixed at RTL freeze.
+set target_utilization 0.48
+set aspect_ratio 1.3
+set cell_area $::env(FLOORPLAN_CELL_AREA)
+set core_margin 2.16
+
+set macro_area 0.0
+set netlist_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    if {[regexp {^DFF([HL])QNx(\d)_(ASAP7_75t_\w+)$} [$master getName] -> edge drive flavor]} {
+        set scan_master [$db findMaster SDF${edge}x${drive}_$flavor]
+        set area [expr {[microns [$scan_master getWidth]] * [microns [$scan_master getHeight]]}]
+    }
+    set netlist_area [expr {$netlist_area + $area}]
+}
+
+foreach lib [$db getLibs] {
+    if {[$lib findSite asap7sc7p5t] ne "NULL"} {
+        set site [$lib findSite asap7sc7p5t]
+        break
+    }
+}
+set row_height [microns [$site getHeight]]
+set site_width [microns [$site getWidth]]
+set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+set core_height [expr {$row_height * round(sqrt($core_area / $aspect_ratio) / $row_height)}]
+set core_width [expr {$site_width * round($aspect_ratio * $core_height / $site_width)}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "outline: core %.2f x %.2f um, macros %.0f um2, planned cells %.0f um2, netlist cells with scan %.0f um2 (%.1f%% of the core)" \
+    $core_width $core_height $macro_area $cell_area $netlist_area \
+    [expr {100.0 * ($netlist_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+set core_x0 $core_margin
+set core_y0 $core_margin
+set core_x1 [expr {$core_margin + $core_width}]
+set core_y1 [expr {$core_margin + $core_height}]
+
+# Macro roles
+# Macros are found by master and told apart by the unit that holds them. Wheel banks are ordered by
+# the index in their name, the others by name.
+set bank_names {}
+set refill_names {}
+set table_names {}
+set staging_names {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    switch [[$inst getMaster] getName] {
+        fakeregfile_128x64 {
+            if {[regexp -nocase {prefetch|refill} $name]} {
+                lappend refill_names $name
+            } elseif {[regexp {bank\\?\[(\d+)\\?\]} $name -> index]} {
+                lappend bank_names [list $index $name]
+            } else {
+                error "macros: no bank index in $name"
+            }
+        }
+        fakeram_256x64 {
+            if {[regexp -nocase {handle|table} $name]} {
+                lappend table_names $name
+            } else {
+                lappend staging_names $name
+            }
+        }
+    }
+}
+set wheel_banks [lmap entry [lsort -integer -index 0 $bank_names] {$block findInst [lindex $entry 1]}]
+set refill_buffers [lmap name $refill_names {$block findInst $name}]
+set table_macros [lmap name [lsort -dictionary $table_names] {$block findInst $name}]
+set staging_macros [lmap name [lsort -dictionary $staging_names] {$block findInst $name}]
+if {[llength $wheel_banks] ni {8 16} || [llength $refill_buffers] != 1 ||
+    [llength $table_macros] != 4 || [llength $staging_macros] != 2} {
+    error "macros: found [llength $wheel_banks] wheel banks, [llength $refill_buffers] refill buffers,\
+        [llength $table_macros] handle-table and [llength $staging_macros] staging macros"
+}
+
+set bank_master [$db findMaster fakeregfile_128x64]
+set ram_master [$db findMaster fakeram_256x64]
+set bank_width [microns [$bank_master getWidth]]
+set bank_height [microns [$bank_master getHeight]]
+set ram_width [microns [$ram_master getWidth]]
+set ram_height [microns [$ram_master getHeight]]
+set bank_pitch [expr {2.16 * ceil($bank_height / 2.16)}]
+set ram_pitch [expr {2.16 * ceil($ram_height / 2.16)}]
+
+# Every macro has its pins on its left edge in R0, so MY turns them to face east. Lower-left corners
+# are snapped to 0.432 um in x (sites and M5 tracks) and 2.16 um in y (rows and M4 tracks).
+proc place_at {inst x y orientation} {
+    set x [expr {0.432 * round($x / 0.432)}]
+    set y [expr {2.16 * round($y / 2.16)}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+}
+
+set channel 9.0
+set west_band 53.0
+set east_band 50.0
+set north_strip 18.0
+set port_strip 6.0
+
+# Wheel banks
+# Two rows of bank pairs face to face across a pin channel, the south row on the south edge and the
+# north row below the north strip. The first half of the banks fills the south row.
+set pair_width [expr {2 * $bank_width + $channel}]
+set pairs_per_row [expr {[llength $wheel_banks] / 4}]
+set wheel_x0 [expr {$core_x0 + $west_band}]
+set wheel_width [expr {$core_width - $west_band - $east_band}]
+set pair_pitch [expr {$wheel_width / $pairs_per_row}]
+if {$pair_pitch < $pair_width} {
+    error "floorplan: $pairs_per_row bank pairs of $pair_width um do not fit the wheel band of $wheel_width um"
+}
+set row_y [list $core_y0 [expr {$core_y1 - $north_strip - $bank_height}]]
+set index 0
+foreach inst $wheel_banks {
+    set row [expr {$index / (2 * $pairs_per_row)}]
+    set pair [expr {($index / 2) % $pairs_per_row}]
+    set x [expr {$wheel_x0 + $pair * $pair_pitch + ($pair_pitch - $pair_width) / 2}]
+    if {$index % 2 == 0} {
+        place_at $inst $x [lindex $row_y $row] MY
+    } else {
+        place_at $inst [expr {$x + $bank_width + $channel}] [lindex $row_y $row] R0
+    }
+    incr index
+}
+
+# Handle table
+# Two columns of two macros in the west band face a shared channel that holds the table pipeline.
+set table_x [expr {$core_x0 + $port_strip}]
+set table_y [expr {$core_y0 + ($core_height - 2 * $ram_pitch) / 2}]
+foreach inst $table_macros column {0 0 1 1} level {0 1 0 1} {
+    set y [expr {$table_y + $level * $ram_pitch}]
+    if {$column == 0} {
+        place_at $inst $table_x $y MY
+    } else {
+        place_at $inst [expr {$table_x + $ram_width + $channel}] $y R0
+    }
+}
+
+# Staging and refill buffers
+# One column in the east band with its pins facing west, the staging macros above the refill buffer.
+set column_x [expr {$core_x1 - 2 * $port_strip - $ram_width}]
+set column_height [expr {2 * $ram_pitch + $bank_pitch}]
+set y [expr {$core_y0 + ($core_height + $column_height) / 2}]
+foreach inst $staging_macros {
+    set y [expr {$y - $ram_pitch}]
+    place_at $inst $column_x $y R0
+}
+place_at [lindex $refill_buffers 0] $column_x [expr {$y - $bank_pitch}] R0
+
+# Keep-out
+# The process and voltage monitor takes 15 x 15 um. Cells are kept out by a hard blockage and by
+# cutting the rows, and signals and M1 to M7 power by obstructions. Only the M8 and M9 mesh crosses it.
+set keepout_size 15.0
+set keepout_x0 [expr {$core_x0 + 0.40 * $core_width - $keepout_size / 2}]
+set keepout_y0 [expr {$core_y0 + 0.35 * $core_height - $keepout_size / 2}]
+set keepout_x1 [expr {$keepout_x0 + $keepout_size}]
+set keepout_y1 [expr {$keepout_y0 + $keepout_size}]
+create_blockage -region [list $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] \
+        [ord::microns_to_dbu $keepout_x0] [ord::microns_to_dbu $keepout_y0] \
+        [ord::microns_to_dbu $keepout_x1] [ord::microns_to_dbu $keepout_y1]
+}
+
+set cut_x0 [ord::microns_to_dbu $keepout_x0]
+set cut_x1 [ord::microns_to_dbu $keepout_x1]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= [ord::microns_to_dbu $keepout_y0] || [$box yMin] >= [ord::microns_to_dbu $keepout_y1] ||
+        [$box xMax] <= $cut_x0 || [$box xMin] >= $cut_x1} continue
+    set row_site [$row getSite]
+    set spacing [$row getSpacing]
+    set name [$row getName]
+    set orient [$row getOrient]
+    lassign [$row getOrigin] origin_x origin_y
+    set end_x [$box xMax]
+    odb::dbRow_destroy $row
+    set left_sites [expr {($cut_x0 - $origin_x) / $spacing}]
+    if {$left_sites > 0} {
+        odb::dbRow_create $block ${name}_west $row_site $origin_x $origin_y $orient HORIZONTAL $left_sites $spacing
+    }
+    set right_x [expr {$origin_x + $spacing * int(ceil(double($cut_x1 - $origin_x) / $spacing))}]
+    set right_sites [expr {($end_x - $right_x) / $spacing}]
+    if {$right_sites > 0} {
+        odb::dbRow_create $block ${name}_east $row_site $right_x $origin_y $orient HORIZONTAL $right_sites $spacing
+    }
+}
+
+# Macro legality
+# Each macro must lie in the core in R0 or MY, clear of the keep-out and of every other macro.
+set keepout [odb::Rect x [ord::microns_to_dbu $keepout_x0] [ord::microns_to_dbu $keepout_y0] \
+    [ord::microns_to_dbu $keepout_x1] [ord::microns_to_dbu $keepout_y1]]
+set core [$block getCoreArea]
+set macros [concat $wheel_banks $refill_buffers $table_macros $staging_macros]
+foreach inst $macros {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getOrient] ni {R0 MY}} {
+        error "macros: $name is placed in [$inst getOrient]"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        error "macros: $name leaves the core"
+    }
+    if {[$box xMin] < [$keepout xMax] && [$box xMax] > [$keepout xMin] && [$box yMin] < [$keepout yMax] && [$box yMax] > [$keepout yMin]} {
+        error "macros: $name enters the keep-out"
+    }
+    foreach other $macros {
+        if {$other eq $inst} continue
+        set other_box [$other getBBox]
+        if {[$box xMin] < [$other_box xMax] && [$box xMax] > [$other_box xMin] &&
+            [$box yMin] < [$other_box yMax] && [$box yMax] > [$other_box yMin]} {
+            error "macros: $name overlaps [$other getName]"
+        }
+    }
+    $inst setPlacementStatus FIRM
+}
+
+# Taps and macro halos
+# Rows stop 1.08 um short of every macro, so that no cell crowds the pins, and end in caps.
+set halo 1.08
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x $halo -halo_width_y $halo
+
+# Pins
+# The pin order gives each edge its pins. West and east pins sit on M4, north pins on M5, spread
+# evenly between corner margins of 5 um.
+set edge_pins {west {} east {} north {}}
+set pin_file [open $flow_dir/pin_order.txt]
+foreach line [split [read $pin_file] \n] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    set words [regexp -all -inline {\S+} $line]
+    set edge [lindex $words 0]
+    foreach word [lrange $words 1 end] {
+        if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $word -> base high low]} {
+            for {set bit $low} {$bit <= $high} {incr bit} {
+                dict lappend edge_pins $edge "$base\[$bit\]"
+            }
+        } else {
+            dict lappend edge_pins $edge $word
+        }
+    }
+}
+close $pin_file
+
+suppress_message PPL 70
+set corner_margin 5.0
+set pin_length 0.3
+set placed {}
+dict for {edge names} $edge_pins {
+    set count [llength $names]
+    set index 0
+    foreach name $names {
+        if {[$block findBTerm $name] eq "NULL"} {
+            error "pins: $name of the pin order is no port of the design"
+        }
+        set fraction [expr {($index + 0.5) / $count}]
+        switch $edge {
+            west {
+                set y [expr {$die_height - $corner_margin - $fraction * ($die_height - 2 * $corner_margin)}]
+                place_pin -pin_name $name -layer M4 -location [list 0 $y] -pin_size [list $pin_length 0.024] -force_to_die_boundary
+            }
+            east {
+                set y [expr {$die_height - $corner_margin - $fraction * ($die_height - 2 * $corner_margin)}]
+                place_pin -pin_name $name -layer M4 -location [list $die_width $y] -pin_size [list $pin_length 0.024] -force_to_die_boundary
+            }
+            north {
+                set x [expr {$corner_margin + $fraction * ($die_width - 2 * $corner_margin)}]
+                place_pin -pin_name $name -layer M5 -location [list $x $die_height] -pin_size [list 0.024 $pin_length] -force_to_die_boundary
+            }
+        }
+        lappend placed $name
+        incr index
+    }
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getName] ni $placed && [$bterm getSigType] ni {POWER GROUND}} {
+        error "pins: [$bterm getName] has no place in the pin order"
+    }
+}
+
+# Scan flops
+source $flow_dir/scan.tcl
+swap_scan_flops
+
+write_db $build_dir/floorplan.odb
