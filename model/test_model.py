@@ -42,7 +42,7 @@ def test_formats():
     assert command(ARM, KEEPALIVE, 0x123, 40) == 0x5123_0000_0000_0028
     assert Record(0x123, KEEPALIVE, LATE, 0x12_3456_789A).word == 0x1235_0012_3456_789A
     assert Record.from_word(0x1235_0012_3456_789A) == Record(0x123, KEEPALIVE, LATE, 0x12_3456_789A)
-    assert Entry("near", slot=0x1FF, way=3).word == 0x47FF
+    assert Entry("near", slot=0x1FF, way=1).word == 0x47FD
     assert Entry("far", bin=23, offset=112, kind=KEEPALIVE).word == 0xD770
     assert Entry("farx", bin=1).word == 0x2001
 
@@ -68,10 +68,22 @@ def test_expiry_cancel_and_rearm():
 
 
 def test_slot_full_and_freed_way():
-    _, records, _ = run([arm(5, handle, 40) for handle in range(0x20, 0x25)]
-                        + [cancel(6, 0x21), arm(6, 0x25, 40, KEEPALIVE), End(60)])
-    assert (5, Record(0x24, RETRANSMISSION, SLOT_FULL, 40)) in records
-    assert {record.handle for _, record in records if record.status == ON_TIME} == {0x20, 0x22, 0x23, 0x25}
+    model, records, _ = run([arm(5, handle, 40) for handle in range(0x20, 0x23)]
+                            + [cancel(6, 0x20), arm(6, 0x25, 40, KEEPALIVE), arm(7, 0x26, 40), End(60)])
+    assert (5, Record(0x22, RETRANSMISSION, SLOT_FULL, 40)) in records
+    assert (7, Record(0x26, RETRANSMISSION, SLOT_FULL, 40)) in records
+    assert {record.handle for _, record in records if record.status == ON_TIME} == {0x21, 0x25}
+    assert model.counters["SLOT_FULL"] == 2
+
+
+def test_ways_follow_the_wheel_banks():
+    assert Slice().ways == 2
+    arms = [arm(5, handle, 40) for handle in range(0x20, 0x25)] + [End(60)]
+    for ways, full in ((2, [0x22, 0x23, 0x24]), (4, [0x24])):
+        outcome = expected(START + arms, ways=ways)
+        assert [record.handle for _, _, record in outcome.records if record.status == SLOT_FULL] == full
+    with pytest.raises(ValueError):
+        Slice(ways=3)
 
 
 def test_held_record_is_dropped_by_a_later_command():
@@ -82,7 +94,7 @@ def test_held_record_is_dropped_by_a_later_command():
 
 
 def test_insert_behind_a_lagging_scanner_commits_late():
-    lagging = [arm(300, 0x300 + 0x10 * index, 496 + index // 4) for index in range(16)]
+    lagging = [arm(300, 0x300 + 0x10 * index, 496 + index // 2) for index in range(16)]
     _, records, _ = run(lagging + [Hold(495, 2265), arm(512, 0x402, 1023), arm(512, 0x413, 514, KEEPALIVE),
                                    End(1030)])
     assert (518, Record(0x413, KEEPALIVE, LATE, 514)) in records
@@ -91,7 +103,7 @@ def test_insert_behind_a_lagging_scanner_commits_late():
 
 
 def test_held_insert_over_its_own_old_record():
-    lagging = [arm(300, 0x300 + 0x10 * index, 496 + index // 4) for index in range(16)]
+    lagging = [arm(300, 0x300 + 0x10 * index, 496 + index // 2) for index in range(16)]
     own = [arm(300, 0x402, 511), arm(300, 0x406, 511, KEEPALIVE)]
     model, records, _ = run(lagging + own + [Hold(495, 2265), arm(512, 0x402, 1023), End(1030)])
     assert (518, Record(0x406, KEEPALIVE, ON_TIME, 511)) in records
@@ -243,6 +255,14 @@ def test_reads_with_the_counter_held():
     with pytest.raises(ModelError, match="while the counter is held|falls due"):
         at_divider(19, [arm(20, 0x10, 40), Write(40, ADDRESSES["CTRL"], 0), Read(40, ADDRESSES["EXPIRED"]),
                         End(45)])
+
+
+def test_catch_up_of_a_lagging_scanner_is_left_open():
+    lagging = [arm(300 + index // 2, 0x300 + 0x10 * index, 496 + index // 2) for index in range(16)]
+    short = at_divider(65, lagging + [Hold(495, 1472), End(530)])
+    assert {record.handle for record, _ in short.loose} == {0x3C0, 0x3D0, 0x3E0, 0x3F0}
+    long = at_divider(200, lagging + [Hold(495, 4540), End(530)])
+    assert long.loose == [] and {microsecond for _, microsecond, _ in long.records} == {518}
 
 
 def test_committed_hex_files_match_their_cases():

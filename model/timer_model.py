@@ -12,6 +12,7 @@ MASK32 = (1 << 32) - 1
 MASK40 = (1 << 40) - 1
 MASK64 = (1 << 64) - 1
 SLOTS = 512
+WAYS = 2
 BINS = 64
 PORT_DEPTH = 6
 NEVER = 1 << 62
@@ -189,6 +190,7 @@ class Timing:
     decode: int = 2
     commit: int = 6
     scan: int = 16
+    catch_up: int = 12
     exp_resume: int = 3
     queue: int = 10
     staging_refill: int = 20
@@ -198,9 +200,9 @@ class Timing:
 
 
 PIPE = {
-    "fast": dict(decode=1, commit=3, scan=6, exp_resume=2, staging_refill=10,
+    "fast": dict(decode=1, commit=3, scan=6, catch_up=2, exp_resume=2, staging_refill=10,
                  host_overhead=20, write_latency=20),
-    "slow": dict(decode=3, commit=12, scan=64, exp_resume=8, staging_refill=40,
+    "slow": dict(decode=3, commit=12, scan=64, catch_up=24, exp_resume=8, staging_refill=40,
                  host_overhead=80, write_latency=None),
 }
 BENCH = {
@@ -252,7 +254,9 @@ class Prefetch:
 
 
 class Slice:
-    def __init__(self, timing=None, ways=4):
+    def __init__(self, timing=None, ways=WAYS):
+        if ways not in (2, 4):
+            raise ValueError(f"{ways} ways a slot, where 8 or 16 wheel banks give 2 or 4")
         self.timing = timing or Timing()
         self.ways = ways
         self.cycle = 0
@@ -294,6 +298,7 @@ class Slice:
         self.next_tick = NEVER
         self.port_open = NEVER
         self.cursor = 0
+        self.scan_free = release
         self.ticks = deque(maxlen=8)
         self.table = {}
         self.wheel = [[None] * self.ways for _ in range(SLOTS)]
@@ -384,6 +389,12 @@ class Slice:
         while self.due(self.cursor):
             slot = self.cursor & (SLOTS - 1)
             ways = self.wheel[slot]
+            occupied = any(record is not None for record in ways)
+            # The rate at which a scanner that is behind works through slots that hold records
+            # is not specified, so the variants take from 2 to 24 cycles for each.
+            if occupied and self.cycle < self.scan_free:
+                self.at(self.scan_free, self.scan)
+                return
             for way, record in enumerate(ways):
                 if record is None:
                     continue
@@ -397,6 +408,8 @@ class Slice:
                 else:
                     self.output.append(record)
                     self.flush()
+            if occupied:
+                self.scan_free = self.cycle + self.timing.catch_up
             self.cursor = (self.cursor + 1) & MASK40
             self.wake()
 
@@ -888,7 +901,7 @@ class Outcome:
     loose: list = field(default_factory=list)
 
 
-def expected(items, ways=4, variants=VARIANTS):
+def expected(items, ways=WAYS, variants=VARIANTS):
     """Runs every variant and keeps what they agree on. A record that leaves in different
     microseconds gets no time (None); cycles are those of the first variant, for ordering."""
     runs = []

@@ -167,7 +167,8 @@ module axi_dma (
   assign last_push = w_push && send_position[1:0] == 2'd3;
 
   skid_buffer #(
-    .WIDTH (129)
+    .WIDTH      (129),
+    .RESET_MASK ({1'b1, 128'b0})
   ) u_w_skid (
     .clk       (clk),
     .rst_n     (rst_n),

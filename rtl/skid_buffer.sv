@@ -1,6 +1,7 @@
 // Two-entry skid buffer with registered in_ready, out_valid and out_data
 module skid_buffer #(
-  parameter int WIDTH = 64
+  parameter int WIDTH = 64,
+  parameter logic [WIDTH-1:0] RESET_MASK = '0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -47,9 +48,12 @@ module skid_buffer #(
     end
   end
 
-  // Data
+  // Data. Bits in RESET_MASK are control qualified by out_valid (such as a last flag) and
+  // clear in reset; the others hold, so they need no reset logic.
   always_ff @(posedge clk) begin
-    if (out_free) begin
+    if (!rst_n) begin
+      out_data <= out_data & ~RESET_MASK;
+    end else if (out_free) begin
       if (skid_valid) begin
         out_data <= skid_data;
       end else if (in_accept) begin

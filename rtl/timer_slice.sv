@@ -2,7 +2,7 @@
 module timer_slice
   import timer_pkg::*;
 #(
-  parameter int WHEEL_BANKS = 16
+  parameter int WHEEL_BANKS = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,

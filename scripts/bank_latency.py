@@ -8,7 +8,7 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-BANKS = 16
+BANKS = 8
 BOUND = 8
 # The bank's clock gate is a kit cell, so the unit bench brings a model of it
 SOURCES = [

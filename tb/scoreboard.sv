@@ -1,10 +1,12 @@
 `timescale 1ns/1ps
 // Expected expiries of the timer slice, kept by handle
-module scoreboard;
+module scoreboard
   import timer_pkg::*;
+#(
+  parameter int WAYS
+);
 
   localparam int HANDLES = 4096;
-  localparam int WAYS = 4;
   localparam longint TIME_MASK = (longint'(1) << 40) - 1;
   localparam int HISTORY = 1 << 20;
   localparam int RELEASE_DEPTH = 3;
@@ -212,16 +214,11 @@ module scoreboard;
           recent = which == 0 || latest[other].accepted + 64 >= accepted;
           if (command.valid && command.arm && command.accepted < cycle && recent &&
               (!command.left || command.left_at + 64 >= accepted)) begin
-            longint last;
-            logic hit;
-            last = latest_deadline(command, cycle);
-            hit = 1'b0;
-            for (longint deadline = command.earliest; deadline <= last && deadline <= command.earliest + 4; deadline++) begin
-              if (deadline[8:0] == slot) begin
-                hit = 1'b1;
-              end
-            end
-            if (hit) begin
+            longint span;
+            // A command that waits before decode takes a later deadline, as far as its latest one
+            span = latest_deadline(command, cycle) - command.earliest;
+            span = span < 0 ? 0 : span;
+            if (span >= 511 || ((longint'(slot) - command.earliest) & 511) <= span) begin
               count++;
             end
           end

@@ -34,6 +34,9 @@ module timer_slice_tb;
   localparam int TABLE_CLEAR_CYCLES = 256;
   localparam int HANDLES = 4096;
 
+  // Ways of a wheel slot with the design's eight wheel banks
+  localparam int WAYS = 2;
+
   // Clocks and resets
   real period_ns;
   int period_ps;
@@ -297,7 +300,7 @@ module timer_slice_tb;
     .reads_open(axi_reads_open)
   );
 
-  scoreboard board ();
+  scoreboard #(.WAYS(WAYS)) board ();
 
   // Bench state
   string  test_name;
@@ -1598,9 +1601,10 @@ module timer_slice_tb;
   endtask
 
   task automatic test_full_slot();
-    int group [4];
+    int group [WAYS];
+    int extra;
     longint target;
-    longint accepted [5];
+    longint accepted [WAYS];
     set_host(40, 20, 1'b0, 1'b0, 0);
     start_slice(16, 6, HOST_BASE);
     calibrate();
@@ -1608,50 +1612,57 @@ module timer_slice_tb;
     board_on = 1'b1;
     pad_on = 1'b1;
 
-    // Four arms into one slot from four banks, accepted back to back
-    group = '{12'h010, 12'h021, 12'h032, 12'h043};
+    // One arm for each way of a slot, from different banks, accepted back to back
+    for (int index = 0; index < WAYS; index++) begin
+      group[index] = 12'h010 + 12'h011 * index;
+    end
     target = now_at(cycle) + 24;
     wait_until_now(target - 20, 3);
-    for (int index = 0; index < 4; index++) begin
+    for (int index = 0; index < WAYS; index++) begin
       send(make_arm(group[index], index[0] ? TYPE_KEEPALIVE : TYPE_RETRANSMIT, 20));
     end
     wait_commands_sent(64);
-    for (int index = 0; index < 4; index++) begin
+    for (int index = 0; index < WAYS; index++) begin
       accepted[index] = last_accept[group[index]];
     end
-    for (int index = 1; index < 4; index++) begin
+    for (int index = 1; index < WAYS; index++) begin
       if (accepted[index] != accepted[index - 1] + 1) begin
         fault($sformatf("arms into one slot were not accepted back to back (cycles %0d and %0d)", accepted[index - 1], accepted[index]));
       end
     end
     wait_until_now(target + 5);
-    check_consecutive(group, target, "four banks");
+    check_consecutive(group, target, "different banks");
 
-    // Four arms into one slot from one bank, four words
-    group = '{12'h100, 12'h110, 12'h120, 12'h130};
+    // The same from one bank, a word for each arm
+    for (int index = 0; index < WAYS; index++) begin
+      group[index] = 12'h100 + (index << 4);
+    end
     target = now_at(cycle) + 24;
     wait_until_now(target - 20, 3);
-    for (int index = 0; index < 4; index++) begin
+    for (int index = 0; index < WAYS; index++) begin
       send(make_arm(group[index], TYPE_RETRANSMIT, 20));
     end
     wait_until_now(target + 5);
     check_consecutive(group, target, "one bank");
 
-    // A fifth arm into a full slot
-    group = '{12'h204, 12'h215, 12'h226, 12'h237};
+    // One arm more than the slot holds
+    for (int index = 0; index < WAYS; index++) begin
+      group[index] = 12'h204 + 12'h011 * index;
+    end
+    extra = 12'h204 + 12'h011 * WAYS;
     target = now_at(cycle) + 24;
     wait_until_now(target - 20, 3);
-    for (int index = 0; index < 4; index++) begin
+    for (int index = 0; index < WAYS; index++) begin
       send(make_arm(group[index], TYPE_KEEPALIVE, 20));
     end
-    send(make_arm(12'h248, TYPE_RETRANSMIT, 20));
+    send(make_arm(extra, TYPE_RETRANSMIT, 20));
     wait_commands_sent(64);
     wait_cycles(80);
     // With nothing waiting, the slot-full record is on the port within 16 cycles of the accept
-    if (leaves[12'h248] != 1 || rec_status(last_record[12'h248]) != ST_SLOT_FULL) begin
-      fault("the fifth arm into a full slot did not come back at once as slot full");
-    end else if (last_leave[12'h248] > last_accept[12'h248] + 17) begin
-      fault($sformatf("the slot-full record left %0d cycles after its arm was accepted", last_leave[12'h248] - last_accept[12'h248]));
+    if (leaves[extra] != 1 || rec_status(last_record[extra]) != ST_SLOT_FULL) begin
+      fault($sformatf("arm %0d into a slot of %0d ways did not come back at once as slot full", WAYS + 1, WAYS));
+    end else if (last_leave[extra] > last_accept[extra] + 17) begin
+      fault($sformatf("the slot-full record left %0d cycles after its arm was accepted", last_leave[extra] - last_accept[extra]));
     end
     wait_until_now(target + 5);
     check_consecutive(group, target, "full slot");
@@ -1695,18 +1706,19 @@ module timer_slice_tb;
     finish_checks();
   endtask
 
-  task automatic check_consecutive(input int group [4], input longint target, input string what);
-    for (int index = 0; index < 4; index++) begin
+  // A full slot leaves in as many consecutive cycles as it has ways
+  task automatic check_consecutive(input int group [WAYS], input longint target, input string what);
+    for (int index = 0; index < WAYS; index++) begin
       if (leaves[group[index]] == 0 || rec_deadline(last_record[group[index]]) != 40'(target)) begin
         fault($sformatf("%s: timer %h due at %0d did not expire", what, group[index], target));
         return;
       end
     end
-    for (int index = 0; index < 4; index++) begin
-      for (int other = 0; other < 4; other++) begin
-        if (last_leave[group[other]] > last_leave[group[index]] + 3) begin
-          fault($sformatf("%s: the slot took more than four cycles to leave (cycles %0d and %0d)",
-                          what, last_leave[group[index]], last_leave[group[other]]));
+    for (int index = 0; index < WAYS; index++) begin
+      for (int other = 0; other < WAYS; other++) begin
+        if (last_leave[group[other]] > last_leave[group[index]] + WAYS - 1) begin
+          fault($sformatf("%s: the slot took more than %0d cycles to leave (cycles %0d and %0d)",
+                          what, WAYS, last_leave[group[index]], last_leave[group[other]]));
           return;
         end
         if (other != index && last_leave[group[other]] == last_leave[group[index]]) begin
@@ -1720,6 +1732,7 @@ module timer_slice_tb;
   task automatic test_order_rule();
     int first [12];
     longint target;
+    longint last_slot;
     logic [31:0] dropped_before;
     logic [31:0] dropped_after;
     logic [31:0] value;
@@ -1730,24 +1743,25 @@ module timer_slice_tb;
     board_on = 1'b1;
     pad_on = 1'b1;
 
-    // Commands for records held in the output queue
+    // Commands for records held in the output queue, from full slots in a row
     reg_read(DROPPED, dropped_before);
     target = now_at(cycle) + 30;
+    last_slot = target + 12 / WAYS - 1;
     wait_until_now(target - 26, 1);
     for (int index = 0; index < 12; index++) begin
       first[index] = 12'h300 + (index << 4) + (index & 3);
-      send(make_arm(first[index], TYPE_RETRANSMIT, 26 + index / 4));
+      send(make_arm(first[index], TYPE_RETRANSMIT, 26 + index / WAYS));
     end
     wait_commands_sent(64);
-    exp_low_until = tick_at(target + 7);
-    wait_until_now(target + 5);
+    exp_low_until = tick_at(last_slot + 5);
+    wait_until_now(last_slot + 3);
     send(make_cancel(first[0]));
     send(make_cancel(first[1]));
     send(make_arm(first[2], TYPE_KEEPALIVE, 40));
     send(make_arm(first[3], TYPE_RETRANSMIT, 41));
     send(make_cancel(first[11]));
     wait_commands_sent(64);
-    wait_until_now(target + 20);
+    wait_until_now(last_slot + 18);
     reg_read(DROPPED, dropped_after);
     if (dropped_after - dropped_before < 4 || dropped_after - dropped_before > 5) begin
       fault($sformatf("DROPPED rose by %0d for four queued records overtaken", dropped_after - dropped_before));
@@ -1797,7 +1811,7 @@ module timer_slice_tb;
     reg_read(DROPPED, dropped_before);
     target = now_at(cycle) + 30;
     wait_until_now(target - 26, 1);
-    for (int index = 0; index < 4; index++) begin
+    for (int index = 0; index < WAYS; index++) begin
       send(make_arm(12'h600 + (index << 4) + index, TYPE_RETRANSMIT, 26));
     end
     send(make_arm(12'h6a0, TYPE_RETRANSMIT, 26));

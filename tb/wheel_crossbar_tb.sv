@@ -2,9 +2,9 @@
 // Access latency of every wheel bank through the crossbar
 module wheel_crossbar_tb;
 
-  localparam int BANKS = 16;
+  localparam int BANKS = 8;
   localparam int SLOTS = 512;
-  localparam int WAYS = 4;
+  localparam int WAYS = BANKS / 4;
   localparam int MOST_CYCLES = 20000;
 
   logic clk = 1'b0;

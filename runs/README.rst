@@ -1,0 +1,55 @@
+Runs
+====
+
+One row per run of the layout flow. Timing is setup at SS (0.63 V, 100 C) in ``func``
+with 5% OCV and 35 ps of uncertainty, ideal clocks before the tree. Hold is given once
+there is a tree, overflow once there is a global route and DRC once there is a detailed
+route. Each run that decided something has a record beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2, cells and macros)
+     - record
+   * - r01 trial synthesis, 16 banks
+     - 4b9cfde
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 77,497
+     - 19,100
+     - r01_trial_synthesis.rst
+   * - r02 bank count, 8 and 16 banks, with and without ABC
+     - 4b9cfde
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 66,801 to 77,057
+     - 15,400 to 19,000
+     - r01_trial_synthesis.rst
+   * - r03 first placement, 16 banks
+     - 4b9cfde
+     - detailed placement
+     - -195.2
+     - -360.5
+     -
+     -
+     -
+     - 77,440
+     - 59.6% of the core
+     - r03_first_placement.rst
