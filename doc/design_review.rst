@@ -2,13 +2,14 @@ Design review
 =============
 
 The plan was reviewed against the requirements by readers who had no part in
-it, and a second review worked further cases through it before the RTL. Rows
-R1 to R9 are the first review's findings and rows S1 to S6 the second's, each
-with the fix now in the specification and the test or run that covers it.
+it, and a second review worked further cases through it. Rows R1 to R9 are the
+first review's findings and rows S1 to S6 the second's, each with the fix now
+in the specification and the bench run (``+test=NAME``) or layout run that
+covers it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 37 20
+   :widths: 5 32 8 37 18
 
    * - Id
      - Failing case
@@ -18,13 +19,13 @@ with the fix now in the specification and the test or run that covers it.
    * - R1
      - A cancel issued one cycle after an arm of the same handle read the
        table word before the arm's write-back was queued, so the cancel was
-       lost and the timer fired, and handles sharing a word overwrote each
-       other the same way.
+       lost and the timer fired. Handles sharing a word overwrote each other
+       the same way.
      - high
      - An operation waits at H0 while another holds its word, from the read
        until the write-back is queued, and takes the newest data from the
-       write queue. A one-word stream runs at one operation every 4 cycles.
-     - ``test=r1_handle_spacing``
+       write queue.
+     - ``r1_handle_spacing``
    * - R2
      - The scan freed way 0 of slot 10 while handle 1's entry still named it,
        handle 2 took the way, and a cancel of handle 1 then cleared handle 2's
@@ -34,7 +35,7 @@ with the fix now in the specification and the test or run that covers it.
        emits and frees the way only on a match. Only the operation that moves
        an entry away from a way clears it, and scanner updates take a table
        cycle by force after 8 cycles.
-     - ``test=r2_scan_races``
+     - ``r2_scan_races``
    * - R3
      - A far record with deadline 6,000 matched a re-arm as keepalive for
        2,004,848, which has the same deadline bits 13:0, so the stale record
@@ -42,9 +43,9 @@ with the fix now in the specification and the test or run that covers it.
      - high
      - A far entry names its bin, with the deadline's offset within the ring
        or as FARX beyond it, and every command rewrites it. A refilled record
-       is live only while its handle's entry names that bin, and bins are read
-       newest first.
-     - ``test=r3_far_alias``
+       is live only while its handle's entry names that bin, and bins are
+       read newest first.
+     - ``r3_far_alias``
    * - R4
      - A core reset in the middle of a write burst and an outstanding read
        left the far end running, so the next batch completed the old burst
@@ -52,24 +53,24 @@ with the fix now in the specification and the test or run that covers it.
      - high
      - The AXI4 far end is reset by the same ``rst_n``, and the integration
        notes require it.
-     - ``test=resets``
+     - ``resets``
    * - R5
      - After a core reset far batches went to the reset value of the host
        base before software had set it, and a later change of the base
        stranded the records already written.
      - high
      - CTRL.enable, 0 after reset, holds ``arm_ready`` low. HOST_BASE and
-       BIN_SHIFT take writes only while enable is 0, and SLVERR otherwise.
-     - ``test=r5_enable``
+       BIN_SHIFT take writes only while enable is 0, and get SLVERR otherwise.
+     - ``r5_enable``
    * - R6
      - An arm at counter 256c - 1 with a deadline in window c + 1 was staged
        after the tick, when the prefetch of bin c + 1 had already latched its
        counts, so its record was lost or came back 16 ms late.
      - medium
      - The prefetch waits until no operation at H3 holds a far decision made
-       before the tick, the staging write FIFO is empty and the bin has no
-       drain or write response pending.
-     - ``test=r6_window_edge``
+       before the tick, no record of the bin is queued in the stager, and the
+       bin has no drain or write response pending.
+     - ``r6_window_edge``
    * - R7
      - With ``exp_ready`` low across a window boundary or a slow host,
        refilled records landed in slots already passed and fired 512 us late,
@@ -78,70 +79,71 @@ with the fix now in the specification and the test or run that covers it.
      - A record whose microsecond has ended leaves at once as late (S2), no
        record targets a bin under prefetch (S3), and the integration notes
        bound the host round trip.
-     - ``test=far_slow_host``
+     - ``far_slow_host``
    * - R8
      - A core sized from the cells alone left too little room beside the
        handle-table block, the wheel and the east column, put the north strip
        on the north bank row, and came to 66% once macros were counted.
      - high
-     - Utilization counts cells and macros over the core, giving about 213 by
-       164 um. The bands are drawn from the LEF sizes, and the north strip
-       lies above the north bank row.
-     - ``make check-floorplan``
+     - Utilization counts cells, taps and macros over the core, and the
+       outline is derived from the trial synthesis. The bands are drawn from
+       the LEF sizes with their fit conditions, and the north strip lies
+       above the north bank row.
+     - floorplan check in CI (``make check-floorplan``)
    * - R9
-     - Hold at the fast corner needs three to five buffers on each of the
-       1,800 or so driven macro inputs, about 7,000 cells that the estimate
-       left out and that fill the pin channels to about half.
+     - Hold at the fast corner needs three to five buffers on each driven
+       macro input, 3,500 to 5,800 cells for the 1,164 inputs of 15 macros,
+       which the estimate left out and which crowd the pin channels.
      - noted
      - Counted in the plan's sizes and channel widths.
      - first full layout pass
    * - S1
-     - An arm with timeout 0 took a way in the last cycle before the tick, and
-       the scanner's read of that way could reach the bank with the write, so
+     - An arm with timeout 0 took a way in the last cycle before the tick.
+       The scanner's read of that way could reach the bank with the write, so
        the scan read a stale record, the new timer never expired and its
        entry kept naming the way.
      - high
-     - The scan of a newly due slot starts no earlier than 4 cycles after its
-       tick, and an insert reaches the request register one cycle after
-       taking its way, so the bank sees every such write before the read.
-     - ``test=r2_scan_races``
+     - The scan of a newly due slot starts 4 cycles after its tick, and an
+       insert reaches the request register one cycle after taking its way, so
+       the bank sees every such write before the read.
+     - ``r2_scan_races``
    * - S2
      - An arm with timeout 0 accepted one cycle before the tick was still in
-       the pipeline when the scan found its slot empty, and then took a way
-       there and expired 512 us late.
+       the pipeline when the scan found its slot empty, then took a way there
+       and expired 512 us late.
      - high
      - The late check is repeated at commit with the live counter, for every
        source, and a record whose microsecond has ended leaves at once as
        late.
-     - ``test=r2_scan_races``
+     - ``r2_scan_races``
    * - S3
      - With the prefetch of bin 10 unfinished when the counter entered window
        11, a rebinned keepalive went to the farthest bin, 11 + 63, which is
        bin 10 again, so the rebin and the prefetch waited for each other.
      - high
-     - The farthest bin is counted from ``pf_w``, the oldest window not yet
-       refilled, so no record ever targets the bin being read and nothing
-       waits for it.
-     - ``test=far_slow_host``
+     - The farthest bin is counted from ``pf_w``, the oldest window whose
+       prefetch is unfinished, for arms and rebins, so no record targets a
+       bin being read and nothing waits for it.
+     - ``far_slow_host``
    * - S4
      - An expiry of handle 5 waited in the output queue while the engine
-       cancelled and re-armed the handle, and then left and was taken as the
-       new timer's expiry.
+       cancelled and re-armed the handle, then left and was taken as the new
+       timer's expiry.
      - high
      - The port ordering rule takes the place of a generation field. Once the
        arm port has accepted a command for a handle, no older record of it
        leaves, and such records are counted in DROPPED.
-     - ``test=order_rule``
+     - ``order_rule``
    * - S5
      - Connections re-arming 2 ms timers on every acknowledgement appended a
        record per re-arm, so a bin of 2,048 records filled in 2.3 us and far
        arms were held to 0.009 a cycle.
      - high
-     - A far entry holds the type and the deadline's offset, so a re-arm into
+     - A FAR entry holds the type and the deadline's offset, so a re-arm into
        the bin its entry names rewrites the entry and writes no record. FARX
-       arms, beyond the ring, still append a record each, so this case stays
+       re-arms, beyond the ring, still append a record each, so the case is
        partly open, and the interface states the rate.
-     - ``test=far_rearm``
+     - ``far_rearm``
    * - S6
      - With arms offered every cycle and refill given priority only near its
        window, the other 15 round trips of a full bin started late and ended
@@ -150,4 +152,4 @@ with the fix now in the specification and the test or run that covers it.
      - Refill records take the pipeline whenever one is offered, from the
        start of each prefetch. A full bin takes 2,048 of the window's 230,400
        cycles.
-     - ``test=workload``
+     - ``workload``

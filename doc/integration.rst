@@ -46,8 +46,8 @@ resets and scan are on the north edge.
 
 The arm port can stay closed for about 2,048 cycles once a window while a
 full bin is refilled (interface, section Rates), and the engine must tolerate
-that. The AXI4 port has no cache, protection, lock, QoS or region signals,
-and the top ties them as its fabric needs.
+that. The top ties the AXI4 signals that the port lacks (interface, section
+Ports) as its fabric needs.
 
 Host memory
 -----------
@@ -114,7 +114,7 @@ Power and IR drop
 -----------------
 
 The block's power at the workload's activity comes from the sign-off runs,
-and the macros' share is derived in the plan, section Sizes and margins. The
+and the macros' share is derived in the plan, section Power and IR drop. The
 static drop limit is shared between the levels because their drops add. The
 block takes the plan's limit per rail for itself, measured from its own M9
 supply pins. The top must deliver the supply to those pins with its own drop
@@ -127,7 +127,8 @@ Scan
 The block has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``, with
 chains 0 to 6 on ``clk`` and chain 7 on ``lite_clk``. The top connects them to
 its test controller. In shift mode ``scan_en`` is 1 and both clocks come from
-the tester at 10 ns.
+the tester at 10 ns. ``scan_out`` carries chain data in functional mode too,
+so the top must not read it as a constant.
 
 Hand-off views
 --------------

@@ -4,276 +4,73 @@ Timer slice interface
 The transport engine arms and cancels timers on the arm port, and the slice
 returns each timer on the expiry port once its deadline has passed. Far timers
 travel to host memory and back over the AXI4 manager port, and software
-controls the slice through registers on the AXI4-Lite port. This document
-gives everything seen at those ports and registers. The plan gives the
-structure behind it, and the stage names used here (I0 to H4) are the plan's,
-section Pipeline.
+controls the slice through registers on the AXI4-Lite port. Stage names (I0
+to H4) are those of the plan, section Pipeline.
 
 Ports
 -----
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 26 10 12 30
-
-   * - Interface
-     - Signals
-     - Edge
-     - Clock
-     - Budget, input and output
-   * - arm and cancel
-     - ``arm_*``
-     - west
-     - ``clk``
-     - 450 ps
-   * - expiry
-     - ``exp_*``
-     - west
-     - ``clk``
-     - 450 ps
-   * - AXI4 manager
-     - ``m_axi_*``
-     - east
-     - ``clk``
-     - 610 ps
-   * - AXI4-Lite subordinate
-     - ``s_axil_*``
-     - north
-     - ``lite_clk``
-     - 1,100 ps
-   * - core reset
-     - ``rst_n``
-     - north
-     - ``clk``
-     - 450 ps
-   * - register port reset
-     - ``lite_rst_n``
-     - north
-     - ``lite_clk``
-     - 1,100 ps
-   * - clocks
-     - ``clk``, ``lite_clk``
-     - north
-     -
-     -
-   * - scan
-     - ``scan_en``, ``scan_in``, ``scan_out``
-     - north
-     - both
-     - 40% of the period, used in shift mode only
+=====================  ==========================================  =====  ============  ========
+Interface              Signals                                     Edge   Clock         Budget
+=====================  ==========================================  =====  ============  ========
+arm and cancel         ``arm_*``                                   west   ``clk``       450 ps
+expiry                 ``exp_*``                                   west   ``clk``       450 ps
+AXI4 manager           ``m_axi_*``                                 east   ``clk``       610 ps
+AXI4-Lite subordinate  ``s_axil_*``                                north  ``lite_clk``  1,100 ps
+core reset             ``rst_n``                                   north  ``clk``       450 ps
+register port reset    ``lite_rst_n``                              north  ``lite_clk``  1,100 ps
+clocks                 ``clk``, ``lite_clk``                       north
+scan                   ``scan_en``, ``scan_in``, ``scan_out``      north  both          40% of the period, in shift mode
+=====================  ==========================================  =====  ============  ========
 
 A budget is the time used outside the block, counted from the mean clock
-arrival at the block's registers, and applies as the maximum input delay and
-the maximum output delay. The minimum delays are 0 ps, and each port register
-meets hold against data that change at the clock edge. Inputs are driven by a
-``BUFx4_ASAP7_75t_L`` and outputs loaded with 10 fF. Inputs go to
-registers, outputs come from registers, and each ready input goes to a
-two-entry skid buffer, so no path runs from one port to another.
+arrival at the block's registers, and applies as the maximum input and output
+delay. The minimum delays are 0 ps, so each port register must meet hold
+against data that change at the clock edge. Inputs are driven by a
+``BUFx4_ASAP7_75t_L`` and outputs loaded with 10 fF. Inputs go to registers,
+outputs come from registers, and each ready input goes to a two-entry skid
+buffer, so no path runs from one port to another.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 8 8 54
-
-   * - Signal
-     - Dir
-     - Width
-     - Use
-   * - ``clk``
-     - in
-     - 1
-     - core clock, 1,111 ps
-   * - ``rst_n``
-     - in
-     - 1
-     - core reset, synchronous, active low
-   * - ``lite_clk``
-     - in
-     - 1
-     - register port clock, 2,222 ps, rising edges on rising edges of ``clk``
-   * - ``lite_rst_n``
-     - in
-     - 1
-     - register port reset, synchronous to ``lite_clk``, active low
-   * - ``arm_valid``
-     - in
-     - 1
-     - a command is offered
-   * - ``arm_ready``
-     - out
-     - 1
-     - the slice can take a command
-   * - ``arm_data``
-     - in
-     - 64
-     - command (section Formats)
-   * - ``exp_valid``
-     - out
-     - 1
-     - a record is offered
-   * - ``exp_ready``
-     - in
-     - 1
-     - the engine can take a record
-   * - ``exp_data``
-     - out
-     - 64
-     - record (section Formats)
-   * - ``m_axi_awid``
-     - out
-     - 4
-     - write burst ID, 0 to 3
-   * - ``m_axi_awaddr``
-     - out
-     - 64
-     - batch address
-   * - ``m_axi_awlen``
-     - out
-     - 8
-     - always 3
-   * - ``m_axi_awsize``
-     - out
-     - 3
-     - always 4 (16 bytes)
-   * - ``m_axi_awburst``
-     - out
-     - 2
-     - always 1 (INCR)
-   * - ``m_axi_awvalid``, ``m_axi_awready``
-     - out, in
-     - 1, 1
-     - write address handshake
-   * - ``m_axi_wdata``
-     - out
-     - 128
-     - two records a beat
-   * - ``m_axi_wstrb``
-     - out
-     - 16
-     - always all ones
-   * - ``m_axi_wlast``
-     - out
-     - 1
-     - last of four beats
-   * - ``m_axi_wvalid``, ``m_axi_wready``
-     - out, in
-     - 1, 1
-     - write data handshake
-   * - ``m_axi_bid``
-     - in
-     - 4
-     - write response ID
-   * - ``m_axi_bresp``
-     - in
-     - 2
-     - write response
-   * - ``m_axi_bvalid``, ``m_axi_bready``
-     - in, out
-     - 1, 1
-     - write response handshake
-   * - ``m_axi_arid``
-     - out
-     - 4
-     - read burst ID, 0 to 15
-   * - ``m_axi_araddr``
-     - out
-     - 64
-     - batch address
-   * - ``m_axi_arlen``
-     - out
-     - 8
-     - always 3
-   * - ``m_axi_arsize``
-     - out
-     - 3
-     - always 4 (16 bytes)
-   * - ``m_axi_arburst``
-     - out
-     - 2
-     - always 1 (INCR)
-   * - ``m_axi_arvalid``, ``m_axi_arready``
-     - out, in
-     - 1, 1
-     - read address handshake
-   * - ``m_axi_rid``
-     - in
-     - 4
-     - read data ID
-   * - ``m_axi_rdata``
-     - in
-     - 128
-     - two records a beat
-   * - ``m_axi_rresp``
-     - in
-     - 2
-     - read response
-   * - ``m_axi_rlast``
-     - in
-     - 1
-     - last beat of a burst
-   * - ``m_axi_rvalid``, ``m_axi_rready``
-     - in, out
-     - 1, 1
-     - read data handshake
-   * - ``s_axil_awaddr``
-     - in
-     - 12
-     - register byte address
-   * - ``s_axil_awvalid``, ``s_axil_awready``
-     - in, out
-     - 1, 1
-     - write address handshake
-   * - ``s_axil_wdata``
-     - in
-     - 32
-     - write data
-   * - ``s_axil_wstrb``
-     - in
-     - 4
-     - byte strobes
-   * - ``s_axil_wvalid``, ``s_axil_wready``
-     - in, out
-     - 1, 1
-     - write data handshake
-   * - ``s_axil_bresp``
-     - out
-     - 2
-     - 0 OKAY, 2 SLVERR
-   * - ``s_axil_bvalid``, ``s_axil_bready``
-     - out, in
-     - 1, 1
-     - write response handshake
-   * - ``s_axil_araddr``
-     - in
-     - 12
-     - register byte address
-   * - ``s_axil_arvalid``, ``s_axil_arready``
-     - in, out
-     - 1, 1
-     - read address handshake
-   * - ``s_axil_rdata``
-     - out
-     - 32
-     - read data
-   * - ``s_axil_rresp``
-     - out
-     - 2
-     - 0 OKAY, 2 SLVERR
-   * - ``s_axil_rvalid``, ``s_axil_rready``
-     - out, in
-     - 1, 1
-     - read data handshake
-   * - ``scan_en``
-     - in
-     - 1
-     - 1 in shift mode, 0 in functional use
-   * - ``scan_in``
-     - in
-     - 8
-     - chain inputs, bit i feeds chain i
-   * - ``scan_out``
-     - out
-     - 8
-     - chain outputs, driven 0 until the chains are stitched in the flow
+====================================================  =======  =======  ======================================
+Signal                                                Dir      Width    Use
+====================================================  =======  =======  ======================================
+``clk``                                               in       1        core clock, 1,111 ps
+``rst_n``                                             in       1        core reset, synchronous, active low
+``lite_clk``                                          in       1        register port clock, 2,222 ps, rising edges on
+                                                                        rising edges of ``clk``
+``lite_rst_n``                                        in       1        register port reset, synchronous to
+                                                                        ``lite_clk``, active low
+``arm_valid``, ``arm_ready``                          in, out  1, 1     command handshake
+``arm_data``                                          in       64       command (section Formats)
+``exp_valid``, ``exp_ready``                          out, in  1, 1     record handshake
+``exp_data``                                          out      64       record (section Formats)
+``m_axi_awid``, ``m_axi_awaddr``                      out      4, 64    write burst ID and address
+``m_axi_awlen``, ``m_axi_awsize``, ``m_axi_awburst``  out      8, 3, 2  fixed (section Host memory and AXI4)
+``m_axi_awvalid``, ``m_axi_awready``                  out, in  1, 1     write address handshake
+``m_axi_wdata``, ``m_axi_wstrb``                      out      128, 16  two records a beat, strobes all ones
+``m_axi_wlast``                                       out      1        last of four beats
+``m_axi_wvalid``, ``m_axi_wready``                    out, in  1, 1     write data handshake
+``m_axi_bid``, ``m_axi_bresp``                        in       4, 2     write response
+``m_axi_bvalid``, ``m_axi_bready``                    in, out  1, 1     write response handshake
+``m_axi_arid``, ``m_axi_araddr``                      out      4, 64    read burst ID and address
+``m_axi_arlen``, ``m_axi_arsize``, ``m_axi_arburst``  out      8, 3, 2  fixed, as for writes
+``m_axi_arvalid``, ``m_axi_arready``                  out, in  1, 1     read address handshake
+``m_axi_rid``, ``m_axi_rdata``                        in       4, 128   read data
+``m_axi_rresp``, ``m_axi_rlast``                      in       2, 1     read response, last beat
+``m_axi_rvalid``, ``m_axi_rready``                    in, out  1, 1     read data handshake
+``s_axil_awaddr``, ``s_axil_araddr``                  in       12, 12   register byte addresses
+``s_axil_awvalid``, ``s_axil_awready``                in, out  1, 1     write address handshake
+``s_axil_wdata``, ``s_axil_wstrb``                    in       32, 4    write data and byte strobes
+``s_axil_wvalid``, ``s_axil_wready``                  in, out  1, 1     write data handshake
+``s_axil_bresp``                                      out      2        0 OKAY, 2 SLVERR
+``s_axil_bvalid``, ``s_axil_bready``                  out, in  1, 1     write response handshake
+``s_axil_arvalid``, ``s_axil_arready``                in, out  1, 1     read address handshake
+``s_axil_rdata``, ``s_axil_rresp``                    out      32, 2    read data, 0 OKAY, 2 SLVERR
+``s_axil_rvalid``, ``s_axil_rready``                  out, in  1, 1     read data handshake
+``scan_en``                                           in       1        1 in shift mode, 0 in functional use
+``scan_in``, ``scan_out``                             in, out  8, 8     chain i from ``scan_in[i]`` to
+                                                                        ``scan_out[i]``
+====================================================  =======  =======  ======================================
 
 A transfer on the arm or expiry port happens at a rising edge of ``clk`` at
 which valid and ready are both high. The engine may change ``arm_valid`` and
@@ -281,7 +78,8 @@ which valid and ready are both high. The engine may change ``arm_valid`` and
 transfer. The slice keeps ``exp_valid`` high and ``exp_data`` stable until the
 record is taken, except when the port ordering rule withdraws the record
 (section Expiry). ``exp_ready`` may change in any cycle. The AXI4 and
-AXI4-Lite ports follow the AXI4 and AXI4-Lite handshake rules.
+AXI4-Lite ports follow their protocols' handshake rules, and the AXI4 port
+has no cache, protection, lock, QoS, region or user signals.
 
 Formats
 -------
@@ -289,25 +87,18 @@ Formats
 Command
 ~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-   :widths: 15 85
-
-   * - Bits
-     - Field
-   * - 63:62
-     - operation: 01 arm, 10 cancel. 00 and 11 are reserved, and such a
+=====  ====================================================================
+Bits   Field
+=====  ====================================================================
+63:62  operation: 01 arm, 10 cancel. 00 and 11 are reserved, and such a
        command is accepted, ignored and counted in BAD_CMDS.
-   * - 61:60
-     - type: 00 retransmission, 01 keepalive. 10 and 11 are reserved, and
+61:60  type: 00 retransmission, 01 keepalive. 10 and 11 are reserved, and
        such a command, arm or cancel, is ignored and counted in BAD_CMDS.
-   * - 59:48
-     - handle
-   * - 47:40
-     - must be 0, ignored
-   * - 39:0
-     - timeout in microseconds, arms only. Bit 39 must be 0, and a timeout of
-       2^39 or more is taken as 2^39 - 1.
+59:48  handle
+47:40  must be 0, ignored
+39:0   timeout in microseconds, arms only. Bit 39 must be 0, and a timeout
+       of 2^39 or more is taken as 2^39 - 1.
+=====  ====================================================================
 
 Record
 ~~~~~~
@@ -315,23 +106,16 @@ Record
 A record has one format in the wheel, in staging, in host memory and on
 ``exp_data``.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 15 85
-
-   * - Bits
-     - Field
-   * - 63:52
-     - handle
-   * - 51:50
-     - type
-   * - 49:48
-     - status: 00 on time, 01 late, 10 slot full, 11 bin full. Always 00
+=====  ====================================================================
+Bits   Field
+=====  ====================================================================
+63:52  handle
+51:50  type
+49:48  status: 00 on time, 01 late, 10 slot full, 11 bin full. Always 00
        inside the wheel, staging and host memory.
-   * - 47:40
-     - 0
-   * - 39:0
-     - deadline in microseconds, modulo 2^40
+47:40  0
+39:0   deadline in microseconds, modulo 2^40
+=====  ====================================================================
 
 Handle-table entry
 ~~~~~~~~~~~~~~~~~~
@@ -341,63 +125,47 @@ word ``h[11:4]``, in bits ``16*h[3:2] + 15`` down to ``16*h[3:2]``. Handles
 that differ only in bits 3:2 share a word (0x010, 0x014, 0x018 and 0x01C, for
 example).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 38 50
-
-   * - 15:14
-     - Other bits
-     - State
-   * - 00
-     - all 0
-     - IDLE, the reset value: no timer
-   * - 00
-     - 13 is 1, 5:0 bin, the rest 0
-     - FARX: the record is in that bin, with a deadline beyond the ring, and
-       the record's own deadline stands
-   * - 01
-     - 10:2 slot, 1:0 way, 13:11 are 0
-     - NEAR: the record is in that slot and way (with 8 banks, way bit 1 is 0)
-   * - 10
-     - 13:8 bin, 7:0 offset
-     - FAR, retransmission, deadline ``{window of the bin, offset}``
-   * - 11
-     - 13:8 bin, 7:0 offset
-     - FAR, keepalive, deadline ``{window of the bin, offset}``
+=====  ===============================  =======================================
+15:14  Other bits                       State
+=====  ===============================  =======================================
+00     all 0                            IDLE, the reset value, no timer
+00     13 is 1, 5:0 bin, the rest 0     FARX, the record is in that bin with a
+                                        deadline beyond the ring, and the
+                                        record's own deadline stands
+01     10:2 slot, 1:0 way, 13:11 are 0  NEAR, the record is in that slot and
+                                        way (way bit 1 is always 0)
+10     13:8 bin, 7:0 offset             FAR, retransmission, deadline
+                                        ``{window of the bin, offset}``
+11     13:8 bin, 7:0 offset             FAR, keepalive, deadline as above
+=====  ===============================  =======================================
 
 Time base
 ---------
 
 The counter ``now`` counts microseconds in 40 bits and is 0 after a core
 reset. While CTRL.enable is 1, ``now`` advances by one every TICK_DIV cycles of
-``clk`` (900 after reset, one microsecond at 900 MHz). While enable is 0 the
-counter and its prescaler hold. A tick is the cycle in which ``now`` changes.
-A new TICK_DIV applies at once: the microsecond in progress ends when its
-count of cycles reaches the new value, or in the next cycle if it already has.
-After a core reset the first tick comes TICK_DIV cycles after enable is set.
-Microsecond t lasts while ``now`` equals t, and the tick that ends it makes
-``now`` equal t + 1.
+``clk``, and while enable is 0 the counter and its prescaler hold. A tick is
+the cycle in which ``now`` changes. The first tick after a core reset comes
+TICK_DIV cycles after enable is set. A new TICK_DIV applies to the
+microsecond in progress, which ends when its count of cycles reaches the new
+value, or in the next cycle if it already has. Microsecond t lasts while
+``now`` equals t, and the tick that ends it makes ``now`` equal t + 1.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Term
-     - Definition
-   * - slot of a time t
-     - ``t[8:0]``, one of 512. Slot of t becomes due at the tick that ends
-       microsecond t.
-   * - window of a time t
-     - ``t[39:8]``, 256 us. The current window ``cur_w`` is ``now[39:8]``.
-   * - bin of a window w
-     - ``w[5:0]``, one of 64 in a ring
-   * - ``pf_w``
-     - the oldest window whose bin has not been fully refilled, 1 after reset.
-       The prefetch of window ``pf_w`` starts once ``cur_w >= pf_w - 1``, and
-       when it ends ``pf_w`` advances by one, so ``pf_w <= cur_w + 2``.
-   * - ``cursor_time``
-     - the time of the oldest slot that the scanner has not finished, 0 after
-       reset
+===================  ==========================================================
+Term                 Definition
+===================  ==========================================================
+slot of time t       ``t[8:0]``, one of 512, due at the tick that ends
+                     microsecond t
+window of time t     ``t[39:8]``, 256 us. The current window ``cur_w`` is
+                     ``now[39:8]``.
+bin of window w      ``w[5:0]``, one of 64 in a ring
+``pf_w``             the oldest window whose bin has not been fully refilled,
+                     1 after reset. The prefetch of window ``pf_w`` starts once
+                     ``cur_w >= pf_w - 1``, and when it ends ``pf_w`` advances
+                     by one, so ``pf_w <= cur_w + 2``.
+``cursor_time``      the time of the oldest slot that the scanner has not
+                     finished, 0 after reset
+===================  ==========================================================
 
 A deadline d, from an arm or a live refilled record, is classified with the
 live ``now`` and ``pf_w``, in this order:
@@ -406,101 +174,78 @@ live ``now`` and ``pf_w``, in this order:
 2. Near, when ``d[39:8] - cur_w`` modulo 2^32 is 0 or 1. A timeout T given at
    ``now = 256c + r`` is near when T <= 511 - r, which puts the near horizon
    between 256 and 511 us.
-3. FAR, when ``k = d[39:8] - pf_w`` modulo 2^32 is at most 63. The bin is
+3. FAR, when ``d[39:8] - pf_w`` modulo 2^32 is at most 63. The bin is
    ``d[13:8]`` and the offset ``d[7:0]``.
 4. FARX otherwise. The record goes to the farthest bin, ``(pf_w + 63)[5:0]``,
    and is classified again when that bin is refilled.
 
 The late check is repeated at commit (H3) with the live ``now``, for arms and
 refilled records alike. While the prefetch keeps up, ``pf_w`` is ``cur_w + 2``
-and FAR covers windows ``cur_w + 2`` to ``cur_w + 65``, that is deadlines up
-to about 16.6 to 16.9 ms ahead. When a prefetch runs late, ``pf_w`` stays
-behind and the FAR range shrinks with it.
+and FAR covers windows ``cur_w + 2`` to ``cur_w + 65``, deadlines up to about
+16.6 to 16.9 ms ahead. When a prefetch runs late, ``pf_w`` stays behind and
+the FAR range shrinks with it.
 
 Timers
 ------
 
-An arm replaces any timer that its handle has. A command's deadline is
-``now + timeout`` with ``now`` sampled when the command leaves the skid buffer
-(I1). That is the value at acceptance unless the command waited across a tick
-behind refill records or a hold at H3. The handle's old timer is removed when
-the arm commits. A near record's way is cleared at once, and a far record
-stays in its bin and is dropped when the bin is read back. The outcome at
-commit is one of these:
+An arm replaces any timer that its handle has. Its deadline is
+``now + timeout``, with ``now`` sampled when the command leaves the skid
+buffer (I1), which is the value at acceptance unless the command waited across
+a tick. The old timer is removed when the arm commits. A near record's way is
+cleared at once, and a far record stays in its bin and is dropped when the bin
+is read back. The outcome at commit is one of these:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 24 36
+======================================  ==========================  ======================================
+Arm at commit                           Entry afterwards            Output
+======================================  ==========================  ======================================
+deadline late                           IDLE                        late record at once, LATE + 1
+near, a free way in the slot            NEAR (slot, lowest free     on-time record when the slot is
+                                        way)                        scanned
+near, no free way                       IDLE                        slot-full record at once,
+                                                                    SLOT_FULL + 1
+FAR, entry already FAR in the same bin  FAR, new type and offset    nothing now, and no record is written
+FAR otherwise, bin not full             FAR (bin, offset, type)     record appended to the bin
+FARX, bin not full                      FARX (bin)                  record appended to the bin
+far append, bin full                    IDLE                        bin-full record at once, BIN_FULL + 1
+======================================  ==========================  ======================================
 
-   * - Arm at commit
-     - Entry afterwards
-     - Output
-   * - deadline late
-     - IDLE
-     - late record at once, LATE + 1
-   * - near, a free way in the slot
-     - NEAR (slot, lowest free way)
-     - on-time record when the slot is scanned
-   * - near, no free way
-     - IDLE
-     - slot-full record at once, SLOT_FULL + 1
-   * - FAR, entry already FAR in the same bin
-     - FAR with the new type and offset
-     - nothing now, and no record is written
-   * - FAR otherwise, bin not full
-     - FAR (bin, offset, type)
-     - record appended to the bin
-   * - FARX, bin not full
-     - FARX (bin)
-     - record appended to the bin
-   * - far append, bin full
-     - IDLE
-     - bin-full record at once, BIN_FULL + 1
-
-A re-arm into the slot that holds the handle's own old record does not count
-that way as free, since the old way is cleared in the same cycle as the
-allocation. A re-arm into such a slot when it is full therefore gets a
-slot-full record. A cancel sets the entry IDLE and clears a near way, and
-produces no record. ARMS counts each arm that commits and CANCELS each
-cancel that commits, whatever their outcome.
+The old way of a re-arm is cleared in the same cycle as the allocation, so a
+re-arm into the slot that holds its own old record does not count that way as
+free, and gets a slot-full record when the slot is full. A cancel sets the
+entry IDLE, clears a near way and produces no record. ARMS and CANCELS count
+each arm and cancel that commits, whatever the outcome.
 
 Each bin is read back during the window before its own (section Host memory
-and AXI4). A refilled record is live only if its handle's entry is FAR or
-FARX and names that bin. A live record from a FAR entry takes its deadline
-``{W, offset}``, W being the window read back, and its type from the entry. A
-live record from a FARX entry keeps its own deadline and type. Live records
-are classified and committed like arms, with the same outcomes, and REFILLS
-counts them. Records that are not live are dropped without a trace. A bin's
-records are taken newest first. When a handle has several records in one bin
-the newest decides, and the older ones find an entry that has moved on.
+and AXI4), newest record first. A refilled record is live only if its
+handle's entry is FAR or FARX and names that bin. A live record from a FAR
+entry takes the deadline ``{W, offset}``, W being the window read back, and
+its type from the entry. A live record from a FARX entry keeps its own
+deadline and type. Live records are classified and committed like arms, and
+REFILLS counts them. Records that are not live are dropped without a trace.
+When a handle has several records in one bin the newest decides, and the
+older ones find an entry that has moved on.
 
 Expiry
 ------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 88
-
-   * - Status
-     - Record
-   * - 00
-     - from the wheel, after its slot was scanned. EXPIRED counts those that
-       leave the port.
-   * - 01
-     - late: its microsecond had ended at commit
-   * - 10
-     - slot full: the arm or refill found no free way, and the timer is gone
-   * - 11
-     - bin full: the far append found its bin full, and the timer is gone
+======  ======================================================================
+Status  Record
+======  ======================================================================
+00      from the wheel, after its slot was scanned. EXPIRED counts those that
+        leave the port.
+01      late, its microsecond had ended at commit
+10      slot full, the arm or refill found no free way, and the timer is gone
+11      bin full, the far append found its bin full, and the timer is gone
+======  ======================================================================
 
 A record with status 00 and deadline d never leaves before the tick that ends
 microsecond d. While ``exp_ready`` stays high, and if the scanner has
 finished all earlier slots by that tick, each record of slot d leaves within
-64 cycles after it. With TICK_DIV of 100 or more it therefore leaves while
-``now`` is d + 1. A full slot of four records whose handles lie in four
-different table words leaves in four consecutive cycles, provided
-``exp_ready`` is high, the output queue is empty, and no command or refill
-reads those records' table banks meanwhile.
+64 cycles after it, so with TICK_DIV of 100 or more it leaves while ``now`` is
+d + 1. A full slot holds two records. They leave in two consecutive cycles
+when ``exp_ready`` is high, the output queue is empty, their handles lie in
+different table words, and no command or refill reads their table macros
+meanwhile.
 
 Late, slot-full and bin-full records are made at commit and leave ahead of any
 record made later. A command that meets no wait (no refill record offered,
@@ -510,21 +255,23 @@ bin-full records can leave before their deadline.
 
 Records wait in an output queue of 8 entries ahead of the port registers.
 While ``exp_ready`` is low the queue fills, the scanner stops and
-``cursor_time`` falls behind ``now``. The records then leave late but keep
-status 00, which marks a record from the wheel, not a record on time.
-Inserts into slots that the scanner has not reached wait at commit, and the
-arm port eventually stops taking commands. The order of records of different
-handles at the port is free within these rules.
+``cursor_time`` falls behind ``now``. Those records leave late but keep
+status 00, which marks a record from the wheel, not one on time. Inserts into
+slots that the scanner has not finished wait at commit, and the arm port
+eventually stops taking commands. Once ``exp_ready`` is high again and the
+queue has room, the scanner finishes a slot that holds records within 24
+cycles and an empty slot within 4 cycles until it has caught up. The order of
+records of different handles at the port is free within these rules.
 
 **Port ordering rule.** Once the arm port has accepted an arm or a cancel for
 handle h, no record of h that had not left the port by that edge will leave.
 A record that leaves at the same edge is not affected. Records removed this
-way are counted in DROPPED. Reserved commands do not count. So each record
-that leaves belongs to the latest arm of its handle accepted before it left,
-and records carry no generation field.
+way are counted in DROPPED, and reserved commands do not count as commands
+here. Each record that leaves therefore belongs to the latest arm of its
+handle accepted before it left, and records carry no generation field.
 
 Each arm yields exactly one record, unless a later command for its handle is
-accepted before that record has left, a core reset intervenes, or its record
+accepted before that record has left, a core reset intervenes, or the record
 is lost with a failed batch (section Host memory and AXI4).
 
 Rates
@@ -536,25 +283,20 @@ record) a cycle, in the order of selection at I1. Each table macro
 entry takes one read and one write on its macro, and waits at H0 while an
 earlier operation on the same word is in H0 to H3.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 65 35
-
-   * - Stream of operations
-     - Sustained rate
-   * - handles cycling through the four table macros, no word repeated
-       within four operations
-     - one a cycle
-   * - one handle, or handles that share one word
-     - one every 4 cycles
-   * - handles of different words in one table macro
-     - one every 2 cycles
+==================  ==========================================================
+Sustained rate      Stream of operations
+==================  ==========================================================
+one a cycle         handles cycling through the four table macros, no word
+                    repeated within four operations
+one every 4 cycles  one handle, or handles that share one word
+one every 2 cycles  handles of different words in one table macro
+==================  ==========================================================
 
 Refilled records take the lane whenever one is offered, from the start of each
 prefetch to its last record, and commands wait meanwhile. A full bin of
-2,048 records therefore keeps commands out for about 2,048 cycles (2.3 us)
-once a window when the host returns data quickly. The total stays one
-operation a cycle.
+2,048 records keeps commands out for about 2,048 cycles (2.3 us) once a
+window when the host returns data quickly. The total stays one operation a
+cycle.
 
 A scanner update (compare-and-clear) uses a table cycle that the ingress lane
 leaves free, and after 8 cycles of waiting it takes one by force, delaying one
@@ -564,211 +306,123 @@ of the table's write queue.
 
 The lane holds at commit, and all operations behind it wait, while a record
 finds the output queue full, while a near insert targets a slot whose previous
-revolution is not yet scanned, and while a far append targets a bin whose
-batch waits for its drain.
+revolution is not yet scanned, and while a far append finds the stager's write
+FIFO for its record without room.
 
 **Far records.** A bin holds 2^BIN_SHIFT / 8 records for one target window
 (2,048 at the reset value 14, and 8,192 at 16). A record is written for a far
 arm whose handle was IDLE, NEAR, FARX or FAR in another bin, for each FARX
 arm, and for each rebinned refill. A re-arm of a handle whose entry is FAR in
-the same bin writes none, needs no room and does not wait for the bin. For
-example, connections that re-arm a 2 ms timer on each acknowledgement cost
-each bin one record per handle, and a bin serves 2,048 handles at BIN_SHIFT 14
-and all 4,096 handles from BIN_SHIFT 15. FARX arms, with timeouts beyond about
-16.6 ms, append a record each time, and a handle re-armed often with such a
-timeout fills the farthest bin at the arm rate. Cancelled far records stay in
-their bin until it is read back and still count.
+the same bin writes none, needs no room and does not wait. For example,
+connections that re-arm a 2 ms timer on each acknowledgement cost each bin one
+record per handle, and a bin serves 2,048 handles at BIN_SHIFT 14 and all
+4,096 from BIN_SHIFT 15. FARX arms, with timeouts beyond about 16.6 ms, append
+a record each time, so a handle re-armed often with such a timeout fills the
+farthest bin at the arm rate. Cancelled far records stay in their bin until it
+is read back and still count.
 
-New far records are also limited by staging and by the host. Each batch of
-eight needs four cycles without an append to drain, which limits new far
-records to 8 in 12 cycles, and with four write bursts outstanding the
-AXI4 port takes at most 32 records per host write round trip. When appends
-outrun either, they wait at commit.
+Staging and the host also limit new far records. Far appends offered in two of
+every three cycles and spread over bins never hold H3. A stream of appends
+into one bin, offered every cycle, is taken at about 0.8 a cycle. With four
+write bursts outstanding the AXI4 port takes at most 32 records per host
+write round trip. When appends outrun either, they wait at commit.
 
 Host memory and AXI4
 --------------------
 
-Bin b owns 2^BIN_SHIFT bytes of host memory at ``HOST_BASE + b *
-2^BIN_SHIFT``, and the slice uses 64 * 2^BIN_SHIFT bytes in all (1 MiB at
+Bin b owns 2^BIN_SHIFT bytes of host memory at
+``HOST_BASE + b * 2^BIN_SHIFT``, 64 * 2^BIN_SHIFT bytes in all (1 MiB at
 BIN_SHIFT 14). Batch i of a bin lies at offset 64 * i, for i from 0 to
 2^(BIN_SHIFT - 6) - 1, and record r of a batch at offset 8 * r, little-endian,
-in the order the records were appended. Nothing else may write that memory.
+in append order. Nothing else may write that memory. When a bin's batch in
+staging has its eight records, it is written as one burst, and a partial batch
+stays in staging until its bin is read back.
 
-When a bin's batch in staging gets its eighth record, the batch is written as
-one burst, and a partial batch stays in staging until its bin is read back.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 39 39
-
-   * - Field
-     - Write burst
-     - Read burst
-   * - address
-     - ``HOST_BASE + b * 2^BIN_SHIFT + 64 * i``
-     - the same
-   * - length, size, burst
-     - 3 (four beats), 4 (16 bytes), INCR
-     - 3, 4, INCR
-   * - ID
-     - 0 to 3
-     - 0 to 15, the refill buffer slot
-   * - data
-     - beat j holds record 2j in bits 63:0 and record 2j + 1 in bits 127:64,
-       strobes all ones, WLAST on beat 3
-     - the same layout
-   * - outstanding
-     - at most 4, from AW accepted to B received
-     - at most 16, from AR accepted to the last R beat
+=====================  ==================================  ==============================
+Field                  Write burst                         Read burst
+=====================  ==================================  ==============================
+address                bin base + 64 * i                   the same
+length, size, burst    3 (four beats), 4 (16 bytes), INCR  the same
+ID                     0 to 3                              0 to 15, the refill buffer slot
+data                   beat j holds record 2j in bits      the same layout
+                       63:0 and record 2j + 1 in bits
+                       127:64, WLAST on beat 3
+outstanding            at most 4, from AW accepted to B    at most 16, from AR accepted to
+                       received                            the last R beat
+=====================  ==================================  ==============================
 
 No two outstanding bursts share an ID, and the choice among free IDs is free.
-The W beats follow the order of the AW addresses, and whether a burst's data
-go before or after its address is free, as AXI4 allows. ``m_axi_bready`` is
-high whenever the core is out of reset. ``m_axi_rready`` can be low in any
-cycle, and the slice takes at most one R beat every two cycles. R beats of
-different IDs may arrive in any order and interleaved.
+A write ID is free again once its response has arrived. The W beats follow
+the order of the AW addresses, and whether a burst's data go before or after
+its address is free. ``m_axi_bready`` is high whenever the core is out of
+reset. ``m_axi_rready`` can be low in any cycle, and the slice takes at most
+one R beat every two cycles. R beats of different IDs may arrive in any order
+and interleaved.
 
 The prefetch of window W reads bin ``W[5:0]``. It starts once the counter has
 entered window W - 1, no operation at commit still holds a far decision made
-before that tick, the staging write FIFO is empty and all write bursts of
-the bin have their responses. It then takes the bin's counts, and hands its
-records to the ingress lane newest first: the partial batch in staging from
-its last record down, then host batches from the last written down to 0,
-each from record 7 down to 0. Read bursts go out in that batch order, and the
-records keep that order whatever the order of the responses. A batch is not
-read before its write response has arrived.
+before that tick, no record of the bin waits in the stager, and all write
+bursts of the bin have their responses. It then takes the bin's counts and
+hands its records to the ingress lane newest first: the partial batch in
+staging from its last record down, then host batches from the last written
+down to 0, each from record 7 down to 0. Read bursts go out in that batch
+order, and the records keep that order whatever the order of the responses.
+A batch is not read before its write response has arrived.
 
 A response other than OKAY (SLVERR or DECERR) is an error. It adds one to
 DMA_ERRORS for the burst and sets STATUS.dma_error. After a read error none of
 the batch's records reaches the lane. After a write error the batch still
 counts and is read back, and whatever the host returns for it is treated as
-records. The timers of a failed batch may never expire, and far timers are no
-longer guaranteed until the next core reset. The slice runs on.
-
-The AXI4 far end is reset by the same ``rst_n`` as the slice, and no burst or
-response outlives a core reset. The port has no cache, protection, lock, QoS,
-region or user signals.
+records. After any error far timers are no longer guaranteed until the next
+core reset, and the slice runs on.
 
 Registers
 ---------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 9 16 18 10 47
-
-   * - Offset
-     - Name
-     - Access
-     - Reset
-     - Contents
-   * - 0x000
-     - CTRL
-     - RW
-     - 0
-     - bit 0 enable
-   * - 0x004
-     - STATUS
-     - RO, bit 1 W1C
-     - 0
-     - bit 0 table clear done, bit 1 dma_error (sticky), bit 2 prefetch
-       behind (``pf_w <= cur_w``, live)
-   * - 0x008
-     - TICK_DIV
-     - RW
-     - 900
-     - bits 15:0, ``clk`` cycles per microsecond, at least 16
-   * - 0x00C
-     - BIN_SHIFT
-     - RW while disabled
-     - 14
-     - bits 4:0, from 6 to 16
-   * - 0x010
-     - HOST_BASE_LO
-     - RW while disabled
-     - 0
-     - bits 31:6 of the host base, bits 5:0 read 0
-   * - 0x014
-     - HOST_BASE_HI
-     - RW while disabled
-     - 0
-     - bits 63:32 of the host base
-   * - 0x018
-     - NOW_LO
-     - RO
-     - 0
-     - ``now[31:0]``. A read also latches ``now[39:32]`` for NOW_HI.
-   * - 0x01C
-     - NOW_HI
-     - RO
-     - 0
-     - bits 7:0, the latched ``now[39:32]``
-   * - 0x020
-     - ARMS
-     - RO
-     - 0
-     - arms committed
-   * - 0x024
-     - CANCELS
-     - RO
-     - 0
-     - cancels committed
-   * - 0x028
-     - EXPIRED
-     - RO
-     - 0
-     - status 00 records that left the port
-   * - 0x02C
-     - LATE
-     - RO
-     - 0
-     - late records made
-   * - 0x030
-     - SLOT_FULL
-     - RO
-     - 0
-     - slot-full records made
-   * - 0x034
-     - BIN_FULL
-     - RO
-     - 0
-     - bin-full records made
-   * - 0x038
-     - REFILLS
-     - RO
-     - 0
-     - live refilled records
-   * - 0x03C
-     - DMA_ERRORS
-     - RO
-     - 0
-     - bursts answered with an error
-   * - 0x040
-     - DROPPED
-     - RO
-     - 0
-     - records removed by the port ordering rule
-   * - 0x044
-     - BAD_CMDS
-     - RO
-     - 0
-     - commands ignored for a reserved operation or type
+======  ============  =================  =====  =================================================
+Offset  Name          Access             Reset  Contents
+======  ============  =================  =====  =================================================
+0x000   CTRL          RW                 0      bit 0 enable
+0x004   STATUS        RO, bit 1 W1C      0      bit 0 table clear done, bit 1 dma_error
+                                                (sticky), bit 2 prefetch behind
+                                                (``pf_w <= cur_w``, live)
+0x008   TICK_DIV      RW                 900    bits 15:0, ``clk`` cycles per microsecond,
+                                                at least 16
+0x00C   BIN_SHIFT     RW while disabled  14     bits 4:0, from 6 to 16
+0x010   HOST_BASE_LO  RW while disabled  0      bits 31:6 of the host base, bits 5:0 read 0
+0x014   HOST_BASE_HI  RW while disabled  0      bits 63:32 of the host base
+0x018   NOW_LO        RO                 0      ``now[31:0]``, and a read latches
+                                                ``now[39:32]`` for NOW_HI
+0x01C   NOW_HI        RO                 0      bits 7:0, the latched ``now[39:32]``
+0x020   ARMS          RO                 0      arms committed
+0x024   CANCELS       RO                 0      cancels committed
+0x028   EXPIRED       RO                 0      status 00 records that left the port
+0x02C   LATE          RO                 0      late records made
+0x030   SLOT_FULL     RO                 0      slot-full records made
+0x034   BIN_FULL      RO                 0      bin-full records made
+0x038   REFILLS       RO                 0      live refilled records
+0x03C   DMA_ERRORS    RO                 0      bursts answered with an error
+0x040   DROPPED       RO                 0      records removed by the port ordering rule
+0x044   BAD_CMDS      RO                 0      commands ignored for a reserved operation or type
+======  ============  =================  =====  =================================================
 
 Access rules:
 
 * Addresses are byte addresses of 32-bit registers, and address bits 1:0 are
   ignored. Offsets 0x048 to 0xFFC are unmapped.
+* A write merges ``wstrb`` bytes into the register, drops the bits above the
+  register's field, and checks what remains. For example, 0x0001_0010
+  written to TICK_DIV sets 16.
 * A response is SLVERR, with no effect, for an unmapped offset, a TICK_DIV
   value below 16, a BIN_SHIFT value outside 6 to 16, and a write to
   BIN_SHIFT, HOST_BASE_LO or HOST_BASE_HI while enable is 1. Reads answered
-  with SLVERR return 0. A write to a read-only register is ignored and
-  answered OKAY.
-* Writes honour ``wstrb`` per byte, and a value is checked after the strobes
-  are applied. Bits that a register does not define read 0 and ignore writes.
-* A write of 1 to STATUS bit 1 clears it, and its other bits ignore writes. An
-  error in the same cycle as the clearing write leaves the bit set.
-* Counters are 32 bits, wrap, and are cleared only by a core reset. A read
-  returns the count of one cycle during the access, and events in that cycle
-  may or may not be included.
+  with SLVERR return 0. A write to a read-only register is answered OKAY and
+  has no effect. Undefined bits read 0.
+* A write of 1 to STATUS bit 1 clears it. An error in the same cycle as the
+  clearing write leaves the bit set.
+* Counters are 32 bits, wrap, and are cleared only by a core reset. They show
+  an event one cycle after it, and a read returns the count of one cycle
+  during the access.
 * STATUS bit 0 reads 1 at most 300 cycles after a core reset ends.
 * Software sets HOST_BASE and BIN_SHIFT after a core reset and before the
   first enable. A change after the slice has held far records strands them,
@@ -782,11 +436,13 @@ Access rules:
 Resets
 ------
 
-Each reset is sampled at the rising edges of its own clock. At an edge where
-a domain's reset is low, the slice takes nothing from that domain's ports,
-and a record or burst shown there does not count as sent. All valid and
-ready outputs of the domain are low from the second such edge at least until
-the reset ends. A reset must be held low for at least 2 cycles of its clock.
+Each reset is sampled at the rising edges of its own clock and must be held
+low for at least 2 cycles of it. At an edge where a domain's reset is low, the
+slice takes nothing from that domain's ports, and a record or burst shown
+there does not count as sent. Valid and ready outputs of the domain, and
+``m_axi_wlast``, are low from the second such edge at least until the reset
+ends. Data and address outputs have no reset, and their value is undefined
+while their valid is low.
 
 .. list-table::
    :header-rows: 1
@@ -796,25 +452,25 @@ the reset ends. A reset must be held low for at least 2 cycles of its clock.
      - Effect
      - Afterwards
    * - ``rst_n`` alone
-     - Clears all ``clk`` registers: all timers, ``now``, ``pf_w``, the
-       cursor, the bin counts, the counters and all registers, which take
-       their reset values. The memories keep their contents, but nothing
-       refers to them any more, and host memory is abandoned. A register
-       access in flight completes with SLVERR and no effect, and the register
-       port takes no new access while the core is in reset. The ``lite_clk``
-       logic runs on.
+     - Clears the ``clk`` logic: all timers, ``now``, ``pf_w``, the cursor,
+       the bin counts, the counters and the registers, which take their reset
+       values. The memories keep their contents, but nothing refers to them
+       any more, and host memory is abandoned. A register access in flight
+       completes with SLVERR and no effect. ``s_axil_awready``,
+       ``s_axil_wready`` and ``s_axil_arready`` are low while the core is in
+       reset. The ``lite_clk`` logic runs on.
      - The handle table clears itself (STATUS bit 0). ``arm_ready`` stays low
-       until the clear is done and enable is 1. The register port takes
-       accesses again within 4 ``lite_clk`` cycles, and reads return reset
-       values.
+       until the clear is done and enable is 1. The register port takes its
+       first access about 3 ``lite_clk`` cycles after ``rst_n`` rises, and at
+       most 4, and reads return reset values.
    * - ``lite_rst_n`` alone
      - Clears the register port's logic. An access in flight gets no
-       response. A write that had already reached the registers takes
-       effect, and a NOW_LO read that had reached them may have latched
-       NOW_HI. The core and its registers run on.
+       response. A write whose address and data handshakes have both
+       completed takes effect anyway, and a NOW_LO read that had reached the
+       registers may have latched NOW_HI. The core and its registers run on.
      - The port takes accesses again within 4 ``lite_clk`` cycles.
 
-The transport engine must take all timers as lost after a core reset. The
+The transport engine must take every timer as lost after a core reset. The
 AXI4 far end is reset with ``rst_n``, and the AXI4-Lite manager with
 ``lite_rst_n``, since an access that a reset drops gets no response.
 
@@ -868,29 +524,26 @@ Requests that meet
        record. When both are offered to I1 in the same cycle the refill goes
        first.
    * - far arm into a bin under prefetch
-     - Cannot happen. A far deadline lies at least two windows past
-       ``cur_w``, and a bin is read only once ``cur_w >= pf_w - 1``, which
-       puts all far deadlines past ``pf_w``. FAR stops at ``pf_w + 63``, and
-       FARX uses the bin of ``pf_w + 63``, one ring position before
-       ``pf_w``. Neither is the bin being read. Far decisions made before
-       the tick are appended before the prefetch starts. Rebinned refills
-       follow the same rule.
+     - Cannot happen. A bin is read only once ``cur_w >= pf_w - 1``, so far
+       deadlines lie past ``pf_w``. FAR stops at ``pf_w + 63``, and FARX uses
+       the bin of ``pf_w + 63``, one ring position before ``pf_w``, so neither
+       is the bin being read. Far decisions made before the tick are appended
+       before the prefetch starts. Rebinned refills follow the same rule.
    * - far re-arm into the bin the entry names
      - The entry is rewritten and no record is written, even if the bin is
-       full or its batch waits for a drain.
+       full or the stager has no room.
    * - staging write against a batch drain
-     - Appends go first and drains use cycles without one. A bin whose batch
-       is full takes no append until the drain has read it, and appends to
-       other bins go on. Host memory receives each batch whole, in append
-       order.
+     - Drains go first on both staging macros. Appends queue in a write FIFO
+       per macro, whose head waits while its bin's previous batch in that
+       macro is not yet drained. A commit waits only when its FIFO has no
+       room. Host memory receives each batch whole, in append order.
    * - two records made in one cycle
      - The scanner's record enters the output queue first, and the scanner is
        also served first for queue room.
    * - scanner update and ingress read on one table macro
      - Ingress first, the scanner by force after 8 cycles (section Rates).
    * - register read and write at once
-     - Free. They take turns, and the read may return the old or the new
-       value.
+     - They take turns, and the read may return the old or the new value.
    * - STATUS bit 1 cleared as a new error arrives
      - The bit stays set.
    * - TICK_DIV written during a microsecond
@@ -902,20 +555,20 @@ Requests that meet
      - An access in flight completes with SLVERR and no effect. A new one
        waits until the port takes accesses again.
    * - ``lite_clk`` reset in mid-access
-     - The access gets no response, and a write that had reached the
-       registers has taken effect.
+     - The access gets no response. A write whose address and data had both
+       been taken has taken effect.
    * - AXI4 traffic across a core reset
      - Both ends reset together. Each burst and response in flight is gone,
        and the slice starts again with no outstanding ID.
    * - counter read against its own event
-     - Free: the event may or may not be counted in that read.
+     - Free, the event may or may not be counted in that read.
 
 Scan
 ----
 
 ``scan_en`` is 0 in functional use. In shift mode it is 1, both clocks run at
 10 ns from the tester, and all clock gates are open. The slice has eight
-chains of SDFH flops stitched by location, from ``scan_in[i]`` to
-``scan_out[i]``. Chains 0 to 6 are clocked by ``clk`` and chain 7 by
-``lite_clk``. The flops have only an inverted output, and a chain can invert
-between its ends.
+chains of SDFH flops stitched by location. Chains 0 to 6 are clocked by
+``clk`` and chain 7 by ``lite_clk``. The flops have only an inverted output,
+so a chain can invert between its ends. After stitching, ``scan_out`` shows
+the last flop of each chain in functional mode too, and in the RTL it is 0.

@@ -14,9 +14,11 @@ proc microns {dbu} {
 }
 
 # Outline
-# The core holds the cells and macros at the target utilization, at 1.3 times as wide as tall. The
-# cell area after scan swap comes from the flow's settings, so that it can be fixed at RTL freeze.
+# The core holds the cells, taps and macros at the target utilization, at 1.3 times as wide as tall.
+# The cell area after scan swap comes from the flow's settings, so that it can be fixed at RTL freeze.
+# Taps and end caps are not placed yet, so they enter as their usual share of the core.
 set target_utilization 0.48
+set tap_share 0.006
 set aspect_ratio 1.3
 set cell_area $::env(FLOORPLAN_CELL_AREA)
 set core_margin 2.16
@@ -45,7 +47,7 @@ foreach lib [$db getLibs] {
 }
 set row_height [microns [$site getHeight]]
 set site_width [microns [$site getWidth]]
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+set core_area [expr {($cell_area + $macro_area) / ($target_utilization - $tap_share)}]
 set core_height [expr {$row_height * round(sqrt($core_area / $aspect_ratio) / $row_height)}]
 set core_width [expr {$site_width * round($aspect_ratio * $core_height / $site_width)}]
 set die_width [expr {$core_width + 2 * $core_margin}]
@@ -96,7 +98,7 @@ set wheel_banks [lmap entry [lsort -integer -index 0 $bank_names] {$block findIn
 set refill_buffers [lmap name $refill_names {$block findInst $name}]
 set table_macros [lmap name [lsort -dictionary $table_names] {$block findInst $name}]
 set staging_macros [lmap name [lsort -dictionary $staging_names] {$block findInst $name}]
-if {[llength $wheel_banks] ni {8 16} || [llength $refill_buffers] != 1 ||
+if {[llength $wheel_banks] != 8 || [llength $refill_buffers] != 1 ||
     [llength $table_macros] != 4 || [llength $staging_macros] != 2} {
     error "macros: found [llength $wheel_banks] wheel banks, [llength $refill_buffers] refill buffers,\
         [llength $table_macros] handle-table and [llength $staging_macros] staging macros"
@@ -120,66 +122,18 @@ proc place_at {inst x y orientation} {
 }
 
 set channel 9.0
-set west_band 53.0
-set east_band 50.0
 set north_strip 18.0
 set port_strip 6.0
-
-# Wheel banks
-# Two rows of bank pairs face to face across a pin channel, the south row on the south edge and the
-# north row below the north strip. The first half of the banks fills the south row.
-set pair_width [expr {2 * $bank_width + $channel}]
-set pairs_per_row [expr {[llength $wheel_banks] / 4}]
-set wheel_x0 [expr {$core_x0 + $west_band}]
-set wheel_width [expr {$core_width - $west_band - $east_band}]
-set pair_pitch [expr {$wheel_width / $pairs_per_row}]
-if {$pair_pitch < $pair_width} {
-    error "floorplan: $pairs_per_row bank pairs of $pair_width um do not fit the wheel band of $wheel_width um"
-}
-set row_y [list $core_y0 [expr {$core_y1 - $north_strip - $bank_height}]]
-set index 0
-foreach inst $wheel_banks {
-    set row [expr {$index / (2 * $pairs_per_row)}]
-    set pair [expr {($index / 2) % $pairs_per_row}]
-    set x [expr {$wheel_x0 + $pair * $pair_pitch + ($pair_pitch - $pair_width) / 2}]
-    if {$index % 2 == 0} {
-        place_at $inst $x [lindex $row_y $row] MY
-    } else {
-        place_at $inst [expr {$x + $bank_width + $channel}] [lindex $row_y $row] R0
-    }
-    incr index
-}
-
-# Handle table
-# Two columns of two macros in the west band face a shared channel that holds the table pipeline.
-set table_x [expr {$core_x0 + $port_strip}]
-set table_y [expr {$core_y0 + ($core_height - 2 * $ram_pitch) / 2}]
-foreach inst $table_macros column {0 0 1 1} level {0 1 0 1} {
-    set y [expr {$table_y + $level * $ram_pitch}]
-    if {$column == 0} {
-        place_at $inst $table_x $y MY
-    } else {
-        place_at $inst [expr {$table_x + $ram_width + $channel}] $y R0
-    }
-}
-
-# Staging and refill buffers
-# One column in the east band with its pins facing west, the staging macros above the refill buffer.
-set column_x [expr {$core_x1 - 2 * $port_strip - $ram_width}]
-set column_height [expr {2 * $ram_pitch + $bank_pitch}]
-set y [expr {$core_y0 + ($core_height + $column_height) / 2}]
-foreach inst $staging_macros {
-    set y [expr {$y - $ram_pitch}]
-    place_at $inst $column_x $y R0
-}
-place_at [lindex $refill_buffers 0] $column_x [expr {$y - $bank_pitch}] R0
+set halo 1.08
 
 # Keep-out
 # The process and voltage monitor takes 15 x 15 um. Cells are kept out by a hard blockage and by
 # cutting the rows, and signals and M1 to M7 power by obstructions. Only the M8 and M9 mesh crosses it.
 set keepout_size 15.0
-set keepout_x0 [expr {$core_x0 + 0.40 * $core_width - $keepout_size / 2}]
-set keepout_y0 [expr {$core_y0 + 0.35 * $core_height - $keepout_size / 2}]
+set keepout_centre_x [expr {$core_x0 + 0.40 * $core_width}]
+set keepout_centre_y [expr {$core_y0 + 0.35 * $core_height}]
+set keepout_x0 [expr {$keepout_centre_x - $keepout_size / 2}]
+set keepout_y0 [expr {$keepout_centre_y - $keepout_size / 2}]
 set keepout_x1 [expr {$keepout_x0 + $keepout_size}]
 set keepout_y1 [expr {$keepout_y0 + $keepout_size}]
 create_blockage -region [list $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]
@@ -213,6 +167,74 @@ foreach row [$block getRows] {
     }
 }
 
+# Wheel banks
+# Two rows of two bank pairs, the south row on the south edge and the north row below the north
+# strip, with banks 0 to 3 (the first crossbar group) in the south row. The banks of a pair face each
+# other across a pin channel. The two pairs of a row stand one channel apart on either side of the
+# keep-out's centre line, so the keep-out lies over the backs of the middle south banks and leaves
+# both south channels open toward the spine.
+set pair_width [expr {2 * $bank_width + $channel}]
+set wheel_x0 [expr {$keepout_centre_x - $channel / 2 - $pair_width}]
+set wheel_x1 [expr {$keepout_centre_x + $channel / 2 + $pair_width}]
+set row_y [list $core_y0 [expr {$core_y1 - $north_strip - $bank_height}]]
+set channels {}
+foreach inst $wheel_banks index {0 1 2 3 4 5 6 7} {
+    set row [expr {$index / 4}]
+    set pair [expr {($index / 2) % 2}]
+    set x [expr {$wheel_x0 + $pair * ($pair_width + $channel)}]
+    if {$index % 2 == 0} {
+        place_at $inst $x [lindex $row_y $row] MY
+        lappend channels [microns [[$inst getBBox] xMax]]
+    } else {
+        place_at $inst [expr {$x + $bank_width + $channel}] [lindex $row_y $row] R0
+    }
+}
+foreach channel_x0 $channels {
+    if {$channel_x0 < $keepout_x1 && $channel_x0 + $channel > $keepout_x0} {
+        error "floorplan: a bank pin channel at x = [format %.2f $channel_x0] um lies under the keep-out"
+    }
+}
+
+# Handle table
+# Two columns of two macros in the west band face a shared channel that holds the table pipeline.
+set table_x [expr {$core_x0 + $port_strip}]
+set table_y [expr {$core_y0 + ($core_height - 2 * $ram_pitch) / 2}]
+foreach inst $table_macros column {0 0 1 1} level {0 1 0 1} {
+    set y [expr {$table_y + $level * $ram_pitch}]
+    if {$column == 0} {
+        place_at $inst $table_x $y MY
+    } else {
+        place_at $inst [expr {$table_x + $ram_width + $channel}] $y R0
+    }
+}
+
+# Staging and refill buffers
+# One column in the east band with its pins facing west, the staging macros above the refill buffer.
+set column_x [expr {$core_x1 - 2 * $port_strip - $ram_width}]
+set column_height [expr {2 * $ram_pitch + $bank_pitch}]
+set y [expr {$core_y0 + ($core_height + $column_height) / 2}]
+foreach inst $staging_macros {
+    set y [expr {$y - $ram_pitch}]
+    place_at $inst $column_x $y R0
+}
+place_at [lindex $refill_buffers 0] $column_x [expr {$y - $bank_pitch}] R0
+
+# Band widths
+# The west band holds the handle-table block beside its port strip and the east band the macro column
+# beside the AXI4 port registers, each at least two halos clear of the wheel and below the north strip.
+set west_band [expr {$wheel_x0 - $core_x0}]
+set east_band [expr {$core_x1 - $wheel_x1}]
+set spine_height [expr {[lindex $row_y 1] - $core_y0 - $bank_height}]
+puts [format "bands: west %.2f um, wheel %.2f um, east %.2f um, spine %.2f um between the bank rows" \
+    $west_band [expr {$wheel_x1 - $wheel_x0}] $east_band $spine_height]
+set strip_y [expr {$core_y1 - $north_strip}]
+if {$table_x + 2 * $ram_width + $channel > $wheel_x0 - 2 * $halo || $table_y + 2 * $ram_pitch > $strip_y} {
+    error "floorplan: the handle-table block does not fit the west band of [format %.2f $west_band] um"
+}
+if {$column_x < $wheel_x1 + 2 * $halo || $core_y0 + ($core_height + $column_height) / 2 > $strip_y} {
+    error "floorplan: the staging and refill column does not fit the east band of [format %.2f $east_band] um"
+}
+
 # Macro legality
 # Each macro must lie in the core in R0 or MY, clear of the keep-out and of every other macro.
 set keepout [odb::Rect x [ord::microns_to_dbu $keepout_x0] [ord::microns_to_dbu $keepout_y0] \
@@ -244,9 +266,20 @@ foreach inst $macros {
 
 # Taps and macro halos
 # Rows stop 1.08 um short of every macro, so that no cell crowds the pins, and end in caps.
-set halo 1.08
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $halo -halo_width_y $halo
+
+set taps 0
+set tap_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match TAPCELL* [$master getName]]} {
+        incr taps
+        set tap_area [expr {$tap_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+}
+puts [format "utilization with scan flops, %d taps and end caps (%.0f um2) and macros: %.1f%%" $taps $tap_area \
+    [expr {100.0 * ($netlist_area + $tap_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Pins
 # The pin order gives each edge its pins. West and east pins sit on M4, north pins on M5, spread

@@ -8,11 +8,13 @@ FLOW_LOGS := $(FLOW_BUILD)/logs
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
 THREADS ?= 4
+VIEWS_DIR := $(FLOW_BUILD)/views
 
 # Floorplan settings
-# The outline holds this standard-cell area after scan swap (um2) at the target utilization. It is the
-# planned figure until RTL freeze, when the measured one replaces it.
-FLOORPLAN_CELL_AREA ?= 7700
+# The outline holds this standard-cell area after scan swap (um2) at the target utilization. It comes
+# from the trial synthesis with eight wheel banks (8,866 um2, and 9,775 with scan flops) and is fixed
+# at RTL freeze.
+FLOORPLAN_CELL_AREA ?= 9775
 
 # Synthesis settings
 # The platform assigns DONT_USE_CELLS itself, so the whole list goes on make's command line. DFFHQx4
@@ -35,6 +37,15 @@ GLOBAL_PLACE_INPUTS := $(FLOW_BUILD)/pdn.odb $(CONSTRAINTS) \
 	$(addprefix $(PROJECT_DIR)/flow/,common.tcl global_place.tcl scan.tcl)
 PLACE_INPUTS := $(FLOW_BUILD)/global_place.odb $(CONSTRAINTS) \
 	$(addprefix $(PROJECT_DIR)/flow/,common.tcl place.tcl)
+CTS_INPUTS := $(FLOW_BUILD)/place.odb $(CONSTRAINTS) \
+	$(addprefix $(PROJECT_DIR)/flow/,corners.tcl cts.tcl)
+ROUTE_INPUTS := $(FLOW_BUILD)/cts.odb $(CONSTRAINTS) \
+	$(addprefix $(PROJECT_DIR)/flow/,corners.tcl route.tcl)
+FINISH_INPUTS := $(FLOW_BUILD)/route.odb $(CONSTRAINTS) \
+	$(addprefix $(PROJECT_DIR)/flow/,corners.tcl finish.tcl)
+GDS_INPUTS := $(FLOW_BUILD)/final.odb $(PROJECT_DIR)/flow/stream.py
+VIEWS_INPUTS := $(FLOW_BUILD)/final.odb $(CONSTRAINTS) $(PROJECT_DIR)/constraints/shift.sdc \
+	$(addprefix $(PROJECT_DIR)/flow/,corners.tcl views.tcl)
 
 # A stamp holds the hash of its stage's inputs and settings, and is rewritten only when that hash
 # changes, so a stage is redone when the content of its inputs changes and not their dates.
@@ -49,13 +60,18 @@ OPENROAD_STAGE = @mkdir -p $(FLOW_LOGS) && cd $(PROJECT_DIR) && \
 	FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA) \
 	openroad -exit -no_init -no_splash -threads $(THREADS) -log $(FLOW_LOGS)/$(1).log flow/$(1).tcl
 
-.PHONY: synth floorplan global_place place flow-clean FORCE
+.PHONY: synth floorplan global_place place cts route finish gds views flow-clean FORCE
 FORCE:
 
 synth: $(FLOW_BUILD)/synth.odb
 floorplan: $(FLOW_BUILD)/pdn.odb
 global_place: $(FLOW_BUILD)/global_place.odb
 place: $(FLOW_BUILD)/place.odb
+cts: $(FLOW_BUILD)/cts.odb
+route: $(FLOW_BUILD)/route.odb
+finish: $(FLOW_BUILD)/final.odb
+gds: $(FLOW_BUILD)/final.gds
+views: $(FLOW_BUILD)/final.gds $(foreach corner,ss tt ff,$(VIEWS_DIR)/timer_slice_$(corner).lib)
 
 # Synthesis
 $(FLOW_STAMPS)/synth: FORCE
@@ -97,7 +113,54 @@ $(FLOW_STAMPS)/place: $(FLOW_BUILD)/global_place.odb FORCE
 $(FLOW_BUILD)/place.odb: $(FLOW_STAMPS)/place
 	$(call OPENROAD_STAGE,place)
 
+# Clock trees and timing repair
+$(FLOW_STAMPS)/cts: $(FLOW_BUILD)/place.odb FORCE
+	$(call write_stamp,$(CTS_INPUTS))
+
+$(FLOW_BUILD)/cts.odb: $(FLOW_STAMPS)/cts
+	$(call OPENROAD_STAGE,cts)
+
+# Global and detailed routing
+$(FLOW_STAMPS)/route: $(FLOW_BUILD)/cts.odb FORCE
+	$(call write_stamp,$(ROUTE_INPUTS))
+
+$(FLOW_BUILD)/route.odb: $(FLOW_STAMPS)/route
+	$(call OPENROAD_STAGE,route)
+
+# Fill, final database, netlist and picture
+$(FLOW_STAMPS)/finish: $(FLOW_BUILD)/route.odb FORCE
+	$(call write_stamp,$(FINISH_INPUTS))
+
+$(FLOW_BUILD)/final.odb: $(FLOW_STAMPS)/finish
+	$(call OPENROAD_STAGE,finish)
+
+$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb ;
+
+# GDS
+# The fakeram and fakeregfile macros have no layout, so their cells stay empty.
+$(FLOW_STAMPS)/gds: $(FLOW_BUILD)/final.odb FORCE
+	$(call write_stamp,$(GDS_INPUTS))
+
+$(FLOW_BUILD)/final.gds: $(FLOW_STAMPS)/gds
+	@mkdir -p $(FLOW_LOGS)
+	cd $(PROJECT_DIR) && GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd platform_dir=$(FLOW_PLATFORM) \
+		-rd def_file=$(FLOW_BUILD)/final.def -rd gds_file=$@ -r flow/stream.py > $(FLOW_LOGS)/gds.log 2>&1 \
+		|| { tail -20 $(FLOW_LOGS)/gds.log; exit 1; }
+
+# Hand-off views
+# Each corner's timing model and parasitics come from a session of their own. The typical session
+# also writes the abstract and the constraints.
+$(FLOW_STAMPS)/views: $(FLOW_BUILD)/final.odb FORCE
+	$(call write_stamp,$(VIEWS_INPUTS))
+
+$(VIEWS_DIR)/timer_slice_%.lib: $(FLOW_STAMPS)/views
+	@mkdir -p $(FLOW_LOGS) $(VIEWS_DIR)
+	cd $(PROJECT_DIR) && FLOW_BUILD=$(FLOW_BUILD) FLOW_PLATFORM=$(FLOW_PLATFORM) VIEW_CORNER=$* \
+	openroad -exit -no_init -no_splash -threads $(THREADS) -log $(FLOW_LOGS)/views_$*.log flow/views.tcl
+
 flow-clean:
 	rm -rf $(FLOW_BUILD)/orfs $(FLOW_STAMPS) $(FLOW_LOGS) $(FLOW_BUILD)/reports
+	rm -rf $(VIEWS_DIR)
 	rm -f $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def $(FLOW_BUILD)/*.png $(FLOW_BUILD)/synth.v \
+		$(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.gds \
 		$(FLOW_BUILD)/synth_stat.txt $(FLOW_BUILD)/scan_chains.txt

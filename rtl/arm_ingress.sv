@@ -12,9 +12,7 @@ module arm_ingress
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                      scan_en,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic                      arm_valid,
   output logic                      arm_ready,
@@ -97,24 +95,37 @@ module arm_ingress
     ACT_IDLE,
     ACT_LATE,
     ACT_NEAR,
-    ACT_UPDATE,
-    ACT_APPEND
+    ACT_FAR
   } action_t;
 
   // What H2 decided, held in H3 until it commits
   typedef struct packed {
     logic [HANDLE_W-1:0] handle;
-    logic [63:0]         word;
     action_t             action;
     logic                is_arm;
     logic                is_cancel;
     logic                is_refill;
     logic [TIME_W-1:0]   deadline;
     logic [1:0]          timer_type;
-    logic [BIN_W-1:0]    bin;
-    logic [15:0]         far_entry;
-    logic                stale;
+    logic                fits;
+    logic                same_bin;
+    logic [BIN_W-1:0]    last_bin;
   } decision_t;
+
+  // Bin and entry of a far decision: FAR in its own window's bin while that
+  // lies within 63 windows of pf_w, else FARX in the last bin of the ring
+  function automatic logic [BIN_W-1:0] far_bin(input logic fits,
+                                               input logic [BIN_W-1:0] window_bin,
+                                               input logic [BIN_W-1:0] last_bin);
+    return fits ? window_bin : last_bin;
+  endfunction
+
+  function automatic logic [15:0] far_entry(input logic fits,
+                                            input logic keepalive,
+                                            input logic [13:0] deadline,
+                                            input logic [BIN_W-1:0] last_bin);
+    return fits ? make_far(keepalive, deadline[13:8], deadline[7:0]) : make_farx(last_bin);
+  endfunction
 
   function automatic logic cmd_is_good(input logic [63:0] command);
     logic [1:0] timer_type;
@@ -125,6 +136,37 @@ module arm_ingress
 
   function automatic logic [15:0] lane_entry(input logic [63:0] word, input logic [1:0] lane);
     return word[16 * lane +: 16];
+  endfunction
+
+  // Unsigned a < b as a log-depth tree, so that the compares below do not
+  // become ripple chains. Bits above the operands are padded as equal.
+  function automatic logic unsigned_below(input logic [38:0] a, input logic [38:0] b);
+    logic [63:0] less;
+    logic [63:0] equal;
+    less = '0;
+    equal = '1;
+    for (int bit_index = 0; bit_index < 39; bit_index++) begin
+      less[bit_index] = !a[bit_index] && b[bit_index];
+      equal[bit_index] = a[bit_index] == b[bit_index];
+    end
+    for (int step = 1; step < 64; step = step * 2) begin
+      for (int low = 0; low + step < 64; low = low + 2 * step) begin
+        less[low] = less[low + step] || (equal[low + step] && less[low]);
+        equal[low] = equal[low + step] && equal[low];
+      end
+    end
+    return less[0];
+  endfunction
+
+  // Time a lies before time b, modulo 2^40 (the sign of a - b)
+  function automatic logic time_before(input logic [TIME_W-1:0] a, input logic [TIME_W-1:0] b);
+    return a[TIME_W-1] ^ b[TIME_W-1] ^ unsigned_below(a[TIME_W-2:0], b[TIME_W-2:0]);
+  endfunction
+
+  // Window a lies before window b, modulo 2^32
+  function automatic logic window_before(input logic [WINDOW_W-1:0] a, input logic [WINDOW_W-1:0] b);
+    return a[WINDOW_W-1] ^ b[WINDOW_W-1]
+           ^ unsigned_below(39'(a[WINDOW_W-2:0]), 39'(b[WINDOW_W-2:0]));
   endfunction
 
   // I0: arm port. The skid's second entry is the last command taken, which we
@@ -226,11 +268,22 @@ module arm_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_refill) begin
+  // The load depends on ha_req_ready, which comes late from the table's issue
+  // decision, so it drives one clock gate rather than every data flop.
+  logic i1_clk;
+
+  clock_gate u_i1_gate (
+    .clk       (clk),
+    .enable    (take_refill || take_cmd),
+    .scan_en   (scan_en),
+    .gated_clk (i1_clk)
+  );
+
+  always_ff @(posedge i1_clk) begin
+    if (refill_valid) begin
       i1_handle <= rec_handle(refill_data[REC_W-1:0]);
       i1_payload <= {refill_data, 1'b0};
-    end else if (take_cmd) begin
+    end else begin
       i1_handle <= cmd_handle(cmd_data);
       i1_payload <= {WINDOW_W'(0), BIN_W'(0), cmd_record, 1'b1};
     end
@@ -270,14 +323,11 @@ module arm_ingress
   logic                placed;
   logic [TIME_W-1:0]   deadline;
   logic [1:0]          timer_type;
-  logic [TIME_W-1:0]   until_deadline;
-  logic [WINDOW_W-1:0] window_ahead;
-  logic [WINDOW_W-1:0] bin_ahead;
+  logic [WINDOW_W-1:0] deadline_window;
+  logic [WINDOW_W-1:0] now_window;
   logic                late;
   logic                near;
   logic                fits;
-  logic [BIN_W-1:0]    far_bin;
-  logic [15:0]         far_entry;
   logic                same_bin;
   action_t             action;
   decision_t           resolved;
@@ -305,18 +355,17 @@ module arm_ingress
     end
   end
 
-  // Classification against the live counter
-  assign until_deadline = deadline - now;
-  assign window_ahead = deadline[TIME_W-1:8] - now[TIME_W-1:8];
-  assign bin_ahead = deadline[TIME_W-1:8] - pf_w;
-  assign late = until_deadline[TIME_W-1];
-  assign near = window_ahead <= WINDOW_W'(1);
-  assign fits = bin_ahead < WINDOW_W'(1 << BIN_W);
-  assign far_bin = fits ? deadline[13:8] : pf_w[BIN_W-1:0] - BIN_W'(1);
-  assign far_entry = fits ? make_far(timer_type[0], deadline[13:8], deadline[7:0]) : make_farx(far_bin);
-
-  // A re-arm into the bin that already holds its record only rewrites the entry
-  assign same_bin = fits && ent_is_far(old_entry) && ent_bin(old_entry) == deadline[13:8];
+  // Classification against the live counter: late if d < now, near if d is
+  // in the current or the next window, else FAR up to 63 windows past pf_w
+  assign deadline_window = deadline[TIME_W-1:8];
+  assign now_window = now[TIME_W-1:8];
+  assign late = time_before(deadline, now);
+  assign near = deadline_window == now_window || deadline_window == now_window + WINDOW_W'(1);
+  assign fits = window_before(deadline_window, pf_w + WINDOW_W'(1 << BIN_W));
+  // A re-arm into the bin that already holds its record only rewrites the
+  // entry. fits is kept apart in the decision and joined at H3, because it
+  // is the last of the compares here.
+  assign same_bin = ent_is_far(old_entry) && ent_bin(old_entry) == deadline[13:8];
 
   always_comb begin
     if (is_cancel) begin
@@ -327,25 +376,22 @@ module arm_ingress
       action = ACT_LATE;
     end else if (near) begin
       action = ACT_NEAR;
-    end else if (same_bin) begin
-      action = ACT_UPDATE;
     end else begin
-      action = ACT_APPEND;
+      action = ACT_FAR;
     end
   end
 
   always_comb begin
     resolved.handle = ha_rsp_handle;
-    resolved.word = ha_rsp_word;
     resolved.action = action;
     resolved.is_arm = is_arm;
     resolved.is_cancel = is_cancel;
     resolved.is_refill = refill_live;
     resolved.deadline = deadline;
     resolved.timer_type = timer_type;
-    resolved.bin = far_bin;
-    resolved.far_entry = far_entry;
-    resolved.stale = 1'b0;
+    resolved.fits = fits;
+    resolved.same_bin = same_bin;
+    resolved.last_bin = pf_w[BIN_W-1:0] - BIN_W'(1);
   end
 
   // A match of a compare-and-clear that passed us is patched into our copies
@@ -361,76 +407,182 @@ module arm_ingress
     return result;
   endfunction
 
-  // H3 holding register and its spare, so that ha_rsp_ready is a register
-  decision_t head;
-  decision_t spare;
-  decision_t arriving;
-  logic      head_valid;
-  logic      spare_valid;
-  logic      incoming;
-  logic      head_free;
-  logic      commit;
-  logic      window_bit;
-  logic      window_changed;
-  logic      spare_stale;
+  // What changes while a decision waits in H3: its copy of the word takes
+  // patches, and the late and unscanned tests follow now and the cursor. Both
+  // move by at most one a cycle, so each test is kept as a flag plus an
+  // equality with last cycle's value, and H3 needs no 40-bit compare.
+  typedef struct packed {
+    logic [63:0] word;
+    logic        stale;
+    logic        late;
+    logic        at_now;
+    logic        unscanned;
+    logic        at_turn;
+  } progress_t;
 
-  assign incoming = ha_rsp_valid && ha_rsp_ready;
-  assign ha_rsp_ready = !spare_valid;
-  assign head_free = !head_valid || commit;
+  logic              window_bit;
+  logic              window_changed;
+  logic              now_bit;
+  logic              tick_seen;
+  logic [TIME_W-1:0] cursor_turn;
+  logic              turn_bit;
+  logic              turn_moved;
+
+  // The slot still holds time d - 512 until the scanner has finished it, that
+  // is while d >= cursor_time + 512. The sum is registered, so it lags the
+  // cursor by a cycle and errs towards waiting.
+  always_ff @(posedge clk) begin
+    window_bit <= now[8];
+    now_bit <= now[0];
+    cursor_turn <= cursor_time + TIME_W'(1 << SLOT_W);
+    turn_bit <= cursor_turn[0];
+  end
+
   assign window_changed = now[8] != window_bit;
-  assign spare_stale = spare.stale || window_changed;
+  assign tick_seen = now[0] != now_bit;
+  assign turn_moved = cursor_turn[0] != turn_bit;
+
+  function automatic logic late_test(input logic late_before, input logic at_now, input logic ticked);
+    return late_before || (at_now && ticked);
+  endfunction
+
+  function automatic logic unscanned_test(input logic unscanned_before, input logic at_turn, input logic moved);
+    return unscanned_before && !(at_turn && moved);
+  endfunction
+
+  progress_t fresh;
 
   always_comb begin
-    arriving = resolved;
-    arriving.word = patched(resolved.word, resolved.handle, ht_clear_valid, ht_clear_handle);
+    fresh.word = patched(ha_rsp_word, ha_rsp_handle, ht_clear_valid, ht_clear_handle);
+    fresh.stale = 1'b0;
+    fresh.late = late;
+    fresh.at_now = deadline == now;
+    fresh.unscanned = !time_before(deadline, cursor_turn);
+    fresh.at_turn = deadline == cursor_turn;
   end
+
+  // H3 holds two decisions in a ring, so that ha_rsp_ready is a register and
+  // a commit moves no data, only the head pointer.
+  decision_t        entry [2];
+  progress_t        entry_progress [2];
+  logic [1:0]       entry_valid;
+  logic             head_pointer;
+  logic             tail_pointer;
+  decision_t        head;
+  logic [63:0]      head_word;
+  logic             head_late;
+  logic             head_at_now;
+  logic             head_unscanned;
+  logic             head_at_turn;
+  logic             head_valid;
+  logic             spare_valid;
+  logic             spare_command;
+  logic [HANDLE_W-1:0] spare_handle;
+  logic             incoming;
+  logic             commit;
+
+  assign ha_rsp_ready = !(entry_valid[0] && entry_valid[1]);
+  assign incoming = ha_rsp_valid && ha_rsp_ready;
+  assign head = entry[head_pointer];
+  assign head_word = entry_progress[head_pointer].word;
+  assign head_late = entry_progress[head_pointer].late;
+  assign head_at_now = entry_progress[head_pointer].at_now;
+  assign head_unscanned = entry_progress[head_pointer].unscanned;
+  assign head_at_turn = entry_progress[head_pointer].at_turn;
+  assign head_valid = entry_valid[head_pointer];
+  assign spare_valid = entry_valid[!head_pointer];
+  assign spare_command = entry[!head_pointer].is_arm || entry[!head_pointer].is_cancel;
+  assign spare_handle = entry[!head_pointer].handle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
-      spare_valid <= 1'b0;
-    end else if (head_free) begin
-      head_valid <= spare_valid || incoming;
-      spare_valid <= spare_valid && incoming;
+      head_pointer <= 1'b0;
+      tail_pointer <= 1'b0;
     end else begin
-      spare_valid <= spare_valid || incoming;
+      head_pointer <= head_pointer ^ commit;
+      tail_pointer <= tail_pointer ^ incoming;
     end
   end
 
-  always_ff @(posedge clk) begin
-    window_bit <= now[8];
-    if (head_free) begin
-      if (spare_valid) begin
-        head <= spare;
-        head.stale <= spare_stale;
-        head.word <= patched(spare.word, spare.handle, ht_clear_valid, ht_clear_handle);
-      end else begin
-        head <= arriving;
-      end
-    end else begin
-      head.stale <= head.stale || window_changed;
-      head.word <= patched(head.word, head.handle, ht_clear_valid, ht_clear_handle);
+  for (genvar slot = 0; slot < 2; slot++) begin : ring
+    logic      write;
+    logic      entry_clk;
+    decision_t stored;
+    progress_t current;
+
+    assign write = incoming && tail_pointer == 1'(slot);
+
+    clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (write),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= resolved;
     end
-    if (incoming && (spare_valid || !head_free)) begin
-      spare <= arriving;
+
+    assign entry[slot] = stored;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_valid[slot] <= 1'b0;
+      end else if (write) begin
+        entry_valid[slot] <= 1'b1;
+      end else if (commit && head_pointer == 1'(slot)) begin
+        entry_valid[slot] <= 1'b0;
+      end
+    end
+
+    assign current = entry_progress[slot];
+
+    always_ff @(posedge clk) begin
+      if (write) begin
+        entry_progress[slot] <= fresh;
+      end else begin
+        entry_progress[slot].word <= patched(current.word, stored.handle, ht_clear_valid, ht_clear_handle);
+        entry_progress[slot].stale <= current.stale || window_changed;
+        entry_progress[slot].late <= late_test(current.late, current.at_now, tick_seen);
+        entry_progress[slot].at_now <= stored.deadline == now;
+        entry_progress[slot].unscanned <= unscanned_test(current.unscanned, current.at_turn, turn_moved);
+        entry_progress[slot].at_turn <= stored.deadline == cursor_turn;
+      end
+    end
+  end
+
+  // The occupancy array's 512-slot mux hangs on the slot and is the start of
+  // the longest path, so the slot and the bin come from their own registers
+  // that follow the next head, not through the ring's mux.
+  logic                next_pointer;
+  logic [SLOT_W-1:0]   head_slot;
+  logic [BIN_W-1:0]    head_bin;
+
+  assign next_pointer = head_pointer ^ commit;
+
+  always_ff @(posedge clk) begin
+    if (incoming && tail_pointer == next_pointer) begin
+      head_slot <= resolved.deadline[SLOT_W-1:0];
+      head_bin <= far_bin(resolved.fits, resolved.deadline[13:8], resolved.last_bin);
     end else begin
-      spare.stale <= spare_stale;
-      spare.word <= patched(spare.word, spare.handle, ht_clear_valid, ht_clear_handle);
+      head_slot <= entry[next_pointer].deadline[SLOT_W-1:0];
+      head_bin <= far_bin(entry[next_pointer].fits, entry[next_pointer].deadline[13:8], entry[next_pointer].last_bin);
     end
   end
 
   // A far decision made before the current window must be staged before the
   // prefetch of its bin latches the counts.
   function automatic logic far_stale(input action_t decided, input logic stale);
-    return (decided == ACT_UPDATE || decided == ACT_APPEND) && stale;
+    return decided == ACT_FAR && stale;
   endfunction
 
-  assign h3_far_stale = (head_valid && far_stale(head.action, head.stale || window_changed))
-                        || (spare_valid && far_stale(spare.action, spare_stale));
+  assign h3_far_stale = (entry_valid[0] && far_stale(entry[0].action, entry_progress[0].stale || window_changed))
+                        || (entry_valid[1] && far_stale(entry[1].action, entry_progress[1].stale || window_changed));
 
   // H3: commit
   logic [15:0]       head_old;
   logic              head_near;
+  logic              head_update;
   logic              head_append;
   logic              late_now;
   logic              unscanned;
@@ -444,28 +596,22 @@ module arm_ingress
   logic              need_record;
   logic              hold;
   logic              stall;
-
   logic [1:0]        record_status;
   logic [15:0]       new_entry;
   logic [63:0]       new_word;
-  logic [TIME_W-1:0] since_deadline;
-  logic [TIME_W-1:0] ahead_of_cursor;
 
-  assign head_old = lane_entry(head.word, table_lane(head.handle));
+  assign head_old = lane_entry(head_word, table_lane(head.handle));
   assign head_near = head_valid && head.action == ACT_NEAR;
-  assign head_append = head_valid && head.action == ACT_APPEND;
+  assign head_update = head_valid && head.action == ACT_FAR && head.fits && head.same_bin;
+  assign head_append = head_valid && head.action == ACT_FAR && !(head.fits && head.same_bin);
 
   // The counter may have passed the deadline while the operation waited, so
   // the record goes out late instead of into a slot already scanned.
-  assign since_deadline = head.deadline - now;
-  assign late_now = since_deadline[TIME_W-1];
+  assign late_now = late_test(head_late, head_at_now, tick_seen);
+  assign unscanned = unscanned_test(head_unscanned, head_at_turn, turn_moved);
 
-  // The slot still holds time d - 512 until the scanner has finished it
-  assign ahead_of_cursor = head.deadline - cursor_time;
-  assign unscanned = !ahead_of_cursor[TIME_W-1] && ahead_of_cursor[TIME_W-2:SLOT_W] != '0;
-
-  assign oc_alloc_slot = head.deadline[SLOT_W-1:0];
-  assign st_query_bin = head.bin;
+  assign oc_alloc_slot = head_slot;
+  assign st_query_bin = head_bin;
 
   // A hold lasts one cycle longer than its cause (h3_hold), and a passing
   // compare-and-clear keeps it until the response (ht_pass_busy), so that no
@@ -482,11 +628,12 @@ module arm_ingress
   assign stall = hold || h3_hold || ht_pass_busy;
 
   // oc_alloc_full comes last, through the 512-slot mux of the occupancy array,
-  // so the commit is built to take it in one gate: commit_base is everything
+  // so every output of the commit takes it in one gate: commit_base is all
   // but a slot-full record that finds no room.
   logic record_base;
   logic commit_base;
   logic full_blocks;
+  logic full_record;
 
   assign record_base = (head_valid && head.action == ACT_LATE) || near_late || bin_full;
   assign commit_base = head_valid
@@ -496,6 +643,7 @@ module arm_ingress
                        && !bin_wait
                        && !(record_base && !eq_room);
   assign full_blocks = head_near && !late_now && !eq_room;
+  assign full_record = head_near && !late_now && !unscanned;
   assign commit = commit_base && !(full_blocks && oc_alloc_full);
 
   always_ff @(posedge clk) begin
@@ -509,16 +657,19 @@ module arm_ingress
   // The occupancy array sets nothing on a full slot, so the set does not wait
   // for oc_alloc_full.
   assign oc_alloc_set = near_try;
-  assign oc_clr_a_valid = commit && head.action != ACT_NONE && ent_is_near(head_old);
+  assign oc_clr_a_valid = commit_base
+                          && head.action != ACT_NONE
+                          && ent_is_near(head_old)
+                          && !(full_blocks && oc_alloc_full);
   assign oc_clr_a_slot = ent_slot(head_old);
   assign oc_clr_a_way = ent_way(head_old);
 
-  assign eq_push_valid = commit_base && eq_room && (record_base || (head_near && !late_now && !unscanned && oc_alloc_full));
+  assign eq_push_valid = commit_base && eq_room && (record_base || (full_record && oc_alloc_full));
   assign record_status = near_full ? ST_SLOT_FULL : bin_full ? ST_BIN_FULL : ST_LATE;
   assign eq_push_record = make_record(head.handle, head.timer_type, record_status, head.deadline);
 
-  assign st_append_valid = commit && head_append && !st_full;
-  assign st_append_bin = head.bin;
+  assign st_append_valid = commit_base && head_append && !st_full;
+  assign st_append_bin = head_bin;
   assign st_append_record = make_record(head.handle, head.timer_type, ST_ON_TIME, head.deadline);
 
   always_comb begin
@@ -526,25 +677,31 @@ module arm_ingress
       new_entry = head_old;
     end else if (near_insert) begin
       new_entry = make_near(head.deadline[SLOT_W-1:0], oc_alloc_way);
-    end else if (head.action == ACT_UPDATE || (head.action == ACT_APPEND && !st_full)) begin
-      new_entry = head.far_entry;
+    end else if (head_update || (head_append && !st_full)) begin
+      new_entry = far_entry(head.fits, head.timer_type[0], head.deadline[13:0], head.last_bin);
     end else begin
       new_entry = '0;
     end
-    new_word = head.word;
-    new_word[16 * table_lane(head.handle) +: 16] = new_entry;
+    // Each lane is written at a constant offset. Yosys writes a variable-offset lane
+    // write as a part-select with a negative start, which Verilator misreads.
+    new_word = head_word;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (table_lane(head.handle) == 2'(lane)) begin
+        new_word[16 * lane +: 16] = new_entry;
+      end
+    end
   end
 
   // Commands not yet committed, for the port ordering rule: the skid, I1 and
   // H1 to H2 from the table, then H3 (position 5, whose own record is exempt)
   // and its spare. Those in H3 matter when a compare-and-clear has passed them.
   assign infl_valid = {1'b0,
-                       spare_valid && (spare.is_arm || spare.is_cancel),
+                       spare_valid && spare_command,
                        head_valid && (head.is_arm || head.is_cancel),
                        ht_infl_valid,
                        arm_count == 2'd2 && last_good,
                        cmd_valid && cmd_good};
-  assign infl_handle = {{HANDLE_W{1'b0}}, spare.handle, head.handle, ht_infl_handle, last_handle, cmd_handle(cmd_data)};
+  assign infl_handle = {{HANDLE_W{1'b0}}, spare_handle, head.handle, ht_infl_handle, last_handle, cmd_handle(cmd_data)};
 
   // H4: write-back and crossbar write
   always_ff @(posedge clk) begin
@@ -571,22 +728,49 @@ module arm_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (commit) begin
-      ha_wb_write <= new_entry != head_old;
-      ha_wb_handle <= head.handle;
-      ha_wb_word <= new_word;
-    end
-    if (near_insert) begin
-      xb_wr_slot <= head.deadline[SLOT_W-1:0];
-      xb_wr_way <= oc_alloc_way;
-      xb_wr_record <= make_record(head.handle, head.timer_type, ST_ON_TIME, head.deadline);
-    end
+  logic write_back_clk;
+  logic insert_clk;
+
+  clock_gate u_write_back_gate (
+    .clk       (clk),
+    .enable    (commit),
+    .scan_en   (scan_en),
+    .gated_clk (write_back_clk)
+  );
+
+  clock_gate u_insert_gate (
+    .clk       (clk),
+    .enable    (near_insert),
+    .scan_en   (scan_en),
+    .gated_clk (insert_clk)
+  );
+
+  always_ff @(posedge write_back_clk) begin
+    ha_wb_write <= new_entry != head_old;
+    ha_wb_handle <= head.handle;
+    ha_wb_word <= new_word;
+  end
+
+  always_ff @(posedge insert_clk) begin
+    xb_wr_slot <= head.deadline[SLOT_W-1:0];
+    xb_wr_way <= oc_alloc_way;
+    xb_wr_record <= make_record(head.handle, head.timer_type, ST_ON_TIME, head.deadline);
   end
 
   // The commit built for timing is the plain one
   a_commit_form: assert property (@(posedge clk) disable iff (!rst_n)
     commit == (head_valid && !stall) && eq_push_valid == (commit && need_record));
+
+  // The copies of the head's slot and bin follow the head
+  a_head_copy: assert property (@(posedge clk) disable iff (!rst_n)
+    head_valid |-> head_slot == head.deadline[SLOT_W-1:0]
+                   && head_bin == far_bin(head.fits, head.deadline[13:8], head.last_bin));
+
+  // The flags of H3 give exactly the compares they replace
+  a_late_exact: assert property (@(posedge clk) disable iff (!rst_n)
+    head_valid |-> late_now == time_before(head.deadline, now));
+  a_unscanned_exact: assert property (@(posedge clk) disable iff (!rst_n)
+    head_valid |-> unscanned == !time_before(head.deadline, cursor_turn));
 
   // Port and skid agree on the room left
   a_arm_room: assert property (@(posedge clk) disable iff (!rst_n)
@@ -605,7 +789,7 @@ module arm_ingress
   a_insert_taken: assert property (@(posedge clk) disable iff (!rst_n)
     xb_wr_valid |-> $past(near_insert));
   a_insert_unscanned: assert property (@(posedge clk) disable iff (!rst_n)
-    oc_alloc_set |-> !ahead_of_cursor[TIME_W-1]);
+    oc_alloc_set |-> !time_before(head.deadline, cursor_time));
 
   // A record from H3 has no later command of its handle in H1 or H2, since
   // the word is still held. The scanner checks the stages before those.

@@ -1,9 +1,10 @@
 // Expiry scanner: keeps the microsecond counter and scans each slot once its
-// microsecond has ended. A scan takes the slot's way mask, reads the taken ways
-// through the wheel crossbar, and sends a compare-and-clear to the handle table
-// for every record, so only a record whose entry still names its way is sent. Matches and the ingress records go through an eight-entry queue
-// to the expiry port, and a record is dropped on the way when a later command
-// of its handle is accepted.
+// microsecond has ended. A scan takes the slot's way mask, reads the taken
+// ways through the wheel crossbar and sends a compare-and-clear to the handle
+// table for each record, so only a record whose entry still names its way goes
+// out. Matches and ingress records pass an eight-entry queue to the expiry
+// port, and a record is dropped there when a later command of its handle is
+// accepted.
 module expiry_scanner
   import timer_pkg::*;
 #(
@@ -170,10 +171,7 @@ module expiry_scanner
     end else begin
       if (start) begin
         scan_mask <= oc_scan_mask;
-        scan_active <= oc_scan_mask != '0;
-        if (oc_scan_mask == '0) begin
-          cursor_time <= cursor_next;
-        end
+        scan_active <= 1'b1;
       end else if (finish) begin
         scan_active <= 1'b0;
         cursor_time <= cursor_next;
@@ -287,10 +285,10 @@ module expiry_scanner
   logic [2:0]       queue_head;
   logic [2:0]       queue_tail;
   logic [3:0]       queue_count;
-  logic [3:0]       queue_count_next;
+  logic [3:0]       queue_count_base;
   logic [3:0]       reserved;
   logic [3:0]       reserved_next;
-  logic [4:0]       total_next;
+  logic [4:0]       total_base;
   logic [DEPTH-1:0] queue_kill;
   logic [DEPTH-1:0] scan_place;
   logic [DEPTH-1:0] ingress_place;
@@ -315,9 +313,11 @@ module expiry_scanner
   assign advance = queue_count != '0 && (port_room || !queue_valid[queue_head]);
   assign move = advance && queue_valid[queue_head] && !queue_kill[queue_head];
 
-  assign queue_count_next = queue_count + 4'(scan_enter) + 4'(ingress_enter) - 4'(advance);
+  // Counts without the ingress push, which arrives last (it waits for the
+  // occupancy read in ingress H3) and is added by a final select
+  assign queue_count_base = queue_count + 4'(scan_enter) - 4'(advance);
   assign reserved_next = reserved + 4'(load_request) - 4'(hs_rsp_valid);
-  assign total_next = 5'(queue_count_next) + 5'(reserved_next);
+  assign total_base = 5'(queue_count_base) + 5'(reserved_next);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -341,13 +341,13 @@ module expiry_scanner
         end
       end
       queue_head <= queue_head + 3'(advance);
-      queue_tail <= queue_tail + 3'(scan_enter) + 3'(ingress_enter);
-      queue_count <= queue_count_next;
+      queue_tail <= ingress_enter ? ingress_position + 3'd1 : ingress_position;
+      queue_count <= ingress_enter ? queue_count_base + 4'd1 : queue_count_base;
       reserved <= reserved_next;
       // Scanner reservations leave one entry to ingress, which therefore
       // always gets room once the port drains.
-      eq_room <= total_next <= 5'(DEPTH - 1);
-      reserve_ok <= total_next <= 5'(DEPTH - 2);
+      eq_room <= ingress_enter ? (total_base <= 5'(DEPTH - 2)) : (total_base <= 5'(DEPTH - 1));
+      reserve_ok <= ingress_enter ? (total_base <= 5'(DEPTH - 3)) : (total_base <= 5'(DEPTH - 2));
     end
   end
 
@@ -369,17 +369,21 @@ module expiry_scanner
     assign queue_data[entry] = stored;
   end
 
-  // Expiry port: output register and skid entry
+  // Expiry port: output register and skid entry. A record killed in either
+  // only loses its valid bit, so the data registers never wait for the arm
+  // port's acceptance, which arrives late in the cycle.
   logic             spare_valid;
   logic [REC_W-1:0] spare_data;
   logic             out_kill;
   logic             spare_kill;
   logic             out_free;
+  logic             head_ready;
 
   assign port_room = !spare_valid;
   assign out_kill = exp_valid && !exp_ready && accepted_now(rec_handle(exp_data), acc_valid, acc_handle);
   assign spare_kill = spare_valid && accepted_now(rec_handle(spare_data), acc_valid, acc_handle);
-  assign out_free = !exp_valid || exp_ready || out_kill;
+  assign out_free = !exp_valid || exp_ready;
+  assign head_ready = advance && queue_valid[queue_head];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -389,6 +393,7 @@ module expiry_scanner
       exp_valid <= (spare_valid && !spare_kill) || move;
       spare_valid <= 1'b0;
     end else begin
+      exp_valid <= !out_kill;
       spare_valid <= (spare_valid && !spare_kill) || move;
     end
   end
@@ -397,28 +402,32 @@ module expiry_scanner
     if (out_free) begin
       exp_data <= spare_valid ? spare_data : head_record;
     end
-    if (!out_free && move) begin
+    if (!out_free && head_ready) begin
       spare_data <= head_record;
     end
   end
 
-  // Counts
-  logic [3:0] drops;
-
-  always_comb begin
-    drops = 4'(scan_enter && scan_kill) + 4'(ingress_enter && ingress_kill) + 4'(out_kill) + 4'(spare_kill);
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      drops = drops + 4'(queue_kill[entry]);
-    end
-  end
+  // Counts. The drops are counted a cycle after they happen, because the arm
+  // port's acceptance reaches them late in the cycle.
+  logic [DEPTH+3:0] killed;
+  logic [3:0]       drops;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      killed <= '0;
       cnt_expired <= '0;
       cnt_dropped <= '0;
     end else begin
+      killed <= {scan_enter && scan_kill, ingress_enter && ingress_kill, out_kill, spare_kill, queue_kill};
       cnt_expired <= {1'b0, exp_valid && exp_ready && rec_status(exp_data) == ST_ON_TIME};
       cnt_dropped <= drops[1:0];
+    end
+  end
+
+  always_comb begin
+    drops = '0;
+    for (int index = 0; index < DEPTH + 4; index++) begin
+      drops = drops + 4'(killed[index]);
     end
   end
 
@@ -428,7 +437,7 @@ module expiry_scanner
 
   // The queue never overflows, and ingress pushes only with room
   a_queue_fits: assert property (@(posedge clk) disable iff (!rst_n)
-    total_next <= 5'(DEPTH));
+    total_base + 5'(ingress_enter) <= 5'(DEPTH));
   a_ingress_room: assert property (@(posedge clk) disable iff (!rst_n)
     eq_push_valid |-> eq_room);
 

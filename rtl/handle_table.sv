@@ -325,10 +325,24 @@ module handle_table
     end
   end
 
+  // The issue decision arrives late, so it drives one clock gate for the
+  // request copy rather than every flop of it.
+  logic h1_clk;
+
+  clock_gate u_h1_gate (
+    .clk       (clk),
+    .enable    (a_issue),
+    .scan_en   (scan_en),
+    .gated_clk (h1_clk)
+  );
+
+  always_ff @(posedge h1_clk) begin
+    h1_handle <= ha_req_handle;
+    h1_payload <= ha_req_payload;
+  end
+
   always_ff @(posedge clk) begin
     if (a_issue) begin
-      h1_handle <= ha_req_handle;
-      h1_payload <= ha_req_payload;
       h1_hit <= a_fwd_hit;
       h1_word <= a_fwd_word;
     end else if (h1_valid && !h1_advance) begin

@@ -9,7 +9,7 @@ failed=0
 open=0
 
 listed() {
-    grep -qs "^$1[[:space:]]" signoff/pending tb/pending
+    grep -qs "^$1[[:space:]]" signoff/pending
 }
 
 step() {
