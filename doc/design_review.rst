@@ -5,7 +5,9 @@ The plan was reviewed against the requirements by readers who had no part in
 it, and a second review worked further cases through it. Rows R1 to R9 are the
 first review's findings and rows S1 to S6 the second's, each with the fix now
 in the specification and the bench run (``+test=NAME``) or layout run that
-covers it.
+covers it. Rows T1 to T6 come from a review of two later changes, the eight-bank
+wheel and the compare-and-clear that passes a held operation. Their fixes are
+not yet in the RTL, and each row names the test that is still owed.
 
 .. list-table::
    :header-rows: 1
@@ -153,3 +155,53 @@ covers it.
        start of each prefetch. A full bin takes 2,048 of the window's 230,400
        cycles.
      - ``workload``
+   * - T1
+     - Two records of slot 511 share a table word, and a cancel of an idle
+       handle of that word stalls in H2 behind a held arm. The second
+       compare-and-clear reads the word as the cancel found it and writes the
+       first handle back as NEAR on a freed way, which the next arm takes.
+     - high
+     - Open. A passing compare-and-clear is to read the held operation's
+       current copy, with earlier patches, and patch the word that it
+       writes back.
+     - owed: a ``r2_scan_races`` case with both records in one word and a
+       no-change operation held on it
+   * - T2
+     - A stale refill of a handle is held while its compare-and-clear passes.
+       The plan dropped the matched record, although no command of the handle
+       was accepted, so the timer ended with no record.
+     - medium
+     - Open. Only the port ordering rule removes a record, and it must see
+       commands held in H1 to H3.
+     - owed: ``order_rule`` with a held refill of the same handle
+   * - T3
+     - The slot wait compares ``d - 512`` with the cursor without wrapping, so
+       read literally the first near arm after a reset waits 2^40 us, and a
+       signed repair lets an insert in early at the counter's wrap.
+     - medium
+     - Open. Wait while bit 39 of ``(d - 512 - cursor_time)`` modulo 2^40 is 0.
+     - owed: a model test at the wrap (the counter cannot be written, so no
+       bench run reaches it)
+   * - T4
+     - Handles h and k are armed into one slot and h is re-armed with the same
+       deadline in the same microsecond. With two ways the re-arm finds no free
+       way and h leaves as slot full.
+     - medium
+     - Open. A re-arm whose old entry is NEAR in its target slot keeps its way
+       and rewrites the record.
+     - owed: ``slot_full`` with a same-slot re-arm
+   * - T5
+     - A bank pair's pin channel must hold its stage registers and hold buffers
+       at about 51 to 79% of its rows against 48% for the block, and no budget
+       was derived.
+     - low
+     - Open. Derive the channel budget and give the channel more rows at its
+       spine end.
+     - owed: first full layout pass
+   * - T6
+     - 600 keepalives due within 100 us come back from one bin, and at most 200
+       find a way, so 400 leave as slot full up to 511 us early.
+     - low
+     - Open. The interface is to state that at most two live records a
+       microsecond, 512 a window, come back on time.
+     - owed: ``far_rearm`` with a crowded window

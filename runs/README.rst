@@ -53,3 +53,25 @@ route. Each run that decided something has a record beside this file.
      - 77,440
      - 59.6% of the core
      - r03_first_placement.rst
+   * - r04 placement, 8 banks
+     - snapshot after 4b9cfde
+     - detailed placement
+     - -113.2
+     - -33.6
+     -
+     - 0 (trial global route)
+     -
+     - 66,806
+     - 48.2% of the core
+     - r04_placement8.rst
+   * - r05 placement, 8 banks, pipelined ingress
+     - snapshot before 5f65a3c
+     - detailed placement
+     - -17.6
+     - -0.8
+     -
+     -
+     -
+     - 66,457
+     - 48.2% of the core
+     - r04_placement8.rst
