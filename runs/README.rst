@@ -75,3 +75,14 @@ route. Each run that decided something has a record beside this file.
      - 66,457
      - 48.2% of the core
      - r04_placement8.rst
+   * - r06 placement, 8 banks, committed RTL
+     - 5f65a3c
+     - detailed placement
+     - -44.4
+     - -16.6
+     -
+     -
+     -
+     - 66,533
+     - 48.1% of the core
+     - r04_placement8.rst

@@ -58,10 +58,16 @@ waits for the queue's room in the same cycle, and late tests are made a cycle ah
      - 13.7%
      - 13.1%
 
+r06 placed the RTL as committed in 5f65a3c, which adds the last edit of the ingress
+and its constant-offset lane write. It ended at -44.4 ps WNS and -16.6 ns TNS (48.1%,
+66,533 cells, SLVT 14.4%), and all 200 failing endpoints are occupancy flops on the
+same path as in r05, so the two runs differ by where the placer put that loop rather
+than by a new path.
+
 In r05, 145 of the 149 failing endpoints are occupancy flops. The path is the
 allocation read of the slot's mask (610 ps), back into the ingress for the set
 decision, and out to the row's next state. The set still waits for the slot-full
 test, which the array does not need. The other four are in the prefetch engine.
 The place stage runs no timing repair yet, and there is no clock tree.
 
-.. image:: r04_place8.png
+.. image:: r06_place8.png
