@@ -12,6 +12,7 @@ module host_memory (
   input  logic [6:0]   stall_percent,
   input  logic         read_error_arm,
   input  logic         write_error_arm,
+  input  logic [4:0]   read_error_id,
   input  logic [31:0]  seed,
 
   input  logic [3:0]   awid,
@@ -81,7 +82,7 @@ module host_memory (
     logic [7:0]  len;
     logic [7:0]  beat;
     longint      due;
-    logic        error;
+    logic [1:0]  error;
     logic        started;
   } burst_t;
 
@@ -251,9 +252,13 @@ module host_memory (
       // Read address
       if (arvalid && arready) begin
         logic failed;
+        logic first_only;
         longint unsigned key;
         key = araddr >> 6;
-        failed = read_error_pending;
+        // A read of the ID in read_error_id[3:0] fails, while bit 4 is set, with SLVERR on
+        // its first beat alone
+        first_only = !read_error_pending && read_error_id[4] && arid == read_error_id[3:0];
+        failed = read_error_pending || first_only;
         if (!batch_state.exists(key)) begin
           fault($sformatf("read of %h, which was not written since reset", araddr));
         end else if (batch_state[key] == WRITTEN) begin
@@ -267,7 +272,7 @@ module host_memory (
           error_data <= batch_data(araddr);
         end
         reads.push_back('{id: arid, addr: araddr, len: arlen, beat: 8'd0,
-                          due: cycle + longint'(read_latency), error: failed, started: 1'b0});
+                          due: cycle + longint'(read_latency), error: {first_only, failed && !first_only}, started: 1'b0});
       end
 
       // Read data
@@ -299,7 +304,7 @@ module host_memory (
           rid <= burst.id;
           rdata <= storage.exists((burst.addr >> 4) + longint'(burst.beat)) ?
                    storage[(burst.addr >> 4) + longint'(burst.beat)] : '0;
-          rresp <= burst.error ? SLVERR : OKAY;
+          rresp <= (burst.error[0] || (burst.error[1] && burst.beat == 8'd0)) ? SLVERR : OKAY;
           rlast <= burst.beat == burst.len;
         end else begin
           rvalid <= 1'b0;

@@ -191,6 +191,7 @@ module timer_slice_tb;
   logic [6:0]   host_stall = 7'd0;
   logic         host_read_error = 1'b0;
   logic         host_write_error = 1'b0;
+  logic [4:0]   host_read_error_id = '0;
   logic [31:0]  host_seed = 32'h1234_5678;
   logic         host_error_seen;
   logic         host_error_is_read;
@@ -210,6 +211,7 @@ module timer_slice_tb;
     .stall_percent(host_stall),
     .read_error_arm(host_read_error),
     .write_error_arm(host_write_error),
+    .read_error_id(host_read_error_id),
     .seed(host_seed),
     .awid(m_axi_awid),
     .awaddr(m_axi_awaddr),
@@ -1704,6 +1706,7 @@ module timer_slice_tb;
     end
     reg_check(REFILLS, 32'd8);
     finish_checks();
+    ring_phase();
   endtask
 
   // A full slot leaves in as many consecutive cycles as it has ways
@@ -2097,6 +2100,181 @@ module timer_slice_tb;
     generator_on = 1'b0;
     wait_cycles(800);
     finish_checks();
+    reset_read_sweep();
+  endtask
+
+  // Far timers in every bin of the ring, at BIN_SHIFT 9 (64 records a bin). A timeout with
+  // bit 39 set is taken as 2^39 - 1, so eight such arms fill a batch of the farthest bin, and
+  // the write burst shows their deadlines. Bins 57 and 60 are filled up, and once their
+  // refill has opened them they take a batch for the next turn of the ring with no bin-full
+  // record. Bins 61 and 63 hold six batches each, and the sixth read of bin 61 (ID 5) fails
+  // on its first beat, which must still count as an error.
+  logic clamp_watch = 1'b0;
+  int   clamp_seen = 0;
+
+  function automatic int clamp_handle(input int index);
+    return 32'hb00 | (index << 4) | (index & 3);
+  endfunction
+
+  function automatic int ring_handle(input int index);
+    return (index & 3) | (((index >> 2) / 176) << 2) | (((index >> 2) % 176) << 4);
+  endfunction
+
+  always @(posedge clk) begin
+    if (clamp_watch && rst_n && m_axi_wvalid && m_axi_wready) begin
+      for (int half = 0; half < 2; half++) begin
+        logic [63:0] record;
+        longint accepted_now;
+        longint distance;
+        record = m_axi_wdata[64*half +: 64];
+        for (int index = 0; index < 8; index++) begin
+          if (int'(rec_handle(record)) == clamp_handle(index)) begin
+            clamp_seen++;
+            accepted_now = now_at(last_accept[clamp_handle(index)]);
+            distance = (longint'(rec_deadline(record)) - accepted_now) & 64'hff_ffff_ffff;
+            if (distance != (64'd1 << 39) - 1 && distance != (64'd1 << 39)) begin
+              fault($sformatf("arm of %h with timeout bit 39 set has deadline %h at microsecond %0d",
+                              clamp_handle(index), rec_deadline(record), accepted_now));
+            end
+          end
+        end
+      end
+    end
+    if (host_error_seen && host_read_error_id[4]) begin
+      host_read_error_id <= '0;
+    end
+  end
+
+  task automatic ring_phase();
+    longint base_window;
+    longint error_window;
+    longint window;
+    int count;
+    int next;
+    logic [31:0] value;
+    board_on = 1'b0;
+    pad_on = 1'b0;
+    generator_on = 1'b0;
+    commands.delete();
+    apply_reset(1'b1, 1'b0, 4);
+    set_host(40, 150, 1'b1, 1'b1, 0);
+    start_slice(16, 9, HOST_BASE);
+    calibrate();
+    board.configure(1'b0, 1'b0, 1'b1, 0);
+    board_on = 1'b1;
+    pad_on = 1'b1;
+    exp_random_percent = 0;
+    cycle_limit = cycle + 400000;
+    wait_until_now(((now_at(cycle) >> 8) + 1) << 8, 4);
+    base_window = (now_at(cycle) >> 8) + 2;
+
+    // Clamped arms first, so that they alone fill the farthest bin's first batch
+    clamp_watch = 1'b1;
+    clamp_seen = 0;
+    for (int index = 0; index < 8; index++) begin
+      send(make_arm(clamp_handle(index), TYPE_KEEPALIVE, (64'd1 << 39) + 64'(index * 3)));
+    end
+    wait_commands_sent(400);
+
+    // Bin by bin, each batch sent as one stream
+    next = 0;
+    error_window = -1;
+    for (int position = 0; position < 64; position++) begin
+      window = base_window + position;
+      count = (window % 64 == 61 || window % 64 == 63) ? 50 :
+              (window % 64 == 57 || window % 64 == 60) ? 64 : 9;
+      if (window % 64 == 61) begin
+        error_window = window;
+      end
+      for (int index = 0; index < count; index++) begin
+        send(make_arm(ring_handle(next), index[0] ? TYPE_KEEPALIVE : TYPE_RETRANSMIT,
+                      (window << 8) + 8 + index * 4 - now_at(cycle)));
+        next++;
+      end
+      wait_commands_sent(2000);
+    end
+    $display("NOTE cycle %0d: %0d far timers over the ring from window %0d, arms done at microsecond %0d",
+             cycle, next, base_window, now_at(cycle));
+    if (now_at(cycle) >> 8 >= base_window) begin
+      fault("the ring's arms took longer than a window");
+    end
+    wait_cycles(600);
+    if (clamp_seen != 8) begin
+      fault($sformatf("%0d of the 8 clamped records were written to host memory", clamp_seen));
+    end
+
+    // Next turn of bins 57 and 60, after their refills have started
+    for (int bin = 57; bin <= 60; bin += 3) begin
+      window = error_window - 61 + bin;
+      wait_until_now(((window - 1) << 8) + 128);
+      for (int index = 0; index < 9; index++) begin
+        send(make_arm(ring_handle(next), TYPE_KEEPALIVE, ((window + 64) << 8) + 20 + index * 7 - now_at(cycle)));
+        next++;
+      end
+      wait_commands_sent(400);
+    end
+
+    // The read of ID 5 fails once, in the refill of bin 61
+    wait_until_now(((error_window - 1) << 8) - 20);
+    host_read_error_id = 5'h15;
+    wait_until_now((base_window + 64) << 8, 200);
+    if (host_read_error_id[4]) begin
+      fault("the refill of bin 61 issued no read of ID 5");
+    end
+    reg_check(DMA_ERRORS, 32'd1);
+    reg_check(STATUS, 32'h2, 32'h2);
+    clamp_watch = 1'b0;
+    finish_checks();
+    $display("NOTE ring: %0d on time, %0d late, %0d lost with the failed batch, %0d still armed",
+             board.on_time, board.late, board.lost_timers, board.open_timers);
+  endtask
+
+  // Register reads that meet the start of a core reset: each is answered SLVERR with 0, or
+  // OKAY with TICK_DIV before (16) or after the reset (900)
+  task automatic reset_read_sweep();
+    board_on = 1'b0;
+    pad_on = 1'b0;
+    generator_on = 1'b0;
+    commands.delete();
+    for (int delay = 0; delay < 12; delay++) begin
+      logic done;
+      logic [31:0] value;
+      logic [1:0] resp;
+      int served;
+      int waited;
+      done = 1'b0;
+      served = lite_served;
+      fork
+        begin
+          logic answered;
+          lite_access(1'b0, TICK_DIV, '0, 4'h0, 0, value, resp, answered);
+          done = 1'b1;
+        end
+      join_none
+      while (lite_served == served) begin
+        @(posedge clk);
+      end
+      repeat (delay) @(posedge clk);
+      core_reset_asked++;
+      while (rst_n) begin
+        @(posedge clk);
+      end
+      wait_cycles(12);
+      core_release_asked++;
+      waited = 0;
+      while (!done && waited < 800) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!done) begin
+        fault($sformatf("read %0d cycles before a core reset got no response", delay));
+      end else if (!((resp == SLVERR && value == 32'h0) ||
+                     (resp == OKAY && (value == 32'd16 || value == 32'd900)))) begin
+        fault($sformatf("TICK_DIV read %0d cycles before a core reset answered %0d with %h", delay, resp, value));
+      end
+      wait_table_clear();
+      reg_write(TICK_DIV, 32'd16);
+    end
   endtask
 
   // End of every scoreboard run

@@ -29,13 +29,13 @@ commit. Runs are described in runs/.
 | Sustained arm, cancel or refill inserts a cycle (workload run) | 1.0 | 0.9949 | bench, 5f65a3c |
 | Cells | about 50,000 | 66,533 after placement (67,575 from synthesis) | r06, 5f65a3c |
 | Bench line and branch coverage | 90% | 98.2% and 96.5% | `signoff --only coverage`, 5f65a3c |
-| Mutants caught (all modules / control logic) | 26 of 30 / 14 of 20 | 18 of 30 / passed | `signoff --only mutants`, 5f65a3c |
+| Mutants caught (all modules / control logic) | 26 of 30 / 14 of 20 | 25 of 30 / 14 of 20 | `signoff --only mutants`, RTL of 5f65a3c with this commit's bench |
 
 ## What is closed and what is open
 
 Closed: the specification and its review tables, the reference model and its directed cases,
 the RTL of every unit with 8 wheel banks (the bank count that synthesis put nearest to the
-planned size, run r01), the testbench (all twelve runs pass), constraints for both modes, and the
+planned size, run r01), the testbench (all twelve runs pass, with line and branch coverage above 96%), constraints for both modes, and the
 flow through placement on the designed floorplan, which CI runs.
 
 Open, each listed with its figure in signoff/pending:
@@ -44,7 +44,7 @@ Open, each listed with its figure in signoff/pending:
   waits for the slot-full test.
 - The workload reaches 0.9949 operations a cycle, short of 1.0, because of write-queue credit
   stalls and same-word interlocks in the handle table.
-- Mutants: 18 of 30 caught over all modules.
+- Mutants: 25 of 30 caught over all modules, one short of the bar.
 - Clock tree, routing, GDS, hand-off views and the whole sign-off run have not been done.
 - Six findings of the review of the eight-bank wheel and the compare-and-clear pass (rows T1 to
   T6 of the design review, T1 of high severity) have no fix or test in the RTL yet.
