@@ -29,7 +29,7 @@ commit. Runs are described in runs/.
 | Sustained arm, cancel or refill inserts a cycle (workload run) | 1.0 | 0.9949 | bench, 5f65a3c |
 | Cells | about 50,000 | 66,533 after placement (67,575 from synthesis) | r06, 5f65a3c |
 | Bench line and branch coverage | 90% | 98.2% and 96.5% | `signoff --only coverage`, 5f65a3c |
-| Mutants caught (all modules / control logic) | 26 of 30 / 14 of 20 | 25 of 30 / 14 of 20 | `signoff --only mutants`, RTL of 5f65a3c with this commit's bench |
+| Mutants caught (all modules / control logic) | 26 of 30 / 14 of 20 | 25 of 30 / 14 of 20 | `signoff --only mutants`, RTL of 5f65a3c, bench of 56eca71 |
 
 ## What is closed and what is open
 
