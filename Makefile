@@ -1,13 +1,13 @@
-# Timer slice: RTL checks, layout flow, hand-off views and sign-off
+# Timer slice: RTL checks, layout flow and sign-off
 
 SHELL := /bin/bash
 THREADS ?= 4
 SIGNOFF_CONFIG := signoff/timer_slice.toml
 BUILD := build
 
-.PHONY: all test ci bench mutants early check-floorplan bank-latency cases model-test signoff views clean
+.PHONY: all test ci bench mutants early check-floorplan bank-latency cases model-test signoff clean
 
-all: views
+all: place
 
 -include flow/flow.mk
 
@@ -41,7 +41,7 @@ test:
 	bash scripts/ci_checks.sh
 
 # The whole sign-off from a clean checkout
-signoff: views
+signoff: place
 	bash scripts/signoff_all.sh
 
 clean:

@@ -72,7 +72,7 @@ platform, OpenROAD, Yosys (with `read_slang`), Verilator, Icarus Verilog, KLayou
 | `make bank-latency` | the crossbar bench and the per-bank latency table |
 | `make synth`, `make floorplan`, `make global_place`, `make place` | the flow stage by stage into build/flow/ |
 | `make cases` | regenerates the directed cases from the reference model |
-| `make signoff` | rebuilds everything from a clean checkout and runs the whole sign-off and the project's own checks |
+| `make signoff` | rebuilds through placement and runs the whole sign-off and the project's own checks; until the clock tree, routing, GDS and view stages exist, the checks that need them fail |
 
 build/ is a work area that starts empty. Each flow stage is redone when the content of its
 inputs changes.
