@@ -65,9 +65,9 @@ same path as in r05, so the two runs differ by where the placer put that loop ra
 than by a new path.
 
 In r05, 145 of the 149 failing endpoints are occupancy flops. The path is the
-allocation read of the slot's mask (610 ps), back into the ingress for the set
-decision, and out to the row's next state. The set still waits for the slot-full
-test, which the array does not need. The other four are in the prefetch engine.
-The place stage runs no timing repair yet, and there is no clock tree.
+allocation read of the slot's mask (610 ps), back into the ingress, where the
+slot-full result gates the clear of the old way, and out to the row's next state. The
+other four are in the prefetch engine. The place stage runs no timing repair yet, and
+there is no clock tree.
 
 .. image:: r06_place8.png

@@ -35,13 +35,14 @@ commit. Runs are described in runs/.
 
 Closed: the specification and its review tables, the reference model and its directed cases,
 the RTL of every unit with 8 wheel banks (the bank count that synthesis put nearest to the
-planned size, run r01), the testbench (all twelve runs pass, with line and branch coverage above 96%), constraints for both modes, and the
-flow through placement on the designed floorplan, which CI runs.
+planned size, run r01), the testbench (all twelve runs pass, with line and branch coverage
+above 96%), constraints for both modes, and the flow through placement on the designed
+floorplan, which CI runs.
 
 Open, each listed with its figure in signoff/pending:
 
-- Setup misses by 44 ps after placement, all on the occupancy allocation loop, whose set still
-  waits for the slot-full test.
+- Setup misses by 44 ps after placement, all on the occupancy allocation loop, where the
+  slot-full result still gates the clear of the old way.
 - The workload reaches 0.9949 operations a cycle, short of 1.0, because of write-queue credit
   stalls and same-word interlocks in the handle table.
 - Mutants: 25 of 30 caught over all modules, one short of the bar.
@@ -50,11 +51,14 @@ Open, each listed with its figure in signoff/pending:
   T6 of the design review, T1 of high severity) have no fix or test in the RTL yet.
 - The RTL is not frozen and the outline is not fixed.
 
-Two tool faults met so far: the sign-off command's mutant harness writes a variable-offset lane
-write of a word as a part-select with a negative start, which Verilator reads as if the start
-were 0, so the RTL writes each lane of a table word at a constant offset. The flow's global
-placement reports that it cannot reach its target density, though a trial global route of run
-r04 had no overflow.
+One tool fault has been met so far. The sign-off command's mutant harness writes a
+variable-offset lane write of a word as a part-select with a negative start, which Verilator
+reads as if the start were 0, so the RTL writes each lane of a table word at a constant offset
+and the mutants then run on the design as written. Global placement also reports that it cannot
+reach its target density, though a trial global route of run r04 had no overflow.
+
+CI runs in about 33 minutes, over the 20-minute aim, because global placement alone takes 14 to
+17 minutes.
 
 ## Tools
 
