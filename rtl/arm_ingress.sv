@@ -98,10 +98,13 @@ module arm_ingress
     ACT_FAR
   } action_t;
 
-  // What H2 decided, held in H3 until it commits
+  // What H2 found, held in H3 until it commits. The action is decoded from
+  // these flags at H3, so that H2 ends at its compares.
   typedef struct packed {
     logic [HANDLE_W-1:0] handle;
-    action_t             action;
+    logic                placed;
+    logic                was_late;
+    logic                is_near;
     logic                is_arm;
     logic                is_cancel;
     logic                is_refill;
@@ -125,6 +128,25 @@ module arm_ingress
                                             input logic [13:0] deadline,
                                             input logic [BIN_W-1:0] last_bin);
     return fits ? make_far(keepalive, deadline[13:8], deadline[7:0]) : make_farx(last_bin);
+  endfunction
+
+  function automatic action_t action_of(input logic is_cancel,
+                                        input logic placed,
+                                        input logic was_late,
+                                        input logic near);
+    action_t decided;
+    if (is_cancel) begin
+      decided = ACT_IDLE;
+    end else if (!placed) begin
+      decided = ACT_NONE;
+    end else if (was_late) begin
+      decided = ACT_LATE;
+    end else if (near) begin
+      decided = ACT_NEAR;
+    end else begin
+      decided = ACT_FAR;
+    end
+    return decided;
   endfunction
 
   function automatic logic cmd_is_good(input logic [63:0] command);
@@ -156,6 +178,23 @@ module arm_ingress
       end
     end
     return less[0];
+  endfunction
+
+  // a + b in four 10-bit chunks, each added for both carries in and then
+  // selected, so that the deadline adder is not one 40-bit carry chain
+  function automatic logic [TIME_W-1:0] time_sum(input logic [TIME_W-1:0] a, input logic [TIME_W-1:0] b);
+    logic [TIME_W-1:0] sum;
+    logic              carry;
+    logic [10:0]       without_carry;
+    logic [10:0]       with_carry;
+    carry = 1'b0;
+    for (int chunk = 0; chunk < TIME_W / 10; chunk++) begin
+      without_carry = {1'b0, a[10 * chunk +: 10]} + {1'b0, b[10 * chunk +: 10]};
+      with_carry = {1'b0, a[10 * chunk +: 10]} + {1'b0, b[10 * chunk +: 10]} + 11'd1;
+      sum[10 * chunk +: 10] = carry ? with_carry[9:0] : without_carry[9:0];
+      carry = carry ? with_carry[10] : without_carry[10];
+    end
+    return sum;
   endfunction
 
   // Time a lies before time b, modulo 2^40 (the sign of a - b)
@@ -257,7 +296,7 @@ module arm_ingress
   assign refill_pop = take_refill;
 
   // A command travels as a record with its operation in the status field
-  assign cmd_deadline = now + cmd_timeout(cmd_data);
+  assign cmd_deadline = time_sum(now, cmd_timeout(cmd_data));
   assign cmd_record = make_record(cmd_handle(cmd_data), cmd_type(cmd_data), cmd_op(cmd_data), cmd_deadline);
 
   always_ff @(posedge clk) begin
@@ -329,7 +368,6 @@ module arm_ingress
   logic                near;
   logic                fits;
   logic                same_bin;
-  action_t             action;
   decision_t           resolved;
 
   assign p_is_cmd = ha_rsp_payload[0];
@@ -368,22 +406,10 @@ module arm_ingress
   assign same_bin = ent_is_far(old_entry) && ent_bin(old_entry) == deadline[13:8];
 
   always_comb begin
-    if (is_cancel) begin
-      action = ACT_IDLE;
-    end else if (!placed) begin
-      action = ACT_NONE;
-    end else if (late) begin
-      action = ACT_LATE;
-    end else if (near) begin
-      action = ACT_NEAR;
-    end else begin
-      action = ACT_FAR;
-    end
-  end
-
-  always_comb begin
     resolved.handle = ha_rsp_handle;
-    resolved.action = action;
+    resolved.placed = placed;
+    resolved.was_late = late;
+    resolved.is_near = near;
     resolved.is_arm = is_arm;
     resolved.is_cancel = is_cancel;
     resolved.is_refill = refill_live;
@@ -551,24 +577,41 @@ module arm_ingress
     end
   end
 
-  // The occupancy array's 512-slot mux hangs on the slot and is the start of
-  // the longest path, so the slot and the bin come from their own registers
-  // that follow the next head, not through the ring's mux.
+  // The occupancy array's 512-slot mux and its row decodes hang on the slot,
+  // the old entry and the bin, which start the longest paths. So these come
+  // from their own registers that follow the next head, not through the
+  // ring's mux and the lane select.
   logic                next_pointer;
   logic [SLOT_W-1:0]   head_slot;
   logic [BIN_W-1:0]    head_bin;
+  logic [15:0]         head_old;
+  logic [63:0]         next_word;
 
   assign next_pointer = head_pointer ^ commit;
+  assign next_word = patched(entry_progress[next_pointer].word, entry[next_pointer].handle, ht_clear_valid, ht_clear_handle);
 
   always_ff @(posedge clk) begin
     if (incoming && tail_pointer == next_pointer) begin
       head_slot <= resolved.deadline[SLOT_W-1:0];
       head_bin <= far_bin(resolved.fits, resolved.deadline[13:8], resolved.last_bin);
+      head_old <= lane_entry(fresh.word, table_lane(resolved.handle));
     end else begin
       head_slot <= entry[next_pointer].deadline[SLOT_W-1:0];
       head_bin <= far_bin(entry[next_pointer].fits, entry[next_pointer].deadline[13:8], entry[next_pointer].last_bin);
+      head_old <= lane_entry(next_word, table_lane(entry[next_pointer].handle));
     end
   end
+
+  action_t entry_action [2];
+  action_t head_action;
+
+  always_comb begin
+    for (int index = 0; index < 2; index++) begin
+      entry_action[index] = action_of(entry[index].is_cancel, entry[index].placed, entry[index].was_late, entry[index].is_near);
+    end
+  end
+
+  assign head_action = action_of(head.is_cancel, head.placed, head.was_late, head.is_near);
 
   // A far decision made before the current window must be staged before the
   // prefetch of its bin latches the counts.
@@ -576,11 +619,10 @@ module arm_ingress
     return decided == ACT_FAR && stale;
   endfunction
 
-  assign h3_far_stale = (entry_valid[0] && far_stale(entry[0].action, entry_progress[0].stale || window_changed))
-                        || (entry_valid[1] && far_stale(entry[1].action, entry_progress[1].stale || window_changed));
+  assign h3_far_stale = (entry_valid[0] && far_stale(entry_action[0], entry_progress[0].stale || window_changed))
+                        || (entry_valid[1] && far_stale(entry_action[1], entry_progress[1].stale || window_changed));
 
   // H3: commit
-  logic [15:0]       head_old;
   logic              head_near;
   logic              head_update;
   logic              head_append;
@@ -600,10 +642,9 @@ module arm_ingress
   logic [15:0]       new_entry;
   logic [63:0]       new_word;
 
-  assign head_old = lane_entry(head_word, table_lane(head.handle));
-  assign head_near = head_valid && head.action == ACT_NEAR;
-  assign head_update = head_valid && head.action == ACT_FAR && head.fits && head.same_bin;
-  assign head_append = head_valid && head.action == ACT_FAR && !(head.fits && head.same_bin);
+  assign head_near = head_valid && head_action == ACT_NEAR;
+  assign head_update = head_valid && head_action == ACT_FAR && head.fits && head.same_bin;
+  assign head_append = head_valid && head_action == ACT_FAR && !(head.fits && head.same_bin);
 
   // The counter may have passed the deadline while the operation waited, so
   // the record goes out late instead of into a slot already scanned.
@@ -623,7 +664,7 @@ module arm_ingress
   assign near_full = head_near && !late_now && !unscanned && oc_alloc_full;
   assign bin_full = head_append && st_full;
   assign bin_wait = head_append && !st_full && st_busy;
-  assign need_record = (head_valid && head.action == ACT_LATE) || near_late || near_full || bin_full;
+  assign need_record = (head_valid && head_action == ACT_LATE) || near_late || near_full || bin_full;
   assign hold = slot_wait || (need_record && !eq_room) || bin_wait;
   assign stall = hold || h3_hold || ht_pass_busy;
 
@@ -635,7 +676,7 @@ module arm_ingress
   logic full_blocks;
   logic full_record;
 
-  assign record_base = (head_valid && head.action == ACT_LATE) || near_late || bin_full;
+  assign record_base = (head_valid && head_action == ACT_LATE) || near_late || bin_full;
   assign commit_base = head_valid
                        && !h3_hold
                        && !ht_pass_busy
@@ -658,7 +699,7 @@ module arm_ingress
   // for oc_alloc_full.
   assign oc_alloc_set = near_try;
   assign oc_clr_a_valid = commit_base
-                          && head.action != ACT_NONE
+                          && head_action != ACT_NONE
                           && ent_is_near(head_old)
                           && !(full_blocks && oc_alloc_full);
   assign oc_clr_a_slot = ent_slot(head_old);
@@ -673,7 +714,7 @@ module arm_ingress
   assign st_append_record = make_record(head.handle, head.timer_type, ST_ON_TIME, head.deadline);
 
   always_comb begin
-    if (head.action == ACT_NONE) begin
+    if (head_action == ACT_NONE) begin
       new_entry = head_old;
     end else if (near_insert) begin
       new_entry = make_near(head.deadline[SLOT_W-1:0], oc_alloc_way);
@@ -721,7 +762,7 @@ module arm_ingress
       cnt_arm <= commit && head.is_arm;
       cnt_cancel <= commit && head.is_cancel;
       cnt_bad_cmd <= drop_cmd;
-      cnt_late <= commit && ((head.action == ACT_LATE) || near_late);
+      cnt_late <= commit && ((head_action == ACT_LATE) || near_late);
       cnt_slot_full <= commit && near_full;
       cnt_bin_full <= commit && bin_full;
       cnt_refill <= commit && head.is_refill;
@@ -761,10 +802,11 @@ module arm_ingress
   a_commit_form: assert property (@(posedge clk) disable iff (!rst_n)
     commit == (head_valid && !stall) && eq_push_valid == (commit && need_record));
 
-  // The copies of the head's slot and bin follow the head
+  // The copies of the head's slot, bin and old entry follow the head
   a_head_copy: assert property (@(posedge clk) disable iff (!rst_n)
     head_valid |-> head_slot == head.deadline[SLOT_W-1:0]
-                   && head_bin == far_bin(head.fits, head.deadline[13:8], head.last_bin));
+                   && head_bin == far_bin(head.fits, head.deadline[13:8], head.last_bin)
+                   && head_old == lane_entry(head_word, table_lane(head.handle)));
 
   // The flags of H3 give exactly the compares they replace
   a_late_exact: assert property (@(posedge clk) disable iff (!rst_n)
