@@ -62,13 +62,13 @@
       "+test=full_slot",
       "+test=resets",
       "+test=far_slow_host",
-      "+test=order_rule",
+      "+test=order_rule +case=order_refill",
       "+test=r1_handle_spacing",
-      "+test=r2_scan_races",
+      "+test=r2_scan_races,r2_shared_word",
       "+test=r3_far_alias",
       "+test=r5_enable",
       "+test=r6_window_edge",
-      "+test=far_rearm",
+      "+test=far_rearm,far_crowded",
       "+test=slot_full"
     ]
   },

@@ -10,7 +10,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from cases import CASES, render  # noqa: E402
 from timer_model import (  # noqa: E402
     ADDRESSES, ARM, BIN_FULL, CANCEL, KEEPALIVE, LATE, OKAY, ON_TIME, RETRANSMISSION, SLOT_FULL, SLVERR,
-    Command, End, Entry, Hold, Host, ModelError, Read, Record, Reset, Slice, Write, classify, command, expected,
+    MASK32, MASK40, Command, End, Entry, Hold, Host, ModelError, Read, Record, Reset, Slice, Write, classify,
+    command, expected, slot_waits, window,
 )
 
 START = [Write(0, ADDRESSES["TICK_DIV"], 100), Host(0, 40), Write(0, ADDRESSES["CTRL"], 1)]
@@ -110,6 +111,34 @@ def test_held_insert_over_its_own_old_record():
     assert on_time(0x402, 1023) in records
     assert all(record.deadline != 511 for _, record in records if record.handle == 0x402)
     assert model.counters["DROPPED"] == 1
+
+
+def test_slot_wait_at_the_counter_wrap():
+    wrap = MASK40 + 1
+    assert not slot_waits(100, 0)
+    assert slot_waits(511, wrap - 1)
+    assert not slot_waits(510, wrap - 1)
+    assert slot_waits(510, wrap - 5)
+
+    # The counter cannot be written, so the model is started 300 us before the wrap. Sixteen
+    # records due just before it fill the queue while exp_ready is low, and an arm 505 us ahead
+    # of microsecond 1 lands in slot 506, which still holds two unscanned records of wrap - 6.
+    # A far arm across the wrap comes back through bin 0.
+    model = Slice()
+    model.run(START)
+    model.now = model.cursor = wrap - 300
+    model.pf_w = (window(model.now) + 2) & MASK32
+    model.ticks.clear()
+    due = [Command(wrap - 290, command(ARM, RETRANSMISSION, 0x100 + 0x10 * index, 278 + index // 2))
+           for index in range(16)]
+    far = Command(wrap - 290, command(ARM, KEEPALIVE, 0x21, 295))
+    late_insert = Command(1, command(ARM, RETRANSMISSION, 0x32, 505))
+    model.run(due + [far, Hold(wrap - 14, 3000), late_insert, End(520)])
+    records = [(microsecond, record) for _, microsecond, record in model.records]
+    assert Record(0x21, KEEPALIVE, ON_TIME, 5) in [record for _, record in records]
+    assert (507, Record(0x32, RETRANSMISSION, ON_TIME, 506)) in records
+    assert sum(record.deadline == wrap - 6 and record.status == ON_TIME for _, record in records) == 2
+    assert model.counters["SLOT_FULL"] == 0 and model.counters["EXPIRED"] == 18
 
 
 # Far tier

@@ -65,6 +65,12 @@ def before(a, b):
     return (a - b) & MASK40 >= 1 << 39
 
 
+def slot_waits(deadline, cursor):
+    # The slot still holds time deadline - 512 while the scanner has not finished it, compared
+    # modulo 2^40 so that it holds at the counter's wrap and after a reset
+    return not before((deadline - SLOTS) & MASK40, cursor)
+
+
 def table_word(handle):
     return handle & 0xFF3
 
@@ -568,9 +574,13 @@ class Slice:
         if decision == "late":
             return self.overflow(operation, entry, record, LATE, arm)
         if decision == "near":
-            if not before((record.deadline - SLOTS) & MASK40, self.cursor):
+            if slot_waits(record.deadline, self.cursor):
                 return False
-            way = self.free_way(where)
+            # A re-arm into the slot that holds its own record keeps that way
+            if entry is not None and entry.state == "near" and entry.slot == where:
+                way = entry.way
+            else:
+                way = self.free_way(where)
             if way is None:
                 return self.overflow(operation, entry, record, SLOT_FULL, arm)
             self.retire(record.handle, entry)

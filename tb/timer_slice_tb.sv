@@ -1829,6 +1829,21 @@ module timer_slice_tb;
     end
     reg_check(SLOT_FULL, 32'd2);
     wait_cycles(20 * tick_div);
+
+    // Far arms in each cycle around a window tick, into the bin whose prefetch that tick
+    // allows. An arm decided before the tick must be staged before the prefetch takes the counts.
+    target = ((now_at(cycle) >> 8) + 1) << 8;
+    cycle_limit = tick_at(target + 320) + 20000;
+    for (int offset = -14; offset <= 2; offset++) begin
+      send_at(tick_at(target) + offset, make_arm(12'h700 + 12'h011 * (offset + 14), TYPE_KEEPALIVE, 296));
+    end
+    wait_commands_sent(64);
+    wait_until_now(target + 300);
+    for (int offset = -14; offset <= 2; offset++) begin
+      if (leaves[12'h700 + 12'h011 * (offset + 14)] != 1) begin
+        fault($sformatf("far arm at cycle %0d from the window tick did not come back", offset));
+      end
+    end
     finish_checks();
   endtask
 
@@ -2411,18 +2426,39 @@ module timer_slice_tb;
   end
 
   initial begin
+    string case_names;
     wait (run_started);
     if (test_name == "order_rule") begin
       test_order_rule();
+      if ($value$plusargs("case=%s", case_names)) begin
+        run_case_list(case_names, 1'b1);
+      end
       end_run();
     end
   end
 
+  // Several cases, separated by commas, run one after another with both resets between
+  task automatic run_case_list(input string names, input logic after_run);
+    int first;
+    first = 0;
+    for (int position = 0; position <= names.len() && names.len() > 0; position++) begin
+      if (position == names.len() || names.getc(position) == ",") begin
+        if (first > 0 || after_run) begin
+          case_mode = 1'b0;
+          board_on = 1'b0;
+          pad_on = 1'b0;
+          apply_reset(1'b1, 1'b1, 8);
+        end
+        run_case(names.substr(first, position - 1));
+        first = position + 1;
+      end
+    end
+  endtask
+
   // A case run is named +test=case +case=NAME, or +test=NAME for a file tests/cases/NAME.hex.
-  // Several cases, separated by commas, run one after another with both resets between.
+  // The order_rule run takes +case=NAME for cases after its own checks.
   initial begin
     string case_name;
-    int first;
     wait (run_started);
     if (!(test_name inside {"workload", "full_slot", "resets", "far_slow_host", "order_rule"})) begin
       case_name = test_name;
@@ -2430,17 +2466,7 @@ module timer_slice_tb;
         fault("+test=case needs +case=NAME");
         case_name = "";
       end
-      first = 0;
-      for (int position = 0; position <= case_name.len() && case_name.len() > 0; position++) begin
-        if (position == case_name.len() || case_name.getc(position) == ",") begin
-          if (first > 0) begin
-            case_mode = 1'b0;
-            apply_reset(1'b1, 1'b1, 8);
-          end
-          run_case(case_name.substr(first, position - 1));
-          first = position + 1;
-        end
-      end
+      run_case_list(case_name, 1'b0);
       end_run();
     end
   end
