@@ -161,9 +161,11 @@ not yet in the RTL, and each row names the test that is still owed.
        compare-and-clear reads the word as the cancel found it and writes the
        first handle back as NEAR on a freed way, which the next arm takes.
      - high
-     - Open. A passing compare-and-clear is to read the held operation's
-       current copy, with earlier patches, and patch the word that it
-       writes back.
+     - A passing compare-and-clear reads the macro only once no write of its
+       word is queued, which gives the held operation's current copy with
+       every earlier patch, and a match is patched into the word that the
+       held operation writes back. The handle table asserts that the read
+       agrees with the copies held in H1 and H2.
      - owed: a ``r2_scan_races`` case with both records in one word and a
        no-change operation held on it
    * - T2
@@ -171,15 +173,18 @@ not yet in the RTL, and each row names the test that is still owed.
        The plan dropped the matched record, although no command of the handle
        was accepted, so the timer ended with no record.
      - medium
-     - Open. Only the port ordering rule removes a record, and it must see
-       commands held in H1 to H3.
+     - Only the port ordering rule removes a record. It sees the commands in
+       the skid buffer, I1, H0 to H2 and both H3 entries, and refills and
+       reserved commands are not among them, so a held stale refill removes
+       nothing.
      - owed: ``order_rule`` with a held refill of the same handle
    * - T3
      - The slot wait compares ``d - 512`` with the cursor without wrapping, so
        read literally the first near arm after a reset waits 2^40 us, and a
        signed repair lets an insert in early at the counter's wrap.
      - medium
-     - Open. Wait while bit 39 of ``(d - 512 - cursor_time)`` modulo 2^40 is 0.
+     - An insert waits while bit 39 of ``(d - 512 - cursor_time)`` modulo
+       2^40 is 0, and an assertion checks every insert against that rule.
      - owed: a model test at the wrap (the counter cannot be written, so no
        bench run reaches it)
    * - T4
@@ -187,8 +192,10 @@ not yet in the RTL, and each row names the test that is still owed.
        deadline in the same microsecond. With two ways the re-arm finds no free
        way and h leaves as slot full.
      - medium
-     - Open. A re-arm whose old entry is NEAR in its target slot keeps its way
-       and rewrites the record.
+     - A re-arm whose entry is NEAR in its target slot at commit keeps its
+       way and rewrites the record in place, with no allocation and no clear.
+       The test is registered a cycle ahead, so the allocation path is
+       unchanged.
      - owed: ``slot_full`` with a same-slot re-arm
    * - T5
      - A bank pair's pin channel must hold its stage registers and hold buffers

@@ -199,6 +199,8 @@ is read back. The outcome at commit is one of these:
 Arm at commit                           Entry afterwards            Output
 ======================================  ==========================  ======================================
 deadline late                           IDLE                        late record at once, LATE + 1
+near, entry already NEAR in the slot    NEAR, the same slot and     on-time record when the slot is
+                                        way                         scanned, rewritten in place
 near, a free way in the slot            NEAR (slot, lowest free     on-time record when the slot is
                                         way)                        scanned
 near, no free way                       IDLE                        slot-full record at once,
@@ -209,11 +211,16 @@ FARX, bin not full                      FARX (bin)                  record appen
 far append, bin full                    IDLE                        bin-full record at once, BIN_FULL + 1
 ======================================  ==========================  ======================================
 
-The old way of a re-arm is cleared in the same cycle as the allocation, so a
-re-arm into the slot that holds its own old record does not count that way as
-free, and gets a slot-full record when the slot is full. A cancel sets the
-entry IDLE, clears a near way and produces no record. ARMS and CANCELS count
-each arm and cancel that commits, whatever the outcome.
+A re-arm whose entry is still NEAR in the target slot at commit keeps that
+way, and its record is rewritten there with the new type. The deadline is then
+the old one, because an older record in the slot makes the insert wait until
+the scan has turned the entry IDLE. For example, handles h and k are armed
+into slot 30 in one microsecond and take both ways, and a re-arm of h for the
+same deadline keeps way 0 and expires on time, with no slot-full record. Any
+other near re-arm clears its old way in the same cycle as the allocation, so
+that way is not free for it. A cancel sets the entry IDLE, clears a near way
+and produces no record. ARMS and CANCELS count each arm and cancel that
+commits, whatever the outcome.
 
 Each bin is read back during the window before its own (section Host memory
 and AXI4), newest record first. A refilled record is live only if its
@@ -496,14 +503,17 @@ Requests that meet
        one that finds no free way gets a slot-full record.
    * - arm into a full slot
      - Slot-full record at once, entry IDLE, the handle's old way cleared. A
-       re-arm into the full slot that holds its own old record gets slot full
-       too.
+       re-arm into the slot that holds its own record keeps that way and gets
+       no slot-full record.
    * - insert into the slot under scan
      - A near deadline 511 us ahead, or any insert while the scanner is
        behind, waits at commit until the slot's previous revolution is
-       scanned, then takes its way and expires on time. Operations behind it
-       wait. It does not deadlock, including when the slot holds the handle's
-       own old record or a record of a handle in the same table word.
+       scanned, then takes its way and expires on time. An insert for
+       deadline d waits while bit 39 of ``(d - 512 - cursor_time)`` modulo
+       2^40 is 0, which also holds across the counter's wrap. Operations
+       behind it wait. It does not deadlock, including when the slot holds
+       the handle's own old record or a record of a handle in the same table
+       word.
    * - arm whose microsecond ends before commit
      - Late record at once (status 01). An arm with timeout 0 decoded during
        microsecond t therefore leaves during microsecond t + 1, with status

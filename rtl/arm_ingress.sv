@@ -454,9 +454,11 @@ module arm_ingress
   logic              turn_bit;
   logic              turn_moved;
 
-  // The slot still holds time d - 512 until the scanner has finished it, that
-  // is while d >= cursor_time + 512. The sum is registered, so it lags the
-  // cursor by a cycle and errs towards waiting.
+  // The slot still holds time d - 512 until the scanner has finished it, so a
+  // near insert waits while bit 39 of (d - 512 - cursor_time) modulo 2^40 is 0.
+  // A plain d >= cursor_time + 512 would hold the first arms after a reset for
+  // 2^40 us and let an insert in early at the wrap. The sum is registered, so
+  // it lags the cursor by a cycle and errs towards waiting.
   always_ff @(posedge clk) begin
     window_bit <= now[8];
     now_bit <= now[0];
@@ -577,28 +579,54 @@ module arm_ingress
     end
   end
 
+  // An old entry that is NEAR in the target slot keeps its way, and the
+  // record is rewritten there. Only a record of the same revolution can still
+  // be named at commit, because an older one makes the insert wait until its
+  // compare-and-clear has patched the entry to IDLE.
+  function automatic logic same_slot(input logic [15:0] old, input logic [SLOT_W-1:0] slot);
+    return ent_is_near(old) && ent_slot(old) == slot;
+  endfunction
+
   // The occupancy array's 512-slot mux and its row decodes hang on the slot,
   // the old entry and the bin, which start the longest paths. So these come
   // from their own registers that follow the next head, not through the
-  // ring's mux and the lane select.
+  // ring's mux and the lane select. The same-slot test is worked out for
+  // each ring entry and selected last, because the commit picks the head late.
   logic                next_pointer;
   logic [SLOT_W-1:0]   head_slot;
   logic [BIN_W-1:0]    head_bin;
   logic [15:0]         head_old;
+  logic                head_keep;
   logic [63:0]         next_word;
+  logic [1:0]          entry_keep;
+  logic [SLOT_W-1:0]   command_slot;
 
+  // Only an arm can find its entry NEAR and still be placed, so the incoming
+  // test takes the record's own deadline, ahead of the refill's deadline select.
+  assign command_slot = SLOT_W'(rec_deadline(p_record));
   assign next_pointer = head_pointer ^ commit;
   assign next_word = patched(entry_progress[next_pointer].word, entry[next_pointer].handle, ht_clear_valid, ht_clear_handle);
+
+  always_comb begin
+    for (int index = 0; index < 2; index++) begin
+      entry_keep[index] = same_slot(lane_entry(patched(entry_progress[index].word, entry[index].handle,
+                                                       ht_clear_valid, ht_clear_handle),
+                                               table_lane(entry[index].handle)),
+                                    entry[index].deadline[SLOT_W-1:0]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (incoming && tail_pointer == next_pointer) begin
       head_slot <= resolved.deadline[SLOT_W-1:0];
       head_bin <= far_bin(resolved.fits, resolved.deadline[13:8], resolved.last_bin);
       head_old <= lane_entry(fresh.word, table_lane(resolved.handle));
+      head_keep <= same_slot(lane_entry(fresh.word, table_lane(resolved.handle)), command_slot);
     end else begin
       head_slot <= entry[next_pointer].deadline[SLOT_W-1:0];
       head_bin <= far_bin(entry[next_pointer].fits, entry[next_pointer].deadline[13:8], entry[next_pointer].last_bin);
       head_old <= lane_entry(next_word, table_lane(entry[next_pointer].handle));
+      head_keep <= entry_keep[next_pointer];
     end
   end
 
@@ -629,8 +657,10 @@ module arm_ingress
   logic              late_now;
   logic              unscanned;
   logic              slot_wait;
+  logic              keep_way;
   logic              near_try;
   logic              near_insert;
+  logic              near_rewrite;
   logic              near_late;
   logic              near_full;
   logic              bin_full;
@@ -658,10 +688,12 @@ module arm_ingress
   // compare-and-clear keeps it until the response (ht_pass_busy), so that no
   // commit overtakes an operation that read our word.
   assign slot_wait = head_near && !late_now && unscanned;
-  assign near_try = head_near && !late_now && !unscanned && !h3_hold && !ht_pass_busy;
+  assign keep_way = head_near && !late_now && head_keep;
+  assign near_try = head_near && !late_now && !head_keep && !unscanned && !h3_hold && !ht_pass_busy;
   assign near_insert = near_try && !oc_alloc_full;
+  assign near_rewrite = keep_way && !unscanned && !h3_hold && !ht_pass_busy;
   assign near_late = head_near && late_now;
-  assign near_full = head_near && !late_now && !unscanned && oc_alloc_full;
+  assign near_full = head_near && !late_now && !head_keep && !unscanned && oc_alloc_full;
   assign bin_full = head_append && st_full;
   assign bin_wait = head_append && !st_full && st_busy;
   assign need_record = (head_valid && head_action == ACT_LATE) || near_late || near_full || bin_full;
@@ -683,8 +715,8 @@ module arm_ingress
                        && !slot_wait
                        && !bin_wait
                        && !(record_base && !eq_room);
-  assign full_blocks = head_near && !late_now && !eq_room;
-  assign full_record = head_near && !late_now && !unscanned;
+  assign full_blocks = head_near && !late_now && !head_keep && !eq_room;
+  assign full_record = head_near && !late_now && !head_keep && !unscanned;
   assign commit = commit_base && !(full_blocks && oc_alloc_full);
 
   always_ff @(posedge clk) begin
@@ -701,6 +733,7 @@ module arm_ingress
   assign oc_clr_a_valid = commit_base
                           && head_action != ACT_NONE
                           && ent_is_near(head_old)
+                          && !keep_way
                           && !(full_blocks && oc_alloc_full);
   assign oc_clr_a_slot = ent_slot(head_old);
   assign oc_clr_a_way = ent_way(head_old);
@@ -714,7 +747,7 @@ module arm_ingress
   assign st_append_record = make_record(head.handle, head.timer_type, ST_ON_TIME, head.deadline);
 
   always_comb begin
-    if (head_action == ACT_NONE) begin
+    if (head_action == ACT_NONE || keep_way) begin
       new_entry = head_old;
     end else if (near_insert) begin
       new_entry = make_near(head.deadline[SLOT_W-1:0], oc_alloc_way);
@@ -758,7 +791,7 @@ module arm_ingress
       cnt_refill <= 1'b0;
     end else begin
       ha_wb_valid <= commit;
-      xb_wr_valid <= near_insert;
+      xb_wr_valid <= near_insert || near_rewrite;
       cnt_arm <= commit && head.is_arm;
       cnt_cancel <= commit && head.is_cancel;
       cnt_bad_cmd <= drop_cmd;
@@ -781,7 +814,7 @@ module arm_ingress
 
   clock_gate u_insert_gate (
     .clk       (clk),
-    .enable    (near_insert),
+    .enable    (near_insert || near_rewrite),
     .scan_en   (scan_en),
     .gated_clk (insert_clk)
   );
@@ -794,7 +827,7 @@ module arm_ingress
 
   always_ff @(posedge insert_clk) begin
     xb_wr_slot <= head.deadline[SLOT_W-1:0];
-    xb_wr_way <= oc_alloc_way;
+    xb_wr_way <= head_keep ? ent_way(head_old) : oc_alloc_way;
     xb_wr_record <= make_record(head.handle, head.timer_type, ST_ON_TIME, head.deadline);
   end
 
@@ -806,7 +839,8 @@ module arm_ingress
   a_head_copy: assert property (@(posedge clk) disable iff (!rst_n)
     head_valid |-> head_slot == head.deadline[SLOT_W-1:0]
                    && head_bin == far_bin(head.fits, head.deadline[13:8], head.last_bin)
-                   && head_old == lane_entry(head_word, table_lane(head.handle)));
+                   && head_old == lane_entry(head_word, table_lane(head.handle))
+                   && head_keep == same_slot(head_old, head_slot));
 
   // The flags of H3 give exactly the compares they replace
   a_late_exact: assert property (@(posedge clk) disable iff (!rst_n)
@@ -829,9 +863,23 @@ module arm_ingress
   a_insert_delay: assert property (@(posedge clk) disable iff (!rst_n)
     near_insert |=> xb_wr_valid && xb_wr_slot == $past(oc_alloc_slot) && xb_wr_way == $past(oc_alloc_way));
   a_insert_taken: assert property (@(posedge clk) disable iff (!rst_n)
-    xb_wr_valid |-> $past(near_insert));
+    xb_wr_valid |-> $past(near_insert || near_rewrite));
+
+  // A re-arm into its own slot rewrites its own way and leaves the array alone
+  a_rewrite_in_place: assert property (@(posedge clk) disable iff (!rst_n)
+    near_rewrite |-> commit && !oc_alloc_set && !oc_clr_a_valid && !eq_push_valid && new_entry == head_old);
+  a_rewrite_way: assert property (@(posedge clk) disable iff (!rst_n)
+    near_rewrite |=> xb_wr_valid && xb_wr_way == ent_way($past(head_old)) && !ha_wb_write);
   a_insert_unscanned: assert property (@(posedge clk) disable iff (!rst_n)
     oc_alloc_set |-> !time_before(head.deadline, cursor_time));
+
+  // No insert or rewrite while the slot's previous turn is unfinished
+  logic [TIME_W-1:0] turn_gap;
+
+  assign turn_gap = head.deadline - TIME_W'(1 << SLOT_W) - cursor_time;
+
+  a_insert_turn: assert property (@(posedge clk) disable iff (!rst_n)
+    oc_alloc_set || near_rewrite |-> turn_gap[TIME_W-1]);
 
   // A record from H3 has no later command of its handle in H1 or H2, since
   // the word is still held. The scanner checks the stages before those.

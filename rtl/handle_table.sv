@@ -4,7 +4,7 @@
 // compare-and-clear in three cycles. Only one operation per word is in flight
 // and each read takes the newest queued write, except that a compare-and-clear
 // passes the ops held behind a stalled H3 and patches their copies. Writes wait
-// in a coalescing queue of four words per macro and use cycles with no read.
+// in a coalescing queue of five words per macro and use cycles with no read.
 module handle_table
   import timer_pkg::*;
 #(
@@ -48,7 +48,7 @@ module handle_table
 );
 
   localparam int BANKS = 4;
-  localparam int QUEUE = 4;
+  localparam int QUEUE = 5;
   localparam int HELD = 4;
   localparam int WORD_ID_W = 10;
   localparam int FORCE_WAIT = 8;
@@ -172,7 +172,9 @@ module handle_table
 
   // Credits: a read issues only with a queue entry kept for its write-back.
   // Port A leaves the last entry to port S, which must still get through
-  // while the ops held at H3 keep their entries.
+  // while the ops held at H3 keep their entries. An op keeps its credit for
+  // about five cycles, from issue until its write drains, so a burst of ops on
+  // one macro needs more than four entries to keep issuing one a cycle.
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       a_credit[bank] = (4'(count_ones(queue_valid[bank])) + 4'(reserved[bank])) < 4'(QUEUE - 1);
@@ -681,6 +683,14 @@ module handle_table
           && !flight_pass[first] && !flight_pass[second]));
     end
   end
+
+  // A compare-and-clear reads the word that a held operation of the word
+  // holds, with every earlier patch, so a second one on the word never
+  // brings back an entry that the first has cleared
+  a_pass_current_h2: assert property (@(posedge clk) disable iff (!rst_n)
+    s2_valid && h2_valid && word_of(h2_handle) == word_of(s2_handle) |-> s2_word == h2_word);
+  a_pass_current_h1: assert property (@(posedge clk) disable iff (!rst_n)
+    s2_valid && h1_valid && h1_hit && word_of(h1_handle) == word_of(s2_handle) |-> s2_word == h1_word);
 
   // Nothing commits at H3 in a cycle that lets port S pass, nor while a
   // passing operation is out
