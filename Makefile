@@ -7,7 +7,7 @@ BUILD := build
 
 .PHONY: all test ci bench mutants early check-floorplan bank-latency cases model-test signoff clean
 
-all: place
+all: gds views
 
 -include flow/flow.mk
 
@@ -40,8 +40,8 @@ ci: test
 test:
 	bash scripts/ci_checks.sh
 
-# The whole sign-off from a clean checkout
-signoff: place
+# The whole sign-off from a clean checkout: the block to GDS and its views, then every check
+signoff: gds views
 	bash scripts/signoff_all.sh
 
 clean:

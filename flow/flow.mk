@@ -38,10 +38,12 @@ GLOBAL_PLACE_INPUTS := $(FLOW_BUILD)/pdn.odb $(CONSTRAINTS) \
 PLACE_INPUTS := $(FLOW_BUILD)/global_place.odb $(CONSTRAINTS) \
 	$(addprefix $(PROJECT_DIR)/flow/,common.tcl place.tcl)
 CTS_INPUTS := $(FLOW_BUILD)/place.odb $(CONSTRAINTS) \
-	$(addprefix $(PROJECT_DIR)/flow/,corners.tcl cts.tcl)
+	$(addprefix $(PROJECT_DIR)/flow/,corners.tcl cts.tcl scan_order.tcl)
 ROUTE_INPUTS := $(FLOW_BUILD)/cts.odb $(CONSTRAINTS) \
 	$(addprefix $(PROJECT_DIR)/flow/,corners.tcl route.tcl)
-FINISH_INPUTS := $(FLOW_BUILD)/route.odb $(CONSTRAINTS) \
+ECO_INPUTS := $(FLOW_BUILD)/route.odb $(CONSTRAINTS) \
+	$(addprefix $(PROJECT_DIR)/flow/,corners.tcl eco.tcl)
+FINISH_INPUTS := $(FLOW_BUILD)/eco.odb $(CONSTRAINTS) \
 	$(addprefix $(PROJECT_DIR)/flow/,corners.tcl finish.tcl)
 GDS_INPUTS := $(FLOW_BUILD)/final.odb $(PROJECT_DIR)/flow/stream.py
 VIEWS_INPUTS := $(FLOW_BUILD)/final.odb $(CONSTRAINTS) $(PROJECT_DIR)/constraints/shift.sdc \
@@ -60,7 +62,7 @@ OPENROAD_STAGE = @mkdir -p $(FLOW_LOGS) && cd $(PROJECT_DIR) && \
 	FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA) \
 	openroad -exit -no_init -no_splash -threads $(THREADS) -log $(FLOW_LOGS)/$(1).log flow/$(1).tcl
 
-.PHONY: synth floorplan global_place place cts route finish gds views flow-clean FORCE
+.PHONY: synth floorplan global_place place cts route eco finish gds views flow-clean FORCE
 FORCE:
 
 synth: $(FLOW_BUILD)/synth.odb
@@ -69,6 +71,7 @@ global_place: $(FLOW_BUILD)/global_place.odb
 place: $(FLOW_BUILD)/place.odb
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/route.odb
+eco: $(FLOW_BUILD)/eco.odb
 finish: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 views: $(FLOW_BUILD)/final.gds $(foreach corner,ss tt ff,$(VIEWS_DIR)/timer_slice_$(corner).lib)
@@ -126,6 +129,13 @@ $(FLOW_STAMPS)/route: $(FLOW_BUILD)/cts.odb FORCE
 
 $(FLOW_BUILD)/route.odb: $(FLOW_STAMPS)/route
 	$(call OPENROAD_STAGE,route)
+
+# Timing ECO on the routed database
+$(FLOW_STAMPS)/eco: $(FLOW_BUILD)/route.odb FORCE
+	$(call write_stamp,$(ECO_INPUTS))
+
+$(FLOW_BUILD)/eco.odb: $(FLOW_STAMPS)/eco
+	$(call OPENROAD_STAGE,eco)
 
 # Fill, final database, netlist and picture
 $(FLOW_STAMPS)/finish: $(FLOW_BUILD)/route.odb FORCE
