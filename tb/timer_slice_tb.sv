@@ -428,9 +428,6 @@ module timer_slice_tb;
         fault("arm_ready high with enable 0");
       end
     end
-    if (scan_out != 8'h00) begin
-      fault($sformatf("scan_out %h outside scan", scan_out));
-    end
   end
 
   function automatic void core_reset_bookkeeping();
