@@ -6,8 +6,10 @@ it, and a second review worked further cases through it. Rows R1 to R9 are the
 first review's findings and rows S1 to S6 the second's, each with the fix now
 in the specification and the bench run (``+test=NAME``) or layout run that
 covers it. Rows T1 to T6 come from a review of two later changes, the eight-bank
-wheel and the compare-and-clear that passes a held operation. Their fixes are
-not yet in the RTL, and each row names the test that is still owed.
+wheel and the compare-and-clear that passes a held operation. The fixes of T1
+to T4 are in the RTL, and each of those rows names the bench case or model
+test that covers it. T5 and T6 are still open. T6 already has a bench case at
+the bound that the interface is to state.
 
 .. list-table::
    :header-rows: 1
@@ -166,8 +168,8 @@ not yet in the RTL, and each row names the test that is still owed.
        every earlier patch, and a match is patched into the word that the
        held operation writes back. The handle table asserts that the read
        agrees with the copies held in H1 and H2.
-     - owed: a ``r2_scan_races`` case with both records in one word and a
-       no-change operation held on it
+     - ``r2_scan_races``, case ``r2_shared_word``, which passes; no
+       waveform has shown that it reaches the race
    * - T2
      - A stale refill of a handle is held while its compare-and-clear passes.
        The plan dropped the matched record, although no command of the handle
@@ -177,7 +179,8 @@ not yet in the RTL, and each row names the test that is still owed.
        the skid buffer, I1, H0 to H2 and both H3 entries, and refills and
        reserved commands are not among them, so a held stale refill removes
        nothing.
-     - owed: ``order_rule`` with a held refill of the same handle
+     - ``order_rule``, case ``order_refill``, which passes; no waveform
+       has shown that it reaches the race
    * - T3
      - The slot wait compares ``d - 512`` with the cursor without wrapping, so
        read literally the first near arm after a reset waits 2^40 us, and a
@@ -185,8 +188,8 @@ not yet in the RTL, and each row names the test that is still owed.
      - medium
      - An insert waits while bit 39 of ``(d - 512 - cursor_time)`` modulo
        2^40 is 0, and an assertion checks every insert against that rule.
-     - owed: a model test at the wrap (the counter cannot be written, so no
-       bench run reaches it)
+     - model test ``test_slot_wait_at_the_counter_wrap`` (the counter cannot
+       be written, so no bench run reaches the wrap)
    * - T4
      - Handles h and k are armed into one slot and h is re-armed with the same
        deadline in the same microsecond. With two ways the re-arm finds no free
@@ -196,7 +199,7 @@ not yet in the RTL, and each row names the test that is still owed.
        way and rewrites the record in place, with no allocation and no clear.
        The test is registered a cycle ahead, so the allocation path is
        unchanged.
-     - owed: ``slot_full`` with a same-slot re-arm
+     - ``slot_full``
    * - T5
      - A bank pair's pin channel must hold its stage registers and hold buffers
        at about 51 to 79% of its rows against 48% for the block, and no budget
@@ -211,4 +214,4 @@ not yet in the RTL, and each row names the test that is still owed.
      - low
      - Open. The interface is to state that at most two live records a
        microsecond, 512 a window, come back on time.
-     - owed: ``far_rearm`` with a crowded window
+     - ``far_rearm``, case ``far_crowded``

@@ -115,7 +115,8 @@ Cycle  Stage  Work
               and the action, and the deadline is classified with the live
               ``now``
 5      H3     commit, with the late check repeated, way allocated and old way
-              cleared, staging append, record pushed to the output queue
+              cleared (or the way kept by a re-arm into its own slot), staging
+              append, record pushed to the output queue
 6      H4     new word queued and the word released, near record sent to the
               crossbar's request register
 =====  =====  ===================================================================
@@ -125,9 +126,13 @@ its read until its write-back is queued), its macro's port is not taken by a
 forced write or a forced scanner read, and a write-queue entry is kept for it.
 Each macro serves one access a cycle, and each op that changes an entry takes
 one read and one write on it, which sets the rates in the interface, section
-Rates. The write queue holds four words a macro, one entry per word, and
-writes in cycles without a read on its macro. When it is full it takes the
-port for one write, and reads on that macro wait a cycle.
+Rates. The write queue holds five words a macro, one entry per word, and
+writes in cycles without a read on its macro. Ingress may keep at most four of
+the entries, so a compare-and-clear still finds one while the ops held at H3
+keep theirs. An op keeps its entry from its read until its write has drained,
+about five cycles, so four entries held ingress back on a busy macro. When the
+queue is full it takes the port for one write, and reads on that macro wait a
+cycle.
 
 H3 holds, and all ops behind it wait, only in the three cases that the
 interface lists in section Rates (output queue full, slot not yet scanned,
@@ -236,26 +241,52 @@ from a command or a refill, leaves at once with the late status instead of
 taking a way in a slot that has already been scanned.
 
 **Insert into a slot not yet scanned.** A slot holds one revolution at a time.
-A near insert for deadline d waits at H3 while ``d - 512 >= cursor_time``,
-that is, while the slot still holds records of time d - 512 that the scanner
-has not finished. This covers a deadline 511 us ahead, which lands in the slot
-that the latest tick made due, and the scanner running behind while
-``exp_ready`` is low.
+A near insert for deadline d waits at H3 while bit 39 of
+``(d - 512 - cursor_time)`` modulo 2^40 is 0, that is, while the slot still
+holds records of time d - 512 that the scanner has not finished. This covers a
+deadline 511 us ahead, which lands in the slot that the latest tick made due,
+and the scanner running behind while ``exp_ready`` is low. The difference is
+taken modulo 2^40 because the counter wraps. Read as a plain compare, the
+first near arm after a reset (d below 512) would wait 2^40 us, and a signed
+repair of it lets an insert in early at the wrap. The cursor reaches the
+compare a cycle late, which can only lengthen a wait.
 
 **Scanner update against a held op.** The wait above could deadlock through
 the word interlock. For example, handle 5 sits in slot 511 with deadline
 1,023, and at ``now`` = 1,024 it is re-armed with timeout 511. The re-arm
 holds at H3 until slot 511 is scanned, while the scan's compare-and-clear for
 handle 5 needs the word that the re-arm holds. So while H3 holds, a
-compare-and-clear does not wait for an op in H1 to H3. It reads the word as
-the held op found it, and a match writes the idle entry into the held op's
-copy of the word too. A held op of the same handle then finds its old entry
-idle and clears no way, and the matched record is dropped under the port
-ordering rule. H3 stays held until the compare-and-clear has returned.
+compare-and-clear does not wait for an op in H1 to H3. It still waits while a
+write of its word is queued, and then reads the macro. The only writes to the
+word since the held op read it are earlier passing clears, so this read equals
+the held op's copy with every earlier patch, and a second compare-and-clear on
+the word cannot bring back an entry that the first has cleared. A match writes
+the idle entry into the held op's copy of the word too, and a held op of the
+same handle then finds its old entry idle and clears no way. H3 stays held
+until the compare-and-clear has returned.
+
+The matched record itself goes to the output queue as usual. The port
+ordering rule drops it only when an arm or a cancel of the handle has been
+accepted, and the scanner looks for those in the skid buffer, I1, H0 to H2
+and both H3 entries. Refills never count, so a held stale refill of the handle
+removes nothing, and its timer still expires.
 
 **Back-to-back arms to one slot.** They must not stall. H3 reads the slot's
 mask from the flops written at the previous edge, picks the lowest free way
 and sets it in the same cycle, through the 512-entry read mux.
+
+**Re-arm into its own slot.** A re-arm whose old entry is NEAR in its target
+slot keeps its way. It allocates no way and clears none, the entry is left as
+it is, and the new record (with the new type) is written over the old one on
+that way. This matters when two handles are armed into one slot in the same
+microsecond and take both ways, because a re-arm of either for the same
+deadline would otherwise find no free way and leave as slot full. An entry
+names a slot but no revolution, so an entry still NEAR for an earlier
+revolution passes the test too. That re-arm waits at H3 under the slot-wait
+rule above until the scan has set the entry idle, and then it takes a way as
+usual, so a kept way always holds the same deadline. The test is worked out a
+cycle ahead for both H3 entries and registered beside the old entry, so the
+allocation path at H3 gains no term.
 
 **Far decision before a window tick.** When the counter enters window c, the
 prefetch of window c + 1 waits until no op at H3 holds a far decision made
@@ -481,16 +512,18 @@ Figure                     Goal                 Result
 cells, 16 banks            about 50,000         77,497 (trial synthesis, 14,648 flops)
 cells, 8 banks             about 50,000         66,801 with ABC and 68,038 without, about 12,470 flops
 bank access, 8 banks       at most 8 cycles     4 cycles for each bank (crossbar unit bench, RTL)
-sustained operations       1.0 a cycle          0.9949 (bench workload run)
+sustained operations       1.0 a cycle          0.9989 (bench workload run)
 setup WNS at SS, placed    0 ps                 -195 ps (first placement, 16 banks)
 =========================  ===================  =====================================================
 
-The workload loses its operations to write-queue credit stalls and
-same-word interlocks in the handle table, and the figure stays below its goal
-until they are removed. The first placement missed setup on the occupancy
-allocation, which then fed the commit decision and the output queue in the
-same cycle. The RTL now takes the allocation result last, in one gate at the
-commit. The 8-bank netlist has been synthesized, and its layout figures go
-into the run records as they come. No clock tree, routing, IR drop or power
+With five write-queue entries a macro the workload still loses about one
+operation in a thousand. The loss comes from the remaining credit stalls,
+from waits behind a compare-and-clear of the same word, and from holds outside
+the handle table, and the figure stays below its goal until they are
+removed. The first placement missed setup on the occupancy allocation, which
+then fed the commit decision and the output queue in the same cycle. The RTL
+now takes the allocation result last, in one gate at the commit. The 8-bank
+netlist has been synthesized, and its layout figures go into the run records
+as they come. No clock tree, routing, IR drop or power
 figure exists yet. Every figure that rests on the macros' abstract views, the
 bank and table timing among them, stays an estimate even after layout.

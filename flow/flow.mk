@@ -11,9 +11,10 @@ THREADS ?= 4
 VIEWS_DIR := $(FLOW_BUILD)/views
 
 # Floorplan settings
-# The outline holds this standard-cell area after scan swap (um2) at the target utilization. It comes
-# from the trial synthesis with eight wheel banks (8,866 um2, and 9,775 with scan flops) and is fixed
-# at RTL freeze.
+# The outline holds this standard-cell area after scan swap (um2) at the target utilization, which
+# gives a core of 212.71 x 163.62 um and a die of 217.03 x 167.94 um. It came from the trial
+# synthesis with eight wheel banks and stays fixed from RTL freeze on: the frozen netlist's cells
+# with scan (10,064 um2) and the macros fill 48.3% of that core.
 FLOORPLAN_CELL_AREA ?= 9775
 
 # Synthesis settings
