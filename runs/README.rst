@@ -86,3 +86,47 @@ route. Each run that decided something has a record beside this file.
      - 66,533
      - 48.1% of the core
      - r04_placement8.rst
+   * - r07 clock tree and global route, 16 banks
+     - 4b9cfde
+     - detailed route, stopped after its first pass
+     - -68.3 (tree), -92.6 (global route)
+     - -24.5, -55.1
+     - -129.1 at FF, 16,014 hold buffers
+     - 0
+     - 9,920 in the first pass
+     - 96,928
+     - 64.7% of the core
+     - r07_clock_tree.rst
+   * - r08 clock tree studies, 8 banks, before repair
+     - 5f65a3c
+     - clock tree
+     - -123.5 (lite_clk unbalanced)
+     - -49.4
+     - -337.6 at FF, 7,632 endpoints
+     -
+     -
+     -
+     -
+     - r07_clock_tree.rst
+   * - r09 placement, 8 banks
+     - 477dea9
+     - detailed placement
+     - -59.4
+     - -35.2
+     -
+     -
+     -
+     - 66,289
+     - 48.2% of the core
+     -
+   * - r10 clock tree with chains by leaf and HB hold cells
+     - 477dea9
+     - clock tree and repair
+     - -2.0
+     - -0.003
+     - -9.9 at FF, 5,952 hold buffers
+     -
+     -
+     - 75,160
+     - 51.4% of the core
+     - r07_clock_tree.rst
