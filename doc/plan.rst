@@ -321,12 +321,21 @@ core is 1.3 times as wide as tall::
    height    = sqrt(core area / 1.3), on the 0.27 um row grid
    width     = 1.3 * height, on the 0.054 um site grid
 
-The macros take 6,741.5 um2 (section Sizes and margins). With the trial
-synthesis's 8,650 um2 of cells, before the scan flops replace the plain ones,
-the core is about 32,500 um2, or 205 by 158 um. The scan flops are larger, so
-the flow's cell area is somewhat higher, and the outline that it fixes at RTL
-freeze is given in the run records. The die adds 2.16 um (eight rows) on every
-side, and the pins sit on the die edge.
+The macros take 6,741.5 um2 (section Sizes and margins). The flow sized the
+outline from the trial synthesis's 9,775 um2 of cells with scan flops, which
+gives a core of 212.71 by 163.62 um (34,803 um2). The outline is fixed at
+that size from RTL freeze on. The frozen netlist has 10,064 um2 of cells with
+scan flops, so cells and macros fill 48.3% of the core, and 48.9% with the
+taps. The die adds 2.16 um (eight rows) on every side, 217.03 by 167.94 um
+(36,448 um2), and the pins sit on the die edge.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 02bdff9, the last change being the review's T4
+fix and the fifth write-queue entry. After the freeze an RTL change needs a
+reason from a report, a review finding or a failing test, named in its
+commit.
 
 Bands
 ~~~~~
@@ -428,8 +437,17 @@ integration notes.
 Clock gates are ICGs behind the ``clock_gate`` wrapper, with ``SE`` on
 ``scan_en``. The occupancy array is gated in groups of 32 slots. Full scan
 uses ASAP7's SDFH flops (QN only, so chains invert), stitched by location
-into eight chains. Chains 0 to 6 are on ``clk`` and chain 7 on ``lite_clk``,
-and no chain ends on a crossing register. LVT is the first threshold, and
+into eight chains after global placement. Chains 0 to 6 are on ``clk`` and
+chain 7 on ``lite_clk``, and no chain ends on a crossing register. Once the
+tree is built, each chain keeps its flops and its last flop but is reordered
+leaf by leaf, so that few links see the skew between two leaves. Hold repair
+uses the HB delay cells as well as buffers.
+
+In the flow, ``scan_en`` is left free so that repair sees the shift paths,
+and a multicycle of nine ``clk`` cycles (four ``lite_clk`` cycles) covers the
+paths from it. Sign-off never reads that exception, because both of its
+modes hold ``scan_en`` by case analysis, and the scan shift simulation holds
+``scan_en`` high for its whole run. LVT is the first threshold, and
 SLVT may be at most 32% of the cells.
 
 Sizes and margins
