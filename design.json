@@ -68,8 +68,8 @@
       "+test=r3_far_alias",
       "+test=r5_enable",
       "+test=r6_window_edge",
-      "+test=far_rearm,far_crowded",
-      "+test=slot_full"
+      "+test=far_rearm,far_crowded,stager_crowd",
+      "+test=slot_full,slot_keep"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,5 +1,5 @@
 """Case lines are `@TIME VERB ARGS`, run in time order (file order within a microsecond, # starts a comment): arm HANDLE rt|ka TIMEOUT|=DEADLINE[+STEP], cancel HANDLE,
-command HEX, write REG VALUE [strobe=S], read REG [mask=M], hold CYCLES, host LATENCY [reorder] [read-error] [write-error], reset core|lite CYCLES, end (HANDLE: N, A..B or A..B/STEP, and +STEP adds to each next arm's timeout)."""
+command HEX, write REG VALUE [strobe=S], read REG [mask=M], hold CYCLES, host LATENCY [reorder] [read-error] [write-error] [slow-writes], reset core|lite CYCLES, end (HANDLE: N, A..B or A..B/STEP, and +STEP adds to each next arm's timeout)."""
 
 import argparse
 import sys
@@ -75,7 +75,8 @@ def parse_line(time, verb, words):
         return [Hold(time, number(words[0]))]
     if verb == "host":
         extra = options(words[1:])
-        return [Host(time, number(words[0]), "reorder" in extra, "read-error" in extra, "write-error" in extra)]
+        return [Host(time, number(words[0]), "reorder" in extra, "read-error" in extra, "write-error" in extra,
+                     "slow-writes" in extra)]
     if verb == "reset":
         return [Reset(time, words[0] == "lite", number(words[1]))]
     if verb == "end":
@@ -128,7 +129,7 @@ def stimulus_line(item, result):
     if isinstance(item, Hold):
         return line(4, item.time, item.cycles)
     if isinstance(item, Host):
-        flags = item.reorder << 16 | item.read_error << 17 | item.write_error << 18
+        flags = item.reorder << 16 | item.read_error << 17 | item.write_error << 18 | item.slow_writes << 19
         return line(6, item.time, item.latency | flags)
     if isinstance(item, Reset):
         return line(7, item.time, int(item.lite) | item.cycles << 16)

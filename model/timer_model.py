@@ -169,6 +169,7 @@ class Host(Item):
     reorder: bool = False
     read_error: bool = False
     write_error: bool = False
+    slow_writes: bool = False
 
 
 @dataclass

@@ -1439,6 +1439,9 @@ module timer_slice_tb;
       end
       4'd6: begin
         host_read_latency = item[79:64];
+        if (item[83]) begin
+          host_write_latency = item[79:64];
+        end
         host_reorder = item[80];
         host_interleave = item[80];
         if (item[81]) begin
