@@ -40,8 +40,8 @@ ci: test
 test:
 	bash scripts/ci_checks.sh
 
-# The whole sign-off from a clean checkout: the block to GDS and its views, then every check
-signoff: gds views
+# The whole sign-off from a clean checkout: the block to GDS, then every check
+signoff: gds
 	bash scripts/signoff_all.sh
 
 clean:
