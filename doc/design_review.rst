@@ -168,8 +168,11 @@ the bound that the interface is to state.
        every earlier patch, and a match is patched into the word that the
        held operation writes back. The handle table asserts that the read
        agrees with the copies held in H1 and H2.
-     - ``r2_scan_races``, case ``r2_shared_word``, which passes; no
-       waveform has shown that it reaches the race
+     - ``r2_scan_races``, case ``r2_shared_word``. A probe of the RTL saw
+       the second pass issue while the arm and the no-change cancel were
+       held in H3, and read the current word. The bench fails the case if
+       its port timing shows that the race was missed. The held cancel
+       writes nothing back, and no assertion compares the H3 copy.
    * - T2
      - A stale refill of a handle is held while its compare-and-clear passes.
        The plan dropped the matched record, although no command of the handle
@@ -179,8 +182,10 @@ the bound that the interface is to state.
        the skid buffer, I1, H0 to H2 and both H3 entries, and refills and
        reserved commands are not among them, so a held stale refill removes
        nothing.
-     - ``order_rule``, case ``order_refill``, which passes; no waveform
-       has shown that it reaches the race
+     - ``order_rule``, case ``order_refill``. A probe of the RTL saw the
+       compare-and-clear match while the stale refill was held in H3, and
+       the record left with status 00. The refills now come back over the
+       AXI4 read channel, where the bench checks that the race is reached.
    * - T3
      - The slot wait compares ``d - 512`` with the cursor without wrapping, so
        read literally the first near arm after a reset waits 2^40 us, and a

@@ -506,6 +506,9 @@ module timer_slice_tb;
     if (calibrating && is_calibration_handle(handle)) begin
       calibration_accept(command);
     end
+    if (case_mode) begin
+      reach_accept[handle] = cycle;
+    end
     if (board_on) begin
       board.on_accept(cycle, command);
     end
@@ -565,6 +568,8 @@ module timer_slice_tb;
     if (calibrating && is_calibration_handle(handle)) begin
       calibration_record(record);
     end else if (case_mode) begin
+      reach_left[handle] = cycle;
+      reach_leaves.push_back(cycle);
       case_record(record);
     end else if (board_on) begin
       board.on_record(cycle, record);
@@ -1332,6 +1337,77 @@ module timer_slice_tb;
   longint       case_expected_time [$];
   logic         case_expected_seen [$];
 
+  // Races that two cases must reach
+  longint reach_accept [int];
+  longint reach_read [int];
+  longint reach_left [int];
+  longint reach_leaves [$];
+
+  always @(posedge clk) begin
+    if (case_mode && rst_n && m_axi_rvalid && m_axi_rready) begin
+      reach_read[int'(rec_handle(m_axi_rdata[63:0]))] = cycle;
+      reach_read[int'(rec_handle(m_axi_rdata[127:64]))] = cycle;
+    end
+  end
+
+  function automatic void reach_reset();
+    reach_accept.delete();
+    reach_read.delete();
+    reach_left.delete();
+    reach_leaves.delete();
+  endfunction
+
+  // A compare-and-clear issues only with an entry of the 8-entry output queue kept for it, and
+  // the two port registers hold two more records. A case with 16 records ahead of the target in
+  // scan order therefore cannot have started the target's compare-and-clear while at most 6
+  // records have left. We check that bound 64 cycles after the held op entered, which leaves it
+  // time to reach H1 to H3 behind the blocker. The blocker's insert waits for the target's slot,
+  // so the held op stays behind it until that compare-and-clear has returned.
+  function automatic void reach_check(input string what, input longint entered, input int target);
+    int left;
+    left = 0;
+    foreach (reach_leaves[index]) begin
+      if (reach_leaves[index] <= entered + 64) begin
+        left++;
+      end
+    end
+    if (entered < 0) begin
+      fault($sformatf("%s: the held op never entered", what));
+    end else if (left > 6) begin
+      fault($sformatf("%s: %0d records left by cycle %0d, so the compare-and-clear of %h may have run before the op was held",
+                      what, left, entered + 64, target));
+    end else if (!reach_left.exists(target) || reach_left[target] <= entered + 64) begin
+      fault($sformatf("%s: the record of %h never left after the op was held", what, target));
+    end else begin
+      $display("NOTE cycle %0d: %s reached, held op in from cycle %0d, %0d records out by then",
+               reach_left[target], what, entered, left);
+    end
+  endfunction
+
+  // The cancel of 0x50A waits behind the arm of 0x613 while both records of word 0x142 are
+  // cleared. The stale refill of 0x702 waits behind the live one of 0x711 while 0x702's
+  // near record is cleared.
+  function automatic void reach_case(input string name);
+    longint blocker;
+    longint held;
+    if (name == "r2_shared_word") begin
+      blocker = reach_accept.exists(12'h613) ? reach_accept[12'h613] : -1;
+      held = reach_accept.exists(12'h50A) ? reach_accept[12'h50A] : -1;
+      if (blocker < 0 || blocker > held) begin
+        fault("r2_shared_word: the arm of 0x613 was not accepted ahead of the cancel of 0x50A");
+      end
+      reach_check("two passes on word 0x142 behind the cancel of 0x50A", held, 12'h502);
+      reach_check("second pass on word 0x142 behind the cancel of 0x50A", held, 12'h506);
+    end else if (name == "order_refill") begin
+      blocker = reach_read.exists(12'h711) ? reach_read[12'h711] : -1;
+      held = reach_read.exists(12'h702) ? reach_read[12'h702] : -1;
+      if (blocker < 0 || blocker > held) begin
+        fault("order_refill: the refill of 0x711 was not read ahead of the stale one of 0x702");
+      end
+      reach_check("pass of 0x702 behind its stale refill", held, 12'h702);
+    end
+  endfunction
+
   function automatic void case_record(input logic [63:0] record);
     longint early;
     longint late;
@@ -1514,6 +1590,7 @@ module timer_slice_tb;
     $display("NOTE case %s: %0d items, %0d records expected, ends at microsecond %0d", name, count,
              case_expected.size(), end_time);
 
+    reach_reset();
     case_mode = 1'b1;
     set_host(40, 20, 1'b0, 1'b0, 0);
     if (!divider_set) begin
@@ -1553,6 +1630,7 @@ module timer_slice_tb;
         fault($sformatf("record %h expected in microsecond %0d never left", case_expected[index], case_expected_time[index]));
       end
     end
+    reach_case(name);
   endtask
 
   // Runs
