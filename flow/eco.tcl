@@ -21,9 +21,11 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# Only new and resized cells may move, so every other cell is locked while the new ones are
-# legalised.
+# Slew and load come first, because a few long nets that the global route estimated badly still
+# break them after routing. Only new and resized cells may move, so every other cell is locked
+# while the new ones are legalised.
 global_route -start_incremental
+repair_design
 repair_timing -setup -skip_last_gasp -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10 -verbose
