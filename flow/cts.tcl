@@ -11,9 +11,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set clock_buffer BUFx12_ASAP7_75t_L
 
 # SRAM clock pins
-# The macros' clock pins leave the clock net while the tree is built and join the register tree
-# afterwards. On a tree of their own they came out no earlier than the registers and left more hold
-# misses (run r08).
+# The macros' clock pins leave the clock net while the tree is built. On a tree of their own they
+# came out no earlier than the registers and left more hold misses (run r08), so each macro is
+# clocked from the register tree afterwards, through a buffer of its own.
 set macro_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter is_memory] -filter is_clock]
 foreach pin $macro_clock_pins {
     [sta::sta_to_db_pin $pin] disconnect
@@ -22,9 +22,24 @@ foreach pin $macro_clock_pins {
 # Trees
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable -repair_clock_nets
 
-# SRAMs on the register tree
-# Each macro clock pin joins the nearest leaf of the free-running clk tree, one whose loads include
-# flops and which no clock gate feeds.
+# Register arrivals
+proc register_median {} {
+    set arrivals {}
+    foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && ![get_property [get_cells -of_objects $pin] is_memory]} {
+            lappend arrivals $arrival
+        }
+    }
+    set arrivals [lsort -real $arrivals]
+    return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set median_arrival [register_median]
+
+# Nets of the free-running clk tree
 proc clock_root {net} {
     while {[llength [$net getBTerms]] == 0} {
         set driver ""
@@ -45,39 +60,158 @@ proc center {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-set leaves {}
+set tree_nets {}
 foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-    set flops 0
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$iterm isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
-            incr flops
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [clock_root $net] ne "clk"} continue
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[get_property $pin direction] eq "input" && [string is double -strict $arrival]} {
+            lappend loads {*}[center [[sta::sta_to_db_pin $pin] getBBox]] $arrival
         }
     }
-    if {$flops > 0 && [clock_root $net] eq "clk"} {
-        lappend leaves [list $net {*}[center [$inst getBBox]]]
-    }
+    dict set tree_nets $net $loads
 }
 
-set hookup [open $report_dir/cts_macro_clocks.txt w]
-foreach pin $macro_clock_pins {
-    set iterm [sta::sta_to_db_pin $pin]
-    lassign [center [$iterm getBBox]] pin_x pin_y
-    set nearest ""
-    set distance Inf
-    foreach leaf $leaves {
-        lassign $leaf net x y
-        set d [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$d < $distance} {
-            set nearest $net
-            set distance $d
+# Picks the tree net whose load nearest to (x, y) sees a clock that, one buffer later, lands closest
+# to the register median. Each micron of wire to that load counts as half a picosecond, and each
+# macro buffer already on the net as 5 ps, since every buffer there slows it.
+proc macro_feed {x y buffer_delay} {
+    set best ""
+    set best_cost Inf
+    dict for {net loads} $::tree_nets {
+        set distance Inf
+        foreach {load_x load_y arrival} $loads {
+            set d [ord::dbu_to_microns [expr {abs($load_x - $x) + abs($load_y - $y)}]]
+            if {$d < $distance} {
+                set distance $d
+                set load_arrival $arrival
+            }
+        }
+        if {$distance > 40.0} continue
+        set cost [expr {abs($load_arrival + $buffer_delay - $::median_arrival) + 0.5 * $distance}]
+        if {[dict exists $::feed_count $net]} {
+            set cost [expr {$cost + 5.0 * [dict get $::feed_count $net]}]
+        }
+        if {$cost < $best_cost} {
+            set best [list $net $load_arrival $distance]
+            set best_cost $cost
         }
     }
-    $iterm connect $nearest
-    puts $hookup [format "%-60s %-28s %6.1f um" [get_full_name $pin] [$nearest getName] [ord::dbu_to_microns $distance]]
+    if {$best eq ""} {
+        error "no clk tree net within 40 um of the macro clock pins at ($x, $y)"
+    }
+    return $best
+}
+
+proc macro_arrival {pins} {
+    set latest 0.0
+    foreach pin $pins {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    return $latest
+}
+
+# Macro clock buffers
+# A macro clock pin loads a net as much as forty flops. Each macro gets a buffer of its own just
+# outside its edge at the clock pins, so that no leaf carries a macro, and the buffer hangs one level
+# above the leaves. BUFx16f takes about 40 ps into a macro at the slow corner, which puts the macro
+# near the register median from there. BUFx12 takes 50 ps and left most macros 15 to 25 ps late.
+set macro_pins {}
+foreach pin $macro_clock_pins {
+    dict lappend macro_pins [get_full_name [get_cells -of_objects $pin]] $pin
+}
+
+set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set feed_count {}
+set macro_buffers {}
+set index 0
+dict for {macro pins} $macro_pins {
+    set x 0
+    set y 0
+    foreach pin $pins {
+        lassign [center [[sta::sta_to_db_pin $pin] getBBox]] pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+    }
+    set x [expr {$x / [llength $pins]}]
+    set y [expr {$y / [llength $pins]}]
+    set box [[[sta::sta_to_db_pin [lindex $pins 0]] getInst] getBBox]
+    set gap [ord::microns_to_dbu 0.5]
+    set left [expr {$x - [$buffer_master getWidth] / 2}]
+    set bottom [expr {$y - [$buffer_master getHeight] / 2}]
+    set edges [list [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}] [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}]]
+    switch [lsearch $edges [tcl::mathfunc::min {*}$edges]] {
+        0 {set bottom [expr {[$box yMin] - $gap - [$buffer_master getHeight]}]}
+        1 {set bottom [expr {[$box yMax] + $gap}]}
+        2 {set left [expr {[$box xMin] - $gap - [$buffer_master getWidth]}]}
+        3 {set left [expr {[$box xMax] + $gap}]}
+    }
+
+    lassign [macro_feed $x $y 40.0] feed feed_arrival distance
+    dict incr feed_count $feed
+    set buffer [odb::dbInst_create $block $buffer_master macro_clock_$index]
+    $buffer setLocation $left $bottom
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block macro_clock_net_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    foreach pin $pins {
+        [sta::sta_to_db_pin $pin] connect $net
+    }
+    dict set macro_buffers $macro [list $buffer $x $y $feed $feed_arrival $distance]
+    incr index
+}
+
+# Feeds by measured delay
+# The loads' arrivals were taken before any buffer joined the tree, and a net with buffers on it
+# comes out later. A macro that lands more than 10 ps from the median moves to the net that suits
+# the delay it showed from its feed's old arrival. The tree's levels lie about 45 ps apart, so a
+# move can overshoot: no net is tried twice, and each macro ends on the best feed it was measured on.
+proc move_feed {macro feed} {
+    lassign [dict get $::macro_buffers $macro] buffer x y old_feed
+    if {$feed eq $old_feed} return
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $feed
+    dict incr ::feed_count $old_feed -1
+    dict incr ::feed_count $feed
+    lassign [dict get $::tried $macro $feed] feed_arrival distance
+    dict set ::macro_buffers $macro [list $buffer $x $y $feed $feed_arrival $distance]
+}
+
+set tried {}
+dict for {macro hookup} $macro_buffers {
+    lassign $hookup buffer x y feed feed_arrival distance
+    dict set tried $macro $feed [list $feed_arrival $distance]
+}
+set offsets {}
+foreach round {1 2 3} {
+    estimate_parasitics -placement
+    set median_arrival [register_median]
+    dict for {macro hookup} $macro_buffers {
+        lassign $hookup buffer x y feed feed_arrival distance
+        set arrival [macro_arrival [dict get $macro_pins $macro]]
+        dict set offsets $macro $feed [expr {abs($arrival - $median_arrival)}]
+        if {$round == 3 || abs($arrival - $median_arrival) <= 10.0} continue
+        lassign [macro_feed $x $y [expr {$arrival - $feed_arrival}]] new_feed new_arrival new_distance
+        if {[dict exists $tried $macro $new_feed]} continue
+        dict set tried $macro $new_feed [list $new_arrival $new_distance]
+        move_feed $macro $new_feed
+    }
+}
+dict for {macro measured} $offsets {
+    set best [lindex [lsort -stride 2 -index 1 -real $measured] 0]
+    move_feed $macro $best
+}
+
+set hookup_file [open $report_dir/cts_macro_clocks.txt w]
+dict for {macro hookup} $macro_buffers {
+    lassign $hookup buffer x y feed feed_arrival distance
+    puts $hookup_file [format "%-52s %-16s %-28s %6.1f um" $macro [$buffer getName] [$feed getName] $distance]
 }
 
 # Scan chains by clock leaf
@@ -85,23 +219,13 @@ source $flow_dir/scan_order.tcl
 restitch_by_clock_leaf $build_dir/scan_chains.txt
 
 # Arrivals at the macros against the registers
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set register_arrivals {}
-foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {[string is double -strict $arrival] && ![get_property [get_cells -of_objects $pin] is_memory]} {
-        lappend register_arrivals $arrival
-    }
-}
-set register_arrivals [lsort -real $register_arrivals]
-set median_arrival [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
-puts $hookup [format "median register arrival at SS %.1f ps" $median_arrival]
+puts $hookup_file [format "median register arrival at SS %.1f ps" [register_median]]
 foreach pin $macro_clock_pins {
-    puts $hookup [format "%-60s %-28s %6.1f ps" [get_full_name $pin] [[[sta::sta_to_db_pin $pin] getNet] getName] \
+    puts $hookup_file [format "%-60s %-24s %6.1f ps" [get_full_name $pin] [[[sta::sta_to_db_pin $pin] getNet] getName] \
         [get_property $pin arrival_max_rise]]
 }
-close $hookup
+close $hookup_file
 
 # Tree balance
 # lite_clk has a small tree and arrives far ahead of clk. Buffers at its root delay it until its

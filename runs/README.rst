@@ -130,3 +130,25 @@ route. Each run that decided something has a record beside this file.
      - 75,160
      - 51.4% of the core
      - r07_clock_tree.rst
+   * - r11 release run on the frozen RTL
+     - RTL 02bdff9, flow 2f718be
+     - detailed route, in its second pass when this was written
+     - +3.4 (tree), -476.2 (global route)
+     - 0.0, -352.1
+     - -61.9 at FF after the tree, 6,567 hold buffers
+     - 0
+     - 21,743 after the first pass
+     - 79,141
+     - 52.7% of the core
+     - r11_release.rst
+   * - r12 clock tree with a buffer a macro
+     - 477dea9
+     - clock tree and repair
+     - -2.0
+     - -0.007
+     - -7.6 at FF, 5,528 hold buffers
+     -
+     -
+     - 74,745
+     - 51.3% of the core
+     - r07_clock_tree.rst

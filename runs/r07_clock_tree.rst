@@ -89,3 +89,39 @@ The 33 endpoints left are write-data pins of table macros 1 and 2, whose address
 the setup paths left (-2.0 ps from ``u_ingress/ha_req_handle``); they go to the routed-database
 ECO. The latency spread of 147 ps at SS is that of every clock pin, clock gates' included. In r08
 the registers' middle 80% lay within 39 ps (329 to 367 ps at SS).
+
+The release run r11 on the frozen RTL showed what the nearest leaf costs when the free leaves
+are sparse: two table macros shared a leaf 33 to 35 um away and two wheel banks another 30 um
+away, so they arrived 45 to 117 ps after the register median (351 ps at SS), and the table
+macros' write-data pins kept up to -61.9 ps of hold at FF on 162 endpoints after repair.
+
+Run r12 gives each macro a BUFx16f of its own beside its clock pins, fed from the free-running
+clk tree net whose arrival plus the buffer's delay lands nearest the register median, with wire
+length and earlier macro buffers on that net counted against it, and two rounds of measuring
+and moving. On the placement of r09:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r10, nearest leaf
+     - r12, a buffer a macro
+   * - macro arrival at SS (ps)
+     - 369.8 to 407.2
+     - 352.8 to 367.7
+   * - setup WNS / TNS at SS (ps)
+     - -2.0 / -2.8
+     - -2.0 / -7.3
+   * - hold WNS / TNS at FF (ps)
+     - -9.9 / -138.4, 33 endpoints
+     - -7.6 / -33.1, 7 endpoints
+   * - hold buffers
+     - 5,952
+     - 5,528
+   * - clk latency at SS (ps)
+     - 264.5 to 411.8
+     - 264.5 to 379.0
+
+Every macro still arrives late, by 5 to 20 ps, because the tree's levels lie about 45 ps apart
+and the buffer is the only finer step. Three feeds carry more than one macro buffer. r12 was not
+routed, and the release run r11 still uses the nearest-leaf hookup.
