@@ -121,12 +121,12 @@ route. Each run that decided something has a record beside this file.
      -
    * - r10 clock tree with chains by leaf and HB hold cells
      - 477dea9
-     - clock tree and repair
-     - -2.0
-     - -0.003
+     - detailed route, stopped in its first pass to leave the memory to r11
+     - -2.0 (tree), -52.9 (global route)
+     - -0.003, -4.5
      - -9.9 at FF, 5,952 hold buffers
-     -
-     -
+     - 0
+     - 4,801 at half of the first pass
      - 75,160
      - 51.4% of the core
      - r07_clock_tree.rst
@@ -137,7 +137,7 @@ route. Each run that decided something has a record beside this file.
      - 0.0, -352.1
      - -61.9 at FF after the tree, 6,567 hold buffers
      - 0
-     - 21,743 after the first pass
+     - 30,606 after the first pass
      - 79,141
      - 52.7% of the core
      - r11_release.rst

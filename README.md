@@ -8,64 +8,79 @@ and kept in host memory over AXI4, and a handle table finds every live timer. Th
 `timer_slice`, flat, in ASAP7 at 900 MHz, with its SRAM macros placed flat. The specification is
 in doc/ (plan, interface, review table and integration notes).
 
-![Placed layout](runs/r06_place8.png)
+![Layout after global route](runs/r11_grt.png)
 
-The picture is the placed slice of run r06: handle table on the west, two rows of two wheel bank
-pairs around the keep-out (the square), staging and refill macros on the east.
+The picture is the release run r11 after global routing (RTL of commit 02bdff9, flow scripts
+of d816856): the handle table's four macros on the west, two rows of four wheel banks around
+the keep-out (the square), staging and refill macros on the east, and the cells between them.
 
-**Not signed off.** The design has been placed but has no clock tree, routing or GDS yet, and has
-not been through a whole sign-off run. The table gives what has been measured, with its run and
-commit. Runs are described in runs/.
+**Not signed off.** The RTL is frozen and the outline is fixed. The flow's stages now reach from
+synthesis through clock trees, global and detailed routing, a routed-database ECO and fill to
+GDS, but the release run r11 had not finished detailed routing when these figures were taken.
+The ECO, fill, GDS and views stages have therefore not run on a routed database (fill and GDS
+streaming were tried on an unrouted stand-in), no whole sign-off run has been made, and every
+layout, deck and netlist check is still open. The table gives what has been measured, with its
+run and commit. Runs are described in runs/.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty, `func` | WNS >= 0 | -44.4 ps WNS, -16.6 ns TNS, after placement with ideal clocks | r06, 5f65a3c |
-| Hold at SS and FF, 10 ps uncertainty | >= 0 | not run (no clock tree yet) | |
-| Port budgets: arm/expiry 450 ps, AXI4 610 ps, AXI4-Lite 1,100 ps | met | constrained from the mean clock arrival; no port path among the failing ones after placement | r06, 5f65a3c |
-| Starting utilization (cells, taps and macros over the core) | 48% | 48.1% | r06, 5f65a3c |
-| SLVT share of cells | <= 32% | 14.4% | r06, 5f65a3c |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty, `func` | WNS >= 0 | +3.4 ps after the tree and repair (estimated wires); -476.2 ps WNS and -352.1 ns TNS at global route, on the occupancy loop | r11, RTL 02bdff9 |
+| Hold at SS and FF, 10 ps uncertainty | >= 0 | -61.9 ps at FF after the tree and repair, on 162 write-data pins of the table macros; 6,567 hold cells | r11, RTL 02bdff9 |
+| Port budgets: arm/expiry 450 ps, AXI4 610 ps, AXI4-Lite 1,100 ps | met | constrained from the mean clock arrival; not yet judged by sign-off | |
+| Starting utilization (cells and macros over the core) | 48% | 48.3% from the frozen netlist with scan flops (48.9% with taps), 49.2% after placement, 52.7% after the tree and hold cells | r11, RTL 02bdff9 |
+| SLVT share of cells | <= 32% | 13.1% after global route | r11, RTL 02bdff9 |
 | Static IR drop per rail (2.0 mW a two-port macro, 1.5 mW a single-port one) | <= 3% | not run | |
-| Bank access from the crossbar's request register to the scanner, every bank equal | <= 8 cycles | 4 cycles for each of the 8 banks, on the RTL | `make bank-latency`, 5f65a3c |
-| Sustained arm, cancel or refill inserts a cycle (workload run) | 1.0 | 0.9949 | bench, 5f65a3c |
-| Cells | about 50,000 | 66,533 after placement (67,575 from synthesis) | r06, 5f65a3c |
-| Bench line and branch coverage | 90% | 98.2% and 96.5% | `signoff --only coverage`, 5f65a3c |
-| Mutants caught (all modules / control logic) | 26 of 30 / 14 of 20 | 25 of 30 / 14 of 20 | `signoff --only mutants`, RTL of 5f65a3c, bench of 56eca71 |
+| Bank access from the crossbar's request register to the scanner, every bank equal | <= 8 cycles | 4 cycles for each of the 8 banks on the RTL, and on a netlist written from the r06 placement | `make bank-latency`, 02bdff9 |
+| Sustained arm, cancel or refill inserts a cycle (workload run) | 1.0 | 0.9989 | bench, RTL 02bdff9 |
+| Cells | about 50,000 | 69,393 after placement, 79,141 after the tree and global route | r11, RTL 02bdff9 |
+| Bench line and branch coverage | 90% | 98.6% and 96.7% | `signoff --only coverage`, 12acbe9 |
+| Mutants caught (all modules / control logic) | 26 of 30 / 14 of 20 | 27 of 30 / 14 of 20 | `signoff --only mutants`, RTL 02bdff9 with the bench of 12acbe9 |
+| Router violations | 0 | 30,606 after the first pass of detailed routing, most of them on M2; global route without overflow | r11, flow d816856 |
+| DRC, LVS, antennas | clean | not run (no routed GDS yet) | |
 
 ## What is closed and what is open
 
 Closed: the specification and its review tables, the reference model and its directed cases,
 the RTL of every unit with 8 wheel banks (the bank count that synthesis put nearest to the
-planned size, run r01), the testbench (all twelve runs pass, with line and branch coverage
-above 96%), constraints for both modes, and the flow through placement on the designed
-floorplan, which CI runs.
+planned size, run r01), frozen at commit 02bdff9 with the fixes of review rows T1 to T4, the
+testbench (twelve runs, each review row with its test), constraints for both modes, the fixed
+outline (core 212.71 x 163.62 um, die 217.03 x 167.94 um), and the flow's stages from synthesis
+to GDS and views, which CI runs through placement.
 
 Open, each listed with its figure in signoff/pending:
 
-- Setup misses by 44 ps after placement, all on the occupancy allocation loop, where the
-  slot-full result still gates the clear of the old way.
-- The workload reaches 0.9949 operations a cycle, short of 1.0, because of write-queue credit
-  stalls and same-word interlocks in the handle table.
-- Mutants: 25 of 30 caught over all modules, one short of the bar.
-- Clock tree, routing, GDS, hand-off views and the whole sign-off run have not been done.
-- Six findings of the review of the eight-bank wheel and the compare-and-clear pass (rows T1 to
-  T6 of the design review, T1 of high severity) have no fix or test in the RTL yet.
-- The RTL is not frozen and the outline is not fixed.
+- Detailed routing of the release run r11 takes over two hours at eight threads and had 30,606
+  violations after its first pass, so the ECO, fill, GDS and the whole sign-off run have not been
+  reached. The clock stage now gives each macro a buffer of its own (run r12), which r11 does not
+  yet use.
+- Setup reads -476.2 ps at global route on the occupancy loop, behind nets whose global-route
+  estimate is far above their span; after the tree it was met. The cause is not yet found.
+- Hold at the table macros' write data is -61.9 ps at FF after the tree in r11, because two of
+  them shared a distant clock leaf.
+- The workload reaches 0.9989 operations a cycle, short of 1.0. The cycles lost are write-queue
+  credit stalls and waits behind a compare-and-clear of the same table word.
+- Mutants 19, 20 and 22 survive: a handle bit of the commit queue's waiting word, the window
+  tick of the prefetch, and a clock-gate enable held on during reset.
+- Review rows T5 (pin-channel budget) and T6 (the limit of two live records a microsecond from
+  one bin, which the interface is still to state) are open.
+- Cells are about 69,000 against the planned 50,000, within the locked 1.5-times bound.
 
 One tool fault has been met so far. The sign-off command's mutant harness writes a
 variable-offset lane write of a word as a part-select with a negative start, which Verilator
 reads as if the start were 0, so the RTL writes each lane of a table word at a constant offset
-and the mutants then run on the design as written. Global placement also reports that it cannot
-reach its target density, though a trial global route of run r04 had no overflow.
+and the mutants then run on the design as written.
 
-CI runs in about 33 minutes, over the 20-minute aim, because global placement alone takes 14 to
-17 minutes.
+CI runs in about 36 minutes at four threads (dry run of `.ci/run` in a fresh clone with an empty
+HOME at commit f0542e9: 9 passed, 0 failed), over the 20-minute aim, because global placement
+alone takes about 15 minutes and the flow through placement 29.
 
 ## Tools
 
 The project needs, as installed on the build machine: the sign-off command `signoff` (the
 project's sign-off; only its SIGNOFF PASS counts), OpenROAD-flow-scripts with the ASAP7
 platform, OpenROAD, Yosys (with `read_slang`), Verilator, Icarus Verilog, KLayout, and Python
-3.11 with pytest. `.ci/run` installs the Python packages.
+3.11 with pytest and docutils. `.ci/run` installs the Python packages and, where missing, make
+and the simulators.
 
 ## Running it
 
@@ -74,9 +89,10 @@ platform, OpenROAD, Yosys (with `read_slang`), Verilator, Icarus Verilog, KLayou
 | `make test` | what CI runs: model tests, case files current, bank latency, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
 | `make bench` | the testbench on the RTL through the sign-off command |
 | `make bank-latency` | the crossbar bench and the per-bank latency table |
-| `make synth`, `make floorplan`, `make global_place`, `make place` | the flow stage by stage into build/flow/ |
+| `make synth`, `floorplan`, `global_place`, `place`, `cts`, `route`, `eco`, `finish`, `gds` | the flow stage by stage into build/flow/, each stage saving a database and DEF |
+| `make views` | hand-off views from the final database: abstract LEF, Liberty and SPEF for SS, TT and FF (one session a corner) and the functional SDC |
 | `make cases` | regenerates the directed cases from the reference model |
-| `make signoff` | rebuilds through placement and runs the whole sign-off and the project's own checks; until the clock tree, routing, GDS and view stages exist, the checks that need them fail |
+| `make signoff` | rebuilds the block to GDS, then runs every check of the sign-off command in both modes and at every corner, and the project's own checks (scripts/signoff_all.sh) |
 
 build/ is a work area that starts empty. Each flow stage is redone when the content of its
 inputs changes.
