@@ -16,9 +16,17 @@ the block has no synchronizer, so the top must deliver both with the
 alignment that the block's timing views assume. Paths between them inside the
 block are timed at one core period.
 
-The insertion delay from each clock pin to the block's registers and macros,
-at each corner, will be given here from the layout runs. The top balances its
-own trees to those figures.
+The insertion delay from each clock pin to the block's registers and macros
+is given below at the slow and fast corners, and the top balances its own trees to those
+figures. They come from the clock stage of run r11, with wires estimated from
+the placement, and will be replaced by the routed figures.
+
+============  ===================  ===================
+Clock         SS (ps)              FF (ps)
+============  ===================  ===================
+``clk``       271 to 456           162 to 300
+``lite_clk``  324 to 372           196 to 225
+============  ===================  ===================
 
 Resets
 ------
