@@ -63,7 +63,8 @@ Open, each listed with its figure in signoff/pending:
   tick of the prefetch, and a clock-gate enable held on during reset.
 - Review rows T5 (pin-channel budget) and T6 (the limit of two live records a microsecond from
   one bin, which the interface is still to state) are open.
-- Cells are about 69,000 against the planned 50,000, within the locked 1.5-times bound.
+- Cells are 69,393 after placement and 79,141 after the tree, against the specification's about
+  50,000. The locked limits plan 100,000, which is listed as a misstatement.
 
 One tool fault has been met so far. The sign-off command's mutant harness writes a
 variable-offset lane write of a word as a part-select with a negative start, which Verilator
