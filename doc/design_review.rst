@@ -8,8 +8,8 @@ in the specification and the bench run (``+test=NAME``) or layout run that
 covers it. Rows T1 to T6 come from a review of two later changes, the eight-bank
 wheel and the compare-and-clear that passes a held operation. The fixes of T1
 to T4 are in the RTL, and each of those rows names the bench case or model
-test that covers it. T5 and T6 are still open. T6 already has a bench case at
-the bound that the interface is to state.
+test that covers it. T6 is answered in the interface, with a bench case at its
+bound, and T5 waits for a routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -217,6 +217,7 @@ the bound that the interface is to state.
      - 600 keepalives due within 100 us come back from one bin, and at most 200
        find a way, so 400 leave as slot full up to 511 us early.
      - low
-     - Open. The interface is to state that at most two live records a
-       microsecond, 512 a window, come back on time.
+     - The interface states that at most two live records a microsecond,
+       512 a window, are sure to come back on time, and that the rest leave
+       as slot full.
      - ``far_rearm``, case ``far_crowded``

@@ -328,6 +328,13 @@ a record each time, so a handle re-armed often with such a timeout fills the
 farthest bin at the arm rate. Cancelled far records stay in their bin until it
 is read back and still count.
 
+A bin's records come back into a wheel of two ways a slot, so at most two live
+records due in any one microsecond, and 512 in a window, are sure to leave on
+time. A third record due in a microsecond whose slot is full leaves at once
+with status slot full, up to 511 us early, and the transport engine is to arm
+it again. For example, 600 keepalives due within one 100 us stretch of a
+window come back with at most 200 on time.
+
 Staging and the host also limit new far records. Far appends offered in two of
 every three cycles and spread over bins never hold H3. A stream of appends
 into one bin, offered every cycle, is taken at about 0.8 a cycle. With four

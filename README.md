@@ -61,8 +61,7 @@ Open, each listed with its figure in signoff/pending:
   credit stalls and waits behind a compare-and-clear of the same table word.
 - Mutants 19, 20 and 22 survive: a handle bit of the commit queue's waiting word, the window
   tick of the prefetch, and a clock-gate enable held on during reset.
-- Review rows T5 (pin-channel budget) and T6 (the limit of two live records a microsecond from
-  one bin, which the interface is still to state) are open.
+- Review row T5 (the pin channels' budget) waits for a routed layout.
 - Cells are 69,393 after placement and 79,141 after the tree, against the specification's about
   50,000. The locked limits plan 100,000, which is listed as a misstatement.
 
