@@ -100,7 +100,10 @@ bound, and T5 waits for a routed layout.
        which the estimate left out and which crowd the pin channels.
      - noted
      - Counted in the plan's sizes and channel widths.
-     - first full layout pass
+     - First layout runs: the clock stage added 5,952 hold cells on the
+       previous RTL (run r10) and 6,567 on the frozen RTL (run r11), above
+       the estimate, and routing has not yet shown whether the channels hold
+       them.
    * - S1
      - An arm with timeout 0 took a way in the last cycle before the tick.
        The scanner's read of that way could reach the bank with the write, so
