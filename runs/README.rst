@@ -152,3 +152,14 @@ route. Each run that decided something has a record beside this file.
      - 74,745
      - 51.3% of the core
      - r07_clock_tree.rst
+   * - r13 clock tree as r12 with the HB cells barred
+     - 477dea9
+     - clock tree and repair
+     - -23.6
+     - -0.49
+     - +13.3 at FF, 11,763 hold buffers
+     -
+     -
+     - 80,980
+     - 52.1% of the core
+     - r07_clock_tree.rst

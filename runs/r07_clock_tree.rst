@@ -125,3 +125,28 @@ and moving. On the placement of r09:
 Every macro still arrives late, by 5 to 20 ps, because the tree's levels lie about 45 ps apart
 and the buffer is the only finer step. Three feeds carry more than one macro buffer. r12 was not
 routed, and the release run r11 still uses the nearest-leaf hookup.
+
+Run r13 repeats r12 with the HB cells barred again, as the platform bars them against
+congestion, to have the other side of the first suspect for the router violations of r11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r12, HB4xp67 allowed
+     - r13, buffers only
+   * - hold cells
+     - 5,528
+     - 11,763
+   * - hold WNS at FF (ps)
+     - -7.6, 7 endpoints
+     - +13.3, none
+   * - setup WNS / TNS at SS (ps)
+     - -2.0 / -7.3
+     - -23.6 / -487.2, 104 endpoints
+   * - cells, utilization
+     - 74,745, 51.3%
+     - 80,980, 52.1%
+
+Plain buffers close hold with twice the cells and cost setup. Neither database has been routed,
+so which of the two the router prefers is still open.
