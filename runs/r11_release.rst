@@ -58,7 +58,9 @@ Detailed routing took 54 minutes for its first pass at eight threads, with the m
 
 The M2 end-of-line keep-out misses point at pin access among dense small cells. The 6,567 HB4xp67
 hold cells are of the kind that the platform keeps out of synthesis for that reason, and they
-are the first suspect; the M2 adjustment of the global route is the second. Neither was tested.
+are the first suspect; the M2 adjustment of the global route is the second. Run r13 gives the
+clock stage without the HB cells (11,763 plain hold buffers, hold met), but neither variant has
+been routed.
 The second pass had reached 20% after 25 minutes when this record was written, and nothing after
 global routing has been judged.
 
