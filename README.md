@@ -70,9 +70,9 @@ variable-offset lane write of a word as a part-select with a negative start, whi
 reads as if the start were 0, so the RTL writes each lane of a table word at a constant offset
 and the mutants then run on the design as written.
 
-CI runs in about 36 minutes at four threads (dry run of `.ci/run` in a fresh clone with an empty
-HOME at commit f0542e9: 9 passed, 0 failed), over the 20-minute aim, because global placement
-alone takes about 15 minutes and the flow through placement 29.
+CI runs in about 43 minutes at four threads beside a detailed route (dry run of `.ci/run` in a
+fresh clone with an empty HOME at commit 32aa48b: 9 passed, 0 failed), over the 20-minute aim,
+because the flow through placement alone took 32 minutes there and global placement most of it.
 
 ## Tools
 
