@@ -132,12 +132,12 @@ route. Each run that decided something has a record beside this file.
      - r07_clock_tree.rst
    * - r11 release run on the frozen RTL
      - RTL 02bdff9, flow 2f718be
-     - detailed route, in its second pass when this was written
+     - detailed route, in its third pass at landing
      - +3.4 (tree), -476.2 (global route)
      - 0.0, -352.1
      - -61.9 at FF after the tree, 6,567 hold buffers
      - 0
-     - 30,606 after the first pass
+     - 30,606 after the first pass, 5,067 after the second
      - 79,141
      - 52.7% of the core
      - r11_release.rst

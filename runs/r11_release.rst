@@ -61,8 +61,20 @@ hold cells are of the kind that the platform keeps out of synthesis for that rea
 are the first suspect; the M2 adjustment of the global route is the second. Run r13 gives the
 clock stage without the HB cells (11,763 plain hold buffers, hold met), but neither variant has
 been routed.
-The second pass had reached 20% after 25 minutes when this record was written, and nothing after
-global routing has been judged.
+The second pass took another 50 minutes and left 5,067 violations, still mostly M2 end-of-line
+keep-out (1,740) and M3 spacing (713):
+
+::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    124      0     59      0      5      0      5      0
+   EOL                  0    366      0     70      0     77      0     10      0      2      0      0
+   Metal Spacing       40     92      0    713      0    133      0     32      0      4      0      2
+   Recheck             12    258      0    216      0     30      0      0      0      0      0      0
+   Short                0    216      7    126      0     82      0      8      0      2      0      0
+   eolKeepOut           0   1740      0    248      0    333      0     45      0      9      0      0
+
+The router was in its third pass at landing, so nothing after global routing has been judged.
 
 .. list-table::
    :header-rows: 1
@@ -85,3 +97,6 @@ global routing has been judged.
    * - router violations, first pass
      - 4,801 at half of it (stopped)
      - 30,606
+   * - router violations, second pass
+     -
+     - 5,067

@@ -35,7 +35,7 @@ run and commit. Runs are described in runs/.
 | Cells | about 50,000 | 69,393 after placement, 79,141 after the tree and global route | r11, RTL 02bdff9 |
 | Bench line and branch coverage | 90% | 98.6% and 96.7% | `signoff --only coverage`, 12acbe9 |
 | Mutants caught (all modules / control logic) | 26 of 30 / 14 of 20 | 27 of 30 / 14 of 20 | `signoff --only mutants`, RTL 02bdff9 with the bench of 12acbe9 |
-| Router violations | 0 | 30,606 after the first pass of detailed routing, most of them on M2; global route without overflow | r11, flow d816856 |
+| Router violations | 0 | 30,606 after the first pass of detailed routing and 5,067 after the second, most of them on M2; global route without overflow | r11, flow d816856 |
 | DRC, LVS, antennas | clean | not run (no routed GDS yet) | |
 
 ## What is closed and what is open
@@ -45,14 +45,15 @@ the RTL of every unit with 8 wheel banks (the bank count that synthesis put near
 planned size, run r01), frozen at commit 02bdff9 with the fixes of review rows T1 to T4, the
 testbench (twelve runs, each review row with its test), constraints for both modes, the fixed
 outline (core 212.71 x 163.62 um, die 217.03 x 167.94 um), and the flow's stages from synthesis
-to GDS and views, which CI runs through placement.
+through detailed routing, which CI runs through placement. The ECO, fill, GDS and views stages
+are written but have not yet run on a routed database.
 
 Open, each listed with its figure in signoff/pending:
 
-- Detailed routing of the release run r11 takes over two hours at eight threads and had 30,606
-  violations after its first pass, so the ECO, fill, GDS and the whole sign-off run have not been
-  reached. The clock stage now gives each macro a buffer of its own (run r12), which r11 does not
-  yet use.
+- Detailed routing of the release run r11 took 1 h 44 min at eight threads for its first two
+  passes, which left 30,606 and then 5,067 violations, and was in its third pass at landing, so
+  the ECO, fill, GDS and the whole sign-off run have not been reached. The clock stage now
+  gives each macro a buffer of its own (run r12), which r11 does not yet use.
 - Setup reads -476.2 ps at global route on the occupancy loop, behind nets whose global-route
   estimate is far above their span; after the tree it was met. The cause is not yet found.
 - Hold at the table macros' write data is -61.9 ps at FF after the tree in r11, because two of
