@@ -54,8 +54,9 @@ Open, each listed with its figure in signoff/pending:
   passes, which left 30,606 and then 5,067 violations, and was in its third pass at landing, so
   the ECO, fill, GDS and the whole sign-off run have not been reached. The clock stage now
   gives each macro a buffer of its own (run r12), which r11 does not yet use.
-- Setup reads -476.2 ps at global route on the occupancy loop, behind nets whose global-route
-  estimate is far above their span; after the tree it was met. The cause is not yet found.
+- Setup reads -476.2 ps at global route on the occupancy loop, after it was met at the tree. On
+  the worst path a flop's output reads 63.7 fF and an 829 ps slew with its loads within 33 um.
+  The cause is not yet found.
 - Hold at the table macros' write data is -61.9 ps at FF after the tree in r11, because two of
   them shared a distant clock leaf.
 - The workload reaches 0.9989 operations a cycle, short of 1.0. The cycles lost are write-queue
