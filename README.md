@@ -24,7 +24,7 @@ run and commit. Runs are described in runs/.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty, `func` | WNS >= 0 | +3.4 ps after the tree and repair (estimated wires); -476.2 ps WNS and -352.1 ns TNS at global route, on the occupancy loop | r11, RTL 02bdff9 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty, `func` | WNS >= 0 | -106.2 ps after placement with ideal clocks, on the `rst_n` port; +3.4 ps after the tree and repair (estimated wires); -476.2 ps WNS and -352.1 ns TNS at global route, on the occupancy loop | r11, RTL 02bdff9 |
 | Hold at SS and FF, 10 ps uncertainty | >= 0 | -61.9 ps at FF after the tree and repair, on 162 write-data pins of the table macros; 6,567 hold cells | r11, RTL 02bdff9 |
 | Port budgets: arm/expiry 450 ps, AXI4 610 ps, AXI4-Lite 1,100 ps | met | constrained from the mean clock arrival; not yet judged by sign-off | |
 | Starting utilization (cells and macros over the core) | 48% | 48.3% from the frozen netlist with scan flops (48.9% with taps), 49.2% after placement, 52.7% after the tree and hold cells | r11, RTL 02bdff9 |
