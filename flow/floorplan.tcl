@@ -195,6 +195,17 @@ foreach channel_x0 $channels {
     }
 }
 
+# The gap between the two pairs of a row faces only the banks' backs, so no pin needs it. In run r11
+# the placer filled it with occupancy cells, whose nets then had to cross the banks on M6 alone or go
+# round the row (one flop's output net ran 110 um south and back, 63.7 fF). A hard blockage keeps
+# cells out of it.
+foreach first {1 5} {
+    set west_box [[lindex $wheel_banks $first] getBBox]
+    set east_box [[lindex $wheel_banks [expr {$first + 1}]] getBBox]
+    create_blockage -region [list [microns [$west_box xMax]] [microns [$west_box yMin]] \
+        [microns [$east_box xMin]] [microns [$east_box yMax]]]
+}
+
 # Handle table
 # Two columns of two macros in the west band face a shared channel that holds the table pipeline.
 set table_x [expr {$core_x0 + $port_strip}]

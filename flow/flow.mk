@@ -139,7 +139,7 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_STAMPS)/eco
 	$(call OPENROAD_STAGE,eco)
 
 # Fill, final database, netlist and picture
-$(FLOW_STAMPS)/finish: $(FLOW_BUILD)/route.odb FORCE
+$(FLOW_STAMPS)/finish: $(FLOW_BUILD)/eco.odb FORCE
 	$(call write_stamp,$(FINISH_INPUTS))
 
 $(FLOW_BUILD)/final.odb: $(FLOW_STAMPS)/finish

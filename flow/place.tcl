@@ -15,6 +15,13 @@ repair_design
 
 # Detailed placement
 detailed_placement
+
+# Setup repair with placement parasitics
+# Clocks are still ideal here. Run r11 placed at -106.2 ps without this step: the rst_n port's
+# buffer tree, and 186 occupancy-array endpoints behind it.
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp -verbose
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 
