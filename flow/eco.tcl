@@ -45,8 +45,10 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Nets whose pins changed or moved lose their wires and are routed again.
-set touched [dict create]
+# Nets whose pins changed or moved lose their wires and are routed again. A new cell can also take
+# the access points of a neighbour's pins, and the router then stops on a net that nobody touched
+# (DRT-1231), so the nets of cells beside a changed cell are routed again as well.
+set changed {}
 set added 0
 set resized 0
 foreach inst [$block getInsts] {
@@ -58,23 +60,76 @@ foreach inst [$block getInsts] {
     } else {
         incr added
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
+    lappend changed $inst
+}
+
+# Cells by 5 um bin, for the neighbour search
+set bin [ord::microns_to_dbu 5.0]
+set bins [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
+}
+
+# Removes the wires of every signal net on a changed cell, or on a cell within the given distance
+# of one (um), and returns how many nets lost their wires.
+proc destroy_wires_near {changed bins bin distance} {
+    set reach [ord::microns_to_dbu $distance]
+    set touched [dict create]
+    foreach inst $changed {
+        set box [$inst getBBox]
+        set near [list $inst]
+        if {$reach > 0} {
+            set x0 [expr {([$box xMin] - $reach) / $bin - 1}]
+            set x1 [expr {([$box xMax] + $reach) / $bin}]
+            set y0 [expr {([$box yMin] - $reach) / $bin - 1}]
+            set y1 [expr {([$box yMax] + $reach) / $bin}]
+            for {set bx $x0} {$bx <= $x1} {incr bx} {
+                for {set by $y0} {$by <= $y1} {incr by} {
+                    if {![dict exists $bins "$bx,$by"]} continue
+                    foreach other [dict get $bins "$bx,$by"] {
+                        set other_box [$other getBBox]
+                        if {[$other_box xMax] + $reach < [$box xMin] || [$other_box xMin] - $reach > [$box xMax]} continue
+                        if {[$other_box yMax] + $reach < [$box yMin] || [$other_box yMin] - $reach > [$box yMax]} continue
+                        lappend near $other
+                    }
+                }
+            }
+        }
+        foreach cell $near {
+            foreach iterm [$cell getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set touched [$net getName] $net
+                }
+            }
         }
     }
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    set destroyed 0
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
     }
+    return $destroyed
 }
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-puts "eco: $added cells added, $resized resized or moved, [dict size $touched] nets rerouted"
 
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+set rerouted [destroy_wires_near $changed $bins $bin 0.5]
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+puts "eco: $added cells added, $resized resized or moved, $rerouted nets lose their wires"
+
+# If the router still stops, the wires within 3 um of each changed cell go too, and it runs once more.
+set route_note "first attempt"
+if {[catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]} {
+    puts "eco: detailed route stopped: $message"
+    set more [destroy_wires_near $changed $bins $bin 3.0]
+    set rerouted [expr {$rerouted + $more}]
+    set route_note "second attempt after: [lindex [split $message \n] 0]"
+    detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+}
 set violations 0
 if {[file exists $report_dir/eco_drc.rpt]} {
     set violations [regexp -all -line {^\s*violation type:} [exec cat $report_dir/eco_drc.rpt]]
@@ -91,5 +146,5 @@ write_spef $build_dir/eco.spef
 foreach corner {ss ff} {
     read_spef -corner $corner $build_dir/eco.spef
 }
-report_stage eco [list "cells added: $added, resized or moved: $resized, nets rerouted: [dict size $touched]" \
-    "detailed route violations: $violations"]
+report_stage eco [list "cells added: $added, resized or moved: $resized, nets rerouted: $rerouted" \
+    "detailed route violations: $violations ($route_note)"]
