@@ -2,6 +2,7 @@
 
 SHELL := /bin/bash
 THREADS ?= 4
+RECORD ?= 0
 SIGNOFF_CONFIG := signoff/timer_slice.toml
 BUILD := build
 
@@ -42,7 +43,7 @@ test:
 
 # The whole sign-off from a clean checkout: the block to GDS, then every check
 signoff: gds
-	bash scripts/signoff_all.sh
+	THREADS=$(THREADS) RECORD=$(RECORD) bash scripts/signoff_all.sh
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/views

@@ -33,8 +33,14 @@ step() {
 
 # Sign-off command
 # The command nets its own pending rows (SIGNOFF OPEN exits 0), so this step is never looked up there.
+# The first whole run writes runs/signoff.csv, the record that later runs are held to; after a change
+# that moves the figures, RECORD=1 writes it again.
+record=()
+if [ "${RECORD:-0}" = 1 ] || [ ! -f runs/signoff.csv ]; then
+    record=(--record)
+fi
 start=$SECONDS
-if signoff run signoff/timer_slice.toml -j "$THREADS" >"$LOGS/signoff.log" 2>&1; then
+if signoff run signoff/timer_slice.toml -j "$THREADS" "${record[@]}" >"$LOGS/signoff.log" 2>&1; then
     passed=$((passed + 1))
     echo "PASS signoff ($((SECONDS - start)) s), $(tail -n 1 "$LOGS/signoff.log")"
 else
