@@ -64,5 +64,8 @@ step floorplan_targets python3 scripts/check_floorplan.py --def $LAYOUT/place.de
 # and only the SLVT share is judged.
 step cell_mix python3 scripts/cell_mix.py --odb $LAYOUT/final.odb
 
+# Design review row T5: the fill of each pin channel in the final layout
+step channel_fill python3 scripts/channel_fill.py --def $LAYOUT/final.def
+
 echo "$passed passed, $open open, $failed failed"
 [ "$failed" -eq 0 ]
