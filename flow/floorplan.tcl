@@ -198,10 +198,12 @@ foreach channel_x0 $channels {
 # The gap between the two pairs of a row faces only the banks' backs, so no pin needs it. In run r11
 # the placer filled it with occupancy cells, whose nets then had to cross the banks on M6 alone or go
 # round the row (one flop's output net ran 110 um south and back, 63.7 fF). A hard blockage keeps
-# cells out of it.
+# the global placer out, and the gap loses its rows once the taps are in.
+set pair_gaps {}
 foreach first {1 5} {
     set west_box [[lindex $wheel_banks $first] getBBox]
     set east_box [[lindex $wheel_banks [expr {$first + 1}]] getBBox]
+    lappend pair_gaps [list [$west_box xMax] [$west_box yMin] [$east_box xMin] [$east_box yMax]]
     create_blockage -region [list [microns [$west_box xMax]] [microns [$west_box yMin]] \
         [microns [$east_box xMin]] [microns [$east_box yMax]]]
 }
@@ -279,6 +281,30 @@ foreach inst $macros {
 # Rows stop 1.08 um short of every macro, so that no cell crowds the pins, and end in caps.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $halo -halo_width_y $halo
+
+# Row pieces in the pair gaps
+# The placer's legality check counts a cap under a blockage as off its row, so the pieces go with
+# their caps and taps.
+set halo_dbu [ord::microns_to_dbu $halo]
+foreach gap $pair_gaps {
+    lassign $gap gap_x0 gap_y0 gap_x1 gap_y1
+    set inside [list $gap_x0 [expr {$gap_y0 - $halo_dbu}] $gap_x1 [expr {$gap_y1 + $halo_dbu}]]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] >= [lindex $inside 0] && [$box xMax] <= [lindex $inside 2] &&
+            [$box yMin] >= [lindex $inside 1] && [$box yMax] <= [lindex $inside 3]} {
+            odb::dbRow_destroy $row
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        if {[$box xMin] >= [lindex $inside 0] && [$box xMax] <= [lindex $inside 2] &&
+            [$box yMin] >= [lindex $inside 1] && [$box yMax] <= [lindex $inside 3]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+}
 
 set taps 0
 set tap_area 0.0
