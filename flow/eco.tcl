@@ -121,6 +121,10 @@ set rerouted [destroy_wires_near $changed $bins $bin 0.5]
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 puts "eco: $added cells added, $resized resized or moved, $rerouted nets lose their wires"
 
+# Detailed routing takes most of the run, so it gets 14 of the machine's 15 cores whatever the
+# stage's own count. The count is fixed here because the router repeats exactly only at one count.
+set_thread_count 14
+
 # If the router still stops, the wires within 3 um of each changed cell go too, and it runs once more.
 set route_note "first attempt"
 if {[catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]} {

@@ -52,6 +52,10 @@ write_def $build_dir/grt.def
 estimate_parasitics -global_routing
 report_stage grt [list "global route overflow: $overflow" "nets with antenna violations: $antenna_nets"]
 
+# Detailed routing takes most of the run, so it gets 14 of the machine's 15 cores whatever the
+# stage's own count. The count is fixed here because the router repeats exactly only at one count.
+set_thread_count 14
+
 # Detailed route
 detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $build_dir/route_maze.log \
     -drc_report_iter_step 5 -verbose 1
