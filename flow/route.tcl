@@ -25,12 +25,14 @@ if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $congestion -> overflow]} {
 }
 
 # Repair with routed parasitics
-# Slew and capacitance are mended here, and the moved nets routed again. Setup and hold stay as the
-# tree stage left them, because with routed parasitics each repair move reroutes its nets and a pass
-# over the 4,900 hold endpoints would take hours.
+# Slew, capacitance and setup are mended here, and the moved nets routed again. In run r11 setup
+# fell from +3.4 ps at the tree to -476.2 ps here, on nets that the global route took round the
+# bank rows, and an ECO on the routed database pays far more for each move. Hold stays as the tree
+# stage left it, because a pass over thousands of hold endpoints with rerouting would take hours.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
+repair_timing -setup -skip_last_gasp -verbose
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repaired.rpt
