@@ -12,6 +12,7 @@ module host_memory (
   input  logic [6:0]   stall_percent,
   input  logic         read_error_arm,
   input  logic         write_error_arm,
+  input  logic         write_hold,
   input  logic [4:0]   read_error_id,
   input  logic [31:0]  seed,
 
@@ -235,7 +236,7 @@ module host_memory (
       end
       if (!bvalid || bready) begin
         int chosen;
-        chosen = pick(responses, reorder, 1'b0);
+        chosen = write_hold ? -1 : pick(responses, reorder, 1'b0);
         if (chosen >= 0) begin
           burst_t response;
           response = responses[chosen];

@@ -191,6 +191,7 @@ module timer_slice_tb;
   logic [6:0]   host_stall = 7'd0;
   logic         host_read_error = 1'b0;
   logic         host_write_error = 1'b0;
+  logic         host_write_hold = 1'b0;
   logic [4:0]   host_read_error_id = '0;
   logic [31:0]  host_seed = 32'h1234_5678;
   logic         host_error_seen;
@@ -211,6 +212,7 @@ module timer_slice_tb;
     .stall_percent(host_stall),
     .read_error_arm(host_read_error),
     .write_error_arm(host_write_error),
+    .write_hold(host_write_hold),
     .read_error_id(host_read_error_id),
     .seed(host_seed),
     .awid(m_axi_awid),
@@ -1922,6 +1924,183 @@ module timer_slice_tb;
         fault($sformatf("far arm at cycle %0d from the window tick did not come back", offset));
       end
     end
+    prefetch_start_sweep();
+    finish_checks();
+  endtask
+
+  // Prefetch start against the microsecond phase
+  longint write_response_cycle = -1;
+  longint read_request_cycle = -1;
+  logic [63:0] read_request_addr;
+
+  always @(posedge clk) begin
+    if (m_axi_bvalid && m_axi_bready) begin
+      write_response_cycle <= cycle;
+    end
+    if (m_axi_arvalid && m_axi_arready) begin
+      read_request_cycle <= cycle;
+      read_request_addr <= m_axi_araddr;
+    end
+  end
+
+  // The write response of a bin's only batch is held until the counter is well inside the
+  // window before, so that it is the last condition of the bin's prefetch. It is then released
+  // at every other cycle of a microsecond. Ordinary ticks are no condition of the start, so the
+  // first read burst must follow the response by the same number of cycles in every round.
+  task automatic prefetch_start_sweep();
+    localparam int ROUNDS = 8;
+    longint first_window;
+    longint release_cycle;
+    longint delay [ROUNDS];
+    longint fastest;
+    first_window = (now_at(cycle) + 100) >> 8;
+    cycle_limit = tick_at((first_window + ROUNDS + 2) << 8) + 20000;
+    host_write_hold = 1'b1;
+    fastest = -1;
+    for (int round = 0; round < ROUNDS; round++) begin
+      longint target;
+      logic [63:0] expected_addr;
+      target = first_window + 2 + round;
+      delay[round] = -1;
+
+      // One batch for the bin of the target window
+      wait_until_now(((target - 2) << 8) + 128, 1);
+      for (int index = 0; index < 8; index++) begin
+        send(make_arm(12'h900 + (round << 4) + index, TYPE_KEEPALIVE, 484 + index));
+      end
+      wait_commands_sent(64);
+
+      wait_until_now(((target - 1) << 8) + 64, 2 * round);
+      release_cycle = cycle;
+      host_write_hold = 1'b0;
+      while (write_response_cycle < release_cycle && cycle < release_cycle + 64) begin
+        @(posedge clk);
+      end
+      host_write_hold = 1'b1;
+      if (write_response_cycle < release_cycle) begin
+        fault($sformatf("no write response for the batch of window %0d", target));
+        continue;
+      end
+      while (read_request_cycle <= write_response_cycle && cycle < write_response_cycle + 400) begin
+        @(posedge clk);
+      end
+      expected_addr = HOST_BASE + (64'(target[5:0]) << 14);
+      if (read_request_cycle <= write_response_cycle) begin
+        fault($sformatf("no read burst for window %0d after its write response", target));
+      end else if (read_request_addr != expected_addr) begin
+        fault($sformatf("read burst at %h after the write response of window %0d, expected %h",
+                        read_request_addr, target, expected_addr));
+      end else begin
+        delay[round] = read_request_cycle - write_response_cycle;
+        if (fastest < 0 || delay[round] < fastest) begin
+          fastest = delay[round];
+        end
+      end
+    end
+    host_write_hold = 1'b0;
+
+    for (int round = 0; round < ROUNDS; round++) begin
+      if (delay[round] >= 0 && delay[round] != fastest) begin
+        fault($sformatf("read burst of window %0d came %0d cycles after its write response (phase %0d), %0d in another round",
+                        first_window + 2 + round, delay[round], 2 * round, fastest));
+      end
+    end
+    $display("NOTE prefetch start: read burst %0d cycles after the write response at %0d phases", fastest, ROUNDS);
+    wait_until_now(((first_window + ROUNDS + 1) << 8) + 120);
+  endtask
+
+  // Far re-arm held at commit while a compare-and-clear passes it
+  // The re-arm of a near timer waits at H3 for stager room, and a compare-and-clear of the
+  // handle 0x40 above it, in another word of the same macro, passes and returns in the cycle
+  // before the re-arm commits. The re-arm must still free the way of its old record, so two new
+  // timers fit in that slot afterwards. Write responses are held, so four batches of the target
+  // bin take every ID and the fifth waits, and the records after it fill the macro-0 FIFO. The
+  // re-arm goes to the first position of a fresh bin, which is in that FIFO. The responses are
+  // released at another cycle from the passing record's tick in each round, and a spare cancel
+  // puts the re-arm in the other H3 entry in every other round.
+  task automatic test_held_patch();
+    localparam int ROUNDS = 16;
+    int old_slot [ROUNDS];
+    int leaves_before [ROUNDS][2];
+    longint due_last;
+    longint first_target;
+    set_host(40, 20, 1'b0, 1'b0, 0);
+    start_slice(16, 14, HOST_BASE);
+    calibrate();
+    board.configure(1'b0, 1'b0, 1'b1, 0);
+    board_on = 1'b1;
+    pad_on = 1'b1;
+    cycle_limit = cycle + ROUNDS * 1200 + 20000;
+    due_last = 0;
+    first_target = (now_at(cycle) >> 8) + 5;
+
+    for (int round = 0; round < ROUNDS; round++) begin
+      int held;
+      int passing;
+      longint start;
+      longint target;
+      longint passing_due;
+      longint old_due;
+      longint release_cycle;
+      held = 12'h800 + ((round & 7) << 7) + ((round >> 3) << 4);
+      passing = held | 12'h040;
+      wait_until_now(now_at(cycle) + 1, 1);
+      start = now_at(cycle);
+      target = first_target + round;
+      old_due = (start + 250) & ~longint'(3);
+      passing_due = ((start + 24) & ~longint'(3)) + 1;
+      old_slot[round] = int'(old_due & 511);
+      due_last = old_due;
+
+      // Old slot and passing slot differ in their low bits, so no round fills another's slot
+      send(make_arm(held, TYPE_RETRANSMIT, old_due - start));
+      send(make_arm(passing, TYPE_RETRANSMIT, passing_due - start));
+      wait_commands_sent(64);
+
+      // Far records for the target bin
+      host_write_hold = 1'b1;
+      for (int index = 0; index < 63; index++) begin
+        send(make_arm(round * 64 + index, TYPE_KEEPALIVE, (target << 8) + 3 * index + 2 - start));
+      end
+      wait_commands_sent(400);
+      wait_cycles(100);
+      if (round % 2 == 1) begin
+        send(make_cancel(12'h7ff));
+      end
+      send(make_arm(held, TYPE_KEEPALIVE, ((target + 32) << 8) + 3 - start));
+
+      // Release around the passing record's compare-and-clear
+      release_cycle = tick_at(passing_due + 1) + (round / 2) - 2;
+      wait_until_cycle(release_cycle);
+      host_write_hold = 1'b0;
+      wait_commands_sent(400);
+
+      // Two new timers in the old slot, once the re-arm is well behind
+      wait_cycles(100);
+      wait_until_now(now_at(cycle) + 1, 1);
+      for (int index = 0; index < 2; index++) begin
+        int extra;
+        extra = held + 1 + index;
+        leaves_before[round][index] = leaves[extra];
+        send(make_arm(extra, TYPE_RETRANSMIT, old_due - now_at(cycle)));
+      end
+      wait_commands_sent(64);
+      wait_cycles(200);
+    end
+
+    wait_until_now(due_last + 4);
+    for (int round = 0; round < ROUNDS; round++) begin
+      int held;
+      held = 12'h800 + ((round & 7) << 7) + ((round >> 3) << 4);
+      for (int index = 0; index < 2; index++) begin
+        int extra;
+        extra = held + 1 + index;
+        if (leaves[extra] != leaves_before[round][index] + 1 || rec_status(last_record[extra]) != ST_ON_TIME) begin
+          fault($sformatf("timer %h in slot %0d, left free by the far re-arm of %h, did not expire on time",
+                          extra, old_slot[round], held));
+        end
+      end
+    end
     finish_checks();
   endtask
 
@@ -2515,7 +2694,8 @@ module timer_slice_tb;
     end
   end
 
-  // Several cases, separated by commas, run one after another with both resets between
+  // Several cases, separated by commas, run one after another with both resets between.
+  // The name held_patch stands for the directed test of that name, not for a file.
   task automatic run_case_list(input string names, input logic after_run);
     int first;
     first = 0;
@@ -2527,7 +2707,11 @@ module timer_slice_tb;
           pad_on = 1'b0;
           apply_reset(1'b1, 1'b1, 8);
         end
-        run_case(names.substr(first, position - 1));
+        if (names.substr(first, position - 1) == "held_patch") begin
+          test_held_patch();
+        end else begin
+          run_case(names.substr(first, position - 1));
+        end
         first = position + 1;
       end
     end
