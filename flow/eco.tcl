@@ -47,7 +47,8 @@ check_placement -verbose
 
 # Nets whose pins changed or moved lose their wires and are routed again. A new cell can also take
 # the access points of a neighbour's pins, and the router then stops on a net that nobody touched
-# (DRT-1231), so the nets of cells beside a changed cell are routed again as well.
+# (DRT-1231); only then do the nets of cells beside a changed cell lose their wires as well, since
+# each net that is routed again adds to the violations that every later pass must repair.
 set changed {}
 set added 0
 set resized 0
@@ -117,7 +118,7 @@ proc destroy_wires_near {changed bins bin distance} {
     return $destroyed
 }
 
-set rerouted [destroy_wires_near $changed $bins $bin 0.5]
+set rerouted [destroy_wires_near $changed $bins $bin 0.0]
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 puts "eco: $added cells added, $resized resized or moved, $rerouted nets lose their wires"
 
@@ -125,14 +126,21 @@ puts "eco: $added cells added, $resized resized or moved, $rerouted nets lose th
 # stage's own count. The count is fixed here because the router repeats exactly only at one count.
 set_thread_count 14
 
-# If the router still stops, the wires within 3 um of each changed cell go too, and it runs once more.
+# If the router stops, the wires of the cells within 0.5 um of each changed cell go too and it runs
+# again; if it stops once more, those within 3 um.
 set route_note "first attempt"
-if {[catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]} {
+foreach distance {0.5 3.0 none} {
+    if {![catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]} {
+        break
+    }
     puts "eco: detailed route stopped: $message"
-    set more [destroy_wires_near $changed $bins $bin 3.0]
+    if {$distance eq "none"} {
+        error "eco: detailed route stopped three times: $message"
+    }
+    set more [destroy_wires_near $changed $bins $bin $distance]
     set rerouted [expr {$rerouted + $more}]
-    set route_note "second attempt after: [lindex [split $message \n] 0]"
-    detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+    set route_note "attempt after wires within $distance um went: [lindex [split $message \n] 0]"
+    puts "eco: $more more nets lose their wires (cells within $distance um)"
 }
 set violations 0
 if {[file exists $report_dir/eco_drc.rpt]} {
