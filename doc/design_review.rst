@@ -9,7 +9,7 @@ covers it. Rows T1 to T6 come from a review of two later changes, the eight-bank
 wheel and the compare-and-clear that passes a held operation. The fixes of T1
 to T4 are in the RTL, and each of those rows names the bench case or model
 test that covers it. T6 is answered in the interface, with a bench case at its
-bound, and T5 waits for a routed layout.
+bound, and T5 is answered by the channel fill of a routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -213,9 +213,13 @@ bound, and T5 waits for a routed layout.
        at about 51 to 79% of its rows against 48% for the block, and no budget
        was derived.
      - low
-     - Open. Derive the channel budget and give the channel more rows at its
-       spine end.
-     - owed: first full layout pass
+     - No floorplan change. The channels were measured instead, and a
+       channel may hold at most 70% of its area in cells, a bar the project
+       chose between the block's 48% and the review's estimate. In run r14
+       the bank channels held 46 to 48% after placement and 60 to 66% after
+       routing, and the table channels 35 to 39% and 38 to 51%, all within
+       the bar, and the router ended with no violation.
+     - ``channel_fill`` in ``make signoff``; run r14
    * - T6
      - 600 keepalives due within 100 us come back from one bin, and at most 200
        find a way, so 400 leave as slot full up to 511 us early.

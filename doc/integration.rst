@@ -18,14 +18,14 @@ block are timed at one core period.
 
 The insertion delay from each clock pin to the block's registers and macros
 is given below at the slow and fast corners, and the top balances its own trees to those
-figures. They come from the clock stage of run r11, with wires estimated from
-the placement, and will be replaced by the routed figures.
+figures. They come from the routed database of run r14, with extracted
+parasitics, before its timing ECO, which added no clock buffer.
 
 ============  ===================  ===================
 Clock         SS (ps)              FF (ps)
 ============  ===================  ===================
-``clk``       271 to 456           162 to 300
-``lite_clk``  324 to 372           196 to 225
+``clk``       256 to 366           154 to 231
+``lite_clk``  296 to 354           180 to 218
 ============  ===================  ===================
 
 Resets

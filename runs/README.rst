@@ -163,3 +163,25 @@ route. Each run that decided something has a record beside this file.
      - 80,980
      - 52.1% of the core
      - r07_clock_tree.rst
+   * - x1 global route of r11's tree with M2 and M3 planned at 0.6 and 0.4
+     - 7e06078
+     - global route; router stopped in its first pass
+     - -849.6 (before repair)
+     - -644.3
+     -
+     - 0
+     -
+     - 79,003 nets
+     -
+     - r14_release.rst
+   * - r14 release run with the pair gaps blocked
+     - RTL 02bdff9, flow 43fc0e0
+     - ECO detailed route; stopped by the machine's shutdown
+     - +3.2 (place), +0.9 (tree), -30.3 (global route), -14.2 (routed)
+     - 0.0, 0.0, -0.32, -0.15
+     - +10.3 at FF after the tree, -18.4 at global route, -15.1 routed
+     - 0
+     - 0 after eight passes (26,880 after the first)
+     - 78,609 cells
+     - 52.5% of the core
+     - r14_release.rst
