@@ -307,7 +307,8 @@ cycle.
 
 A scanner update (compare-and-clear) uses a table cycle that the ingress lane
 leaves free, and after 8 cycles of waiting it takes one by force, delaying one
-ingress read by a cycle. It issues at most 12 cycles after it is ready, which
+ingress read by a cycle. An operation never waits for a scanner update of its
+word, and it sees the update's outcome. It issues at most 12 cycles after it is ready, which
 allows for an operation on the same word already in flight and a forced write
 of the table's write queue.
 

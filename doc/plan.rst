@@ -121,18 +121,28 @@ Cycle  Stage  Work
               crossbar's request register
 =====  =====  ===================================================================
 
-An op issues at H0 only when no other op of either lane holds its word (from
-its read until its write-back is queued), its macro's port is not taken by a
-forced write or a forced scanner read, and a write-queue entry is kept for it.
-Each macro serves one access a cycle, and each op that changes an entry takes
-one read and one write on it, which sets the rates in the interface, section
-Rates. The write queue holds five words a macro, one entry per word, and
-writes in cycles without a read on its macro. Ingress may keep at most four of
-the entries, so a compare-and-clear still finds one while the ops held at H3
-keep theirs. An op keeps its entry from its read until its write has drained,
-about five cycles, so four entries held ingress back on a busy macro. When the
-queue is full it takes the port for one write, and reads on that macro wait a
-cycle.
+An op issues at H0 only when no other ingress op holds its word (from its read
+until its write-back is queued), its macro's port is not taken by a forced
+write or a forced scanner read, and a write-queue entry is kept for it. It
+does not wait for a compare-and-clear of its word. Such an op reads the word
+one or two cycles after the compare-and-clear did, before the clear is queued,
+and the match is patched into its copy in H1 or H2 when the response comes,
+as for a held op (section Hazards). So a scanner update costs the lane no
+cycle. Each macro serves one access a cycle, and each op that changes an
+entry takes one read and one write on it, which sets the rates in the
+interface, section Rates.
+
+The write queue holds seven words a macro, one entry per word, and writes in
+cycles without a read on its macro. Ingress may keep at most six of the
+entries, so a compare-and-clear still finds one while the ops held at H3 keep
+theirs. An op keeps its entry from its read until its write has drained, at
+least five cycles. Handles spread over the macros need four entries at most,
+but a refill often brings several records of one macro within a few cycles,
+and with five entries those runs cost the workload 7 cycles in 12,000. The
+credits are registered. Each is worked out from this cycle's queue and
+reservations, plus this cycle's read or less its drain, and leaves out this
+cycle's write-backs, which can only free entries. When the queue is full it
+takes the port for one write, and reads on that macro wait a cycle.
 
 H3 holds, and all ops behind it wait, only in the three cases that the
 interface lists in section Rates (output queue full, slot not yet scanned,
@@ -530,15 +540,17 @@ Figure                     Goal                 Result
 cells, 16 banks            about 50,000         77,497 (trial synthesis, 14,648 flops)
 cells, 8 banks             about 50,000         66,801 with ABC and 68,038 without, about 12,470 flops
 bank access, 8 banks       at most 8 cycles     4 cycles for each bank (crossbar unit bench, RTL)
-sustained operations       1.0 a cycle          0.9989 (bench workload run)
+sustained operations       1.0 a cycle          1.0000 (bench workload run)
 setup WNS at SS, placed    0 ps                 -195 ps (first placement, 16 banks)
 =========================  ===================  =====================================================
 
-With five write-queue entries a macro the workload still loses about one
-operation in a thousand. The loss comes from the remaining credit stalls,
-from waits behind a compare-and-clear of the same word, and from holds outside
-the handle table, and the figure stays below its goal until they are
-removed. The first placement missed setup on the occupancy allocation, which
+The workload completes 12,000 operations in its 12,000 cycles. With five
+write-queue entries a macro it lost 13 of them, 7 to credit stalls while a
+refill brought several records of one macro and 6 to ingress ops that waited
+behind a compare-and-clear of their word. It has no margin. The same traffic
+from other seeds of the bench loses 1 to 4 cycles in 12,000, all to refills
+that hit one macro several times in a row, which the rate table allows for.
+The first placement missed setup on the occupancy allocation, which
 then fed the commit decision and the output queue in the same cycle. The RTL
 now takes the allocation result last, in one gate at the commit. The 8-bank
 netlist has been synthesized, and its layout figures go into the run records
