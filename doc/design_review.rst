@@ -38,7 +38,7 @@ bound, and T5 is answered by the channel fill of a routed layout.
      - The scanner sends a compare-and-clear through the handle table and
        emits and frees the way only on a match. Only the operation that moves
        an entry away from a way clears it, and scanner updates take a table
-       cycle by force after 8 cycles.
+       cycle by force after 5 cycles.
      - ``r2_scan_races``
    * - R3
      - A far record with deadline 6,000 matched a re-arm as keepalive for

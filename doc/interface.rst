@@ -306,11 +306,13 @@ window when the host returns data quickly. The total stays one operation a
 cycle.
 
 A scanner update (compare-and-clear) uses a table cycle that the ingress lane
-leaves free, and after 8 cycles of waiting it takes one by force, delaying one
-ingress read by a cycle. An operation never waits for a scanner update of its
-word, and it sees the update's outcome. It issues at most 12 cycles after it is ready, which
-allows for an operation on the same word already in flight and a forced write
-of the table's write queue.
+leaves free. After 5 cycles of waiting it takes its table macro by force, and
+ingress reads on that macro then wait until it has issued, for at most 7
+cycles. An operation never waits for a scanner update of its word, and it
+sees the update's outcome. A scanner update issues at most 12 cycles after it
+is ready, which allows for an operation on the same word that issued just
+before the force behind a full pipeline, one hold of H3, and the write of that
+operation.
 
 The lane holds at commit, and all operations behind it wait, while a record
 finds the output queue full, while a near insert targets a slot whose previous
@@ -559,7 +561,7 @@ Requests that meet
      - The scanner's record enters the output queue first, and the scanner is
        also served first for queue room.
    * - scanner update and ingress read on one table macro
-     - Ingress first, the scanner by force after 8 cycles (section Rates).
+     - Ingress first, the scanner by force after 5 cycles (section Rates).
    * - register read and write at once
      - They take turns, and the read may return the old or the new value.
    * - STATUS bit 1 cleared as a new error arrives

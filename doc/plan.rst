@@ -122,8 +122,8 @@ Cycle  Stage  Work
 =====  =====  ===================================================================
 
 An op issues at H0 only when no other ingress op holds its word (from its read
-until its write-back is queued), its macro's port is not taken by a forced
-write or a forced scanner read, and a write-queue entry is kept for it. It
+until its write-back is queued), its macro is not taken by a forced write or
+held for a forced compare-and-clear, and a write-queue entry is kept for it. It
 does not wait for a compare-and-clear of its word. Such an op reads the word
 one or two cycles after the compare-and-clear did, before the clear is queued,
 and the match is patched into its copy in H1 or H2 when the response comes,
@@ -165,6 +165,22 @@ against an op held in H1 to H3 while H3 holds (section Hazards). The scanner
 reserves an output-queue entry before each compare-and-clear and is served
 before ingress, so a full queue holds the scanner back and ``cursor_time``
 falls behind ``now``.
+
+The force comes after 5 cycles of waiting. From then on no ingress op issues
+on that macro until the compare-and-clear has issued, and a queued write of
+its word drains ahead of older entries. The force does not wait for the word
+to be free, because ingress ops on one word, one every 4 cycles, can keep it
+busy for as long as they come. The bound of 12 cycles in the interface follows
+from the worst case at the force. The interlock leaves at most one op of the
+word in flight, and it can have issued in cycle 4 and sit in H1 behind a full
+H2 and both H3 entries while H3 holds. If the compare-and-clear cannot pass
+that hold in cycle 5 because its word is queued, the queued write drains in
+cycle 5, the four ops commit in cycles 6 to 9, the op's write-back comes in
+cycle 10, its word drains in cycle 11, and the compare-and-clear issues in
+cycle 12. A hold that starts later lets it pass the held ops one cycle after
+the hold starts, which is sooner. It always finds a credit in time, because
+ingress keeps at most six of the seven entries. The assertion
+``a_scan_issue_bound`` checks the bound in every cycle of every bench run.
 
 Bank access
 ~~~~~~~~~~~

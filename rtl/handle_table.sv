@@ -53,7 +53,8 @@ module handle_table
   localparam int QUEUE = 7;
   localparam int HELD = 4;
   localparam int WORD_ID_W = 10;
-  localparam int FORCE_WAIT = 8;
+  localparam int FORCE_WAIT = 5;
+  localparam int ISSUE_BOUND = 12;
 
   typedef logic [WORD_ID_W-1:0] word_id_t;
 
@@ -241,9 +242,11 @@ module handle_table
   end
 
   // Port S reads only from the macro, so it waits while its word is queued.
-  // Once it has waited FORCE_WAIT cycles it takes its bank from the ingress
-  // lane, which otherwise has priority, and the queue drains in the free cycles.
-  assign s_force = hs_req_valid && clear_done && !s_busy && s_wait == 4'(FORCE_WAIT);
+  // Ingress has priority until port S has waited FORCE_WAIT cycles. From then
+  // on ingress stays off the bank until port S issues, and port S's own word
+  // drains first. The force must not wait for s_busy, because ingress ops on
+  // the word, one every four cycles, would keep port S busy for good.
+  assign s_force = hs_req_valid && clear_done && s_wait == 4'(FORCE_WAIT);
 
   assign a_issue = ha_req_valid
                    && clear_done
@@ -476,6 +479,8 @@ module handle_table
     logic             s_use;
     logic             drain;
     logic [QUEUE-1:0] oldest;
+    logic [QUEUE-1:0] own_word;
+    logic [QUEUE-1:0] first;
     logic [QUEUE-1:0] drain_select;
     logic [7:0]       drain_index;
     logic [63:0]      drain_data;
@@ -500,16 +505,24 @@ module handle_table
     // reservations fill it, reads stop on this bank, which forces the write.
     assign drain = clear_done && !a_use && !s_use && queue_valid[bank] != '0;
     assign oldest = lowest_one(queue_valid[bank]);
-    assign drain_select = oldest & {QUEUE{drain}};
+
+    always_comb begin
+      for (int entry = 0; entry < QUEUE; entry++) begin
+        own_word[entry] = queue_valid[bank][entry] && queue_index[bank][entry] == s_index;
+      end
+    end
+
+    assign first = (s_force && s_bank == 2'(bank) && own_word != '0) ? own_word : oldest;
+    assign drain_select = first & {QUEUE{drain}};
 
     // The macro ignores address and data in a cycle without access, so the
-    // oldest entry is presented without waiting for the drain decision.
+    // first entry is presented without waiting for the drain decision.
     always_comb begin
       drain_index = '0;
       drain_data = '0;
       for (int entry = 0; entry < QUEUE; entry++) begin
-        drain_index = drain_index | (queue_index[bank][entry] & {8{oldest[entry]}});
-        drain_data = drain_data | (queue_data[bank][entry] & {64{oldest[entry]}});
+        drain_index = drain_index | (queue_index[bank][entry] & {8{first[entry]}});
+        drain_data = drain_data | (queue_data[bank][entry] & {64{first[entry]}});
       end
     end
 
@@ -730,6 +743,23 @@ module handle_table
     ha_wb_valid |-> held_valid[held_head] && held_word[held_head] == word_of(ha_wb_handle));
   a_held_room: assert property (@(posedge clk) disable iff (!rst_n)
     held_push |-> !held_valid[held_tail] || ha_wb_valid && held_head == held_tail);
+
+  // A compare-and-clear issues at most ISSUE_BOUND cycles after it is
+  // offered. Once forced it can still wait 7 cycles for an op of its word in
+  // H1 behind three others and an H3 hold that it could not pass: four
+  // commits, the write-back and the drain of that op's word.
+  logic [3:0] s_age;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !hs_req_valid || s_issue) begin
+      s_age <= '0;
+    end else begin
+      s_age <= s_age + 4'd1;
+    end
+  end
+
+  a_scan_issue_bound: assert property (@(posedge clk) disable iff (!rst_n)
+    hs_req_valid |-> s_age <= 4'(ISSUE_BOUND));
 
   // Requests hold until taken
   a_req_stable: assert property (@(posedge clk) disable iff (!rst_n)
