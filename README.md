@@ -31,10 +31,10 @@ run and commit. Runs are described in runs/.
 | SLVT share of cells | <= 32% | 13.1% after global route | r11, RTL 02bdff9 |
 | Static IR drop per rail (2.0 mW a two-port macro, 1.5 mW a single-port one) | <= 3% | not run | |
 | Bank access from the crossbar's request register to the scanner, every bank equal | <= 8 cycles | 4 cycles for each of the 8 banks on the RTL, and on a netlist written from the r06 placement | `make bank-latency`, 02bdff9 |
-| Sustained arm, cancel or refill inserts a cycle (workload run) | 1.0 | 1.0000 | bench, RTL e13e858 |
+| Sustained arm, cancel or refill inserts a cycle (workload run) | 1.0 | 1.0000 | bench, RTL fa966e5 |
 | Cells | about 50,000 | 69,393 after placement, 79,141 after the tree and global route | r11, RTL 02bdff9 |
-| Bench line and branch coverage | 90% | 98.6% and 96.8% | `signoff --only coverage`, e13e858 |
-| Mutants caught (all modules / control logic) | 26 of 30 / 14 of 20 | 28 of 30 / 14 of 20 | `signoff --only mutants`, e13e858 |
+| Bench line and branch coverage | 90% | 98.6% and 97.0% | `signoff --only coverage`, fa966e5 |
+| Mutants caught (all modules / control logic) | 26 of 30 / 14 of 20 | 28 of 30 / 15 of 20 | `signoff --only mutants`, fa966e5 |
 | Router violations | 0 | 30,606 after the first pass of detailed routing and 5,067 after the second, most of them on M2; global route without overflow | r11, flow d816856 |
 | DRC, LVS, antennas | clean | not run (no routed GDS yet) | |
 
@@ -59,9 +59,11 @@ Open, each listed with its figure in signoff/pending:
   The cause is not yet found.
 - Hold at the table macros' write data is -61.9 ps at FF after the tree in r11, because two of
   them shared a distant clock leaf.
-- Mutants 0 and 24 of the present draw survive: the scanner's enqueue term of the coalescing
-  compare in table macro 2's write queue, held at 1, and a clock-gate enable held on during
-  reset.
+- Mutants 0 and 23 of the present draw survive: the scanner's enqueue term of the coalescing
+  compare for entry 5 of table macro 2's write queue, held at 1, and a clock-gate enable held
+  on during reset. Entry 5 holds a scanner clear when entry 6 is taken, 71 times in the bench,
+  but mutant 0 changes an output only when an ingress write of the same word joins that entry
+  before it drains and before the next compare-and-clear, and no run does that.
 - Review row T5 (the pin channels' budget) waits for a routed layout.
 - Cells are 69,393 after placement and 79,141 after the tree, against the specification's about
   50,000. The locked limits plan 100,000, which is listed as a misstatement.
