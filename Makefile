@@ -6,7 +6,8 @@ RECORD ?= 0
 SIGNOFF_CONFIG := signoff/timer_slice.toml
 BUILD := build
 
-.PHONY: all test ci bench mutants early check-floorplan bank-latency cases model-test signoff clean
+.PHONY: all test ci bench mutants early check-floorplan bank-latency table-stress table-stress-fails cases \
+	model-test signoff clean
 
 all: gds views
 
@@ -28,6 +29,15 @@ mutants:
 
 bank-latency:
 	python3 scripts/bank_latency.py
+
+# Handle table alone, and the table of 9d29e76, whose scanner updates wait without bound
+TABLE_STRESS_OUT ?= $(BUILD)/tb/table_stress
+
+table-stress:
+	python3 scripts/table_stress.py --out $(TABLE_STRESS_OUT)
+
+table-stress-fails:
+	python3 scripts/table_stress.py --commit 9d29e76 --expect-fail --out $(TABLE_STRESS_OUT)_bad
 
 # Constraints and taps on the placed database
 early: place

@@ -9,7 +9,9 @@ covers it. Rows T1 to T6 come from a review of two later changes, the eight-bank
 wheel and the compare-and-clear that passes a held operation. The fixes of T1
 to T4 are in the RTL, and each of those rows names the bench case or model
 test that covers it. T6 is answered in the interface, with a bench case at its
-bound, and T5 is answered by the channel fill of a routed layout.
+bound, and T5 is answered by the channel fill of a routed layout. Row T7 was
+found later with a stress bench of the handle table alone, and its fix is in
+the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -228,3 +230,21 @@ bound, and T5 is answered by the channel fill of a routed layout.
        512 a window, are sure to come back on time, and that the rest leave
        as slot full.
      - ``far_rearm``, case ``far_crowded``
+   * - T7
+     - Ops on one handle-table word, one every four cycles, keep the word
+       busy in every cycle. The forced compare-and-clear waited for the word
+       to be free, so a compare-and-clear on that word was held back without
+       bound where the interface allows 12 cycles, and the scanner could not
+       finish its slot, whose records would leave late. With the handle
+       table of commit 9d29e76 alone, the first compare-and-clear on such a
+       word was still waiting after 199,738 cycles, and mixed traffic held
+       others for up to 340 cycles.
+     - high
+     - The force comes after 5 cycles and no longer waits for the word to be
+       free. Ingress then stays off the macro until the compare-and-clear has
+       issued, and a queued write of its word drains first (commit fa966e5).
+       The plan derives the bound in section Scanner lane.
+     - ``make table-stress``, which measures the wait at the table's ports
+       and sees at most 12 cycles, and fails the table of 9d29e76
+       (``make table-stress-fails``). The assertion ``a_scan_issue_bound``
+       checks the bound in every bench run.

@@ -31,6 +31,7 @@ run and commit. Runs are described in runs/.
 | SLVT share of cells | <= 32% | 13.1% after global route | r11, RTL 02bdff9 |
 | Static IR drop per rail (2.0 mW a two-port macro, 1.5 mW a single-port one) | <= 3% | not run | |
 | Bank access from the crossbar's request register to the scanner, every bank equal | <= 8 cycles | 4 cycles for each of the 8 banks on the RTL, and on a netlist written from the r06 placement | `make bank-latency`, 02bdff9 |
+| Scanner update (compare-and-clear) issue, from request to accept at the handle table | <= 12 cycles | 12 cycles at most in 6 stress runs of 200,000 cycles; on the table of 9d29e76 the first one on a busy word was still waiting after 199,738 cycles | `make table-stress`, fa966e5 |
 | Sustained arm, cancel or refill inserts a cycle (workload run) | 1.0 | 1.0000 | bench, RTL fa966e5 |
 | Cells | about 50,000 | 69,393 after placement, 79,141 after the tree and global route | r11, RTL 02bdff9 |
 | Bench line and branch coverage | 90% | 98.6% and 97.0% | `signoff --only coverage`, fa966e5 |
@@ -89,9 +90,11 @@ and the simulators.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: model tests, case files current, bank latency, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
+| `make test` | what CI runs: model tests, case files current, bank latency, table stress, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
 | `make bench` | the testbench on the RTL through the sign-off command |
 | `make bank-latency` | the crossbar bench and the per-bank latency table |
+| `make table-stress` | the handle table's stress bench, six runs, with the longest wait of a scanner update |
+| `make table-stress-fails` | the same bench on the handle table of 9d29e76, which it must fail |
 | `make synth`, `floorplan`, `global_place`, `place`, `cts`, `route`, `eco`, `finish`, `gds` | the flow stage by stage into build/flow/, each stage saving a database and DEF |
 | `make views` | hand-off views from the final database: abstract LEF, Liberty and SPEF for SS, TT and FF (one session a corner) and the functional SDC |
 | `make cases` | regenerates the directed cases from the reference model |
@@ -105,7 +108,7 @@ inputs changes.
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file |
-| tb/ | testbench, host memory model, AXI4 checker, crossbar bench, macro models |
+| tb/ | testbench, host memory model, AXI4 checker, crossbar bench, handle-table stress bench, macro models |
 | model/ | transaction-level reference model and the generator of the directed cases |
 | tests/cases/ | directed cases and the bad inputs that the project's own checks are seen to fail on |
 | constraints/ | SDC for the `func` and `shift` modes |
