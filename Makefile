@@ -30,14 +30,17 @@ mutants:
 bank-latency:
 	python3 scripts/bank_latency.py
 
-# Handle table alone, and the table of 9d29e76, whose scanner updates wait without bound
+# Handle table alone, and a copy forced only after 8 cycles, whose scanner updates can wait 15
 TABLE_STRESS_OUT ?= $(BUILD)/tb/table_stress
 
 table-stress:
 	python3 scripts/table_stress.py --out $(TABLE_STRESS_OUT)
 
 table-stress-fails:
-	python3 scripts/table_stress.py --commit 9d29e76 --expect-fail --out $(TABLE_STRESS_OUT)_bad
+	mkdir -p $(TABLE_STRESS_OUT)_bad
+	sed 's/localparam int FORCE_WAIT = 5;/localparam int FORCE_WAIT = 8;/' rtl/handle_table.sv > $(TABLE_STRESS_OUT)_bad/handle_table.sv
+	grep -q 'FORCE_WAIT = 8;' $(TABLE_STRESS_OUT)_bad/handle_table.sv
+	python3 scripts/table_stress.py --rtl $(TABLE_STRESS_OUT)_bad/handle_table.sv --expect-fail --out $(TABLE_STRESS_OUT)_bad
 
 # Constraints and taps on the placed database
 early: place

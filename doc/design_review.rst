@@ -245,6 +245,8 @@ the RTL.
        issued, and a queued write of its word drains first (commit fa966e5).
        The plan derives the bound in section Scanner lane.
      - ``make table-stress``, which measures the wait at the table's ports
-       and sees at most 12 cycles, and fails the table of 9d29e76
-       (``make table-stress-fails``). The assertion ``a_scan_issue_bound``
-       checks the bound in every bench run.
+       and sees at most 12 cycles. It fails a copy of the table that forces
+       only after 8 cycles, where the wait reaches 15
+       (``make table-stress-fails``), and failed the table of 9d29e76 in
+       all six runs. The assertion ``a_scan_issue_bound`` checks the bound
+       in every bench run.

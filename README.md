@@ -94,7 +94,7 @@ and the simulators.
 | `make bench` | the testbench on the RTL through the sign-off command |
 | `make bank-latency` | the crossbar bench and the per-bank latency table |
 | `make table-stress` | the handle table's stress bench, six runs, with the longest wait of a scanner update |
-| `make table-stress-fails` | the same bench on the handle table of 9d29e76, which it must fail |
+| `make table-stress-fails` | the same bench on a copy of the handle table that forces a scanner update only after 8 cycles, which it must fail |
 | `make synth`, `floorplan`, `global_place`, `place`, `cts`, `route`, `eco`, `finish`, `gds` | the flow stage by stage into build/flow/, each stage saving a database and DEF |
 | `make views` | hand-off views from the final database: abstract LEF, Liberty and SPEF for SS, TT and FF (one session a corner) and the functional SDC |
 | `make cases` | regenerates the directed cases from the reference model |
