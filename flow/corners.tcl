@@ -120,6 +120,26 @@ proc report_stage {stage {notes {}}} {
         [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $ss min]]]
     lappend lines "violating endpoints: setup [sta::endpoint_violation_count max], hold [sta::endpoint_violation_count min]"
 
+    # Sign-off holds register clock pins to 60 ps of slew at the typical corner, which the flow does
+    # not load. The slow corner reads about 8% more on the same pins (run r15), so 55 ps at SS stands in.
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set worst_clock_slew 0.0
+        set clock_slew_over 0
+        foreach pin [all_registers -clock_pins] {
+            if {[get_property [get_cells -of_objects $pin] is_memory]} continue
+            set slew [get_property $pin slew_max]
+            if {$slew > $worst_clock_slew} {
+                set worst_clock_slew $slew
+            }
+            if {$slew > 55.0} {
+                incr clock_slew_over
+            }
+        }
+        lappend lines [format "register clock pin slew at SS: worst %.1f ps, %d pins over 55 ps" $worst_clock_slew $clock_slew_over]
+    }
+    set slew_report [capture report_check_types -max_slew -violators]
+    lappend lines "pins over their slew limit at SS or FF: [regexp -all {\(VIOLATED\)} $slew_report]"
+
     # Clock latency is counted at register and macro clock pins, and skew is its spread there.
     set clock_file [open ${prefix}_clocks.txt w]
     foreach corner {ss ff} {
