@@ -34,6 +34,7 @@ step() {
 
 step model_tests python3 -m pytest -q model
 step cases_current python3 model/cases.py --check
+step bump_sources_current python3 scripts/bump_sources.py --check
 step bank_latency python3 scripts/bank_latency.py
 step bank_latency_fails bash -c '! python3 scripts/bank_latency.py --table tests/cases/bank_latency_bad.txt'
 step table_stress make -s table-stress
