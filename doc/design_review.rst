@@ -220,8 +220,11 @@ the RTL.
        chose between the block's 48% and the review's estimate. In run r14
        the bank channels held 46 to 48% after placement and 60 to 66% after
        routing, and the table channels 35 to 39% and 38 to 51%, all within
-       the bar, and the router ended with no violation.
-     - ``channel_fill`` in ``make signoff``; run r14
+       the bar, and the router ended with no violation. On the final
+       layout of run r15, after the ECO and fill, the bank channels held
+       59.9 to 66.1% and the table channels 38.3 and 50.9%.
+     - ``channel_fill`` in ``make signoff``, which passed in runs r14 and
+       r15
    * - T6
      - 600 keepalives due within 100 us come back from one bin, and at most 200
        find a way, so 400 leave as slot full up to 511 us early.

@@ -358,10 +358,17 @@ taps. The die adds 2.16 um (eight rows) on every side, 217.03 by 167.94 um
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 02bdff9, the last change being the review's T4
-fix and the fifth write-queue entry. After the freeze an RTL change needs a
-reason from a report, a review finding or a failing test, named in its
-commit.
+The RTL was frozen at commit 02bdff9, the last change being the review's T4
+fix and the fifth write-queue entry, and the release run r15 was built from
+it. After the freeze an RTL change needs a reason from a report, a review
+finding or a failing test, named in its commit. Two such changes followed,
+both in the handle table. Commit e13e858 deepens the write queue to seven
+words and lets ingress read behind a compare-and-clear, because the sign-off
+goal for the workload read 0.9989 operations a cycle against 1.0. Commit
+fa966e5 forces a waiting compare-and-clear after five cycles whatever its
+word's state, because the table's stress bench held one back without bound
+(review row T7). The freeze now stands at fa966e5, whose netlist has not yet
+been laid out past placement (run x3).
 
 Bands
 ~~~~~
@@ -558,6 +565,11 @@ cells, 8 banks             about 50,000         66,801 with ABC and 68,038 witho
 bank access, 8 banks       at most 8 cycles     4 cycles for each bank (crossbar unit bench, RTL)
 sustained operations       1.0 a cycle          1.0000 (bench workload run)
 setup WNS at SS, placed    0 ps                 -195 ps (first placement, 16 banks)
+setup WNS at SS, signed    0 ps                 +1.5 ps (release run r15, RTL of 02bdff9)
+hold at FF, signed         0 ps                 +5.1 ps (release run r15)
+static drop, VSS           at most 3%           3.60% (release run r15)
+power, workload at TT                           102.3 mW (release run r15)
+cells after routing        about 50,000         78,645 (release run r15)
 =========================  ===================  =====================================================
 
 The workload completes 12,000 operations in its 12,000 cycles. With five
@@ -568,8 +580,9 @@ from other seeds of the bench loses 1 to 4 cycles in 12,000, all to refills
 that hit one macro several times in a row, which the rate table allows for.
 The first placement missed setup on the occupancy allocation, which
 then fed the commit decision and the output queue in the same cycle. The RTL
-now takes the allocation result last, in one gate at the commit. The 8-bank
-netlist has been synthesized, and its layout figures go into the run records
-as they come. No clock tree, routing, IR drop or power
-figure exists yet. Every figure that rests on the macros' abstract views, the
-bank and table timing among them, stays an estimate even after layout.
+now takes the allocation result last, in one gate at the commit. The release
+run r15 laid out the RTL of 02bdff9 to GDS and signed off its timing. Its
+clock slew, data slew and ground drop misses, and the later handle table's
+placement, are described in the run records. Every figure that rests on the
+macros' abstract views, the bank and table timing, the power and the drop
+among them, stays an estimate even after layout.

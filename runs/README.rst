@@ -6,6 +6,10 @@ with 5% OCV and 35 ps of uncertainty, ideal clocks before the tree. Hold is give
 there is a tree, overflow once there is a global route and DRC once there is a detailed
 route. Each run that decided something has a record beside this file.
 
+signoff.csv is generated. The sign-off command writes it in ``make signoff`` when it is absent or
+when ``RECORD=1`` is given, and later whole runs are compared with it. It now holds the figures
+of run r15.
+
 .. list-table::
    :header-rows: 1
 
@@ -185,3 +189,36 @@ route. Each run that decided something has a record beside this file.
      - 78,609 cells
      - 52.5% of the core
      - r14_release.rst
+   * - r15 release run, ``make signoff`` from an empty build folder
+     - RTL 02bdff9, flow 9d29e76
+     - whole sign-off run (SIGNOFF FAIL on stale pending rows; open: electrical, clocks, ir, goals)
+     - +3.2 (place), +0.9 (tree), -30.3 (global route), -14.2 (routed), -1.5 (ECO), +1.5 (sign-off)
+     - 0.0, 0.0, -0.32, -0.15, -0.0015, 0.0
+     - +5.1 at FF in sign-off, 35 hold buffers in the ECO
+     - 0
+     - 0 router violations; DRC deck clean on 75 of 374 windows
+     - 78,645 cells
+     - 52.5% of the core
+     - r15_release.rst
+   * - x2 placement of the seven-entry table write queue
+     - RTL e13e858, flow 9d29e76
+     - detailed placement
+     - -11.2
+     - -0.06
+     -
+     -
+     -
+     - 74,092
+     - 50.9% of the core
+     - x2_table_queue.rst
+   * - x3 placement of the forced compare-and-clear
+     - RTL fa966e5, flow 9d29e76
+     - detailed placement; its tree stage was stopped to leave memory to r15
+     - -52.3
+     - -12.7
+     -
+     -
+     -
+     - 73,208
+     - 50.8% of the core
+     - x2_table_queue.rst
