@@ -20,11 +20,7 @@ foreach pin $macro_clock_pins {
 }
 
 # Trees
-# Leaves span at most 30 um. With the 50 um that the tree builder chose by itself, eleven-sink leaves
-# of the table's gated queue entries reached 67 ps of clock slew at TT against the 60 ps limit
-# (run r15).
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable \
-    -sink_clustering_size 10 -sink_clustering_max_diameter 30 -repair_clock_nets
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable -repair_clock_nets
 
 # Register arrivals
 proc register_median {} {
