@@ -129,6 +129,15 @@ supply pins. The top must deliver the supply to those pins with its own drop
 counted separately, and the two together must stay within the chip's
 budget.
 
+The chip's bump map is not fixed, so the block's drop is computed as if it
+sat under fine-pitch bumps on a 50 um array, with the first VDD bump 25 um
+into the core and the VSS bumps offset by half a pitch in both directions.
+Each 25 um pad feeds the M9 straps of its net along the chord that it covers.
+A coarser array, such as a 130 um flip-chip pitch, would leave one bump of
+each net over the block, and the block's drop would have to be computed
+again. In run r15 this reads 1.61% on VDD and 3.60% on VSS, where the south
+bank row lies 34 um from the first row of ground bumps.
+
 Scan
 ----
 

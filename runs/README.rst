@@ -222,3 +222,25 @@ of run r15.
      - 73,208
      - 50.8% of the core
      - x2_table_queue.rst
+   * - r16 tree of the new table with 30 um leaves
+     - RTL fa966e5, flow 87fc049
+     - clock tree and repair; stopped
+     - -52.3 (place), -110.9 (tree)
+     - -12.7, -68.6
+     - +9.7 at FF, 5,705 hold buffers
+     -
+     -
+     - 81,841
+     - 54.0% of the core
+     - r16_table_tree.rst
+   * - r17 tree of the new table with the stock clustering
+     - RTL fa966e5, flow 852e962
+     - global route at landing
+     - -52.3 (place), -123.1 (tree)
+     - -12.7, -93.3
+     - +8.9 at FF, 5,803 hold buffers
+     -
+     -
+     - 82,236
+     - 54.1% of the core
+     - r16_table_tree.rst

@@ -104,5 +104,16 @@ The grid still needs more ground path south of the first bump row; that is not y
 The goal of one operation a cycle is met by the handle table of fa966e5 (run x2), which came
 after this run's RTL.
 
-A second sign-off run on the same database, with the pending list and the bump sources brought
-up to date, is recorded below.
+Second sign-off run
+-------------------
+
+The command ran again on the same database in a separate folder, with the pending list of
+commit 38a170a and a row for the workload goal, and with the pads fed along their straps. It
+took 29 min at six threads and compared its figures with runs/signoff.csv:
+
+::
+
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF OPEN timer_slice (not signed off): 25 passed; open: ir, clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+So, with the rows that no longer applied removed, every check passed except the four listed.

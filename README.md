@@ -8,75 +8,100 @@ and kept in host memory over AXI4, and a handle table finds every live timer. Th
 `timer_slice`, flat, in ASAP7 at 900 MHz, with its SRAM macros placed flat. The specification is
 in doc/ (plan, interface, review table and integration notes).
 
-![Layout after global route](runs/r11_grt.png)
+![Final layout of run r15](runs/r15_final.png)
 
-The picture is the release run r11 after global routing (RTL of commit 02bdff9, flow scripts
-of d816856): the handle table's four macros on the west, two rows of four wheel banks around
-the keep-out (the square), staging and refill macros on the east, and the cells between them.
+The picture is the final layout of the release run r15 (RTL of commit 02bdff9, flow of 9d29e76):
+the handle table's four macros on the west, two rows of four wheel banks around the keep-out
+(the square), staging and refill macros on the east, and the cells between them.
 
-**Not signed off.** The RTL is frozen and the outline is fixed. The flow's stages now reach from
-synthesis through clock trees, global and detailed routing, a routed-database ECO and fill to
-GDS, but the release run r11 had not finished detailed routing when these figures were taken.
-The ECO, fill, GDS and views stages have therefore not run on a routed database (fill and GDS
-streaming were tried on an unrouted stand-in), no whole sign-off run has been made, and every
-layout, deck and netlist check is still open. The table gives what has been measured, with its
-run and commit. Runs are described in runs/.
+**Not signed off.** Run r15 rebuilt the block from an empty build folder to GDS and ran every
+check of the sign-off command in both modes and at every corner, and the project's own checks.
+Timing, routing, DRC, LVS, equivalence, gate-level simulation and all the project's checks pass.
+Four checks do not: data slew on two scan-enable nets, clock slew on one clock leaf at TT, the
+static drop on VSS, and the goal of one operation a cycle. The last is met by the handle table
+of commit fa966e5, which came after r15 and has been laid out only through the tree (run r17). The
+ECO's slew margin for the data slew miss (commit 87fc049) has not yet run either, and the clock
+slew and the ground grid have no fix yet.
+A second sign-off run on r15's database, with the pending list brought up to date, ended
+`SIGNOFF OPEN timer_slice (not signed off): 25 passed; open: ir, clocks, electrical, goals`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty, `func` | WNS >= 0 | -106.2 ps after placement with ideal clocks, on the `rst_n` port; +3.4 ps after the tree and repair (estimated wires); -476.2 ps WNS and -352.1 ns TNS at global route, on the occupancy loop | r11, RTL 02bdff9 |
-| Hold at SS and FF, 10 ps uncertainty | >= 0 | -61.9 ps at FF after the tree and repair, on 162 write-data pins of the table macros; 6,567 hold cells | r11, RTL 02bdff9 |
-| Port budgets: arm/expiry 450 ps, AXI4 610 ps, AXI4-Lite 1,100 ps | met | constrained from the mean clock arrival; not yet judged by sign-off | |
-| Starting utilization (cells and macros over the core) | 48% | 48.3% from the frozen netlist with scan flops (48.9% with taps), 49.2% after placement, 52.7% after the tree and hold cells | r11, RTL 02bdff9 |
-| SLVT share of cells | <= 32% | 13.1% after global route | r11, RTL 02bdff9 |
-| Static IR drop per rail (2.0 mW a two-port macro, 1.5 mW a single-port one) | <= 3% | not run | |
-| Bank access from the crossbar's request register to the scanner, every bank equal | <= 8 cycles | 4 cycles for each of the 8 banks on the RTL, and on a netlist written from the r06 placement | `make bank-latency`, 02bdff9 |
-| Scanner update (compare-and-clear) issue, from request to accept at the handle table | <= 12 cycles | 12 cycles at most in 6 stress runs of 200,000 cycles; on the table of 9d29e76 the first one on a busy word was still waiting after 199,738 cycles | `make table-stress`, fa966e5 |
-| Sustained arm, cancel or refill inserts a cycle (workload run) | 1.0 | 1.0000 | bench, RTL fa966e5 |
-| Cells | about 50,000 | 69,393 after placement, 79,141 after the tree and global route | r11, RTL 02bdff9 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | WNS >= 0 | +1.5 ps in `func` (TNS 0), +5.36 ns in `shift`; +150.5 ps at TT and +194.0 ps at FF in `func` | r15 sign-off, RTL 02bdff9 |
+| Hold at SS, TT and FF, 10 ps uncertainty | >= 0 | +0.7 ps at SS, +4.0 ps at TT, +5.1 ps at FF, in both modes | r15 sign-off |
+| Port budgets: arm/expiry 450 ps, AXI4 610 ps, AXI4-Lite 1,100 ps | met | met at every corner: output setup +228.0 ps and output hold +47.9 ps at worst; port-register skew 35.4 ps on `clk` against 55.6 ps | r15 sign-off |
+| Data slew | <= 320 ps | 355 ps at FF on 25 scan-enable pins (15 at SS, 17 at TT) | r15 sign-off |
+| Clock slew at register clock pins, TT | <= 60 ps | 66.7 ps on 7 of 12,791 pins | r15 sign-off |
+| Static IR drop per rail (2.0 mW a two-port macro, 1.5 mW a single-port one) | <= 3% | VDD 1.61%, VSS 3.60% (25.2 mV), each bump pad fed along its straps; 2.45% and 5.70% with a single point a strap | r15, second sign-off run |
+| Power at the workload's activity, TT | | 102.3 mW, of which 87.1 mW are the macros' stated figures (estimate) | r15 sign-off |
+| Starting utilization (cells, taps and macros over the core) | 48% | 48.3% from the frozen netlist with scan flops, 49.1% after placement, 52.5% after the tree, repair and ECO | r15, RTL 02bdff9 |
+| SLVT share of cells | <= 32% | 13.4% | r15 final database |
+| Cells | about 50,000 | 70,125 after synthesis, 78,645 after routing (3,532 hold buffers) | r15 |
+| Router violations, DRC, LVS | clean | 0 router violations, opens and shorts; DRC clean on the deck's 75 of 374 windows; LVS clean with the SRAMs as their LEF pins | r15 sign-off |
+| Bank access from the crossbar's request register to the scanner, every bank equal | <= 8 cycles | 4 cycles for each of the 8 banks, on the RTL and on r15's final netlist | r15 own checks |
+| Scanner update (compare-and-clear) issue, from request to accept at the handle table | <= 12 cycles | at most 12 in 6 stress runs of 200,000 cycles; the table of 02bdff9 held one back without bound | `make table-stress`, fa966e5 |
+| Sustained arm, cancel or refill inserts a cycle (workload run) | 1.0 | 1.0000 with the table of fa966e5; 0.9989 in r15 | bench at fa966e5; r15 sign-off |
 | Bench line and branch coverage | 90% | 98.6% and 97.0% | `signoff --only coverage`, fa966e5 |
 | Mutants caught (all modules / control logic) | 26 of 30 / 14 of 20 | 28 of 30 / 15 of 20 | `signoff --only mutants`, fa966e5 |
-| Router violations | 0 | 30,606 after the first pass of detailed routing and 5,067 after the second, most of them on M2; global route without overflow | r11, flow d816856 |
-| DRC, LVS, antennas | clean | not run (no routed GDS yet) | |
+| Scan chains, four-state reset, floorplan targets, pin channels | pass | all pass on r15's final layout | r15 own checks |
+
+Die 217.03 x 167.94 um (36,448 um2), core 212.71 x 163.62 um (34,803 um2). The SRAM figures
+rest on the macros' typical-only views and stated power, so the timing through them, the power
+and the drop are estimates. The netlist's equivalence with the RTL is proved for all but 269 of
+12,984 registers' next states, which rest on 64 random runs of 20,000 cycles without a
+difference.
 
 ## What is closed and what is open
 
 Closed: the specification and its review tables, the reference model and its directed cases,
 the RTL of every unit with 8 wheel banks (the bank count that synthesis put nearest to the
-planned size, run r01), frozen at commit 02bdff9 with the fixes of review rows T1 to T4, the
-testbench (twelve runs, each review row with its test), constraints for both modes, the fixed
-outline (core 212.71 x 163.62 um, die 217.03 x 167.94 um), and the flow's stages from synthesis
-through detailed routing, which CI runs through placement. The ECO, fill, GDS and views stages
-are written but have not yet run on a routed database.
+planned size, run r01), the testbench (twelve runs, each review row with its test), the handle
+table's stress bench, constraints for both modes, the fixed outline, and the whole flow from
+synthesis through clock trees, routing, the routed-database ECO and fill to GDS, which CI runs
+through placement. Run r15 is the first whole `make signoff`, and its record is in runs/.
+
+The RTL was frozen at 02bdff9 for r15. It changed twice afterwards, in the handle table, for a
+reason named in each commit: e13e858 for the workload goal and fa966e5 for review row T7, an
+unbounded wait of the scanner's compare-and-clear that the new stress bench found. The freeze now
+stands at fa966e5.
 
 Open, each listed with its figure in signoff/pending:
 
-- Detailed routing of the release run r11 took 1 h 44 min at eight threads for its first two
-  passes, which left 30,606 and then 5,067 violations, and was in its third pass at landing, so
-  the ECO, fill, GDS and the whole sign-off run have not been reached. The clock stage now
-  gives each macro a buffer of its own (run r12), which r11 does not yet use.
-- Setup reads -476.2 ps at global route on the occupancy loop, after it was met at the tree. On
-  the worst path a flop's output reads 63.7 fF and an 829 ps slew with its loads within 33 um.
-  The cause is not yet found.
-- Hold at the table macros' write data is -61.9 ps at FF after the tree in r11, because two of
-  them shared a distant clock leaf.
+- Data slew on two scan-enable nets, clock slew on one gated leaf of the handle table, and the
+  drop on VSS (run r15). The ECO now repairs slew 15% under the limit (87fc049); the ground grid
+  south of the first bump row has no fix yet.
+- The table of fa966e5 placed at -52.3 ps with 73,208 cells (run x3), against +3.2 ps and 69,187
+  for r15's RTL, and read -123.1 ps after the tree and its repair (run r17), where r15 met timing.
+  Its worst endpoints are on the occupancy loop, ingress and the scanner, and none is in the
+  table. No layout of this RTL has been routed yet, so it is not known whether routing and the
+  ECO recover it. If they do not, the T7 fix alone on the five-entry queue is the fallback, at the
+  cost of the workload goal.
+- The clock-slew leaf was not cured by 30 um leaves (run r16), so the tree is back to its stock
+  clustering and the miss has no fix yet.
 - Mutants 0 and 23 of the present draw survive: the scanner's enqueue term of the coalescing
   compare for entry 5 of table macro 2's write queue, held at 1, and a clock-gate enable held
   on during reset. Entry 5 holds a scanner clear when entry 6 is taken, 71 times in the bench,
   but mutant 0 changes an output only when an ingress write of the same word joins that entry
-  before it drains and before the next compare-and-clear, and no run does that.
-- Review row T5 (the pin channels' budget) waits for a routed layout.
-- Cells are 69,393 after placement and 79,141 after the tree, against the specification's about
-  50,000. The locked limits plan 100,000, which is listed as a misstatement.
+  before it drains and before the next compare-and-clear, and no run does that. The whole run
+  of r15 drew another set on the older RTL, caught 29 of 30 and 14 of 20, and left survivors
+  that still want better tests: 22 (the stager's group clock gate held open in reset), 99 and
+  105 (the reset terms of the stager's prefetch read-data valid and of a bank's output valid),
+  102 and 103 (the ingress append-fit term and window bit) and 106 (a state match of the
+  register port's write ready). Its survivor 90 turned the table's forced compare-and-clear
+  off, which no run exercised then; with fa966e5 three runs force one.
+- Cells are 78,645 after routing against the specification's about 50,000. The locked limits
+  plan 100,000, which is listed as a misstatement.
 
-One tool fault has been met so far. The sign-off command's mutant harness writes a
-variable-offset lane write of a word as a part-select with a negative start, which Verilator
-reads as if the start were 0, so the RTL writes each lane of a table word at a constant offset
-and the mutants then run on the design as written.
+One tool fault was met with an earlier version of the sign-off command and has not been tried
+again with 1.6d. Its mutant harness wrote a variable-offset lane write of a word as a
+part-select with a negative start, which Verilator read as if the start were 0, so the RTL
+writes each lane of a table word at a constant offset and the mutants then run on the design as
+written.
 
-CI runs in about 43 minutes at four threads beside a detailed route (dry run of `.ci/run` in a
-fresh clone with an empty HOME at commit 32aa48b: 9 passed, 0 failed), over the 20-minute aim,
-because the flow through placement alone took 32 minutes there and global placement most of it.
+CI passed on the landing of 9d29e76 in 942 s. A dry run of `.ci/run` in a fresh clone with an
+empty HOME at commit 34569bd, at four threads beside a sign-off run, passed all 11 steps in
+29 min 15 s, of which the flow through placement took 23 min. The step that checks the bump
+sources came after that dry run and has been run by hand only.
 
 ## Tools
 
