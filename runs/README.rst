@@ -235,11 +235,11 @@ of run r15.
      - r16_table_tree.rst
    * - r17 tree of the new table with the stock clustering
      - RTL fa966e5, flow 852e962
-     - global route at landing
-     - -52.3 (place), -123.1 (tree)
-     - -12.7, -93.3
-     - +8.9 at FF, 5,803 hold buffers
-     -
+     - global route; stopped at the start of detailed routing
+     - -52.3 (place), -123.1 (tree), -137.9 (global route)
+     - -12.7, -93.3, -109.0
+     - +8.9 at FF after the tree, -58.2 at global route
+     - 0
      -
      - 82,236
      - 54.1% of the core

@@ -29,5 +29,19 @@ left the new table's design 120 ps short, where r15's RTL met timing at the same
 and none in the handle table. The worst path of r16 ends at the enable of an occupancy row
 group's clock gate and that of r17 at the scanner's ``cursor_time`` register.
 
-Run r17 was in its global route at landing, and its figures there are in the run table if it
-got that far.
+Run r17 went on through global route and the setup repair there, and got worse:
+
+::
+
+   grt:   setup WNS at SS (func): -137.9 ps, TNS -108973.2 ps, 1373 endpoints
+          hold worst at FF (func): -58.2 ps, TNS -2364.0 ps, 110 endpoints
+          register clock pin slew at SS: worst 250.2 ps, 50 pins over 55 ps
+          pins over their slew limit at SS or FF: 246
+          clock clk at SS: latency 281.8 to 453.0 ps, skew 171.2 ps
+          global route overflow: 0
+          cells: 82294, utilization 54.2%, SLVT 16.1%
+
+The worst setup endpoints are now the write data of table macro 2 (``wd_in[21]``), next to the
+occupancy row groups' clock-gate enables, and the worst hold endpoints the address pins of table
+macro 0. With timing this far from met, the run was stopped at the start of detailed routing.
+Where the 250 ps of clock slew at global route comes from was not traced.

@@ -19,7 +19,8 @@ check of the sign-off command in both modes and at every corner, and the project
 Timing, routing, DRC, LVS, equivalence, gate-level simulation and all the project's checks pass.
 Four checks do not: data slew on two scan-enable nets, clock slew on one clock leaf at TT, the
 static drop on VSS, and the goal of one operation a cycle. The last is met by the handle table
-of commit fa966e5, which came after r15 and has been laid out only through the tree (run r17). The
+of commit fa966e5, which came after r15 and whose layout misses setup by 138 ps at global
+route (run r17). The
 ECO's slew margin for the data slew miss (commit 87fc049) has not yet run either, and the clock
 slew and the ground grid have no fix yet.
 A second sign-off run on r15's database, with the pending list brought up to date, ended
@@ -71,11 +72,11 @@ Open, each listed with its figure in signoff/pending:
   drop on VSS (run r15). The ECO now repairs slew 15% under the limit (87fc049); the ground grid
   south of the first bump row has no fix yet.
 - The table of fa966e5 placed at -52.3 ps with 73,208 cells (run x3), against +3.2 ps and 69,187
-  for r15's RTL, and read -123.1 ps after the tree and its repair (run r17), where r15 met timing.
-  Its worst endpoints are on the occupancy loop, ingress and the scanner, and none is in the
-  table. No layout of this RTL has been routed yet, so it is not known whether routing and the
-  ECO recover it. If they do not, the T7 fix alone on the five-entry queue is the fallback, at the
-  cost of the workload goal.
+  for r15's RTL, read -123.1 ps after the tree and its repair and -137.9 ps with hold at -58.2 ps
+  at global route (run r17), where r15 had -30.3 ps and -18.4 ps there. The worst endpoints are
+  the table macros' write data and the occupancy row groups' clock-gate enables. The run was
+  stopped before detailed routing. The T7 fix alone on the five-entry queue is the fallback, at
+  the cost of the workload goal.
 - The clock-slew leaf was not cured by 30 um leaves (run r16), so the tree is back to its stock
   clustering and the miss has no fix yet.
 - Mutants 0 and 23 of the present draw survive: the scanner's enqueue term of the coalescing
