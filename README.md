@@ -100,9 +100,7 @@ writes each lane of a table word at a constant offset and the mutants then run o
 written.
 
 CI passed on the landing of 9d29e76 in 942 s. A dry run of `.ci/run` in a fresh clone with an
-empty HOME at commit 34569bd, at four threads beside a sign-off run, passed all 11 steps in
-29 min 15 s, of which the flow through placement took 23 min. The step that checks the bump
-sources came after that dry run and has been run by hand only.
+empty HOME at commit 182a0b7, at four threads, passed all 12 steps in 17 min 16 s.
 
 ## Tools
 
