@@ -30,7 +30,7 @@ mutants:
 bank-latency:
 	python3 scripts/bank_latency.py
 
-# Handle table alone, and a copy forced only after 8 cycles, whose scanner updates can wait 15
+# Handle table alone, and a copy forced only after 8 cycles, whose scanner updates can wait 14
 TABLE_STRESS_OUT ?= $(BUILD)/tb/table_stress
 
 table-stress:

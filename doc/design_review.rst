@@ -245,11 +245,12 @@ the RTL.
      - high
      - The force comes after 5 cycles and no longer waits for the word to be
        free. Ingress then stays off the macro until the compare-and-clear has
-       issued, and a queued write of its word drains first (commit fa966e5).
-       The plan derives the bound in section Scanner lane.
+       issued, and a queued write of its word drains first (commit fa966e5,
+       now on the five-entry write queue of 02bdff9). The plan derives the
+       bound in section Scanner lane.
      - ``make table-stress``, which measures the wait at the table's ports
        and sees at most 12 cycles. It fails a copy of the table that forces
-       only after 8 cycles, where the wait reaches 15
+       only after 8 cycles, where the wait reaches 14
        (``make table-stress-fails``), and failed the table of 9d29e76 in
        all six runs. The assertion ``a_scan_issue_bound`` checks the bound
        in every bench run.

@@ -308,11 +308,11 @@ cycle.
 A scanner update (compare-and-clear) uses a table cycle that the ingress lane
 leaves free. After 5 cycles of waiting it takes its table macro by force, and
 ingress reads on that macro then wait until it has issued, for at most 7
-cycles. An operation never waits for a scanner update of its word, and it
-sees the update's outcome. A scanner update issues at most 12 cycles after it
-is ready, which allows for an operation on the same word that issued just
-before the force behind a full pipeline, one hold of H3, and the write of that
-operation.
+cycles. An operation on the word of a scanner update waits for 2 cycles
+after the update's read, until its clear is queued, and sees its outcome. A
+scanner update issues at most 12 cycles after it is ready, which allows for an
+operation on the same word that issued just before the force behind a full
+pipeline, one hold of H3, and the write of that operation.
 
 The lane holds at commit, and all operations behind it wait, while a record
 finds the output queue full, while a near insert targets a slot whose previous

@@ -121,28 +121,22 @@ Cycle  Stage  Work
               crossbar's request register
 =====  =====  ===================================================================
 
-An op issues at H0 only when no other ingress op holds its word (from its read
-until its write-back is queued), its macro is not taken by a forced write or
-held for a forced compare-and-clear, and a write-queue entry is kept for it. It
-does not wait for a compare-and-clear of its word. Such an op reads the word
-one or two cycles after the compare-and-clear did, before the clear is queued,
-and the match is patched into its copy in H1 or H2 when the response comes,
-as for a held op (section Hazards). So a scanner update costs the lane no
-cycle. Each macro serves one access a cycle, and each op that changes an
-entry takes one read and one write on it, which sets the rates in the
-interface, section Rates.
+An op issues at H0 only when no other op of either lane holds its word (from
+its read until its write-back is queued), its macro is not taken by a forced
+write or held for a forced compare-and-clear, and a write-queue entry is kept
+for it. So an op waits two cycles behind a compare-and-clear of its word,
+until the clear is queued. Each macro serves one access a cycle, and each op
+that changes an entry takes one read and one write on it, which sets the
+rates in the interface, section Rates.
 
-The write queue holds seven words a macro, one entry per word, and writes in
-cycles without a read on its macro. Ingress may keep at most six of the
+The write queue holds five words a macro, one entry per word, and writes in
+cycles without a read on its macro. Ingress may keep at most four of the
 entries, so a compare-and-clear still finds one while the ops held at H3 keep
 theirs. An op keeps its entry from its read until its write has drained, at
 least five cycles. Handles spread over the macros need four entries at most,
 but a refill often brings several records of one macro within a few cycles,
-and with five entries those runs cost the workload 7 cycles in 12,000. The
-credits are registered. Each is worked out from this cycle's queue and
-reservations, plus this cycle's read or less its drain, and leaves out this
-cycle's write-backs, which can only free entries. When the queue is full it
-takes the port for one write, and reads on that macro wait a cycle.
+and those runs wait for credits. When the queue is full it takes the port for
+one write, and reads on that macro wait a cycle.
 
 H3 holds, and all ops behind it wait, only in the three cases that the
 interface lists in section Rates (output queue full, slot not yet scanned,
@@ -170,16 +164,28 @@ The force comes after 5 cycles of waiting. From then on no ingress op issues
 on that macro until the compare-and-clear has issued, and a queued write of
 its word drains ahead of older entries. The force does not wait for the word
 to be free, because ingress ops on one word, one every 4 cycles, can keep it
-busy for as long as they come. The bound of 12 cycles in the interface follows
-from the worst case at the force. The interlock leaves at most one op of the
-word in flight, and it can have issued in cycle 4 and sit in H1 behind a full
-H2 and both H3 entries while H3 holds. If the compare-and-clear cannot pass
-that hold in cycle 5 because its word is queued, the queued write drains in
-cycle 5, the four ops commit in cycles 6 to 9, the op's write-back comes in
-cycle 10, its word drains in cycle 11, and the compare-and-clear issues in
-cycle 12. A hold that starts later lets it pass the held ops one cycle after
-the hold starts, which is sooner. It always finds a credit in time, because
-ingress keeps at most six of the seven entries. The assertion
+busy for as long as they come.
+
+The bound of 12 cycles in the interface is those 5 cycles and at most 7 after
+the force. We count from the cycle in which the compare-and-clear is first
+offered (cycle 0). Once forced, it is the only scanner op in flight and no
+ingress op reaches its macro, so it waits only for a queued write of its
+word, for an ingress op of its word in H1 to H3 while H3 does not hold, and
+for a credit. The interlock leaves at most one op of the word in flight, and
+the latest it can issue is cycle 4, taking the word by bypass from the
+write-back of the op before it. In the worst case that op is in H1 in cycle
+5 behind an op in H2 and both H3 entries, H3 holds, and the word is queued,
+so the compare-and-clear cannot pass the held ops. The queued write drains in
+cycle 5, the hold ends, the four ops commit in cycles 6 to 9, the op's
+write-back comes in cycle 10, its word drains in cycle 11, and the
+compare-and-clear issues in cycle 12. A commit that stalls in cycles 6 to 10
+raises ``h3_hold`` by the next cycle, and the word is not queued then, so the
+compare-and-clear passes the held ops sooner. From cycle 6 on it always finds
+a credit, because ingress keeps at most four of the five entries and the
+forced drain in cycle 5 frees one. The wait of ingress behind a
+compare-and-clear changes nothing here, since no other compare-and-clear is in
+flight. The case is reached, so the bound is tight: the table's stress bench
+sees waits of 12 cycles, and 13 with the force after 6. The assertion
 ``a_scan_issue_bound`` checks the bound in every cycle of every bench run.
 
 Bank access
@@ -361,14 +367,17 @@ RTL freeze
 The RTL was frozen at commit 02bdff9, the last change being the review's T4
 fix and the fifth write-queue entry, and the release run r15 was built from
 it. After the freeze an RTL change needs a reason from a report, a review
-finding or a failing test, named in its commit. Two such changes followed,
-both in the handle table. Commit e13e858 deepens the write queue to seven
-words and lets ingress read behind a compare-and-clear, because the sign-off
-goal for the workload read 0.9989 operations a cycle against 1.0. Commit
-fa966e5 forces a waiting compare-and-clear after five cycles whatever its
-word's state, because the table's stress bench held one back without bound
-(review row T7). The freeze now stands at fa966e5, whose netlist has not yet
-been laid out past placement (run x3).
+finding or a failing test, named in its commit. Commit e13e858 deepened the
+handle table's write queue to seven words and let ingress read behind a
+compare-and-clear, because the sign-off goal for the workload read 0.9989
+operations a cycle against 1.0. Commit fa966e5 forced a waiting
+compare-and-clear after five cycles whatever its word's state, because the
+table's stress bench held one back without bound (review row T7). Their
+layout missed setup by 137.9 ps at global route, on the table macros' write
+data and the occupancy clock-gate enables, and hold by 58 ps at the table
+macros' address (run r17). The table is now that of 02bdff9 with the T7 fix
+alone, and the workload is back at 0.9989. This RTL placed at +2.2 ps with
+69,696 cells, against +3.2 ps and 69,187 for 02bdff9.
 
 Bands
 ~~~~~
@@ -563,7 +572,7 @@ Figure                     Goal                 Result
 cells, 16 banks            about 50,000         77,497 (trial synthesis, 14,648 flops)
 cells, 8 banks             about 50,000         66,801 with ABC and 68,038 without, about 12,470 flops
 bank access, 8 banks       at most 8 cycles     4 cycles for each bank (crossbar unit bench, RTL)
-sustained operations       1.0 a cycle          1.0000 (bench workload run)
+sustained operations       1.0 a cycle          0.9989 (bench workload run)
 setup WNS at SS, placed    0 ps                 -195 ps (first placement, 16 banks)
 setup WNS at SS, signed    0 ps                 +1.5 ps (release run r15, RTL of 02bdff9)
 hold at FF, signed         0 ps                 +5.1 ps (release run r15)
@@ -572,12 +581,12 @@ power, workload at TT                           102.3 mW (release run r15)
 cells after routing        about 50,000         78,645 (release run r15)
 =========================  ===================  =====================================================
 
-The workload completes 12,000 operations in its 12,000 cycles. With five
-write-queue entries a macro it lost 13 of them, 7 to credit stalls while a
-refill brought several records of one macro and 6 to ingress ops that waited
-behind a compare-and-clear of their word. It has no margin. The same traffic
-from other seeds of the bench loses 1 to 4 cycles in 12,000, all to refills
-that hit one macro several times in a row, which the rate table allows for.
+The workload completes 11,987 operations (11,559 commands and 428 refill
+records) in its 12,000 cycles. On the table of 02bdff9 the 13 lost cycles were
+7 credit stalls while a refill brought several records of one macro and 6
+waits of ingress ops behind a compare-and-clear of their word. A queue of
+seven words without those waits recovered all of them, but its layout did not
+meet timing, so the goal stays open.
 The first placement missed setup on the occupancy allocation, which
 then fed the commit decision and the output queue in the same cycle. The RTL
 now takes the allocation result last, in one gate at the commit. The release

@@ -1,12 +1,10 @@
 // Handle table: 4,096 entries of 16 bits in four single-port macros, four
 // entries to a word, the macro chosen by handle[1:0]. Port A (ingress) reads a
 // word and takes the new word back later, and port S (scanner) does a
-// compare-and-clear in three cycles. Only one ingress op per word is in
-// flight and each read takes the newest queued write. A compare-and-clear
-// patches its match into the copies of the ingress ops that read its word
-// after it, and passes the ops held behind a stalled H3 the same way. Writes
-// wait in a coalescing queue of seven words per macro and use cycles with no
-// read.
+// compare-and-clear in three cycles. Only one operation per word is in flight
+// and each read takes the newest queued write, except that a compare-and-clear
+// passes the ops held behind a stalled H3 and patches their copies. Writes wait
+// in a coalescing queue of five words per macro and use cycles with no read.
 module handle_table
   import timer_pkg::*;
 #(
@@ -50,7 +48,7 @@ module handle_table
 );
 
   localparam int BANKS = 4;
-  localparam int QUEUE = 7;
+  localparam int QUEUE = 5;
   localparam int HELD = 4;
   localparam int WORD_ID_W = 10;
   localparam int FORCE_WAIT = 5;
@@ -173,6 +171,18 @@ module handle_table
 
   logic [63:0]          bank_read_data [BANKS];
 
+  // Credits: a read issues only with a queue entry kept for its write-back.
+  // Port A leaves the last entry to port S, which must still get through
+  // while the ops held at H3 keep their entries. An op keeps its credit for
+  // about five cycles, from issue until its write drains, so a burst of ops on
+  // one macro needs more than four entries to keep issuing one a cycle.
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      a_credit[bank] = (4'(count_ones(queue_valid[bank])) + 4'(reserved[bank])) < 4'(QUEUE - 1);
+      s_credit[bank] = (4'(count_ones(queue_valid[bank])) + 4'(reserved[bank])) < 4'(QUEUE);
+    end
+  end
+
   // Port A request
   logic [1:0]       a_bank;
   logic [7:0]       a_index;
@@ -209,35 +219,34 @@ module handle_table
   // this cycle and takes that word by bypass, so one word sustains an operation
   // every four cycles. Port S waits one more cycle and finds it queued.
   //
-  // Port A does not wait for a compare-and-clear of its word in S1 or S2. It
-  // reads the word before the clear is queued, and a match reaches its copy
-  // by the same patch as a held op's, in H1 or H2, so an expiry costs the
-  // ingress lane no cycle.
-  //
   // While ingress holds at H3 (h3_hold), the ops in H1 to H3 cannot commit, and
   // one of them may wait for the very slot that this compare-and-clear must
   // finish. Port S then ignores them and reads the word as they found it, a
   // match is patched into their copies, and ingress stays held until the
   // response has gone out.
+  logic a_held_busy;
   logic s_held_busy;
 
   always_comb begin
+    a_busy = (s1_valid && word_of(s1_handle) == a_word)
+             || (s2_valid && word_of(s2_handle) == a_word);
     s_busy = (s1_valid && word_of(s1_handle) == s_word)
              || (s2_valid && word_of(s2_handle) == s_word);
-    a_busy = (h1_valid && word_of(h1_handle) == a_word)
-             || (h2_valid && word_of(h2_handle) == a_word);
+    a_held_busy = (h1_valid && word_of(h1_handle) == a_word)
+                  || (h2_valid && word_of(h2_handle) == a_word);
     s_held_busy = (h1_valid && word_of(h1_handle) == s_word)
                   || (h2_valid && word_of(h2_handle) == s_word);
     for (int slot = 0; slot < HELD; slot++) begin
       if (held_valid[slot] && held_word[slot] == a_word) begin
         if (!(ha_wb_valid && 2'(slot) == held_head)) begin
-          a_busy = 1'b1;
+          a_held_busy = 1'b1;
         end
       end
       if (held_valid[slot] && held_word[slot] == s_word) begin
         s_held_busy = 1'b1;
       end
     end
+    a_busy = a_busy || a_held_busy;
     s_busy = s_busy || (s_held_busy && !h3_hold);
   end
 
@@ -478,7 +487,6 @@ module handle_table
     logic             a_use;
     logic             s_use;
     logic             drain;
-    logic [QUEUE-1:0] oldest;
     logic [QUEUE-1:0] own_word;
     logic [QUEUE-1:0] first;
     logic [QUEUE-1:0] drain_select;
@@ -504,7 +512,6 @@ module handle_table
     // A write drains in any cycle without a read. Once the queue and the
     // reservations fill it, reads stop on this bank, which forces the write.
     assign drain = clear_done && !a_use && !s_use && queue_valid[bank] != '0;
-    assign oldest = lowest_one(queue_valid[bank]);
 
     always_comb begin
       for (int entry = 0; entry < QUEUE; entry++) begin
@@ -512,17 +519,16 @@ module handle_table
       end
     end
 
-    assign first = (s_force && s_bank == 2'(bank) && own_word != '0) ? own_word : oldest;
+    assign first = (s_force && s_bank == 2'(bank) && own_word != '0) ? own_word
+                                                                     : lowest_one(queue_valid[bank]);
     assign drain_select = first & {QUEUE{drain}};
 
-    // The macro ignores address and data in a cycle without access, so the
-    // first entry is presented without waiting for the drain decision.
     always_comb begin
       drain_index = '0;
       drain_data = '0;
       for (int entry = 0; entry < QUEUE; entry++) begin
-        drain_index = drain_index | (queue_index[bank][entry] & {8{first[entry]}});
-        drain_data = drain_data | (queue_data[bank][entry] & {64{first[entry]}});
+        drain_index = drain_index | (queue_index[bank][entry] & {8{drain_select[entry]}});
+        drain_data = drain_data | (queue_data[bank][entry] & {64{drain_select[entry]}});
       end
     end
 
@@ -598,32 +604,6 @@ module handle_table
       end
     end
 
-    // Credits: a read issues only with a queue entry kept for its write-back.
-    // Port A leaves the last entry to port S, which must still get through
-    // while the ops held at H3 keep their entries. An op keeps its credit from
-    // issue until its write drains, at least five cycles, so port A gets six
-    // entries and a refill that brings several records of one macro close
-    // together still issues one a cycle.
-    //
-    // The credits are registered, so that the issue decision waits for no
-    // count. Next cycle's use is this cycle's plus the read or less the drain,
-    // and this cycle's write-backs are left out, which can only overstate it.
-    logic [3:0] used;
-    logic       drain_ready;
-
-    assign used = 4'(count_ones(queue_valid[bank])) + 4'(reserved[bank]);
-    assign drain_ready = clear_done && queue_valid[bank] != '0;
-
-    always_ff @(posedge clk) begin
-      if (reserve) begin
-        a_credit[bank] <= used < 4'(QUEUE - 2);
-        s_credit[bank] <= used < 4'(QUEUE - 1);
-      end else begin
-        a_credit[bank] <= used - 4'(drain_ready) < 4'(QUEUE - 1);
-        s_credit[bank] <= used - 4'(drain_ready) < 4'(QUEUE);
-      end
-    end
-
     // Macro
     always_comb begin
       macro_enable = !clear_done || a_use || s_use || drain;
@@ -687,8 +667,6 @@ module handle_table
       (4'(count_ones(queue_valid[bank])) + 4'(reserved[bank])) <= 4'(QUEUE));
     a_write_reserved: assert property (@(posedge clk) disable iff (!rst_n)
       3'(release_count) <= reserved[bank]);
-    a_credit_safe: assert property (@(posedge clk) disable iff (!rst_n)
-      (a_credit[bank] -> used < 4'(QUEUE - 1)) && (s_credit[bank] -> used < 4'(QUEUE)));
   end
 
   // At most one operation per word is in flight
@@ -707,9 +685,7 @@ module handle_table
     end
   end
 
-  // A compare-and-clear that passed the ops held at H3 is one exception, and
-  // an op that issued in the last cycle behind a compare-and-clear in S2 the
-  // other
+  // A compare-and-clear that passed the ops held at H3 is the one exception
   logic [HELD+3:0] flight_pass;
 
   assign flight_pass = {{HELD{1'b0}}, s2_pass, s1_pass, 2'b00};
@@ -718,8 +694,7 @@ module handle_table
     for (genvar second = first + 1; second < HELD + 4; second++) begin : against
       a_one_per_word: assert property (@(posedge clk) disable iff (!rst_n)
         !(flight_valid[first] && flight_valid[second] && flight_word[first] == flight_word[second]
-          && !flight_pass[first] && !flight_pass[second]
-          && !(first == 0 && second == 3 && $past(a_issue))));
+          && !flight_pass[first] && !flight_pass[second]));
     end
   end
 
