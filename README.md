@@ -18,8 +18,9 @@ the handle table's four macros on the west, two rows of four wheel banks around 
 check of the sign-off command in both modes and at every corner, and the project's own checks.
 Timing, routing, DRC, LVS, equivalence, gate-level simulation and all the project's checks pass.
 Four checks do not: data slew on two scan-enable nets, clock slew on one clock leaf at TT, the
-static drop on VSS, and the goal of one operation a cycle. The last is met by the handle table
-of commit fa966e5, which came after r15 and has been laid out only through the tree (run r17). The
+static drop on VSS, and the goal of one operation a cycle. The handle table of commit fa966e5 met
+the last, but its layout missed setup by 137.9 ps at global route (run r17), so the table is back
+on r15's five-entry write queue with only the fix of review row T7 (commit 56001e0). The
 ECO's slew margin for the data slew miss (commit 87fc049) has not yet run either, and the clock
 slew and the ground grid have no fix yet.
 A second sign-off run on r15's database, with the pending list brought up to date, ended
@@ -39,10 +40,10 @@ A second sign-off run on r15's database, with the pending list brought up to dat
 | Cells | about 50,000 | 70,125 after synthesis, 78,645 after routing (3,532 hold buffers) | r15 |
 | Router violations, DRC, LVS | clean | 0 router violations, opens and shorts; DRC clean on the deck's 75 of 374 windows; LVS clean with the SRAMs as their LEF pins | r15 sign-off |
 | Bank access from the crossbar's request register to the scanner, every bank equal | <= 8 cycles | 4 cycles for each of the 8 banks, on the RTL and on r15's final netlist | r15 own checks |
-| Scanner update (compare-and-clear) issue, from request to accept at the handle table | <= 12 cycles | at most 12 in 6 stress runs of 200,000 cycles; the table of 02bdff9 held one back without bound | `make table-stress`, fa966e5 |
-| Sustained arm, cancel or refill inserts a cycle (workload run) | 1.0 | 1.0000 with the table of fa966e5; 0.9989 in r15 | bench at fa966e5; r15 sign-off |
-| Bench line and branch coverage | 90% | 98.6% and 97.0% | `signoff --only coverage`, fa966e5 |
-| Mutants caught (all modules / control logic) | 26 of 30 / 14 of 20 | 28 of 30 / 15 of 20 | `signoff --only mutants`, fa966e5 |
+| Scanner update (compare-and-clear) issue, from request to accept at the handle table | <= 12 cycles | at most 12 in 6 stress runs of 200,000 cycles; the table of 02bdff9 held one back without bound | `make table-stress`, 56001e0 |
+| Sustained arm, cancel or refill inserts a cycle (workload run) | 1.0 | 0.9989; 1.0000 with the table of fa966e5, whose layout missed timing | bench at 56001e0 and fa966e5 |
+| Bench line and branch coverage | 90% | 98.6% and 97.0% | `signoff --only coverage`, 56001e0 |
+| Mutants caught (all modules / control logic) | 26 of 30 / 14 of 20 | 29 of 30 / 15 of 20 | `signoff --only mutants`, 56001e0 |
 | Scan chains, four-state reset, floorplan targets, pin channels | pass | all pass on r15's final layout | r15 own checks |
 
 Die 217.03 x 167.94 um (36,448 um2), core 212.71 x 163.62 um (34,803 um2). The SRAM figures
@@ -62,27 +63,26 @@ through placement. Run r15 is the first whole `make signoff`, and its record is 
 
 The RTL was frozen at 02bdff9 for r15. It changed twice afterwards, in the handle table, for a
 reason named in each commit: e13e858 for the workload goal and fa966e5 for review row T7, an
-unbounded wait of the scanner's compare-and-clear that the new stress bench found. The freeze now
-stands at fa966e5.
+unbounded wait of the scanner's compare-and-clear that the new stress bench found. The layout of
+both missed timing (run r17), and 56001e0 keeps the T7 fix alone on the five-entry queue of
+02bdff9. It placed at +2.2 ps with 69,696 cells, against +3.2 ps and 69,187 for 02bdff9.
 
 Open, each listed with its figure in signoff/pending:
 
 - Data slew on two scan-enable nets, clock slew on one gated leaf of the handle table, and the
   drop on VSS (run r15). The ECO now repairs slew 15% under the limit (87fc049); the ground grid
   south of the first bump row has no fix yet.
-- The table of fa966e5 placed at -52.3 ps with 73,208 cells (run x3), against +3.2 ps and 69,187
-  for r15's RTL, and read -123.1 ps after the tree and its repair (run r17), where r15 met timing.
-  Its worst endpoints are on the occupancy loop, ingress and the scanner, and none is in the
-  table. No layout of this RTL has been routed yet, so it is not known whether routing and the
-  ECO recover it. If they do not, the T7 fix alone on the five-entry queue is the fallback, at the
-  cost of the workload goal.
+- The workload reads 0.9989 operations a cycle against 1.0. The seven-entry table queue of
+  e13e858 reached 1.0000, but with fa966e5 it placed at -52.3 ps (run x3) and read -137.9 ps at
+  global route on the table's write data and the occupancy clock gates (run r17). The table of
+  56001e0 is the T7 fix alone on the five-entry queue, and no layout of it has gone past
+  placement yet.
 - The clock-slew leaf was not cured by 30 um leaves (run r16), so the tree is back to its stock
   clustering and the miss has no fix yet.
-- Mutants 0 and 23 of the present draw survive: the scanner's enqueue term of the coalescing
-  compare for entry 5 of table macro 2's write queue, held at 1, and a clock-gate enable held
-  on during reset. Entry 5 holds a scanner clear when entry 6 is taken, 71 times in the bench,
-  but mutant 0 changes an output only when an ingress write of the same word joins that entry
-  before it drains and before the next compare-and-clear, and no run does that. The whole run
+- Mutant 22 of the present draw (the stager's group clock gate held open in reset) survives
+  among all modules, and 98, 101, 102, 104 and 105 among the control mutants: the reset terms of
+  the stager's prefetch read-data valid and of a bank's output valid, the ingress append-fit
+  term and window bit, and a state match of the register port's write ready. The whole run
   of r15 drew another set on the older RTL, caught 29 of 30 and 14 of 20, and left survivors
   that still want better tests: 22 (the stager's group clock gate held open in reset), 99 and
   105 (the reset terms of the stager's prefetch read-data valid and of a bank's output valid),
