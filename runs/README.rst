@@ -244,3 +244,14 @@ of run r15.
      - 82,236
      - 54.1% of the core
      - r16_table_tree.rst
+   * - x4 placement of the T7 fix alone on the five-entry queue
+     - RTL 56001e0, flow f0191d5
+     - detailed placement
+     - +2.2
+     - 0.0
+     -
+     -
+     -
+     - 69,696
+     - 49.3% of the core
+     - x2_table_queue.rst

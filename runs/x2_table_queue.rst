@@ -50,3 +50,15 @@ table, so the loss looks like an effect of where the larger table pushed the ing
 occupancy cells rather than of the new logic. That reading was not tested further. The
 clock-tree stage of x3 was stopped at its start to leave the memory to r15's ECO routing, so whether
 the later repairs recover the loop was not seen.
+
+Run x4 places the table of commit 56001e0, which keeps only the T7 fix on the five-entry queue of
+02bdff9, at six threads with the flow of f0191d5. The handle table has 14,411 cells in synthesis.
+
+::
+
+   place: setup WNS at SS (func): 2.2 ps, TNS 0.0 ps
+          cells: 69696, taps and end caps: 6583, utilization 49.3%, SLVT 13.8%
+
+Its worst endpoint is a stager register fed from ``rst_n``, and none of the 400 listed endpoints
+is in the handle table. The workload reads 0.9989 on this RTL. Runs r16 and r17 show how the
+seven-entry queue fared after the tree and at global route.
