@@ -101,7 +101,9 @@ writes each lane of a table word at a constant offset and the mutants then run o
 written.
 
 CI passed on the landing of 9d29e76 in 942 s. A dry run of `.ci/run` in a fresh clone with an
-empty HOME at commit 182a0b7, at four threads, passed all 12 steps in 17 min 16 s.
+empty HOME at commit 182a0b7, before the table of 56001e0, at four threads, passed all 12 steps in
+17 min 16 s. The table of 56001e0 passed the bench, mutants, coverage and table stress on its own
+branch, and its placement is run x4.
 
 ## Tools
 
