@@ -67,3 +67,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_ops_per_cycle"
 min = 1.0
+
+# Outline fixed at RTL freeze: die 217.03 x 167.94 um
+[[goal]]
+figure = "die_area_um2"
+max = 36448
