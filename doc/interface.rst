@@ -454,11 +454,16 @@ Resets
 ------
 
 Each reset is sampled at the rising edges of its own clock and must be held
-low for at least 2 cycles of it. At an edge where a domain's reset is low, the
-slice takes nothing from that domain's ports, and a record or burst shown
-there does not count as sent. Valid and ready outputs of the domain, and
-``m_axi_wlast``, are low from the second such edge at least until the reset
-ends. Data and address outputs have no reset, and their value is undefined
+low for at least 2 cycles of it. The slice registers each reset at its pin, so
+a domain is in reset one edge later than its pin says: from the edge after the
+first one at which the reset is sampled low, up to and including the first
+edge at which it is sampled high again. At an edge where a domain's reset is
+sampled low, and at that last edge in reset, the slice takes nothing from that
+domain's ports, and a record or burst shown there does not count as sent. A
+transfer at the first edge with the reset low may still enter the slice, and
+the reset then removes it. Valid and ready outputs of the domain, and
+``m_axi_wlast``, are low from the third edge at which the reset is sampled low
+at least until the domain leaves reset. Data and address outputs have no reset, and their value is undefined
 while their valid is low.
 
 .. list-table::

@@ -5,6 +5,7 @@ set build_dir $::env(FLOW_BUILD)
 set platform_dir $::env(FLOW_PLATFORM)
 set report_dir $build_dir/reports
 file mkdir $report_dir
+source $flow_dir/scan.tcl
 
 # Cells kept from repair, as in placement
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}
@@ -137,6 +138,7 @@ proc report_stage {stage {notes {}}} {
         }
         lappend lines [format "register clock pin slew at SS: worst %.1f ps, %d pins over 55 ps" $worst_clock_slew $clock_slew_over]
     }
+    lappend lines [report_scan_enable_slew]
     set slew_report [capture report_check_types -max_slew -violators]
     lappend lines "pins over their slew limit at SS or FF: [regexp -all {\(VIOLATED\)} $slew_report]"
 

@@ -1,6 +1,7 @@
 # Placement of the timer slice: port buffers, design repair and legal placement
 
 source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/scan.tcl
 read_db $build_dir/global_place.odb
 read_constraints
 
@@ -8,8 +9,9 @@ set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
-# Port buffers and design repair
+# Port buffers, scan-enable tree and design repair
 buffer_ports -inputs -outputs
+build_scan_enable_tree
 estimate_parasitics -placement
 repair_design
 
@@ -64,6 +66,7 @@ puts $summary [format "setup TNS at SS (func): %.1f ps" [sta::time_sta_ui [sta::
 puts $summary [format "utilization (cells, taps and macros over the core): %.1f%%" [expr {100.0 * $placed_area / $core_area}]]
 puts $summary "cells: $cells, taps and end caps: $taps"
 puts $summary [format "SLVT share: %.1f%% of %d cells" [expr {100.0 * $slvt / $cells}] $cells]
+puts $summary [report_scan_enable_slew]
 close $summary
 puts [exec cat $report_dir/place_summary.txt]
 

@@ -176,3 +176,113 @@ proc stitch_scan_chains {chain_file} {
     }
     close $report
 }
+
+# Splits located pins {object x y} at the median of their wider spread until no group holds more
+# than limit of them.
+proc split_by_location {pins limit} {
+    if {[llength $pins] <= $limit} {
+        return [list $pins]
+    }
+    set xs [lmap pin $pins {lindex $pin 1}]
+    set ys [lmap pin $pins {lindex $pin 2}]
+    set x_spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set y_spread [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$x_spread >= $y_spread ? 1 : 2}] $pins]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [split_by_location [lrange $sorted $half end] $limit]]
+}
+
+# Scan-enable tree
+# The enable reaches every scan flop and clock gate, about 12,800 pins. Left to repair, its last
+# branches were rerouted after the ECO's repair and broke the slew limit (run r15), so it is built
+# here as a tree by region: leaf buffers of at most 32 pins each, then levels of at most 8 buffers,
+# each buffer at the centre of what it drives. The leaf load is about 45 fF, which a BUFx4f drives
+# well under the slew limit at SS, so routing detours keep a wide margin.
+proc build_scan_enable_tree {} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set source [[$block findBTerm scan_en] getNet]
+    foreach iterm [$source getITerms] {
+        if {[$iterm isOutputSignal]} {
+            error "scan: scan_en is driven inside the block by [[$iterm getInst] getName]"
+        }
+    }
+
+    # The port buffer, where buffer_ports has put one
+    set driver_net $source
+    set loads [$source getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set driver_net [[[lindex $loads 0] getInst] findITerm Y]
+        set driver_net [$driver_net getNet]
+    }
+
+    set pins {}
+    foreach iterm [$driver_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [[$iterm getInst] getLocation] x y
+        }
+        lappend pins [list $iterm [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+    set pin_count [llength $pins]
+
+    set level 0
+    set limit 32
+    set buffer_count 0
+    while {[llength $pins] > 8} {
+        set masters {0 BUFx4f_ASAP7_75t_L 1 BUFx6f_ASAP7_75t_L}
+        set master [$db findMaster [expr {[dict exists $masters $level] ? [dict get $masters $level] : "BUFx12f_ASAP7_75t_L"}]]
+        set inputs {}
+        set index 0
+        foreach group [split_by_location $pins $limit] {
+            set x [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 1}]] / [llength $group]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 2}]] / [llength $group]}]
+            set buffer [odb::dbInst_create $block $master scan_en_tree_${level}_$index]
+            set net [odb::dbNet_create $block scan_en_tree_${level}_$index]
+            $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+            $buffer setPlacementStatus PLACED
+            foreach pin $group {
+                set iterm [lindex $pin 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            [$buffer findITerm Y] connect $net
+            [$buffer findITerm A] connect $driver_net
+            lappend inputs [list [$buffer findITerm A] $x $y]
+            incr index
+        }
+        incr buffer_count $index
+        puts "scan: enable tree level $level, $index buffers"
+        set pins $inputs
+        set limit 8
+        incr level
+    }
+    puts "scan: enable tree of $buffer_count buffers over $pin_count pins"
+}
+
+# Worst slew at the enable pins of the scan flops and clock gates, at the slowest corner loaded
+proc report_scan_enable_slew {} {
+    set worst 0.0
+    set worst_pin ""
+    set pins 0
+    set over 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^(SDF|ICG)} [[$inst getMaster] getName]]} continue
+        set pin [get_pins [$inst getName]/SE]
+        set slew [get_property $pin slew_max]
+        incr pins
+        if {$slew > 160.0} {
+            incr over
+        }
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    if {$pins == 0} {
+        error "scan: no scan-enable pins found"
+    }
+    return [format "scan enable slew: worst %.1f ps at %s, %d of %d pins over 160 ps" $worst $worst_pin $over $pins]
+}

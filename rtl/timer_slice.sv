@@ -238,9 +238,23 @@ module timer_slice
   logic                           lack_slverr;
   logic                           core_in_reset;
 
+  // Reset registers
+  // Each reset is registered at its pin, so its distribution to every flop of the domain has a
+  // whole cycle rather than what is left of the port budget. The domain is in reset one edge later.
+  logic                           core_reset_n;
+  logic                           lite_reset_n;
+
+  always_ff @(posedge clk) begin
+    core_reset_n <= rst_n;
+  end
+
+  always_ff @(posedge lite_clk) begin
+    lite_reset_n <= lite_rst_n;
+  end
+
   arm_ingress u_ingress (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_reset_n),
     .scan_en(scan_en),
     .arm_valid(arm_valid),
     .arm_ready(arm_ready),
@@ -313,7 +327,7 @@ module timer_slice
     .PAYLOAD_W(PAYLOAD_W)
   ) u_table (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_reset_n),
     .scan_en(scan_en),
     .ha_req_valid(ha_req_valid),
     .ha_req_ready(ha_req_ready),
@@ -350,7 +364,7 @@ module timer_slice
     .WHEEL_BANKS(WHEEL_BANKS)
   ) u_occupancy (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_reset_n),
     .scan_en(scan_en),
     .oc_alloc_slot(oc_alloc_slot),
     .oc_alloc_way(oc_alloc_way),
@@ -370,7 +384,7 @@ module timer_slice
     .WHEEL_BANKS(WHEEL_BANKS)
   ) u_crossbar (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_reset_n),
     .scan_en(scan_en),
     .xb_wr_valid(xb_wr_valid),
     .xb_wr_slot(xb_wr_slot),
@@ -385,7 +399,7 @@ module timer_slice
 
   expiry_scanner u_scanner (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_reset_n),
     .scan_en(scan_en),
     .cfg_enable(cfg_enable),
     .cfg_tick_div(cfg_tick_div),
@@ -427,7 +441,7 @@ module timer_slice
 
   far_stager u_stager (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_reset_n),
     .scan_en(scan_en),
     .cfg_bin_shift(cfg_bin_shift),
     .cfg_host_base(cfg_host_base),
@@ -461,7 +475,7 @@ module timer_slice
 
   prefetch_engine u_prefetch (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_reset_n),
     .scan_en(scan_en),
     .cfg_bin_shift(cfg_bin_shift),
     .cfg_host_base(cfg_host_base),
@@ -502,7 +516,7 @@ module timer_slice
 
   axi_dma u_dma (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_reset_n),
     .scan_en(scan_en),
     .m_axi_awid(m_axi_awid),
     .m_axi_awaddr(m_axi_awaddr),
@@ -557,7 +571,7 @@ module timer_slice
 
   csr_lite u_csr_lite (
     .lite_clk(lite_clk),
-    .lite_rst_n(lite_rst_n),
+    .lite_rst_n(lite_reset_n),
     .scan_en(scan_en),
     .s_axil_awaddr(s_axil_awaddr),
     .s_axil_awvalid(s_axil_awvalid),
@@ -590,7 +604,7 @@ module timer_slice
 
   csr_regs u_csr_regs (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_reset_n),
     .scan_en(scan_en),
     .lreq_toggle(lreq_toggle),
     .lreq_write(lreq_write),
