@@ -22,6 +22,44 @@ foreach pin $macro_clock_pins {
 # Trees
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable -repair_clock_nets
 
+proc center {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Leaf buffers at their registers
+# The tree puts a leaf buffer at its branch point, and one that falls on a macro is moved to the
+# macro's nearest edge, which can leave it 20 to 35 um from its registers on the other side. In run
+# r15 such a leaf of a table queue entry's gated clock read 66.7 ps of clock slew at TT. A leaf
+# buffer more than 10 um from the middle of its registers moves next to the register nearest that
+# middle, which is always in a row, and the detailed placement below makes it legal.
+set moved_leaves 0
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne [[ord::get_db] findMaster $clock_buffer]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {![string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+            set sinks {}
+            break
+        }
+        lappend sinks [center [[$iterm getInst] getBBox]]
+    }
+    if {[llength $sinks] == 0} continue
+    set middle_x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 0}]] / [llength $sinks]}]
+    set middle_y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
+    lassign [center [$inst getBBox]] x y
+    if {abs($x - $middle_x) + abs($y - $middle_y) <= [ord::microns_to_dbu 10.0]} continue
+    set nearest [lindex [lsort -integer -index 2 [lmap sink $sinks {
+        list {*}$sink [expr {abs([lindex $sink 0] - $middle_x) + abs([lindex $sink 1] - $middle_y)}]
+    }]] 0]
+    $inst setLocation [expr {[lindex $nearest 0] - [[$inst getMaster] getWidth] / 2}] \
+        [expr {[lindex $nearest 1] - [[$inst getMaster] getHeight] / 2}]
+    incr moved_leaves
+}
+puts "cts: $moved_leaves leaf buffers moved to their registers"
+
 # Register arrivals
 proc register_median {} {
     set arrivals {}
@@ -54,10 +92,6 @@ proc clock_root {net} {
         set net [[$driver findITerm A] getNet]
     }
     return [[lindex [$net getBTerms] 0] getName]
-}
-
-proc center {box} {
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 set tree_nets {}
@@ -315,4 +349,4 @@ write_def $build_dir/cts.def
 
 # Reports
 estimate_parasitics -placement
-report_stage cts [list "clock balance: $balance" "hold buffers added: $hold_buffers"]
+report_stage cts [list "leaf buffers moved to their registers: $moved_leaves" "clock balance: $balance" "hold buffers added: $hold_buffers"]
