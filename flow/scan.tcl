@@ -212,9 +212,9 @@ proc build_scan_enable_tree {} {
     # The port buffer, where buffer_ports has put one
     set driver_net $source
     set loads [$source getITerms]
-    if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
-        set driver_net [[[lindex $loads 0] getInst] findITerm Y]
-        set driver_net [$driver_net getNet]
+    set port_buffer [[lindex $loads 0] getInst]
+    if {[llength $loads] == 1 && [string match BUF* [[$port_buffer getMaster] getName]]} {
+        set driver_net [[$port_buffer findITerm Y] getNet]
     }
 
     set pins {}
