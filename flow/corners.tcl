@@ -5,7 +5,7 @@ set build_dir $::env(FLOW_BUILD)
 set platform_dir $::env(FLOW_PLATFORM)
 set report_dir $build_dir/reports
 file mkdir $report_dir
-source $flow_dir/scan.tcl
+source $flow_dir/scan_enable.tcl
 
 # Cells kept from repair, as in placement
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}

@@ -37,15 +37,15 @@ PDN_INPUTS := $(FLOW_BUILD)/floorplan.odb $(CONSTRAINTS) \
 GLOBAL_PLACE_INPUTS := $(FLOW_BUILD)/pdn.odb $(CONSTRAINTS) \
 	$(addprefix $(PROJECT_DIR)/flow/,common.tcl global_place.tcl scan.tcl)
 PLACE_INPUTS := $(FLOW_BUILD)/global_place.odb $(CONSTRAINTS) \
-	$(addprefix $(PROJECT_DIR)/flow/,common.tcl place.tcl scan.tcl)
+	$(addprefix $(PROJECT_DIR)/flow/,common.tcl place.tcl scan_enable.tcl)
 CTS_INPUTS := $(FLOW_BUILD)/place.odb $(CONSTRAINTS) \
-	$(addprefix $(PROJECT_DIR)/flow/,corners.tcl scan.tcl cts.tcl scan_order.tcl)
+	$(addprefix $(PROJECT_DIR)/flow/,corners.tcl scan_enable.tcl cts.tcl scan_order.tcl)
 ROUTE_INPUTS := $(FLOW_BUILD)/cts.odb $(CONSTRAINTS) \
-	$(addprefix $(PROJECT_DIR)/flow/,corners.tcl scan.tcl route.tcl)
+	$(addprefix $(PROJECT_DIR)/flow/,corners.tcl scan_enable.tcl route.tcl)
 ECO_INPUTS := $(FLOW_BUILD)/route.odb $(CONSTRAINTS) \
-	$(addprefix $(PROJECT_DIR)/flow/,corners.tcl scan.tcl eco.tcl)
+	$(addprefix $(PROJECT_DIR)/flow/,corners.tcl scan_enable.tcl eco.tcl)
 FINISH_INPUTS := $(FLOW_BUILD)/eco.odb $(CONSTRAINTS) \
-	$(addprefix $(PROJECT_DIR)/flow/,corners.tcl scan.tcl finish.tcl)
+	$(addprefix $(PROJECT_DIR)/flow/,corners.tcl scan_enable.tcl finish.tcl)
 GDS_INPUTS := $(FLOW_BUILD)/final.odb $(PROJECT_DIR)/flow/stream.py
 VIEWS_INPUTS := $(FLOW_BUILD)/final.odb $(CONSTRAINTS) $(PROJECT_DIR)/constraints/shift.sdc \
 	$(addprefix $(PROJECT_DIR)/flow/,corners.tcl views.tcl)

@@ -1,7 +1,7 @@
 # Placement of the timer slice: port buffers, design repair and legal placement
 
 source [file join [file dirname [info script]] common.tcl]
-source $flow_dir/scan.tcl
+source $flow_dir/scan_enable.tcl
 read_db $build_dir/global_place.odb
 read_constraints
 
