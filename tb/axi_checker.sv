@@ -103,11 +103,13 @@ module axi_checker (
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (!rst_n) begin
-      reset_cycles <= reset_cycles + 1;
-      // The port registers clear at the first edge of reset
-      if (reset_cycles >= 1 && (awvalid || wvalid || arvalid || bready || rready)) begin
-        fault($sformatf("valid or ready high in reset (aw %b w %b ar %b b %b r %b)", awvalid, wvalid, arvalid, bready, rready));
+    // The slice registers rst_n at its pin, so the core is in reset up to and including the first
+    // edge with rst_n high again, and its outputs show the reset from the third low edge
+    if (!rst_n || reset_cycles != 0) begin
+      reset_cycles <= rst_n ? 0 : reset_cycles + 1;
+      if ((rst_n ? reset_cycles >= 3 : reset_cycles >= 2) && (awvalid || wvalid || wlast || arvalid || bready || rready)) begin
+        fault($sformatf("valid, ready or wlast high in reset (aw %b w %b wlast %b ar %b b %b r %b)",
+                        awvalid, wvalid, wlast, arvalid, bready, rready));
       end
       run_cycles <= 0;
       for (int bin = 0; bin < 64; bin++) begin
@@ -129,7 +131,6 @@ module axi_checker (
         read_beats[id] <= 0;
       end
     end else begin
-      reset_cycles <= 0;
       run_cycles <= run_cycles + 1;
       if (run_cycles >= 1 && !bready) begin
         fault("bready low with the core out of reset");

@@ -404,25 +404,33 @@ module timer_slice_tb;
   int     port_kill_state = 0;
   logic [63:0] port_kill_command = '0;
 
+  // The core is in reset from the second edge with rst_n low up to and including the first edge
+  // with it high again, and arm_ready and exp_valid are low from the third low edge
+  function automatic logic core_running();
+    return rst_n && core_reset_edges == 0;
+  endfunction
+
   always @(posedge clk) begin
     if (!rst_n) begin
       core_reset_edges <= core_reset_edges + 1;
       if (core_reset_edges == 0) begin
         core_reset_bookkeeping();
       end
-      if (core_reset_edges >= 1) begin
-        if (arm_ready) begin
-          fault("arm_ready high in core reset");
-        end
-        if (exp_valid) begin
-          fault("exp_valid high in core reset");
-        end
-      end
     end else begin
       if (core_reset_edges != 0) begin
         reset_released <= cycle;
       end
       core_reset_edges <= 0;
+    end
+    if (rst_n ? core_reset_edges >= 3 : core_reset_edges >= 2) begin
+      if (arm_ready) begin
+        fault("arm_ready high in core reset");
+      end
+      if (exp_valid) begin
+        fault("exp_valid high in core reset");
+      end
+    end
+    if (rst_n) begin
       if (arm_ready && cycle < reset_released + TABLE_CLEAR_CYCLES) begin
         fault($sformatf("arm_ready high %0d cycles after reset, while the handle table clears", cycle - reset_released));
       end
@@ -461,7 +469,7 @@ module timer_slice_tb;
   endfunction
 
   always @(posedge clk) begin
-    if (arm_valid && arm_ready && rst_n) begin
+    if (arm_valid && arm_ready && core_running()) begin
       on_accept(arm_data);
       if (commands.size() > 0) begin
         void'(commands.pop_front());
@@ -522,7 +530,7 @@ module timer_slice_tb;
   // Expiry port
   always @(posedge clk) begin
     board.on_cycle(cycle, exp_ready);
-    if (exp_valid && exp_ready && rst_n) begin
+    if (exp_valid && exp_ready && core_running()) begin
       on_record(exp_data);
     end
     if (port_kill_state == 1 && exp_valid && !exp_ready && rst_n && int'(rec_handle(exp_data)) == port_kill_handle) begin
@@ -605,18 +613,19 @@ module timer_slice_tb;
 
   always @(posedge lite_clk) begin
     lite_core_reset_edges <= rst_n ? 0 : lite_core_reset_edges + 1;
-    if (!lite_rst_n) begin
-      lite_reset_edges <= lite_reset_edges + 1;
+    // As in the core, up to and including the first edge with lite_rst_n high
+    if (!lite_rst_n || lite_reset_edges != 0) begin
+      lite_reset_edges <= lite_rst_n ? 0 : lite_reset_edges + 1;
       lite_writes_open <= 0;
       lite_reads_open <= 0;
       lite_held_b <= 1'b0;
       lite_held_r <= 1'b0;
-      if (lite_reset_edges >= 1 && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid)) begin
+      if ((lite_rst_n ? lite_reset_edges >= 3 : lite_reset_edges >= 2) &&
+          (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid)) begin
         fault($sformatf("register port active in lite reset (awready %b wready %b arready %b bvalid %b rvalid %b)",
                         s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
       end
     end else begin
-      lite_reset_edges <= 0;
       if (lite_held_b && !(s_axil_bvalid && s_axil_bresp == lite_last_bresp)) begin
         fault("write response changed or dropped before bready");
       end
@@ -664,6 +673,8 @@ module timer_slice_tb;
     if (core_reset_asked != core_reset_served) begin
       rst_n <= 1'b0;
       core_reset_served <= core_reset_asked;
+    end else if (!lite_clk && lite_phase == 1 && lite_request_reset == 1 && lite_handshakes_complete()) begin
+      rst_n <= 1'b0;
     end else if (core_release_asked != core_release_served && lite_clk) begin
       rst_n <= 1'b1;
       core_release_served <= core_release_asked;
@@ -691,6 +702,16 @@ module timer_slice_tb;
   logic        lite_clean;
   longint      lite_address_cycle = 0;
   longint      lite_released = 0;
+
+  // A register access that asks for a core reset lowers rst_n at the clk edge between the lite_clk
+  // edges, just before its handshakes complete. The core is then in reset one edge later, at the edge
+  // at which the request reaches it, so the access is in flight in the reset.
+  function automatic logic lite_handshakes_complete();
+    if (lite_request_write) begin
+      return (lite_address_done || (s_axil_awvalid && s_axil_awready)) && (lite_data_done || (s_axil_wvalid && s_axil_wready));
+    end
+    return lite_address_done || (s_axil_arvalid && s_axil_arready);
+  endfunction
 
   task automatic lite_access(input logic write, input logic [11:0] addr, input logic [31:0] data,
                              input logic [3:0] strb, input int reset_after,
