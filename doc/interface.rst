@@ -371,8 +371,8 @@ outstanding            at most 4, from AW accepted to B    at most 16, from AR a
 No two outstanding bursts share an ID, and the choice among free IDs is free.
 A write ID is free again once its response has arrived. The W beats follow
 the order of the AW addresses, and whether a burst's data go before or after
-its address is free. ``m_axi_bready`` is high whenever the core is out of
-reset. ``m_axi_rready`` can be low in any cycle, and the slice takes at most
+its address is free. ``m_axi_bready`` is high from the second edge after
+the core leaves reset, since it comes from a port register. ``m_axi_rready`` can be low in any cycle, and the slice takes at most
 one R beat every two cycles. R beats of different IDs may arrive in any order
 and interleaved.
 
