@@ -6,7 +6,7 @@ RECORD ?= 0
 SIGNOFF_CONFIG := signoff/timer_slice.toml
 BUILD := build
 
-.PHONY: all test ci bench mutants early check-floorplan bank-latency table-stress table-stress-fails cases \
+.PHONY: all test ci bench mutants early macro-views macro-views-fails check-floorplan bank-latency table-stress table-stress-fails cases \
 	model-test signoff clean
 
 all: gds views
@@ -20,11 +20,24 @@ cases:
 model-test:
 	python3 -m pytest -q model
 
+# Power views of the fake SRAMs, named in the sign-off configuration
+MACRO_VIEWS := $(BUILD)/macros
+KIT_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+macro-views:
+	python3 scripts/macro_power_view.py --out $(MACRO_VIEWS)
+
+macro-views-fails: macro-views
+	mkdir -p $(MACRO_VIEWS)_bad
+	sed -f tests/cases/macro_view_bad.sed $(MACRO_VIEWS)/fakeregfile_128x64.lib > $(MACRO_VIEWS)_bad/fakeregfile_128x64.lib
+	! cmp -s $(MACRO_VIEWS)/fakeregfile_128x64.lib $(MACRO_VIEWS)_bad/fakeregfile_128x64.lib
+	! python3 scripts/macro_power_view.py --check $(KIT_LIBERTY)/fakeregfile_128x64.lib $(MACRO_VIEWS)_bad/fakeregfile_128x64.lib
+
 # Bench on the RTL (and mutants once the bench passes)
-bench:
+bench: macro-views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
-mutants:
+mutants: macro-views
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff/mutants
 
 bank-latency:
@@ -43,7 +56,7 @@ table-stress-fails:
 	python3 scripts/table_stress.py --rtl $(TABLE_STRESS_OUT)_bad/handle_table.sv --expect-fail --out $(TABLE_STRESS_OUT)_bad
 
 # Constraints and taps on the placed database
-early: place
+early: place macro-views
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/place.odb --out $(BUILD)/signoff/early
 
 check-floorplan: place
@@ -55,7 +68,7 @@ test:
 	bash scripts/ci_checks.sh
 
 # The whole sign-off from a clean checkout: the block to GDS, then every check
-signoff: gds
+signoff: gds macro-views
 	THREADS=$(THREADS) RECORD=$(RECORD) bash scripts/signoff_all.sh
 
 clean:

@@ -39,6 +39,8 @@ step bank_latency python3 scripts/bank_latency.py
 step bank_latency_fails bash -c '! python3 scripts/bank_latency.py --table tests/cases/bank_latency_bad.txt'
 step table_stress make -s table-stress
 step table_stress_fails make -s table-stress-fails
+step macro_views python3 scripts/macro_power_view.py --out build/macros
+step macro_views_fails make -s macro-views-fails
 step signoff_function signoff run signoff/timer_slice.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 step flow_place make -s place THREADS="$THREADS"
 step signoff_early signoff run signoff/timer_slice.toml --early build/flow/place.odb --out build/signoff/ci_early

@@ -31,6 +31,9 @@ step() {
     fi
 }
 
+# Power views of the fake SRAMs, which the configuration names
+step macro_views python3 scripts/macro_power_view.py --out build/macros
+
 # Sign-off command
 # The command nets its own pending rows (SIGNOFF OPEN exits 0), so this step is never looked up there.
 # The first whole run writes runs/signoff.csv, the record that later runs are held to; after a change
