@@ -10,10 +10,12 @@ gds = "build/flow/final.gds"
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.v"]
+lib = "build/macros/fakeregfile_128x64.lib"
 
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.v"]
+lib = "build/macros/fakeram_256x64.lib"
 
 [[mode]]
 name = "func"
