@@ -129,14 +129,63 @@ supply pins. The top must deliver the supply to those pins with its own drop
 counted separately, and the two together must stay within the chip's
 budget.
 
+The macros are counted as the specification counts them, 2.0 mW for each
+two-port and 1.5 mW for each single-port macro. The sign-off command adds
+these figures to whatever each macro's Liberty gives. The platform's fake
+SRAM views carry a placeholder clock energy of 1.345 pJ on each edge of each
+clock pin, about 2.4 mW a clock pin at 900 MHz and 58 mW over the 15 macros,
+which would count the macros' current about three times. The sign-off
+configuration therefore names power views of the two macros, which
+``make macro-views`` writes into the build folder from the platform's
+Liberty without its internal energy tables. Their timing arcs, pins and
+capacitances are the platform's, and the generator fails if any of them
+differs. The platform's leakage of 128.9 uW a macro stays in the views, so
+the 15 macros count 29.0 mW.
+
 The chip's bump map is not fixed, so the block's drop is computed as if it
 sat under fine-pitch bumps on a 50 um array, with the first VDD bump 25 um
 into the core and the VSS bumps offset by half a pitch in both directions.
 Each 25 um pad feeds the M9 straps of its net along the chord that it covers.
 A coarser array, such as a 130 um flip-chip pitch, would leave one bump of
 each net over the block, and the block's drop would have to be computed
-again. In run r15 this reads 1.61% on VDD and 3.60% on VSS, where the south
-bank row lies 34 um from the first row of ground bumps.
+again.
+
+Both rows below come from the run r15 database, sign-off command 1.6d, power
+and ir only, with the same workload and bumps. The first is the block's
+figure. The second counts the platform's placeholder energy on top of the
+specification's figures and is kept for comparison with earlier records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 10 10 10 18 18
+
+   * - Macros counted as
+     - Total
+     - Macros
+     - Clock
+     - Leakage
+     - VDD drop
+     - VSS drop
+   * - specification
+     - 44.1 mW
+     - 29.0 mW
+     - 6.3 mW
+     - 2.2 mW
+     - 1.09% (7.6 mV)
+     - 1.37% (9.6 mV)
+   * - specification plus placeholder energy
+     - 102.3 mW
+     - 87.1 mW
+     - 6.3 mW
+     - 2.2 mW
+     - 1.61% (11.3 mV)
+     - 3.60% (25.2 mV)
+
+With the specification's figures both rails are worst at a buffer of the
+macros' clock tree (``macro_clock_6`` at (101.7, 146.1) um on VDD and
+``macro_clock_2`` at (101.7, 34.0) um on VSS). With the placeholder energy
+both are worst at bank macro 1 of the south bank row, near (78.5, 18.7) um,
+because the bank rows then draw most of the current.
 
 Scan
 ----
