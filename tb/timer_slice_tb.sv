@@ -713,6 +713,18 @@ module timer_slice_tb;
     return lite_address_done || (s_axil_arvalid && s_axil_arready);
   endfunction
 
+  // A paired access offers a write and a read at once. Each handshake and response is
+  // followed on its own, and the cycles of both address handshakes give the turn order.
+  logic        lite_request_pair = 1'b0;
+  logic [11:0] lite_pair_read_addr;
+  logic        lite_read_address_done;
+  logic        lite_write_answered;
+  logic        lite_read_answered;
+  logic [1:0]  lite_pair_rresp;
+  logic [31:0] lite_pair_rdata;
+  longint      lite_write_address_cycle;
+  longint      lite_read_address_cycle;
+
   task automatic lite_access(input logic write, input logic [11:0] addr, input logic [31:0] data,
                              input logic [3:0] strb, input int reset_after,
                              output logic [31:0] rdata, output logic [1:0] resp, output logic answered);
@@ -732,6 +744,34 @@ module timer_slice_tb;
     rdata = lite_reply_data;
     resp = lite_reply_resp;
     answered = lite_reply_answered;
+    lite_busy = 1'b0;
+  endtask
+
+  // A write and a read offered in the same cycle. write_first tells which address the port took first.
+  task automatic lite_pair(input logic [11:0] write_addr, input logic [31:0] data, input logic [11:0] read_addr,
+                           output logic [1:0] bresp, output logic [1:0] rresp, output logic [31:0] rdata,
+                           output logic write_first, output logic answered);
+    int ticket;
+    while (lite_busy) begin
+      @(posedge clk);
+    end
+    lite_busy = 1'b1;
+    lite_request_pair = 1'b1;
+    lite_request_write = 1'b1;
+    lite_request_addr = write_addr;
+    lite_request_data = data;
+    lite_request_strb = 4'hf;
+    lite_request_reset = 0;
+    lite_pair_read_addr = read_addr;
+    lite_asked++;
+    ticket = lite_asked;
+    wait (lite_replied == ticket);
+    bresp = lite_reply_resp;
+    rresp = lite_pair_rresp;
+    rdata = lite_pair_rdata;
+    answered = lite_reply_answered;
+    write_first = lite_write_address_cycle >= 0 && lite_write_address_cycle < lite_read_address_cycle;
+    lite_request_pair = 1'b0;
     lite_busy = 1'b0;
   endtask
 
@@ -778,7 +818,26 @@ module timer_slice_tb;
           lite_data_done = !lite_request_write;
           lite_waited = 0;
           lite_clean = rst_n && cycle > reset_released + 16 && cycle > lite_released + 16;
-          if (lite_request_write) begin
+          if (lite_request_pair) begin
+            lite_clean = 1'b0;
+            lite_read_address_done = 1'b0;
+            lite_write_answered = 1'b0;
+            lite_read_answered = 1'b0;
+            lite_pair_rresp = 2'b11;
+            lite_pair_rdata = '0;
+            lite_write_address_cycle = -1;
+            lite_read_address_cycle = -1;
+            s_axil_awaddr <= lite_request_addr;
+            s_axil_awvalid <= 1'b1;
+            s_axil_wdata <= lite_request_data;
+            s_axil_wstrb <= lite_request_strb;
+            s_axil_wvalid <= 1'b1;
+            s_axil_bready <= 1'b1;
+            s_axil_araddr <= lite_pair_read_addr;
+            s_axil_arvalid <= 1'b1;
+            s_axil_rready <= 1'b1;
+            lite_phase = 3;
+          end else if (lite_request_write) begin
             s_axil_awaddr <= lite_request_addr;
             s_axil_awvalid <= 1'b1;
             s_axil_wdata <= lite_request_data;
@@ -790,7 +849,59 @@ module timer_slice_tb;
             s_axil_arvalid <= 1'b1;
             s_axil_rready <= 1'b1;
           end
-          lite_phase = 1;
+          if (lite_phase == 0) begin
+            lite_phase = 1;
+          end
+        end
+      end
+      3: begin
+        lite_waited++;
+        if (!lite_rst_n) begin
+          s_axil_awvalid <= 1'b0;
+          s_axil_wvalid <= 1'b0;
+          s_axil_arvalid <= 1'b0;
+          s_axil_bready <= 1'b0;
+          s_axil_rready <= 1'b0;
+          lite_finish(1'b0);
+        end else begin
+          if (s_axil_awvalid && s_axil_awready) begin
+            lite_address_done = 1'b1;
+            lite_write_address_cycle = cycle;
+            s_axil_awvalid <= 1'b0;
+          end
+          if (s_axil_wvalid && s_axil_wready) begin
+            lite_data_done = 1'b1;
+            s_axil_wvalid <= 1'b0;
+          end
+          if (s_axil_arvalid && s_axil_arready) begin
+            lite_read_address_done = 1'b1;
+            lite_read_address_cycle = cycle;
+            s_axil_arvalid <= 1'b0;
+          end
+          if (s_axil_bvalid && s_axil_bready) begin
+            lite_write_answered = 1'b1;
+            lite_reply_resp = s_axil_bresp;
+            s_axil_bready <= 1'b0;
+          end
+          if (s_axil_rvalid && s_axil_rready) begin
+            lite_read_answered = 1'b1;
+            lite_pair_rresp = s_axil_rresp;
+            lite_pair_rdata = s_axil_rdata;
+            s_axil_rready <= 1'b0;
+          end
+          if (lite_write_answered && lite_read_answered) begin
+            lite_finish(1'b1);
+          end else if (lite_waited > LITE_TIMEOUT) begin
+            fault($sformatf("paired register access not finished (write %h: address %b data %b response %b, read %h: address %b response %b)",
+                            lite_request_addr, lite_address_done, lite_data_done, lite_write_answered,
+                            lite_pair_read_addr, lite_read_address_done, lite_read_answered));
+            s_axil_awvalid <= 1'b0;
+            s_axil_wvalid <= 1'b0;
+            s_axil_arvalid <= 1'b0;
+            s_axil_bready <= 1'b0;
+            s_axil_rready <= 1'b0;
+            lite_finish(1'b0);
+          end
         end
       end
       1: begin
@@ -2323,6 +2434,7 @@ module timer_slice_tb;
     if (value != arms_before) begin
       fault("NOW_LO moves with enable 0");
     end
+    pair_turns();
 
     // Traffic again after the reset, through a window tick
     set_host(60, 30, 1'b1, 1'b1, 10);
@@ -2394,6 +2506,49 @@ module timer_slice_tb;
     wait_cycles(800);
     finish_checks();
     reset_read_sweep();
+  endtask
+
+  // A write and a read offered together take turns, the write first after a lite reset. The
+  // one that waits keeps its valid high while the other is served, and must not be taken early.
+  task automatic pair_turns();
+    logic [31:0] written [3];
+    logic [31:0] old_value [3];
+    logic [31:0] rdata;
+    logic [1:0] bresp;
+    logic [1:0] rresp;
+    logic write_first;
+    logic answered;
+    string first_name;
+    written = '{32'h0000_1240, 32'h0000_3600, 32'h0000_4a80};
+    apply_reset(1'b0, 1'b1, 4);
+    reg_read(HOST_BASE_LO, old_value[0]);
+    for (int round = 0; round < 3; round++) begin
+      if (round == 1) begin
+        reg_write(HOST_BASE_LO, 32'h0000_2480);
+        old_value[1] = 32'h0000_2480;
+      end
+      if (round == 2) begin
+        old_value[2] = written[1];
+      end
+      lite_pair(HOST_BASE_LO, written[round], HOST_BASE_LO, bresp, rresp, rdata, write_first, answered);
+      if (!answered) begin
+        fault($sformatf("paired access %0d got no answer", round));
+        continue;
+      end
+      if (bresp != OKAY || rresp != OKAY) begin
+        fault($sformatf("paired access %0d answered %0d to the write and %0d to the read", round, bresp, rresp));
+      end
+      note_write(HOST_BASE_LO, written[round], 4'hf);
+      first_name = write_first ? "write" : "read";
+      // After a lite reset the write goes first, and then the one served last waits
+      if (write_first != (round == 0)) begin
+        fault($sformatf("paired access %0d: the %s went first", round, first_name));
+      end
+      if (rdata != (write_first ? written[round] : old_value[round])) begin
+        fault($sformatf("paired access %0d: the read returned %h with the %s first", round, rdata, first_name));
+      end
+    end
+    reg_check(HOST_BASE_LO, written[2]);
   endtask
 
   // Far timers in every bin of the ring, at BIN_SHIFT 9 (64 records a bin). A timeout with
