@@ -1917,8 +1917,41 @@ module timer_slice_tb;
       end
     end
     reg_check(REFILLS, 32'd8);
+    farx_same_bin();
     finish_checks();
     ring_phase();
+  endtask
+
+  // A re-arm beyond the ring whose deadline bits 13:8 equal the bin of the handle's FAR entry
+  // is no re-arm within that bin: it appends to the farthest bin. With that bin filled by eight
+  // FARX arms it must come back at once as bin full. Everything happens in one window, away
+  // from its prefetch, so the farthest bin stays the same.
+  task automatic farx_same_bin();
+    longint window;
+    int handle;
+    window = (now_at(cycle) >> 8) + 1;
+    wait_until_now((window << 8) + 64);
+    for (int index = 0; index < 8; index++) begin
+      send(make_arm(12'ha00 + (index << 4) + (index & 3), TYPE_KEEPALIVE,
+                    ((window + 70) << 8) + 10 + index - now_at(cycle)));
+    end
+    handle = 12'ha83;
+    send(make_arm(handle, TYPE_RETRANSMIT, ((window + 3) << 8) + 100 - now_at(cycle)));
+    send(make_arm(handle, TYPE_KEEPALIVE, ((window + 67) << 8) + 120 - now_at(cycle)));
+    wait_commands_sent(64);
+    wait_cycles(120);
+    if (now_at(cycle) >> 8 != window) begin
+      fault("the FARX arms into the farthest bin took longer than their window");
+    end
+    for (int index = 0; index < 8; index++) begin
+      if (leaves[12'ha00 + (index << 4) + (index & 3)] != 0) begin
+        fault($sformatf("FARX arm %0d into the farthest bin came back at once", index));
+      end
+    end
+    if (leaves[handle] != 1 || rec_status(last_record[handle]) != ST_BIN_FULL || rec_type(last_record[handle]) != TYPE_KEEPALIVE) begin
+      fault($sformatf("FARX re-arm of %h, whose FAR entry is in the same bin, did not come back as bin full", handle));
+    end
+    reg_check(BIN_FULL, 32'd3);
   endtask
 
   // A full slot leaves in as many consecutive cycles as it has ways
