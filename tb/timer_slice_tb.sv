@@ -2112,20 +2112,36 @@ module timer_slice_tb;
   // window before, so that it is the last condition of the bin's prefetch. It is then released
   // at every other cycle of a microsecond. Ordinary ticks are no condition of the start, so the
   // first read burst must follow the response by the same number of cycles in every round.
+  // In the last rounds far re-arms within one bin pass H3 in every cycle around the release.
+  // They are decided after the window tick, so they are no condition of the start either.
   task automatic prefetch_start_sweep();
-    localparam int ROUNDS = 8;
+    localparam int QUIET_ROUNDS = 8;
+    localparam int ROUNDS = QUIET_ROUNDS + 3;
+    localparam int STREAM_HANDLES = 7;
+    localparam int STREAM_LENGTH = 180;
     longint first_window;
+    longint stream_window;
     longint release_cycle;
     longint delay [ROUNDS];
     longint fastest;
     first_window = (now_at(cycle) + 100) >> 8;
+    stream_window = first_window + ROUNDS + 8;
     cycle_limit = tick_at((first_window + ROUNDS + 2) << 8) + 20000;
     host_write_hold = 1'b1;
     fastest = -1;
+
+    // Far timers for the stream, seven records of one bin that stay in staging
+    for (int index = 0; index < STREAM_HANDLES; index++) begin
+      send(make_arm(12'h200 + (index << 4) + (index & 3), TYPE_RETRANSMIT, (stream_window << 8) + 5 - now_at(cycle)));
+    end
+    wait_commands_sent(64);
+
     for (int round = 0; round < ROUNDS; round++) begin
       longint target;
+      longint phase;
       logic [63:0] expected_addr;
       target = first_window + 2 + round;
+      phase = round < QUIET_ROUNDS ? 2 * round : 5 * (round - QUIET_ROUNDS);
       delay[round] = -1;
 
       // One batch for the bin of the target window
@@ -2135,7 +2151,15 @@ module timer_slice_tb;
       end
       wait_commands_sent(64);
 
-      wait_until_now(((target - 1) << 8) + 64, 2 * round);
+      if (round >= QUIET_ROUNDS) begin
+        wait_until_cycle(tick_at(((target - 1) << 8) + 64) + phase - 30);
+        for (int index = 0; index < STREAM_LENGTH; index++) begin
+          send(make_arm(12'h200 + ((index % STREAM_HANDLES) << 4) + ((index % STREAM_HANDLES) & 3),
+                        index[0] ? TYPE_KEEPALIVE : TYPE_RETRANSMIT,
+                        (stream_window << 8) + 10 + (index % 190) - now_at(cycle)));
+        end
+      end
+      wait_until_now(((target - 1) << 8) + 64, phase);
       release_cycle = cycle;
       host_write_hold = 1'b0;
       while (write_response_cycle < release_cycle && cycle < release_cycle + 64) begin
@@ -2166,11 +2190,11 @@ module timer_slice_tb;
 
     for (int round = 0; round < ROUNDS; round++) begin
       if (delay[round] >= 0 && delay[round] != fastest) begin
-        fault($sformatf("read burst of window %0d came %0d cycles after its write response (phase %0d), %0d in another round",
-                        first_window + 2 + round, delay[round], 2 * round, fastest));
+        fault($sformatf("read burst of window %0d came %0d cycles after its write response (round %0d), %0d in another round",
+                        first_window + 2 + round, delay[round], round, fastest));
       end
     end
-    $display("NOTE prefetch start: read burst %0d cycles after the write response at %0d phases", fastest, ROUNDS);
+    $display("NOTE prefetch start: read burst %0d cycles after the write response in %0d rounds", fastest, ROUNDS);
     wait_until_now(((first_window + ROUNDS + 1) << 8) + 120);
   endtask
 
