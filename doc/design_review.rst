@@ -76,7 +76,9 @@ the RTL.
      - The prefetch waits until no operation at H3 holds a far decision made
        before the tick, no record of the bin is queued in the stager, and the
        bin has no drain or write response pending.
-     - ``r6_window_edge``
+     - ``r6_window_edge``. The prefetch start sweep of ``order_rule``
+       also runs far re-arms through H3 around the start, which must not
+       delay it because they were decided after the tick.
    * - R7
      - With ``exp_ready`` low across a window boundary or a slow host,
        refilled records landed in slots already passed and fired 512 us late,
@@ -152,7 +154,9 @@ the RTL.
        the bin its entry names rewrites the entry and writes no record. FARX
        re-arms, beyond the ring, still append a record each, so the case is
        partly open, and the interface states the rate.
-     - ``far_rearm``
+     - ``far_rearm``. ``full_slot`` re-arms a FAR handle beyond the ring
+       with the deadline bits 13:8 of its own bin, which must append and so
+       comes back as bin full from a full farthest bin.
    * - S6
      - With arms offered every cycle and refill given priority only near its
        window, the other 15 round trips of a full bin started late and ended
