@@ -181,7 +181,9 @@ the RTL.
        the second pass issue while the arm and the no-change cancel were
        held in H3, and read the current word. The bench fails the case if
        its port timing shows that the race was missed. The held cancel
-       writes nothing back, and no assertion compares the H3 copy.
+       writes nothing back. The top asserts that a passing read agrees
+       with the copy held in H3 (``a_pass_current_h3``, reached in this run
+       and in ``order_refill``).
    * - T2
      - A stale refill of a handle is held while its compare-and-clear passes.
        The plan dropped the matched record, although no command of the handle

@@ -27,24 +27,31 @@ proc center {box} {
 }
 
 # Leaf buffers at their registers
-# The tree puts a leaf buffer at its branch point, and one that falls on a macro is moved to the
-# macro's nearest edge, which can leave it 20 to 35 um from its registers on the other side. In run
-# r15 such a leaf of a table queue entry's gated clock read 66.7 ps of clock slew at TT. A leaf
-# buffer more than 10 um from the middle of its registers moves next to the register nearest that
-# middle, which is always in a row, and the detailed placement below makes it legal.
+# The tree puts a leaf buffer at its branch point, which can leave it 20 to 50 um from its
+# registers: one that falls on a macro is moved to the macro's nearest edge, and a table queue
+# entry's data registers sit at the macro's write-data pins far from the rest of the entry. In run
+# r15 such a leaf read 66.7 ps of clock slew at TT. A leaf buffer more than 10 um from the middle of
+# its registers moves next to the register nearest that middle, which is always in a row, and takes
+# its dummy load (clkload*) along, so that the leaf's load stays as the tree builder balanced it.
+# The detailed placement below makes them legal.
 set moved_leaves 0
 foreach inst [$block getInsts] {
     if {[$inst getMaster] ne [[ord::get_db] findMaster $clock_buffer]} continue
     set net [[$inst findITerm Y] getNet]
     if {$net eq "NULL"} continue
     set sinks {}
+    set dummies {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
-        if {![string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+        set sink [$iterm getInst]
+        if {[string match clkload* [$sink getName]]} {
+            lappend dummies $sink
+        } elseif {[string match SDF* [[$sink getMaster] getName]]} {
+            lappend sinks [center [$sink getBBox]]
+        } else {
             set sinks {}
             break
         }
-        lappend sinks [center [[$iterm getInst] getBBox]]
     }
     if {[llength $sinks] == 0} continue
     set middle_x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 0}]] / [llength $sinks]}]
@@ -54,8 +61,10 @@ foreach inst [$block getInsts] {
     set nearest [lindex [lsort -integer -index 2 [lmap sink $sinks {
         list {*}$sink [expr {abs([lindex $sink 0] - $middle_x) + abs([lindex $sink 1] - $middle_y)}]
     }]] 0]
-    $inst setLocation [expr {[lindex $nearest 0] - [[$inst getMaster] getWidth] / 2}] \
-        [expr {[lindex $nearest 1] - [[$inst getMaster] getHeight] / 2}]
+    lassign $nearest x y
+    foreach cell [list $inst {*}$dummies] {
+        $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2}] [expr {$y - [[$cell getMaster] getHeight] / 2}]
+    }
     incr moved_leaves
 }
 puts "cts: $moved_leaves leaf buffers moved to their registers"

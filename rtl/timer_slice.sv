@@ -636,4 +636,13 @@ module timer_slice
     .cnt_dma_error(cnt_dma_error)
   );
 
+  // Review row T1: a compare-and-clear that passes an op held in H3 reads the word that op holds
+  for (genvar held = 0; held < 2; held++) begin : h3_copy
+    a_pass_current_h3: assert property (@(posedge clk) disable iff (!core_reset_n)
+      u_table.s2_valid && u_ingress.entry_valid[held]
+      && table_index(u_ingress.entry[held].handle) == table_index(u_table.s2_handle)
+      && table_bank(u_ingress.entry[held].handle) == table_bank(u_table.s2_handle)
+      |-> u_table.s2_word == u_ingress.entry_progress[held].word);
+  end
+
 endmodule
