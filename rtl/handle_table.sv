@@ -1,10 +1,12 @@
 // Handle table: 4,096 entries of 16 bits in four single-port macros, four
 // entries to a word, the macro chosen by handle[1:0]. Port A (ingress) reads a
 // word and takes the new word back later, and port S (scanner) does a
-// compare-and-clear in three cycles. Only one operation per word is in flight
-// and each read takes the newest queued write, except that a compare-and-clear
-// passes the ops held behind a stalled H3 and patches their copies. Writes wait
-// in a coalescing queue of five words per macro and use cycles with no read.
+// compare-and-clear in three cycles. Only one ingress op per word is in
+// flight and each read takes the newest queued write. A compare-and-clear
+// patches its match into the copies of the ingress ops that read its word
+// after it, and passes the ops held behind a stalled H3 the same way. Writes
+// wait in a coalescing queue of five words per macro and use cycles with no
+// read, and a read waits only when the queue could overflow.
 module handle_table
   import timer_pkg::*;
 #(
@@ -165,21 +167,27 @@ module handle_table
   logic [QUEUE-1:0]     queue_valid [BANKS];
   logic [7:0]           queue_index [BANKS][QUEUE];
   logic [63:0]          queue_data [BANKS][QUEUE];
-  logic [2:0]           reserved [BANKS];
-  logic [BANKS-1:0]     a_credit;
-  logic [BANKS-1:0]     s_credit;
+  logic [QUEUE-1:0]     own_match [BANKS];
+  logic [BANKS-1:0]     a_room;
+  logic [BANKS-1:0]     s_room;
 
   logic [63:0]          bank_read_data [BANKS];
 
-  // Credits: a read issues only with a queue entry kept for its write-back.
-  // Port A leaves the last entry to port S, which must still get through
-  // while the ops held at H3 keep their entries. An op keeps its credit for
-  // about five cycles, from issue until its write drains, so a burst of ops on
-  // one macro needs more than four entries to keep issuing one a cycle.
+  // Queue room. An op keeps no entry from its read on. A read on a macro
+  // waits while the queued words and the enqueues of this cycle (write-back,
+  // S2) and the next (one write-back, S1) could fill the queue, so that the
+  // cycle without a read drains a word first. One write-back comes a cycle,
+  // so the forced drains keep up with them, and port S also leaves room for
+  // its own enqueue two cycles on.
+  logic [2:0] enqueue_bound [BANKS];
+
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      a_credit[bank] = (4'(count_ones(queue_valid[bank])) + 4'(reserved[bank])) < 4'(QUEUE - 1);
-      s_credit[bank] = (4'(count_ones(queue_valid[bank])) + 4'(reserved[bank])) < 4'(QUEUE);
+      enqueue_bound[bank] = 3'(ha_wb_valid && table_bank(ha_wb_handle) == 2'(bank))
+                            + 3'(s1_valid && table_bank(s1_handle) == 2'(bank))
+                            + 3'(s2_valid && table_bank(s2_handle) == 2'(bank));
+      a_room[bank] = 4'(count_ones(queue_valid[bank])) + 4'(enqueue_bound[bank]) <= 4'(QUEUE - 1);
+      s_room[bank] = 4'(count_ones(queue_valid[bank])) + 4'(enqueue_bound[bank]) <= 4'(QUEUE - 2);
     end
   end
 
@@ -219,34 +227,34 @@ module handle_table
   // this cycle and takes that word by bypass, so one word sustains an operation
   // every four cycles. Port S waits one more cycle and finds it queued.
   //
+  // Port A does not wait for a compare-and-clear of its word in S1 or S2. It
+  // reads the word before the clear is queued, and a match reaches its copy
+  // by the same patch as a held op's, in H1 or H2 or at H3 in ingress.
+  //
   // While ingress holds at H3 (h3_hold), the ops in H1 to H3 cannot commit, and
   // one of them may wait for the very slot that this compare-and-clear must
   // finish. Port S then ignores them and reads the word as they found it, a
   // match is patched into their copies, and ingress stays held until the
   // response has gone out.
-  logic a_held_busy;
   logic s_held_busy;
 
   always_comb begin
-    a_busy = (s1_valid && word_of(s1_handle) == a_word)
-             || (s2_valid && word_of(s2_handle) == a_word);
     s_busy = (s1_valid && word_of(s1_handle) == s_word)
              || (s2_valid && word_of(s2_handle) == s_word);
-    a_held_busy = (h1_valid && word_of(h1_handle) == a_word)
-                  || (h2_valid && word_of(h2_handle) == a_word);
+    a_busy = (h1_valid && word_of(h1_handle) == a_word)
+             || (h2_valid && word_of(h2_handle) == a_word);
     s_held_busy = (h1_valid && word_of(h1_handle) == s_word)
                   || (h2_valid && word_of(h2_handle) == s_word);
     for (int slot = 0; slot < HELD; slot++) begin
       if (held_valid[slot] && held_word[slot] == a_word) begin
         if (!(ha_wb_valid && 2'(slot) == held_head)) begin
-          a_held_busy = 1'b1;
+          a_busy = 1'b1;
         end
       end
       if (held_valid[slot] && held_word[slot] == s_word) begin
         s_held_busy = 1'b1;
       end
     end
-    a_busy = a_busy || a_held_busy;
     s_busy = s_busy || (s_held_busy && !h3_hold);
   end
 
@@ -260,7 +268,7 @@ module handle_table
   assign a_issue = ha_req_valid
                    && clear_done
                    && !a_busy
-                   && a_credit[a_bank]
+                   && a_room[a_bank]
                    && !(s_force && s_bank == a_bank)
                    && h1_free;
   assign ha_req_ready = a_issue;
@@ -269,7 +277,7 @@ module handle_table
                    && clear_done
                    && !s_busy
                    && !s_queued
-                   && s_credit[s_bank]
+                   && s_room[s_bank]
                    && !(a_issue && a_bank == s_bank);
   assign hs_req_ready = s_issue;
 
@@ -499,8 +507,6 @@ module handle_table
     logic [QUEUE-1:0] a_place;
     logic [QUEUE-1:0] s_place;
     logic [QUEUE-1:0] entry_write;
-    logic             reserve;
-    logic [1:0]       release_count;
     logic             macro_enable;
     logic             macro_write;
     logic [7:0]       macro_address;
@@ -509,26 +515,38 @@ module handle_table
     assign a_use = a_issue && a_bank == 2'(bank);
     assign s_use = s_issue && s_bank == 2'(bank);
 
-    // A write drains in any cycle without a read. Once the queue and the
-    // reservations fill it, reads stop on this bank, which forces the write.
+    // A write drains in any cycle without a read. Once the queue could
+    // overflow, reads stop on this bank, which forces the write.
     assign drain = clear_done && !a_use && !s_use && queue_valid[bank] != '0;
 
-    always_comb begin
+    // The entries that hold port S's word are found a cycle ahead, against
+    // this cycle's request. That is exact whenever the force is on, because a
+    // forced request has waited, so it has not changed since the last edge.
+    always_ff @(posedge clk) begin
       for (int entry = 0; entry < QUEUE; entry++) begin
-        own_word[entry] = queue_valid[bank][entry] && queue_index[bank][entry] == s_index;
+        if (a_place[entry]) begin
+          own_match[bank][entry] <= a_enqueue_index == s_index;
+        end else if (s_place[entry]) begin
+          own_match[bank][entry] <= s_enqueue_index == s_index;
+        end else begin
+          own_match[bank][entry] <= queue_index[bank][entry] == s_index;
+        end
       end
     end
 
+    assign own_word = queue_valid[bank] & own_match[bank];
     assign first = (s_force && s_bank == 2'(bank) && own_word != '0) ? own_word
                                                                      : lowest_one(queue_valid[bank]);
     assign drain_select = first & {QUEUE{drain}};
 
+    // The macro ignores address and data in a cycle without access, so the
+    // first entry is presented without waiting for the drain decision.
     always_comb begin
       drain_index = '0;
       drain_data = '0;
       for (int entry = 0; entry < QUEUE; entry++) begin
-        drain_index = drain_index | (queue_index[bank][entry] & {8{drain_select[entry]}});
-        drain_data = drain_data | (queue_data[bank][entry] & {64{drain_select[entry]}});
+        drain_index = drain_index | (queue_index[bank][entry] & {8{first[entry]}});
+        drain_data = drain_data | (queue_data[bank][entry] & {64{first[entry]}});
       end
     end
 
@@ -591,19 +609,6 @@ module handle_table
       assign queue_data[bank][entry] = stored_data;
     end
 
-    // Reservations, one per operation from issue to write-back
-    assign reserve = a_use || s_use;
-    assign release_count = 2'(ha_wb_valid && table_bank(ha_wb_handle) == 2'(bank))
-                           + 2'(s2_valid && table_bank(s2_handle) == 2'(bank));
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        reserved[bank] <= '0;
-      end else begin
-        reserved[bank] <= reserved[bank] + 3'(reserve) - 3'(release_count);
-      end
-    end
-
     // Macro
     always_comb begin
       macro_enable = !clear_done || a_use || s_use || drain;
@@ -659,14 +664,22 @@ module handle_table
     end
 
     // Queue invariants
+    logic [QUEUE-1:0] own_exact;
+
+    always_comb begin
+      for (int entry = 0; entry < QUEUE; entry++) begin
+        own_exact[entry] = queue_valid[bank][entry] && queue_index[bank][entry] == s_index;
+      end
+    end
+
     a_queue_unique: assert property (@(posedge clk) disable iff (!rst_n)
       $onehot0(a_coalesce) && $onehot0(s_coalesce));
     a_queue_room: assert property (@(posedge clk) disable iff (!rst_n)
       (a_enqueue -> a_place != '0) && (s_enqueue -> s_place != '0) && ((a_place & s_place) == '0));
-    a_queue_credit: assert property (@(posedge clk) disable iff (!rst_n)
-      (4'(count_ones(queue_valid[bank])) + 4'(reserved[bank])) <= 4'(QUEUE));
-    a_write_reserved: assert property (@(posedge clk) disable iff (!rst_n)
-      3'(release_count) <= reserved[bank]);
+    a_queue_bound: assert property (@(posedge clk) disable iff (!rst_n)
+      4'(count_ones(queue_valid[bank])) + 4'(a_enqueue) + 4'(s_enqueue) <= 4'(QUEUE));
+    a_own_match: assert property (@(posedge clk) disable iff (!rst_n)
+      s_force |-> own_word == own_exact);
   end
 
   // At most one operation per word is in flight
@@ -685,7 +698,9 @@ module handle_table
     end
   end
 
-  // A compare-and-clear that passed the ops held at H3 is the one exception
+  // A compare-and-clear that passed the ops held at H3 is one exception, and
+  // an op that issued in the last cycle behind a compare-and-clear in S1 the
+  // other
   logic [HELD+3:0] flight_pass;
 
   assign flight_pass = {{HELD{1'b0}}, s2_pass, s1_pass, 2'b00};
@@ -694,7 +709,8 @@ module handle_table
     for (genvar second = first + 1; second < HELD + 4; second++) begin : against
       a_one_per_word: assert property (@(posedge clk) disable iff (!rst_n)
         !(flight_valid[first] && flight_valid[second] && flight_word[first] == flight_word[second]
-          && !flight_pass[first] && !flight_pass[second]));
+          && !flight_pass[first] && !flight_pass[second]
+          && !(first == 0 && second == 3 && $past(a_issue))));
     end
   end
 
