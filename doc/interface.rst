@@ -308,8 +308,8 @@ cycle.
 A scanner update (compare-and-clear) uses a table cycle that the ingress lane
 leaves free. After 5 cycles of waiting it takes its table macro by force, and
 ingress reads on that macro then wait until it has issued, for at most 7
-cycles. An operation on the word of a scanner update waits for 2 cycles
-after the update's read, until its clear is queued, and sees its outcome. A
+cycles. An operation on the word of a scanner update does not wait for it and
+sees its outcome. A
 scanner update issues at most 12 cycles after it is ready, which allows for an
 operation on the same word that issued just before the force behind a full
 pipeline, one hold of H3, and the write of that operation.

@@ -121,22 +121,27 @@ Cycle  Stage  Work
               crossbar's request register
 =====  =====  ===================================================================
 
-An op issues at H0 only when no other op of either lane holds its word (from
-its read until its write-back is queued), its macro is not taken by a forced
-write or held for a forced compare-and-clear, and a write-queue entry is kept
-for it. So an op waits two cycles behind a compare-and-clear of its word,
-until the clear is queued. Each macro serves one access a cycle, and each op
+An op issues at H0 only when no other ingress op holds its word (from its
+read until its write-back is queued), its macro is not held for a forced
+compare-and-clear, and the macro's write queue has room (below). An op does
+not wait for a compare-and-clear of its word. It reads the word before the
+clear is queued, and a match reaches its copy by the same patch as a held
+op's, in H1, H2 or at H3. Each macro serves one access a cycle, and each op
 that changes an entry takes one read and one write on it, which sets the
 rates in the interface, section Rates.
 
 The write queue holds five words a macro, one entry per word, and writes in
-cycles without a read on its macro. Ingress may keep at most four of the
-entries, so a compare-and-clear still finds one while the ops held at H3 keep
-theirs. An op keeps its entry from its read until its write has drained, at
-least five cycles. Handles spread over the macros need four entries at most,
-but a refill often brings several records of one macro within a few cycles,
-and those runs wait for credits. When the queue is full it takes the port for
-one write, and reads on that macro wait a cycle.
+cycles without a read on its macro. No op keeps an entry between its read and
+its write-back. Let q be the words queued for a macro, e0 this cycle's
+enqueues on it (a write-back and a compare-and-clear in S2) and e1 a bound on
+the next cycle's (one write-back and a compare-and-clear in S1). An ingress
+read on the macro waits while q + e0 + e1 > 5, and a compare-and-clear, whose
+own enqueue comes two cycles on, while q + e0 + e1 + 1 > 5. The cycle
+without a read then drains a word. Since one write-back comes a cycle, the
+drains keep up with the write-backs, and by induction q + e0 never exceeds 5,
+so every enqueue finds an entry (assertion ``a_queue_bound``). A run of
+refilled records on one macro reads it up to eight cycles in a row before a
+read waits. In the workload run the queues hold at most three words.
 
 H3 holds, and all ops behind it wait, only in the three cases that the
 interface lists in section Rates (output queue full, slot not yet scanned,
@@ -171,7 +176,7 @@ the force. We count from the cycle in which the compare-and-clear is first
 offered (cycle 0). Once forced, it is the only scanner op in flight and no
 ingress op reaches its macro, so it waits only for a queued write of its
 word, for an ingress op of its word in H1 to H3 while H3 does not hold, and
-for a credit. The interlock leaves at most one op of the word in flight, and
+for queue room. The interlock leaves at most one op of the word in flight, and
 the latest it can issue is cycle 4, taking the word by bypass from the
 write-back of the op before it. In the worst case that op is in H1 in cycle
 5 behind an op in H2 and both H3 entries, H3 holds, and the word is queued,
@@ -180,11 +185,12 @@ cycle 5, the hold ends, the four ops commit in cycles 6 to 9, the op's
 write-back comes in cycle 10, its word drains in cycle 11, and the
 compare-and-clear issues in cycle 12. A commit that stalls in cycles 6 to 10
 raises ``h3_hold`` by the next cycle, and the word is not queued then, so the
-compare-and-clear passes the held ops sooner. From cycle 6 on it always finds
-a credit, because ingress keeps at most four of the five entries and the
-forced drain in cycle 5 frees one. The wait of ingress behind a
-compare-and-clear changes nothing here, since no other compare-and-clear is in
-flight. The case is reached, so the bound is tight: the table's stress bench
+compare-and-clear passes the held ops sooner. From cycle 5 no ingress op
+reads the macro, so it drains a word in every cycle that has one queued. At
+most five words are queued in cycle 5, at most four write-backs of the macro
+come in cycles 6 to 10 and seven drains in cycles 5 to 11, so at most two
+words are queued in cycle 12 and no other enqueue is due, which leaves room.
+The case is reached, so the bound is tight: the table's stress bench
 sees waits of 12 cycles, and 13 with the force after 6. The assertion
 ``a_scan_issue_bound`` checks the bound in every cycle of every bench run.
 
@@ -377,8 +383,15 @@ layout missed setup by 137.9 ps at global route, on the table macros' write
 data and the occupancy clock-gate enables, and hold by 58 ps at the table
 macros' address (run r17). The table is now that of 02bdff9 with the T7 fix
 alone, and the workload is back at 0.9989. This RTL placed at +2.2 ps with
-69,696 cells, against +3.2 ps and 69,187 for 02bdff9. The freeze now stands at
-commit 56001e0.
+69,696 cells, against +3.2 ps and 69,187 for 02bdff9.
+
+Two more changes followed, each with its report. Commit d4a8b52 registers
+``rst_n`` and ``lite_rst_n`` at their pins, because r15's last setup miss in
+the flow was the reset's distribution inside its port budget. Commit dda6c05
+takes the table's queue room from the queued words instead of keeping an
+entry per op, and lets ingress read behind a compare-and-clear, which
+brought the workload to 1.0000 and read -13.7 ps at global route (run x5).
+The freeze now stands at commit 9120d04, the RTL of the closure run r18.
 
 Bands
 ~~~~~
@@ -586,7 +599,7 @@ cells, 16 banks            about 50,000         77,497 (trial synthesis, 14,648 
 cells, 8 banks             about 50,000         66,801 with ABC and 68,038 without, about 12,470 flops
 cells, planned             about 70,000         70,125 after synthesis with scan (release run r15)
 bank access, 8 banks       at most 8 cycles     4 cycles for each bank (crossbar unit bench, RTL)
-sustained operations       1.0 a cycle          0.9989 (bench workload run)
+sustained operations       1.0 a cycle          1.0000 (bench workload run, RTL 8764682)
 setup WNS at SS, placed    0 ps                 -195 ps (first placement, 16 banks)
 setup WNS at SS, signed    0 ps                 +1.5 ps (release run r15, RTL of 02bdff9)
 hold at FF, signed         0 ps                 +5.1 ps (release run r15)
@@ -595,12 +608,13 @@ power, workload at TT                           102.3 mW (release run r15)
 cells after routing        about 50,000         78,645 (release run r15)
 =========================  ===================  =====================================================
 
-The workload completes 11,987 operations (11,559 commands and 428 refill
+The workload completes 12,000 operations (11,575 commands and 425 refill
 records) in its 12,000 cycles. On the table of 02bdff9 the 13 lost cycles were
 7 credit stalls while a refill brought several records of one macro and 6
-waits of ingress ops behind a compare-and-clear of their word. A queue of
-seven words without those waits recovered all of them, but its layout did not
-meet timing, so the goal stays open.
+waits of ingress ops behind a compare-and-clear of their word. The queue room
+is now taken from the queued words rather than kept per op from its read, and
+ingress no longer waits for a compare-and-clear, so the five-word queue keeps
+one operation a cycle.
 The first placement missed setup on the occupancy allocation, which
 then fed the commit decision and the output queue in the same cycle. The RTL
 now takes the allocation result last, in one gate at the commit. The release
