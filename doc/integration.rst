@@ -57,6 +57,939 @@ full bin is refilled (interface, section Rates), and the engine must tolerate
 that. The top ties the AXI4 signals that the port lacks (interface, section
 Ports) as its fabric needs.
 
+Pin placement
+-------------
+
+.. begin pin table, written by scripts/pin_table.py from flow/pin_order.txt and the final DEF
+
+The top should face the block's west edge with the transport engine (arm and
+expiry), its east edge with the host interface (AXI4), and its north edge with
+the register bus, the test controller and the clock and reset sources
+(AXI4-Lite, clocks, resets and scan). The south edge has no pins. The table
+below is generated from the pin order and the DEF of the routed block (run
+r15), so it is not edited by hand. Positions are pin centres in um from the
+block's south-west corner, measured along the edge, on an outline of 217.026
+by 167.940 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 38 8 14 14 16
+
+   * - Edge
+     - Pins
+     - Layer
+     - First (um)
+     - Last (um)
+     - Pitch (um)
+   * - West
+     - ``arm_valid``
+     - M4
+     - y = 162.348
+     -
+     -
+   * - West
+     - ``arm_ready``
+     - M4
+     - y = 161.148
+     -
+     -
+   * - West
+     - ``arm_data[0]`` to ``[6]``
+     - M4
+     - y = 159.948
+     - y = 152.748
+     - 1.200
+   * - West
+     - ``arm_data[7]`` to ``[20]``
+     - M4
+     - y = 151.596
+     - y = 135.996
+     - 1.200
+   * - West
+     - ``arm_data[21]`` to ``[34]``
+     - M4
+     - y = 134.844
+     - y = 119.244
+     - 1.200
+   * - West
+     - ``arm_data[35]`` to ``[47]``
+     - M4
+     - y = 118.092
+     - y = 103.692
+     - 1.200
+   * - West
+     - ``arm_data[48]`` to ``[61]``
+     - M4
+     - y = 102.540
+     - y = 86.940
+     - 1.200
+   * - West
+     - ``arm_data[62]`` to ``[63]``
+     - M4
+     - y = 85.788
+     - y = 84.588
+     - 1.200
+   * - West
+     - ``exp_valid``
+     - M4
+     - y = 83.388
+     -
+     -
+   * - West
+     - ``exp_ready``
+     - M4
+     - y = 82.188
+     -
+     -
+   * - West
+     - ``exp_data[0]`` to ``[9]``
+     - M4
+     - y = 80.988
+     - y = 70.188
+     - 1.200
+   * - West
+     - ``exp_data[10]`` to ``[23]``
+     - M4
+     - y = 69.036
+     - y = 53.436
+     - 1.200
+   * - West
+     - ``exp_data[24]`` to ``[36]``
+     - M4
+     - y = 52.284
+     - y = 37.884
+     - 1.200
+   * - West
+     - ``exp_data[37]`` to ``[50]``
+     - M4
+     - y = 36.732
+     - y = 21.132
+     - 1.200
+   * - West
+     - ``exp_data[51]`` to ``[63]``
+     - M4
+     - y = 19.980
+     - y = 5.580
+     - 1.200
+   * - North
+     - ``s_axil_awvalid``
+     - M5
+     - x = 5.820
+     -
+     -
+   * - North
+     - ``s_axil_awready``
+     - M5
+     - x = 7.452
+     -
+     -
+   * - North
+     - ``s_axil_awaddr[0]`` to ``[8]``
+     - M5
+     - x = 9.084
+     - x = 22.140
+     - 1.632
+   * - North
+     - ``s_axil_awaddr[9]`` to ``[11]``
+     - M5
+     - x = 23.724
+     - x = 26.988
+     - 1.632
+   * - North
+     - ``s_axil_wvalid``
+     - M5
+     - x = 28.620
+     -
+     -
+   * - North
+     - ``s_axil_wready``
+     - M5
+     - x = 30.252
+     -
+     -
+   * - North
+     - ``s_axil_wstrb[0]`` to ``[3]``
+     - M5
+     - x = 31.884
+     - x = 36.780
+     - 1.632
+   * - North
+     - ``s_axil_wdata[0]`` to ``[16]``
+     - M5
+     - x = 38.412
+     - x = 64.524
+     - 1.632
+   * - North
+     - ``s_axil_wdata[17]`` to ``[31]``
+     - M5
+     - x = 66.108
+     - x = 88.956
+     - 1.632
+   * - North
+     - ``s_axil_bvalid``
+     - M5
+     - x = 90.588
+     -
+     -
+   * - North
+     - ``s_axil_bready``
+     - M5
+     - x = 92.220
+     -
+     -
+   * - North
+     - ``s_axil_bresp[0]`` to ``[1]``
+     - M5
+     - x = 93.852
+     - x = 95.484
+     - 1.632
+   * - North
+     - ``clk``
+     - M5
+     - x = 97.116
+     -
+     -
+   * - North
+     - ``rst_n``
+     - M5
+     - x = 98.748
+     -
+     -
+   * - North
+     - ``lite_clk``
+     - M5
+     - x = 100.380
+     -
+     -
+   * - North
+     - ``lite_rst_n``
+     - M5
+     - x = 102.012
+     -
+     -
+   * - North
+     - ``s_axil_arvalid``
+     - M5
+     - x = 103.644
+     -
+     -
+   * - North
+     - ``s_axil_arready``
+     - M5
+     - x = 105.276
+     -
+     -
+   * - North
+     - ``s_axil_araddr[0]`` to ``[11]``
+     - M5
+     - x = 106.860
+     - x = 124.812
+     - 1.632
+   * - North
+     - ``s_axil_rvalid``
+     - M5
+     - x = 126.444
+     -
+     -
+   * - North
+     - ``s_axil_rready``
+     - M5
+     - x = 128.076
+     -
+     -
+   * - North
+     - ``s_axil_rresp[0]`` to ``[1]``
+     - M5
+     - x = 129.708
+     - x = 131.340
+     - 1.632
+   * - North
+     - ``s_axil_rdata[0]`` to ``[9]``
+     - M5
+     - x = 132.972
+     - x = 147.660
+     - 1.632
+   * - North
+     - ``s_axil_rdata[10]`` to ``[31]``
+     - M5
+     - x = 149.244
+     - x = 183.516
+     - 1.632
+   * - North
+     - ``scan_en``
+     - M5
+     - x = 185.148
+     -
+     -
+   * - North
+     - ``scan_in[0]`` to ``[1]``
+     - M5
+     - x = 186.780
+     - x = 188.412
+     - 1.632
+   * - North
+     - ``scan_in[2]`` to ``[7]``
+     - M5
+     - x = 189.996
+     - x = 198.156
+     - 1.632
+   * - North
+     - ``scan_out[0]`` to ``[7]``
+     - M5
+     - x = 199.788
+     - x = 211.212
+     - 1.632
+   * - East
+     - ``m_axi_awvalid``
+     - M4
+     - y = 162.780
+     -
+     -
+   * - East
+     - ``m_axi_awready``
+     - M4
+     - y = 162.444
+     -
+     -
+   * - East
+     - ``m_axi_awid[0]`` to ``[3]``
+     - M4
+     - y = 162.060
+     - y = 161.052
+     - 0.336
+   * - East
+     - ``m_axi_awaddr[0]`` to ``[1]``
+     - M4
+     - y = 160.716
+     - y = 160.332
+     - 0.384
+   * - East
+     - ``m_axi_awaddr[2]`` to ``[6]``
+     - M4
+     - y = 159.996
+     - y = 158.652
+     - 0.336
+   * - East
+     - ``m_axi_awaddr[7]`` to ``[11]``
+     - M4
+     - y = 158.268
+     - y = 156.924
+     - 0.336
+   * - East
+     - ``m_axi_awaddr[12]`` to ``[17]``
+     - M4
+     - y = 156.540
+     - y = 154.860
+     - 0.336
+   * - East
+     - ``m_axi_awaddr[18]`` to ``[22]``
+     - M4
+     - y = 154.476
+     - y = 153.132
+     - 0.336
+   * - East
+     - ``m_axi_awaddr[23]`` to ``[27]``
+     - M4
+     - y = 152.748
+     - y = 151.404
+     - 0.336
+   * - East
+     - ``m_axi_awaddr[28]`` to ``[33]``
+     - M4
+     - y = 151.020
+     - y = 149.340
+     - 0.336
+   * - East
+     - ``m_axi_awaddr[34]`` to ``[38]``
+     - M4
+     - y = 148.956
+     - y = 147.612
+     - 0.336
+   * - East
+     - ``m_axi_awaddr[39]`` to ``[44]``
+     - M4
+     - y = 147.228
+     - y = 145.548
+     - 0.336
+   * - East
+     - ``m_axi_awaddr[45]`` to ``[49]``
+     - M4
+     - y = 145.164
+     - y = 143.820
+     - 0.336
+   * - East
+     - ``m_axi_awaddr[50]`` to ``[55]``
+     - M4
+     - y = 143.436
+     - y = 141.756
+     - 0.336
+   * - East
+     - ``m_axi_awaddr[56]`` to ``[60]``
+     - M4
+     - y = 141.372
+     - y = 140.028
+     - 0.336
+   * - East
+     - ``m_axi_awaddr[61]`` to ``[63]``
+     - M4
+     - y = 139.644
+     - y = 138.972
+     - 0.336
+   * - East
+     - ``m_axi_awlen[0]`` to ``[1]``
+     - M4
+     - y = 138.636
+     - y = 138.300
+     - 0.336
+   * - East
+     - ``m_axi_awlen[2]`` to ``[7]``
+     - M4
+     - y = 137.916
+     - y = 136.236
+     - 0.336
+   * - East
+     - ``m_axi_awsize[0]`` to ``[2]``
+     - M4
+     - y = 135.852
+     - y = 135.180
+     - 0.336
+   * - East
+     - ``m_axi_awburst[0]`` to ``[1]``
+     - M4
+     - y = 134.844
+     - y = 134.508
+     - 0.336
+   * - East
+     - ``m_axi_wvalid``
+     - M4
+     - y = 134.124
+     -
+     -
+   * - East
+     - ``m_axi_wready``
+     - M4
+     - y = 133.788
+     -
+     -
+   * - East
+     - ``m_axi_wlast``
+     - M4
+     - y = 133.452
+     -
+     -
+   * - East
+     - ``m_axi_wstrb[0]`` to ``[2]``
+     - M4
+     - y = 133.116
+     - y = 132.444
+     - 0.336
+   * - East
+     - ``m_axi_wstrb[3]`` to ``[7]``
+     - M4
+     - y = 132.060
+     - y = 130.716
+     - 0.336
+   * - East
+     - ``m_axi_wstrb[8]`` to ``[13]``
+     - M4
+     - y = 130.332
+     - y = 128.652
+     - 0.336
+   * - East
+     - ``m_axi_wstrb[14]`` to ``[15]``
+     - M4
+     - y = 128.268
+     - y = 127.932
+     - 0.336
+   * - East
+     - ``m_axi_wdata[0]`` to ``[2]``
+     - M4
+     - y = 127.596
+     - y = 126.924
+     - 0.336
+   * - East
+     - ``m_axi_wdata[3]`` to ``[7]``
+     - M4
+     - y = 126.540
+     - y = 125.196
+     - 0.336
+   * - East
+     - ``m_axi_wdata[8]`` to ``[13]``
+     - M4
+     - y = 124.812
+     - y = 123.132
+     - 0.336
+   * - East
+     - ``m_axi_wdata[14]`` to ``[18]``
+     - M4
+     - y = 122.748
+     - y = 121.404
+     - 0.336
+   * - East
+     - ``m_axi_wdata[19]`` to ``[24]``
+     - M4
+     - y = 121.020
+     - y = 119.340
+     - 0.336
+   * - East
+     - ``m_axi_wdata[25]`` to ``[29]``
+     - M4
+     - y = 118.956
+     - y = 117.612
+     - 0.336
+   * - East
+     - ``m_axi_wdata[30]`` to ``[35]``
+     - M4
+     - y = 117.228
+     - y = 115.548
+     - 0.336
+   * - East
+     - ``m_axi_wdata[36]`` to ``[40]``
+     - M4
+     - y = 115.164
+     - y = 113.820
+     - 0.336
+   * - East
+     - ``m_axi_wdata[41]`` to ``[45]``
+     - M4
+     - y = 113.436
+     - y = 112.092
+     - 0.336
+   * - East
+     - ``m_axi_wdata[46]`` to ``[51]``
+     - M4
+     - y = 111.708
+     - y = 110.028
+     - 0.336
+   * - East
+     - ``m_axi_wdata[52]`` to ``[56]``
+     - M4
+     - y = 109.644
+     - y = 108.300
+     - 0.336
+   * - East
+     - ``m_axi_wdata[57]`` to ``[62]``
+     - M4
+     - y = 107.916
+     - y = 106.236
+     - 0.336
+   * - East
+     - ``m_axi_wdata[63]`` to ``[67]``
+     - M4
+     - y = 105.852
+     - y = 104.508
+     - 0.336
+   * - East
+     - ``m_axi_wdata[68]`` to ``[72]``
+     - M4
+     - y = 104.124
+     - y = 102.780
+     - 0.336
+   * - East
+     - ``m_axi_wdata[73]`` to ``[78]``
+     - M4
+     - y = 102.396
+     - y = 100.716
+     - 0.336
+   * - East
+     - ``m_axi_wdata[79]`` to ``[83]``
+     - M4
+     - y = 100.332
+     - y = 98.988
+     - 0.336
+   * - East
+     - ``m_axi_wdata[84]`` to ``[89]``
+     - M4
+     - y = 98.604
+     - y = 96.924
+     - 0.336
+   * - East
+     - ``m_axi_wdata[90]`` to ``[94]``
+     - M4
+     - y = 96.540
+     - y = 95.196
+     - 0.336
+   * - East
+     - ``m_axi_wdata[95]`` to ``[100]``
+     - M4
+     - y = 94.812
+     - y = 93.132
+     - 0.336
+   * - East
+     - ``m_axi_wdata[101]`` to ``[105]``
+     - M4
+     - y = 92.748
+     - y = 91.404
+     - 0.336
+   * - East
+     - ``m_axi_wdata[106]`` to ``[110]``
+     - M4
+     - y = 91.020
+     - y = 89.676
+     - 0.336
+   * - East
+     - ``m_axi_wdata[111]`` to ``[116]``
+     - M4
+     - y = 89.292
+     - y = 87.612
+     - 0.336
+   * - East
+     - ``m_axi_wdata[117]`` to ``[121]``
+     - M4
+     - y = 87.228
+     - y = 85.884
+     - 0.336
+   * - East
+     - ``m_axi_wdata[122]`` to ``[127]``
+     - M4
+     - y = 85.500
+     - y = 83.820
+     - 0.336
+   * - East
+     - ``m_axi_bvalid``
+     - M4
+     - y = 83.436
+     -
+     -
+   * - East
+     - ``m_axi_bready``
+     - M4
+     - y = 83.100
+     -
+     -
+   * - East
+     - ``m_axi_bid[0]`` to ``[2]``
+     - M4
+     - y = 82.764
+     - y = 82.092
+     - 0.336
+   * - East
+     - ``m_axi_bid[3]``
+     - M4
+     - y = 81.708
+     -
+     -
+   * - East
+     - ``m_axi_bresp[0]`` to ``[1]``
+     - M4
+     - y = 81.372
+     - y = 81.036
+     - 0.336
+   * - East
+     - ``m_axi_arvalid``
+     - M4
+     - y = 80.700
+     -
+     -
+   * - East
+     - ``m_axi_arready``
+     - M4
+     - y = 80.364
+     -
+     -
+   * - East
+     - ``m_axi_arid[0]`` to ``[1]``
+     - M4
+     - y = 80.028
+     - y = 79.644
+     - 0.384
+   * - East
+     - ``m_axi_arid[2]`` to ``[3]``
+     - M4
+     - y = 79.308
+     - y = 78.972
+     - 0.336
+   * - East
+     - ``m_axi_araddr[0]`` to ``[1]``
+     - M4
+     - y = 78.636
+     - y = 78.300
+     - 0.336
+   * - East
+     - ``m_axi_araddr[2]`` to ``[6]``
+     - M4
+     - y = 77.916
+     - y = 76.572
+     - 0.336
+   * - East
+     - ``m_axi_araddr[7]`` to ``[12]``
+     - M4
+     - y = 76.188
+     - y = 74.508
+     - 0.336
+   * - East
+     - ``m_axi_araddr[13]`` to ``[17]``
+     - M4
+     - y = 74.124
+     - y = 72.780
+     - 0.336
+   * - East
+     - ``m_axi_araddr[18]`` to ``[23]``
+     - M4
+     - y = 72.396
+     - y = 70.716
+     - 0.336
+   * - East
+     - ``m_axi_araddr[24]`` to ``[28]``
+     - M4
+     - y = 70.332
+     - y = 68.988
+     - 0.336
+   * - East
+     - ``m_axi_araddr[29]`` to ``[34]``
+     - M4
+     - y = 68.604
+     - y = 66.924
+     - 0.336
+   * - East
+     - ``m_axi_araddr[35]`` to ``[39]``
+     - M4
+     - y = 66.540
+     - y = 65.196
+     - 0.336
+   * - East
+     - ``m_axi_araddr[40]`` to ``[44]``
+     - M4
+     - y = 64.812
+     - y = 63.468
+     - 0.336
+   * - East
+     - ``m_axi_araddr[45]`` to ``[50]``
+     - M4
+     - y = 63.084
+     - y = 61.404
+     - 0.336
+   * - East
+     - ``m_axi_araddr[51]`` to ``[55]``
+     - M4
+     - y = 61.020
+     - y = 59.676
+     - 0.336
+   * - East
+     - ``m_axi_araddr[56]`` to ``[61]``
+     - M4
+     - y = 59.292
+     - y = 57.612
+     - 0.336
+   * - East
+     - ``m_axi_araddr[62]`` to ``[63]``
+     - M4
+     - y = 57.228
+     - y = 56.892
+     - 0.336
+   * - East
+     - ``m_axi_arlen[0]`` to ``[2]``
+     - M4
+     - y = 56.556
+     - y = 55.884
+     - 0.336
+   * - East
+     - ``m_axi_arlen[3]`` to ``[7]``
+     - M4
+     - y = 55.500
+     - y = 54.156
+     - 0.336
+   * - East
+     - ``m_axi_arsize[0]`` to ``[1]``
+     - M4
+     - y = 53.820
+     - y = 53.436
+     - 0.384
+   * - East
+     - ``m_axi_arsize[2]``
+     - M4
+     - y = 53.100
+     -
+     -
+   * - East
+     - ``m_axi_arburst[0]`` to ``[1]``
+     - M4
+     - y = 52.764
+     - y = 52.428
+     - 0.336
+   * - East
+     - ``m_axi_rvalid``
+     - M4
+     - y = 52.092
+     -
+     -
+   * - East
+     - ``m_axi_rready``
+     - M4
+     - y = 51.708
+     -
+     -
+   * - East
+     - ``m_axi_rlast``
+     - M4
+     - y = 51.372
+     -
+     -
+   * - East
+     - ``m_axi_rid[0]`` to ``[2]``
+     - M4
+     - y = 51.036
+     - y = 50.364
+     - 0.336
+   * - East
+     - ``m_axi_rid[3]``
+     - M4
+     - y = 49.980
+     -
+     -
+   * - East
+     - ``m_axi_rresp[0]`` to ``[1]``
+     - M4
+     - y = 49.644
+     - y = 49.308
+     - 0.336
+   * - East
+     - ``m_axi_rdata[0]`` to ``[2]``
+     - M4
+     - y = 48.972
+     - y = 48.300
+     - 0.336
+   * - East
+     - ``m_axi_rdata[3]`` to ``[7]``
+     - M4
+     - y = 47.916
+     - y = 46.572
+     - 0.336
+   * - East
+     - ``m_axi_rdata[8]`` to ``[13]``
+     - M4
+     - y = 46.188
+     - y = 44.508
+     - 0.336
+   * - East
+     - ``m_axi_rdata[14]`` to ``[18]``
+     - M4
+     - y = 44.124
+     - y = 42.780
+     - 0.336
+   * - East
+     - ``m_axi_rdata[19]`` to ``[24]``
+     - M4
+     - y = 42.396
+     - y = 40.716
+     - 0.336
+   * - East
+     - ``m_axi_rdata[25]`` to ``[29]``
+     - M4
+     - y = 40.332
+     - y = 38.988
+     - 0.336
+   * - East
+     - ``m_axi_rdata[30]`` to ``[34]``
+     - M4
+     - y = 38.604
+     - y = 37.260
+     - 0.336
+   * - East
+     - ``m_axi_rdata[35]`` to ``[40]``
+     - M4
+     - y = 36.876
+     - y = 35.196
+     - 0.336
+   * - East
+     - ``m_axi_rdata[41]`` to ``[45]``
+     - M4
+     - y = 34.812
+     - y = 33.468
+     - 0.336
+   * - East
+     - ``m_axi_rdata[46]`` to ``[51]``
+     - M4
+     - y = 33.084
+     - y = 31.404
+     - 0.336
+   * - East
+     - ``m_axi_rdata[52]`` to ``[56]``
+     - M4
+     - y = 31.020
+     - y = 29.676
+     - 0.336
+   * - East
+     - ``m_axi_rdata[57]`` to ``[61]``
+     - M4
+     - y = 29.292
+     - y = 27.948
+     - 0.336
+   * - East
+     - ``m_axi_rdata[62]`` to ``[67]``
+     - M4
+     - y = 27.564
+     - y = 25.884
+     - 0.336
+   * - East
+     - ``m_axi_rdata[68]`` to ``[72]``
+     - M4
+     - y = 25.500
+     - y = 24.156
+     - 0.336
+   * - East
+     - ``m_axi_rdata[73]`` to ``[78]``
+     - M4
+     - y = 23.772
+     - y = 22.092
+     - 0.336
+   * - East
+     - ``m_axi_rdata[79]`` to ``[83]``
+     - M4
+     - y = 21.708
+     - y = 20.364
+     - 0.336
+   * - East
+     - ``m_axi_rdata[84]`` to ``[89]``
+     - M4
+     - y = 19.980
+     - y = 18.300
+     - 0.336
+   * - East
+     - ``m_axi_rdata[90]`` to ``[94]``
+     - M4
+     - y = 17.916
+     - y = 16.572
+     - 0.336
+   * - East
+     - ``m_axi_rdata[95]`` to ``[99]``
+     - M4
+     - y = 16.188
+     - y = 14.844
+     - 0.336
+   * - East
+     - ``m_axi_rdata[100]`` to ``[105]``
+     - M4
+     - y = 14.460
+     - y = 12.780
+     - 0.336
+   * - East
+     - ``m_axi_rdata[106]`` to ``[110]``
+     - M4
+     - y = 12.396
+     - y = 11.052
+     - 0.336
+   * - East
+     - ``m_axi_rdata[111]`` to ``[116]``
+     - M4
+     - y = 10.668
+     - y = 8.988
+     - 0.336
+   * - East
+     - ``m_axi_rdata[117]`` to ``[121]``
+     - M4
+     - y = 8.604
+     - y = 7.260
+     - 0.336
+   * - East
+     - ``m_axi_rdata[122]`` to ``[127]``
+     - M4
+     - y = 6.876
+     - y = 5.196
+     - 0.336
+
+.. end pin table
+
 Host memory
 -----------
 
