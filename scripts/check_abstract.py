@@ -1,0 +1,190 @@
+#!/usr/bin/env python3
+"""Holds the block's LEF abstract to the final DEF: outline, pins as placed, supplies on M9 and
+obstructions over the whole outline on M1 to M7."""
+
+import argparse
+import re
+import sys
+
+BLOCKED_LAYERS = [f"M{level}" for level in range(1, 8)]
+SUPPLY_LAYER = "M9"
+
+
+def read_def_pins(path):
+    """Die box and {pin: (direction, use, [(layer, x0, y0, x1, y1)])} in microns."""
+    die = None
+    pins = {}
+    units = None
+    with open(path) as def_file:
+        for line in def_file:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                numbers = [int(value) for value in re.findall(r"-?\d+", line)]
+                die = tuple(value / units for value in numbers[:4])
+            elif line.startswith("PINS"):
+                break
+        text = []
+        for line in def_file:
+            if line.startswith("END PINS"):
+                break
+            text.append(line)
+    if die is None or not text:
+        sys.exit(f"{path}: no DIEAREA or PINS section")
+
+    for entry in " ".join(text).split(";"):
+        entry = entry.strip()
+        if not entry.startswith("-"):
+            continue
+        name = entry.split()[1]
+        direction = re.search(r"\+ DIRECTION (\w+)", entry)
+        use = re.search(r"\+ USE (\w+)", entry)
+        place = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)", entry)
+        if not (direction and use and place):
+            sys.exit(f"{path}: pin {name} has no direction, use or placement")
+        if place.group(3) != "N":
+            sys.exit(f"{path}: pin {name} has orientation {place.group(3)}, which this check does not read")
+        origin_x, origin_y = int(place.group(1)), int(place.group(2))
+        shapes = []
+        for layer, x0, y0, x1, y1 in re.findall(
+                r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry):
+            shapes.append((layer, (origin_x + int(x0)) / units, (origin_y + int(y0)) / units,
+                           (origin_x + int(x1)) / units, (origin_y + int(y1)) / units))
+        pins[name] = (direction.group(1), use.group(1), shapes)
+    return die, pins
+
+
+def read_lef(path):
+    """Size, {pin: (direction, use, shapes)} and {layer: [rectangles]} of the obstructions."""
+    size = None
+    pins = {}
+    obstructions = {}
+    pin = None
+    section = None
+    layer = None
+    with open(path) as lef_file:
+        for number, raw in enumerate(lef_file, 1):
+            line = raw.split("#")[0].strip()
+            if not line:
+                continue
+            words = line.rstrip(";").split()
+            keyword = words[0]
+            if keyword == "SIZE":
+                size = (float(words[1]), float(words[3]))
+            elif keyword == "PIN":
+                pin = words[1]
+                pins[pin] = ["", "", []]
+                section = "pin"
+            elif keyword == "OBS":
+                section = "obs"
+            elif keyword == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+                section = None
+            elif keyword == "DIRECTION" and section == "pin":
+                pins[pin][0] = words[1]
+            elif keyword == "USE" and section == "pin":
+                pins[pin][1] = words[1]
+            elif keyword == "LAYER":
+                layer = words[1]
+            elif keyword == "RECT":
+                box = tuple(float(value) for value in words[1:5])
+                if section == "pin":
+                    pins[pin][2].append((layer, *box))
+                elif section == "obs":
+                    obstructions.setdefault(layer, []).append(box)
+                else:
+                    sys.exit(f"{path}:{number}: RECT outside a pin or the obstructions")
+            elif keyword == "END" and section == "obs":
+                section = None
+    if size is None:
+        sys.exit(f"{path}: no SIZE")
+    return size, pins, obstructions
+
+
+def uncovered_area(rectangles, box):
+    """Area of box that the union of rectangles leaves open, on the grid of their edges."""
+    x0, y0, x1, y1 = box
+    xs = sorted({x0, x1, *[r[0] for r in rectangles], *[r[2] for r in rectangles]})
+    ys = sorted({y0, y1, *[r[1] for r in rectangles], *[r[3] for r in rectangles]})
+    open_area = 0.0
+    for left, right in zip(xs, xs[1:]):
+        if right <= x0 or left >= x1:
+            continue
+        for bottom, top in zip(ys, ys[1:]):
+            if top <= y0 or bottom >= y1:
+                continue
+            middle_x = (left + right) / 2
+            middle_y = (bottom + top) / 2
+            if not any(r[0] <= middle_x <= r[2] and r[1] <= middle_y <= r[3] for r in rectangles):
+                open_area += (right - left) * (top - bottom)
+    return open_area
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--lef", required=True)
+    parser.add_argument("--def", dest="def_path", required=True)
+    arguments = parser.parse_args()
+
+    die, def_pins = read_def_pins(arguments.def_path)
+    size, lef_pins, obstructions = read_lef(arguments.lef)
+    errors = []
+    tolerance = 0.0015
+
+    # Outline
+    width, height = die[2] - die[0], die[3] - die[1]
+    if abs(size[0] - width) > tolerance or abs(size[1] - height) > tolerance:
+        errors.append(f"SIZE {size[0]} BY {size[1]} differs from the die {width:.3f} x {height:.3f}")
+
+    # Pins as placed
+    for name in sorted(set(def_pins) - set(lef_pins)):
+        errors.append(f"pin {name} is in the DEF but not in the abstract")
+    for name in sorted(set(lef_pins) - set(def_pins)):
+        errors.append(f"pin {name} is in the abstract but not in the DEF")
+    signal_pins = 0
+    for name in sorted(set(def_pins) & set(lef_pins)):
+        def_direction, def_use, def_shapes = def_pins[name]
+        lef_direction, lef_use, lef_shapes = lef_pins[name]
+        if def_direction != lef_direction or def_use != lef_use:
+            errors.append(f"pin {name} is {lef_direction} {lef_use} in the abstract, "
+                          f"{def_direction} {def_use} in the DEF")
+        if def_use in ("POWER", "GROUND"):
+            layers = {shape[0] for shape in lef_shapes}
+            if layers != {SUPPLY_LAYER}:
+                errors.append(f"supply pin {name} is on {sorted(layers)}, not on {SUPPLY_LAYER} alone")
+            continue
+        signal_pins += 1
+        def_set = sorted((shape[0], *(round(value, 3) for value in shape[1:])) for shape in def_shapes)
+        lef_set = sorted((shape[0], *(round(value, 3) for value in shape[1:])) for shape in lef_shapes)
+        if def_set != lef_set:
+            errors.append(f"pin {name} is at {lef_set} in the abstract, {def_set} in the DEF")
+            continue
+        for layer, x0, y0, x1, y1 in lef_shapes:
+            on_edge = (abs(x0 - die[0]) < tolerance or abs(x1 - die[2]) < tolerance or
+                       abs(y0 - die[1]) < tolerance or abs(y1 - die[3]) < tolerance)
+            if not on_edge:
+                errors.append(f"pin {name} at ({x0}, {y0}) on {layer} does not touch the outline")
+    supplies = [name for name, pin in lef_pins.items() if pin[1] in ("POWER", "GROUND")]
+    if sorted(supplies) != ["VDD", "VSS"]:
+        errors.append(f"supply pins are {sorted(supplies)}, not VDD and VSS")
+
+    # Obstructions
+    for layer in BLOCKED_LAYERS:
+        rectangles = obstructions.get(layer, [])
+        open_area = uncovered_area(rectangles, (0.0, 0.0, size[0], size[1]))
+        if open_area > tolerance * tolerance:
+            errors.append(f"obstructions on {layer} leave {open_area:.3f} um2 of the outline open")
+
+    for error in errors:
+        print(f"FAIL {error}")
+    print(f"{arguments.lef}: {len(lef_pins)} pins ({signal_pins} signal, {len(supplies)} supply), "
+          f"outline {size[0]} x {size[1]} um, obstructions on {', '.join(sorted(obstructions))}")
+    if errors:
+        print(f"abstract check failed: {len(errors)} errors")
+        return 1
+    print("abstract check passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
