@@ -47,8 +47,8 @@ ECO_INPUTS := $(FLOW_BUILD)/route.odb $(CONSTRAINTS) \
 FINISH_INPUTS := $(FLOW_BUILD)/eco.odb $(CONSTRAINTS) \
 	$(addprefix $(PROJECT_DIR)/flow/,corners.tcl finish.tcl)
 GDS_INPUTS := $(FLOW_BUILD)/final.odb $(PROJECT_DIR)/flow/stream.py
-VIEWS_INPUTS := $(FLOW_BUILD)/final.odb $(CONSTRAINTS) $(PROJECT_DIR)/constraints/shift.sdc \
-	$(addprefix $(PROJECT_DIR)/flow/,corners.tcl views.tcl)
+VIEWS_INPUTS := $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(CONSTRAINTS) $(PROJECT_DIR)/constraints/shift.sdc \
+	$(addprefix $(PROJECT_DIR)/flow/,corners.tcl views.tcl) $(PROJECT_DIR)/scripts/check_abstract.py
 
 # A stamp holds the hash of its stage's inputs and settings, and is rewritten only when that hash
 # changes, so a stage is redone when the content of its inputs changes and not their dates.
@@ -159,8 +159,8 @@ $(FLOW_BUILD)/final.gds: $(FLOW_STAMPS)/gds
 		|| { tail -20 $(FLOW_LOGS)/gds.log; exit 1; }
 
 # Hand-off views
-# Each corner's timing model and parasitics come from a session of their own. The typical session
-# also writes the abstract and the constraints.
+# Each corner's timing model, parasitics and top constraints come from a session of their own. The
+# typical session also writes the abstract, which is checked against the final DEF, and the netlists.
 $(FLOW_STAMPS)/views: $(FLOW_BUILD)/final.odb FORCE
 	$(call write_stamp,$(VIEWS_INPUTS))
 
@@ -168,6 +168,10 @@ $(VIEWS_DIR)/timer_slice_%.lib: $(FLOW_STAMPS)/views
 	@mkdir -p $(FLOW_LOGS) $(VIEWS_DIR)
 	cd $(PROJECT_DIR) && FLOW_BUILD=$(FLOW_BUILD) FLOW_PLATFORM=$(FLOW_PLATFORM) VIEW_CORNER=$* \
 	openroad -exit -no_init -no_splash -threads $(THREADS) -log $(FLOW_LOGS)/views_$*.log flow/views.tcl
+	$(if $(filter tt,$*),python3 $(PROJECT_DIR)/scripts/check_abstract.py \
+		--lef $(VIEWS_DIR)/timer_slice.lef --def $(FLOW_BUILD)/final.def)
+
+$(VIEWS_DIR)/timer_slice.lef $(VIEWS_DIR)/timer_slice.v $(VIEWS_DIR)/timer_slice_pg.v: $(VIEWS_DIR)/timer_slice_tt.lib ;
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/orfs $(FLOW_STAMPS) $(FLOW_LOGS) $(FLOW_BUILD)/reports
