@@ -7,7 +7,7 @@ SIGNOFF_CONFIG := signoff/timer_slice.toml
 BUILD := build
 
 .PHONY: all test ci bench mutants early check-floorplan bank-latency table-stress table-stress-fails cases \
-	model-test signoff clean
+	model-test signoff clean views-commit timing-model-check timing-model-check-fails abstract-check-fails pin-table
 
 all: gds views
 
@@ -42,6 +42,43 @@ table-stress-fails:
 	grep -q 'FORCE_WAIT = 8;' $(TABLE_STRESS_OUT)_bad/handle_table.sv
 	python3 scripts/table_stress.py --rtl $(TABLE_STRESS_OUT)_bad/handle_table.sv --expect-fail --out $(TABLE_STRESS_OUT)_bad
 
+# Hand-off views
+# The abstract and the timing models are committed under views/ and regenerated from the final
+# database in one step. The check of the timing models runs at sign-off only, since it needs the
+# routed block.
+COMMITTED_VIEWS := timer_slice.lef $(foreach corner,ss tt ff,timer_slice_$(corner).lib timer_slice_$(corner)_early.lib)
+
+views-commit: views
+	mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
+	git add $(addprefix views/,$(COMMITTED_VIEWS))
+	git diff --cached --quiet -- views || git commit -m "Views rebuilt from the final database of $$(git rev-parse --short HEAD)" -- views
+
+TIMING_MODEL_OUT ?= $(BUILD)/timing_model
+
+timing-model-check: views
+	python3 scripts/check_timing_model.py --build $(FLOW_BUILD) --out $(TIMING_MODEL_OUT)
+
+# A copy of the SS model whose setup arc at arm_valid (rising) is 20 ps later, which the check must fail
+timing-model-check-fails: views
+	mkdir -p $(TIMING_MODEL_OUT)_bad
+	awk '/pin\("arm_valid"\)/ { pin = 1 } pin && /setup_rising/ { setup = 1 } \
+		setup && /values\("/ && !done { match($$0, /[-0-9.]+/); \
+		$$0 = substr($$0, 1, RSTART - 1) sprintf("%.5f", substr($$0, RSTART, RLENGTH) + 20) substr($$0, RSTART + RLENGTH); done = 1 } \
+		{ print }' $(VIEWS_DIR)/timer_slice_ss.lib > $(TIMING_MODEL_OUT)_bad/timer_slice_ss.lib
+	! cmp -s $(VIEWS_DIR)/timer_slice_ss.lib $(TIMING_MODEL_OUT)_bad/timer_slice_ss.lib
+	python3 scripts/check_timing_model.py --build $(FLOW_BUILD) --corners ss \
+		--model $(TIMING_MODEL_OUT)_bad/timer_slice_ss.lib --out $(TIMING_MODEL_OUT)_bad --expect-fail
+
+# The abstract check on an abstract with planted faults, and the pin order on a DEF with a misplaced pin
+abstract-check-fails:
+	! python3 scripts/check_abstract.py --lef tests/cases/abstract_bad.lef --def tests/cases/floorplan_bad.def
+	! python3 scripts/pin_table.py --def tests/cases/floorplan_bad.def --doc /dev/null
+
+# Pin table of the integration notes from the final DEF
+pin-table:
+	python3 scripts/pin_table.py --def $(FLOW_BUILD)/final.def
+
 # Constraints and taps on the placed database
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/place.odb --out $(BUILD)/signoff/early
@@ -55,7 +92,7 @@ test:
 	bash scripts/ci_checks.sh
 
 # The whole sign-off from a clean checkout: the block to GDS, then every check
-signoff: gds
+signoff: gds views
 	THREADS=$(THREADS) RECORD=$(RECORD) bash scripts/signoff_all.sh
 
 clean:

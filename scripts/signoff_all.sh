@@ -67,5 +67,8 @@ step cell_mix python3 scripts/cell_mix.py --odb $LAYOUT/final.odb
 # Design review row T5: the fill of each pin channel in the final layout
 step channel_fill python3 scripts/channel_fill.py --def $LAYOUT/final.def
 
+# Timing models against the routed block at each corner, and the view checks on their bad inputs
+step timing_model make -s timing-model-check timing-model-check-fails abstract-check-fails THREADS="$THREADS"
+
 echo "$passed passed, $open open, $failed failed"
 [ "$failed" -eq 0 ]

@@ -7,6 +7,15 @@ synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 
+# Hand-off views: the committed abstract and timing models against those of this build
+[[rebuilt]]
+committed = "views/timer_slice.lef"
+built = "build/flow/views/timer_slice.lef"
+
+[[rebuilt]]
+committed = "views/timer_slice_*.lib"
+built = "build/flow/views/timer_slice_*.lib"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.v"]
