@@ -68,7 +68,7 @@ timing-model-check-fails: views
 		{ print }' $(VIEWS_DIR)/timer_slice_ss.lib > $(TIMING_MODEL_OUT)_bad/timer_slice_ss.lib
 	! cmp -s $(VIEWS_DIR)/timer_slice_ss.lib $(TIMING_MODEL_OUT)_bad/timer_slice_ss.lib
 	python3 scripts/check_timing_model.py --build $(FLOW_BUILD) --corners ss \
-		--model $(TIMING_MODEL_OUT)_bad/timer_slice_ss.lib --out $(TIMING_MODEL_OUT)_bad --expect-fail
+		--model $(TIMING_MODEL_OUT)_bad/timer_slice_ss.lib --out $(TIMING_MODEL_OUT)_bad --expect-fail arm_valid
 
 # The abstract check on an abstract with planted faults, and the pin order on a DEF with a misplaced pin
 abstract-check-fails:

@@ -221,8 +221,8 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["ss", "tt", "ff"])
     parser.add_argument("--model", help="a model to use in place of the built one, with one corner")
     parser.add_argument("--out", default=str(ROOT / "build/timing_model"))
-    parser.add_argument("--expect-fail", action="store_true",
-                        help="pass only if some port is beyond the bar")
+    parser.add_argument("--expect-fail", metavar="PORT",
+                        help="pass only if this port is beyond the bar")
     arguments = parser.parse_args()
     arguments.odb = arguments.odb or str(Path(arguments.build) / "final.odb")
     arguments.views = arguments.views or str(Path(arguments.build) / "views")
@@ -245,7 +245,7 @@ def main():
             mark = ""
             if abs(difference) > BAR_PS:
                 mark = "  BEYOND BAR"
-                beyond.append(f"{corner} {name} {check}: {difference:+.1f} ps")
+                beyond.append((name, f"{corner} {name} {direction} {check}: {difference:+.1f} ps"))
             print(f"{corner:6} {prefix:11} {direction:6} {check:5} {count:5} {difference:+8.1f}  {name}{mark}")
         print(f"{corner:6} untimed in both: {' '.join(untimed) or 'none'}")
     for error in errors[:20]:
@@ -254,10 +254,11 @@ def main():
         print(f"timing model check failed: {len(errors)} errors")
         return 1
     if arguments.expect_fail:
-        if beyond:
-            print(f"failed as expected: {'; '.join(beyond)}")
+        expected = [text for name, text in beyond if name == arguments.expect_fail]
+        if expected:
+            print(f"failed as expected: {'; '.join(expected)}")
             return 0
-        print("the model is within the bar, but this run expects it to fail")
+        print(f"{arguments.expect_fail} is within the bar, but this run expects it beyond")
         return 1
     if beyond:
         print(f"timing model check failed: {len(beyond)} figures beyond {BAR_PS} ps")
