@@ -72,7 +72,11 @@ timing-model-check-fails: views
 
 # The abstract check on an abstract with planted faults, and the pin order on a DEF with a misplaced pin
 abstract-check-fails:
-	! python3 scripts/check_abstract.py --lef tests/cases/abstract_bad.lef --def tests/cases/floorplan_bad.def
+	mkdir -p $(BUILD)
+	! python3 scripts/check_abstract.py --lef tests/cases/abstract_bad.lef --def tests/cases/floorplan_bad.def \
+		> $(BUILD)/abstract_bad.txt
+	grep -q 'VSS .* covered by an M9 obstruction' $(BUILD)/abstract_bad.txt
+	grep -q 'obstructions on M8 leave' $(BUILD)/abstract_bad.txt
 	! python3 scripts/pin_table.py --def tests/cases/floorplan_bad.def --doc /dev/null
 
 # Pin table of the integration notes from the final DEF

@@ -1083,28 +1083,117 @@ so the top must not read it as a constant.
 Hand-off views
 --------------
 
-The Makefile builds the hand-off views from the routed database.
+The views describe the routed block to the top: an abstract for placement and
+routing, a timing model at each corner, constraints for the top's own timing,
+and netlists. They are written from the final database by ``make views``,
+which runs one session for each corner with only that corner's libraries
+loaded. With several corners in one session the fast view would get the slow
+corner's clock-to-output delays, which hides hold misses at the top.
+``make views-commit`` copies the abstract and the Liberty files into
+``views/`` and commits them, and sign-off compares the committed files with
+those it rebuilds. The committed views come from run r15.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 32 68
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - the routed layout, streamed with the platform's layer map
-   * - LEF
-     - the abstract, with pins, obstructions and the keep-out
-   * - Liberty
-     - the timing model at SS, TT and FF, each written in a session with
-       only that corner loaded, so that no corner takes another's
-       clock-to-output
-   * - netlist
-     - the final Verilog netlist with its scan chains
-   * - SPEF
-     - the extracted parasitics at each corner
-   * - SDC
-     - the constraints for ``func`` and ``shift``
+   * - ``views/timer_slice.lef``
+     - abstract (``CLASS BLOCK``, 217.026 by 167.940 um) with the signal pins
+       as placed and the supply pins
+   * - ``views/timer_slice_<corner>.lib``
+     - late timing model at SS, TT or FF, read with ``-max``
+   * - ``views/timer_slice_<corner>_early.lib``
+     - early timing model at the same corner, read with ``-min``
+   * - ``timer_slice_top_<corner>.sdc``
+     - functional constraints for the top at that corner, in ps and fF
+   * - ``timer_slice_<corner>.spef``
+     - extracted parasitics of the block
+   * - ``timer_slice.v``
+     - netlist without fillers and taps, for simulation and timing
+   * - ``timer_slice_pg.v``
+     - netlist with every cell and the supply connections, for LVS at the top
+
+The constraints, parasitics and netlists are written to ``build/flow/views``
+and are not committed. The GDS is ``build/flow/final.gds``.
+
+Abstract
+~~~~~~~~
+
+The abstract obstructs the whole outline, keep-out included, on M1 to M8, so
+the top routes nothing across the block and reaches it only at the edge pins.
+M8 is fully covered by the block's power mesh and carries no pin. On M9 the
+abstract has only the supply pins, ``VDD`` and ``VSS``, as 20 straps each,
+1.6 um wide and running north to south. The top joins its mesh to them on M9.
+M9 metal of the block outside these pins would be obstructed, and the current
+grid has none. Signals inside the block use M2 to M7.
+
+``scripts/check_abstract.py`` holds the abstract to the final DEF. It checks
+the outline, that every signal pin lies on the outline where the DEF places
+it, that the supply pins are on M9 and not under an M9 obstruction, that the
+obstructions cover the outline on M1 to M8, and that no signal is routed on
+M9. The tests hold an abstract with planted faults that it must reject
+(``make abstract-check-fails``).
+
+Timing models
+~~~~~~~~~~~~~
+
+Each corner has a late and an early Liberty file for the same cell,
+``timer_slice``. The clock-to-output arcs are nominal, without derates, so
+the top derates them like any other cell. The late file holds the latest
+path to each output and the early file the earliest one, and the top must
+read them with ``read_liberty -max`` and ``-min`` to time setup and hold.
+Both files carry the block's leakage at that corner.
+
+The setup and hold values at each input are scalars. Each is the block's own
+slack at sign-off conditions, with the derates, the extracted parasitics and
+a ``BUFx4_ASAP7_75t_L`` driving every input, moved to the model's pin. They
+are counted against the arrival that sta finds at the pin when the same
+driver feeds the model's lumped pin capacitance under the top constraints
+below. The driver's delay into the lumped capacitance differs from its delay
+into the extracted net by a few ps (13.0 against 17.3 ps for
+``arm_data[56]`` at SS, rising, early). Sign-off drives the clock pins
+through the same cell, so the values also include that driver's effect on
+the block's clock tree (4.7 ps of hold at ``arm_data[56]`` at SS). Note that
+the values hold for that driver. A weaker driver at the top slows the edge inside the block,
+which the scalar values do not follow, so the top should drive the data
+inputs at least as strongly.
+
+Top constraints
+~~~~~~~~~~~~~~~
+
+The top constraints give the clocks, the uncertainties (35 ps setup, 10 ps
+hold), the driver on the data inputs, a 10 fF load on each output, the
+derates (0.95 early, 1.05 late) and the port delays, all as plain numbers.
+The port budgets count from the arrival at the reference register, the
+register nearest the mean clock arrival, at that corner. For example, the
+arm and expiry ports at SS have an input delay of 450 + 300.5 ps (late) and
+261.9 ps (early). The clock pins have no driver, because the top's trees
+drive them and are balanced to the model's insertion delay.
+
+Model check
+~~~~~~~~~~~
+
+``make timing-model-check`` places the model in a top with one instance and
+the top constraints, and compares the slack at every port, by edge, for
+setup and hold, with the slack of the routed block under its functional
+constraints. This runs at SS, TT and FF. A difference beyond 5 ps in either
+direction fails the check. ``make timing-model-check-fails`` runs it on a
+copy of the SS model whose setup at ``arm_valid`` is 20 ps later, which must
+fail. On run r15 every input agreed to within 0.05 ps. The outputs differ by
+up to 2.6 ps, because the clock-to-output arcs are written at an ideal clock
+edge, where sign-off drives the clock pins through a buffer, and are read
+between table points at 10 fF. The worst differences (model
+minus block, in ps, negative where the model is pessimistic) are given below.
+
+======  =============  =============  ==============  ==============
+Corner  Input setup    Input hold     Output setup    Output hold
+======  =============  =============  ==============  ==============
+SS      0.0            0.0            +1.1            -2.6
+TT      0.0            0.0            +0.7            -1.9
+FF      0.0            0.0            +1.7            -0.8
+======  =============  =============  ==============  ==============
 
 The macros' own timing comes from the platform's typical-only views derated
 by 10%, so every arc of the block's Liberty that passes through a macro is an

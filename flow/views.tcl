@@ -55,10 +55,10 @@ foreach {title clock budget inputs outputs} $interfaces {
 
 # Port figures
 # write_timing_model leaves out the derates, and with no drivers it sees an ideal edge at every
-# input. Its setup and hold values are replaced by the block's own at each input, measured as
-# read and then with drivers on the data inputs. Its single clock-to-output arc is the latest
-# path, nominal, and the top derates it like any cell. The early view takes the earliest path
-# instead, measured without derates, for hold at the top.
+# input. Its setup and hold values are replaced by the block's own at each input, measured at
+# sign-off conditions. Its single clock-to-output arc is the latest path, nominal, and the top
+# derates it like any cell. The early view takes the earliest path instead, measured without
+# derates, for hold at the top.
 proc reference_arrivals {} {
     sta::worst_slack_cmd max
     sta::worst_slack_cmd min
@@ -70,38 +70,13 @@ proc reference_arrivals {} {
     return $arrivals
 }
 
-# Slacks of each input and the delay from the port into its loads, which takes the driver when
-# one is placed, by edge, latest then earliest
-proc input_figures {} {
+# Slacks of each input by edge, latest then earliest
+proc input_slacks {} {
     set figures {}
     foreach port [get_ports -filter "direction == input"] {
-        set values {}
-        foreach side {max min} {
-            foreach edge {rise fall} {
-                lappend values [get_property $port slack_${side}_$edge]
-            }
-        }
-        set pin [sta::get_port_pin $port]
-        set loads {}
-        set edges [[lindex [$pin vertices] 0] out_edge_iterator]
-        while {[$edges has_next]} {
-            lappend loads [[$edges next] to_pin]
-        }
-        $edges finish
-        foreach side {max min} {
-            foreach edge {rise fall} {
-                set delays {}
-                foreach load $loads {
-                    lappend delays [expr {[get_property $load arrival_${side}_$edge] - [get_property $pin arrival_${side}_$edge]}]
-                }
-                if {[llength $delays]} {
-                    lappend values [tcl::mathfunc::$side {*}$delays]
-                } else {
-                    lappend values none
-                }
-            }
-        }
-        dict set figures [get_full_name $port] $values
+        dict set figures [get_full_name $port] [lmap property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+            get_property $port $property
+        }]
     }
     return $figures
 }
@@ -121,13 +96,185 @@ proc output_figures {} {
 }
 
 set leakage_pw [expr {[lindex [sta::design_power [sta::cmd_scene]] 2] * 1e12}]
-set as_read [dict create references [reference_arrivals] inputs [input_figures]]
+set references [reference_arrivals]
 
-set data_inputs [get_ports -filter {direction == input && name != clk && name != lite_clk} *]
-foreach args $held_drivers {
-    set_driving_cell {*}[lrange $args 0 end-1] $data_inputs
+# Constraints for the top
+# Plain numbers, so that the top needs none of the block's scripts. The budgets count from the
+# reference register's arrival at this corner, with the derates and without the drivers, which
+# the top places on the data inputs only.
+proc port_list {ports} {
+    set names {}
+    foreach port $ports {
+        lappend names [get_full_name $port]
+    }
+    set names [lsort -dictionary $names]
+    set buses {}
+    foreach name $names {
+        if {[regexp {^(.+)\[\d+\]$} $name -> bus]} {
+            dict incr buses $bus
+        }
+    }
+    set words {}
+    foreach name $names {
+        if {[regexp {^(.+)\[\d+\]$} $name -> bus] &&
+            [dict get $buses $bus] == [llength [get_ports $bus\[*\]]]} {
+            if {"$bus\[*\]" ni $words} {
+                lappend words "$bus\[*\]"
+            }
+        } else {
+            lappend words $name
+        }
+    }
+    return "\[get_ports {[join $words]}\]"
 }
-set with_drivers [dict create references [reference_arrivals] inputs [input_figures]]
+
+proc port_budget {sdc clock budget inputs outputs} {
+    lassign [dict get $::references $clock] late early
+    if {[llength $inputs]} {
+        puts $sdc [format "set_input_delay -clock %s -max %.1f %s" $clock [expr {$budget + $late}] [port_list $inputs]]
+        puts $sdc [format "set_input_delay -clock %s -min %.1f %s" $clock $early [port_list $inputs]]
+    }
+    if {[llength $outputs]} {
+        puts $sdc [format "set_output_delay -clock %s -max %.1f %s" $clock [expr {$budget - $late}] [port_list $outputs]]
+        puts $sdc [format "set_output_delay -clock %s -min %.1f %s" $clock [expr {-$early}] [port_list $outputs]]
+    }
+}
+
+if {[llength $held_drivers] != 1} {
+    error "views: the constraints place [llength $held_drivers] driving cells, and the top constraints give one"
+}
+set top_driver [lrange [lindex $held_drivers 0] 0 end-1]
+set data_inputs [get_ports -filter {direction == input && name != clk && name != lite_clk} *]
+set top_sdc $views_dir/timer_slice_top_$corner.sdc
+set sdc [open $top_sdc w]
+puts $sdc "# Functional constraints of the timer slice at [string toupper $corner] (ps, fF). $written_by."
+puts $sdc ""
+puts $sdc "# Clocks"
+puts $sdc "# lite_clk is clk divided by two, and its rising edges fall on rising edges of clk."
+puts $sdc "create_clock -name clk -period $clk_period \[get_ports clk\]"
+puts $sdc "create_clock -name lite_clk -period $lite_period -waveform {0 [expr {$lite_period / 2}]} \[get_ports lite_clk\]"
+puts $sdc "set_clock_uncertainty -setup $setup_uncertainty \[all_clocks\]"
+puts $sdc "set_clock_uncertainty -hold $hold_uncertainty \[all_clocks\]"
+puts $sdc "set_propagated_clock \[all_clocks\]"
+puts $sdc ""
+puts $sdc "# Functional mode"
+puts $sdc "set_case_analysis 0 \[get_ports scan_en\]"
+puts $sdc ""
+puts $sdc "# Drivers and loads"
+puts $sdc "# The clock pins are driven by the top's trees, which are balanced to the model's insertion delay."
+puts $sdc "set_driving_cell $top_driver [port_list $data_inputs]"
+puts $sdc "set_load 10 \[all_outputs\]"
+puts $sdc ""
+puts $sdc "# Derates"
+puts $sdc "# The model's setup and hold values hold the block's derates already. Its clock-to-output arcs"
+puts $sdc "# are nominal, the latest in timer_slice_[set corner].lib and the earliest in the early view."
+puts $sdc "set_timing_derate -early 0.95 -cell_delay"
+puts $sdc "set_timing_derate -late 1.05 -cell_delay"
+puts $sdc "set_timing_derate -early 0.95 -net_delay"
+puts $sdc "set_timing_derate -late 1.05 -net_delay"
+foreach {title clock budget inputs outputs} $interfaces {
+    if {$title ne ""} {
+        puts $sdc ""
+        puts $sdc "# $title"
+    }
+    port_budget $sdc $clock $budget $inputs $outputs
+}
+close $sdc
+
+# Arrivals at the model's pins in the top
+# The top's driver sees the model's pin capacitance as one lump, where the block's driver sees the
+# extracted net, so its delay differs from the block's by up to 5 ps at SS. The setup and hold
+# values are therefore counted from the arrival that sta gives at each pin of the raw model in a
+# one-instance top under these constraints, and the top then reproduces the block's slack.
+set ports {}
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set direction [get_property $port direction]
+    if {$direction ni {input output}} continue
+    if {[regexp {^(.+)\[(\d+)\]$} $name -> bus bit]} {
+        if {![dict exists $ports $bus] || $bit > [lindex [dict get $ports $bus] 1]} {
+            dict set ports $bus [list $direction $bit]
+        }
+    } else {
+        dict set ports $name [list $direction ""]
+    }
+}
+set netlist $views_dir/timer_slice_top_$corner.v
+set output [open $netlist w]
+puts $output "module timer_slice_top ([join [dict keys $ports] {, }]);"
+dict for {name shape} $ports {
+    lassign $shape direction high
+    puts $output [expr {$high eq "" ? "  $direction $name;" : "  $direction \[$high:0\] $name;"}]
+}
+puts $output "  timer_slice u_block ([join [lmap name [dict keys $ports] {string cat . $name ( $name )}] {, }]);"
+puts $output "endmodule"
+close $output
+
+set driver_libs [glob -nocomplain $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_LVT_[string toupper $corner]_nldm_2*.lib*]
+if {[llength $driver_libs] != 1} {
+    error "views: no single INVBUF library at [string toupper $corner]: $driver_libs"
+}
+set pin_arrivals $views_dir/pin_arrivals_$corner.txt
+set script $views_dir/pin_arrivals_$corner.tcl
+set output [open $script w]
+puts $output "read_liberty [lindex $driver_libs 0]"
+puts $output "read_liberty $raw_model"
+puts $output "read_verilog $netlist"
+puts $output "link_design timer_slice_top"
+puts $output "read_sdc $top_sdc"
+puts $output {
+# Arrivals are read only once timing is up to date, since sta crashes on them before.
+sta::worst_slack_cmd max
+sta::worst_slack_cmd min}
+puts $output "set output \[open $pin_arrivals w\]"
+puts $output {foreach pin [get_pins -filter {direction == input} u_block/*] {
+    set arrivals [lmap property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
+        get_property $pin $property
+    }]
+    puts $output "[string range [get_full_name $pin] 8 end] $arrivals"
+}
+close $output
+exit}
+close $output
+file delete $pin_arrivals
+exec sta -no_init -no_splash -threads 1 $script > $views_dir/pin_arrivals_$corner.log 2>@1
+set input [open $views_dir/pin_arrivals_$corner.log]
+set messages [read $input]
+close $input
+if {[regexp -line {^(Error|Warning).*$} $messages line]} {
+    error "views: sta on the raw model: $line"
+}
+set arrivals {}
+set input [open $pin_arrivals]
+while {[gets $input line] >= 0} {
+    dict set arrivals [lindex $line 0] [lrange $line 1 end]
+}
+close $input
+foreach file [list $netlist $script $pin_arrivals $views_dir/pin_arrivals_$corner.log] {
+    file delete $file
+}
+
+# Sign-off conditions
+# The drivers go back where the constraints put them, the clock pins included. Sign-off places them
+# before it picks the register nearest the mean arrival, which can then be another one than here,
+# so each input's slacks are moved by the difference between the two registers' arrivals.
+foreach args $held_drivers {
+    set_driving_cell {*}$args
+}
+set signoff [input_slacks]
+set reference_moves {}
+foreach clock {clk lite_clk} outside [list $clk_outside $lite_outside] {
+    set here [lindex $outside end]
+    set there [lindex [at_mean_arrival $clock] end]
+    sta::worst_slack_cmd max
+    sta::worst_slack_cmd min
+    set moves [lmap side {max min} {
+        expr {[get_property $there arrival_${side}_rise] - [get_property $here arrival_${side}_rise]}
+    }]
+    dict set reference_moves $clock $moves
+    puts [format "views: %s counts from %s here and from %s at sign-off (%+.2f ps late, %+.2f ps early)" \
+        $clock [get_full_name $here] [get_full_name $there] {*}$moves]
+}
 
 set_timing_derate -early 1.0 -cell_delay
 set_timing_derate -late 1.0 -cell_delay
@@ -138,33 +285,30 @@ set_timing_derate -late 1.0 -cell_delay $sram_cells
 set nominal [dict create outputs [output_figures]]
 
 # Setup and hold by input and edge
-# Each is taken from the block's own slack at sign-off conditions (derates, and the driver on the
-# data input), less the driver's delay, which the top places itself. A budget counts from the
-# reference register's arrival.
+# Each is the block's slack at sign-off conditions moved to the model's pin, against the arrival
+# there in the top.
 proc model_constraint {port clock edge check} {
-    set side [expr {$check eq "setup" ? 0 : 1}]
-    set column [expr {2 * $side + ($edge eq "fall")}]
-    foreach state {as_read with_drivers} {
-        set figures [dict get [set ::$state] inputs $port]
-        set slack($state) [lindex $figures $column]
-        set drive($state) [lindex $figures [expr {4 + $column}]]
-        foreach value [list $slack($state) $drive($state)] {
-            if {![string is double -strict $value] || abs($value) > 1e6} {
-                error "views: $port has a $check arc to $clock in the model but no $edge figures"
-            }
+    set column [expr {2 * ($check eq "hold") + ($edge eq "fall")}]
+    if {![dict exists $::arrivals $port]} {
+        error "views: $port has a $check arc to $clock in the model but no arrival in the top"
+    }
+    set slack [lindex [dict get $::signoff $port] $column]
+    set arrival [lindex [dict get $::arrivals $port] $column]
+    foreach value [list $slack $arrival] {
+        if {![string is double -strict $value] || abs($value) > 1e6} {
+            error "views: $port has a $check arc to $clock in the model but no $edge figures"
         }
     }
-    set driver [expr {$drive(with_drivers) - $drive(as_read)}]
-    set reference [lindex [dict get $::with_drivers references $clock] $side]
     lassign [dict get $::port_budgets $port] budget_clock budget
     if {$budget_clock ne $clock} {
         error "views: $port is budgeted on $budget_clock but has a $check arc to $clock"
     }
+    lassign [dict get $::reference_moves $clock] late_move early_move
     if {$check eq "setup"} {
         set period [get_property [get_clocks $clock] period]
-        return [expr {$period - $::setup_uncertainty - $budget - $reference - $driver - $slack(with_drivers)}]
+        return [expr {$period - $::setup_uncertainty - $arrival - ($slack - $late_move)}]
     }
-    return [expr {$reference - $::hold_uncertainty + $driver - $slack(with_drivers)}]
+    return [expr {$arrival - $::hold_uncertainty - ($slack + $early_move)}]
 }
 
 # Earliest less latest clock-to-output, nominal, by output and edge
@@ -230,96 +374,60 @@ close $model
 close $early
 file delete $raw_model
 
-# Constraints for the top
-# Plain numbers, so that the top needs none of the block's scripts. The budgets count from the
-# reference register's arrival at this corner, with the derates and without the drivers, which
-# the top places on the data inputs only.
-proc port_list {ports} {
-    set names {}
-    foreach port $ports {
-        lappend names [get_full_name $port]
-    }
-    set names [lsort -dictionary $names]
-    set buses {}
-    foreach name $names {
-        if {[regexp {^(.+)\[\d+\]$} $name -> bus]} {
-            dict incr buses $bus
-        }
-    }
-    set words {}
-    foreach name $names {
-        if {[regexp {^(.+)\[\d+\]$} $name -> bus] &&
-            [dict get $buses $bus] == [llength [get_ports $bus\[*\]]]} {
-            if {"$bus\[*\]" ni $words} {
-                lappend words "$bus\[*\]"
-            }
-        } else {
-            lappend words $name
-        }
-    }
-    return "\[get_ports {[join $words]}\]"
-}
-
-proc port_budget {sdc clock budget inputs outputs} {
-    lassign [dict get $::as_read references $clock] late early
-    if {[llength $inputs]} {
-        puts $sdc [format "set_input_delay -clock %s -max %.1f %s" $clock [expr {$budget + $late}] [port_list $inputs]]
-        puts $sdc [format "set_input_delay -clock %s -min %.1f %s" $clock $early [port_list $inputs]]
-    }
-    if {[llength $outputs]} {
-        puts $sdc [format "set_output_delay -clock %s -max %.1f %s" $clock [expr {$budget - $late}] [port_list $outputs]]
-        puts $sdc [format "set_output_delay -clock %s -min %.1f %s" $clock [expr {-$early}] [port_list $outputs]]
-    }
-}
-
-set sdc [open $views_dir/timer_slice_top_$corner.sdc w]
-puts $sdc "# Functional constraints of the timer slice at [string toupper $corner] (ps, fF). $written_by."
-puts $sdc ""
-puts $sdc "# Clocks"
-puts $sdc "# lite_clk is clk divided by two, and its rising edges fall on rising edges of clk."
-puts $sdc "create_clock -name clk -period $clk_period \[get_ports clk\]"
-puts $sdc "create_clock -name lite_clk -period $lite_period -waveform {0 [expr {$lite_period / 2}]} \[get_ports lite_clk\]"
-puts $sdc "set_clock_uncertainty -setup $setup_uncertainty \[all_clocks\]"
-puts $sdc "set_clock_uncertainty -hold $hold_uncertainty \[all_clocks\]"
-puts $sdc "set_propagated_clock \[all_clocks\]"
-puts $sdc ""
-puts $sdc "# Functional mode"
-puts $sdc "set_case_analysis 0 \[get_ports scan_en\]"
-puts $sdc ""
-puts $sdc "# Drivers and loads"
-puts $sdc "# The clock pins are driven by the top's trees, which are balanced to the model's insertion delay."
-puts $sdc "set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [port_list [get_ports -filter {direction == input && name != clk && name != lite_clk} *]]"
-puts $sdc "set_load 10 \[all_outputs\]"
-puts $sdc ""
-puts $sdc "# Derates"
-puts $sdc "# The model's setup and hold values hold the block's derates already. Its clock-to-output arcs"
-puts $sdc "# are nominal, the latest in timer_slice_[set corner].lib and the earliest in the early view."
-puts $sdc "set_timing_derate -early 0.95 -cell_delay"
-puts $sdc "set_timing_derate -late 1.05 -cell_delay"
-puts $sdc "set_timing_derate -early 0.95 -net_delay"
-puts $sdc "set_timing_derate -late 1.05 -net_delay"
-foreach {title clock budget inputs outputs} $interfaces {
-    if {$title ne ""} {
-        puts $sdc ""
-        puts $sdc "# $title"
-    }
-    port_budget $sdc $clock $budget $inputs $outputs
-}
-close $sdc
-
 # The abstract and the netlists do not depend on the corner and come from the typical session.
 if {$corner eq "tt"} {
 
     # Abstract
     # With its occupied layers bloated, the abstract leaves out a strip along the south edge below the
     # first row and adds the implant layers. Its obstructions are replaced by the whole outline on M1 to
-    # M9, the keep-out included, so the top routes nothing across the block and joins it
-    # only at the edge pins and the M9 supply pins.
+    # M8, the keep-out included, so the top routes nothing across the block. On M9 the supply pins stay
+    # open for the top's mesh, and only M9 metal outside them is obstructed (none in the current grid).
     set abstract $views_dir/timer_slice_raw.lef
     write_abstract_lef -bloat_occupied_layers $abstract
-    set die [[ord::get_db_block] getDieArea]
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
     set outline [format "%.3f %.3f %.3f %.3f" [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
         [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+    set supply_layer [[ord::get_db_tech] findLayer M9]
+
+    # M9 metal outside the supply pins
+    # Signals are routed on M2 to M7 only, which the abstract check confirms in the DEF.
+    set pin_boxes {}
+    foreach term [$block getBTerms] {
+        foreach pin [$term getBPins] {
+            foreach box [$pin getBoxes] {
+                if {[$box getTechLayer] eq $supply_layer} {
+                    lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+    }
+    set supply_obstructions {}
+    foreach net [$block getNets] {
+        foreach special [$net getSWires] {
+            foreach box [$special getWires] {
+                if {[$box isVia]} {
+                    set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+                    if {[$via getTopLayer] ne $supply_layer} continue
+                } elseif {[$box getTechLayer] ne $supply_layer} {
+                    continue
+                }
+                set inside 0
+                foreach pin_box $pin_boxes {
+                    lassign $pin_box x0 y0 x1 y1
+                    if {[$box xMin] >= $x0 && [$box yMin] >= $y0 && [$box xMax] <= $x1 && [$box yMax] <= $y1} {
+                        set inside 1
+                        break
+                    }
+                }
+                if {!$inside} {
+                    lappend supply_obstructions [format "%.3f %.3f %.3f %.3f" \
+                        {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]]
+                }
+            }
+        }
+    }
+
     set input [open $abstract]
     set output [open $views_dir/timer_slice.lef w]
     puts $output "# $written_by"
@@ -328,11 +436,17 @@ if {$corner eq "tt"} {
         if {[regexp {^\s*OBS\s*$} $line]} {
             set in_obstructions 1
             puts $output $line
-            set top_level [[[ord::get_db_tech] findLayer M9] getRoutingLevel]
+            set top_level [[[ord::get_db_tech] findLayer M8] getRoutingLevel]
             foreach layer [[ord::get_db_tech] getLayers] {
                 if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $top_level} {
                     puts $output "    LAYER [$layer getName] ;"
                     puts $output "     RECT  $outline ;"
+                }
+            }
+            if {[llength $supply_obstructions]} {
+                puts $output "    LAYER M9 ;"
+                foreach box [lsort -unique $supply_obstructions] {
+                    puts $output "     RECT  $box ;"
                 }
             }
             continue

@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
-"""Holds the block's LEF abstract to the final DEF: outline, pins as placed, supplies on M9 and
-obstructions over the whole outline on M1 to M7."""
+"""Holds the block's LEF abstract to the final DEF: outline, pins as placed, obstructions over the
+whole outline on M1 to M8, and the supply pins on M9 open to the top."""
 
 import argparse
 import re
 import sys
 
-BLOCKED_LAYERS = [f"M{level}" for level in range(1, 8)]
+BLOCKED_LAYERS = [f"M{level}" for level in range(1, 9)]
 SUPPLY_LAYER = "M9"
 
 
@@ -52,6 +52,29 @@ def read_def_pins(path):
                            (origin_x + int(x1)) / units, (origin_y + int(y1)) / units))
         pins[name] = (direction.group(1), use.group(1), shapes)
     return die, pins
+
+
+def signal_layers(path):
+    """Layers that the routing of the DEF's regular nets uses."""
+    layers = set()
+    in_nets = False
+    seen = False
+    with open(path) as def_file:
+        for line in def_file:
+            if line.startswith("NETS"):
+                in_nets = seen = True
+            elif line.startswith("END NETS"):
+                in_nets = False
+            elif in_nets:
+                layers.update(re.findall(r"(?:ROUTED|NEW|FIXED|COVER) (\w+)", line))
+    if not seen:
+        sys.exit(f"{path}: no NETS section")
+    return layers
+
+
+def overlap(first, second):
+    return (min(first[2], second[2]) - max(first[0], second[0]) > 0 and
+            min(first[3], second[3]) - max(first[1], second[1]) > 0)
 
 
 def read_lef(path):
@@ -169,6 +192,15 @@ def main():
         errors.append(f"supply pins are {sorted(supplies)}, not VDD and VSS")
 
     # Obstructions
+    # M9 stays open over the supply pins, so that the top's mesh can join them there.
+    supply_obstructions = obstructions.get(SUPPLY_LAYER, [])
+    for name in supplies:
+        for layer, *box in lef_pins[name][2]:
+            if layer == SUPPLY_LAYER and any(overlap(box, rectangle) for rectangle in supply_obstructions):
+                errors.append(f"supply pin {name} at {box} is covered by an {SUPPLY_LAYER} obstruction")
+    routed = signal_layers(arguments.def_path) & {SUPPLY_LAYER}
+    if routed:
+        errors.append(f"signals are routed on {SUPPLY_LAYER}, which the abstract leaves open")
     for layer in BLOCKED_LAYERS:
         rectangles = obstructions.get(layer, [])
         open_area = uncovered_area(rectangles, (0.0, 0.0, size[0], size[1]))

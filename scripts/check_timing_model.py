@@ -20,9 +20,10 @@ CHECKS = {
 PROPERTIES = ["slack_max_rise", "slack_max_fall", "slack_min_rise", "slack_min_fall"]
 
 # Bar
-# The top drives each input through BUFx4 into the model's lumped pin capacitance, where the block
-# drives the extracted net, and it reads clock-to-output tables at 10 fF between points 6 fF apart.
-# Those leave a few ps. An arc beyond 5 ps is one that the model has wrong for the top.
+# The views move the block's own slack to each input pin, so inputs agree to rounding. The
+# clock-to-output arcs are written at an ideal clock edge, where the block's constraints drive the
+# clock pins through BUFx4, and the top reads their tables at 10 fF between points 6 fF apart.
+# Those leave up to 3 ps. An arc beyond 5 ps is one that the model has wrong for the top.
 BAR_PS = 5.0
 SESSION_SECONDS = 1800
 

@@ -1,5 +1,6 @@
 # Abstract with planted faults, read against floorplan_bad.def: scan_in[0] off its place, scan_out[0]
-# missing, VDD on M8 and no VSS, a hole in the M5 obstruction over the keep-out and none on M7
+# missing, VDD on M8, VSS under an M9 obstruction, a hole in the M5 obstruction over the keep-out and
+# none on M7 or M8
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
@@ -35,6 +36,14 @@ MACRO timer_slice
         RECT  0 10 217.026 11.6 ;
     END
   END VDD
+  PIN VSS
+    DIRECTION INOUT ;
+    USE GROUND ;
+    PORT
+      LAYER M9 ;
+        RECT  3.36 1.86 4.96 165.789 ;
+    END
+  END VSS
   OBS
     LAYER M1 ;
      RECT  0 0 217.026 167.94 ;
@@ -50,6 +59,8 @@ MACRO timer_slice
      RECT  79.742 0 94.742 51.926 ;
      RECT  79.742 66.926 94.742 167.94 ;
     LAYER M6 ;
+     RECT  0 0 217.026 167.94 ;
+    LAYER M9 ;
      RECT  0 0 217.026 167.94 ;
   END
 END timer_slice
