@@ -255,3 +255,25 @@ of run r15.
      - 69,696
      - 49.3% of the core
      - x2_table_queue.rst
+   * - x5 handle table queue room without reservations
+     - RTL dda6c05, flow bacba03
+     - global route; not routed in detail
+     - +4.2 (place), +3.5 (tree), -13.7 (global route)
+     - 0.0, 0.0, -0.07
+     - +3.6 at FF at global route
+     - 0
+     -
+     - 77,130
+     - 52.2% of the core
+     - x5_table_ops.rst
+   * - x6 registered resets, scan-enable tree, clock leaves (x6b: tree with dummy loads moved)
+     - RTL d4a8b52, flow 5cee50b; x6b flow 1d05781
+     - global route; stopped at the start of detailed routing
+     - +7.2 (place), -2.4 (tree), -21.4 (global route)
+     - 0.0, -0.005, -0.47
+     - -26.8 at FF at global route
+     - 0
+     -
+     - 78,664
+     - 52.3% of the core
+     - x6_closure_fixes.rst
