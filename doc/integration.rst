@@ -33,8 +33,10 @@ Resets
 
 ``rst_n`` and ``lite_rst_n`` are synchronous and active low. Each must come
 from a register on its own clock at the top, within the port budget, and be
-held low for at least 2 cycles of that clock. What each does alone is given
-in the interface, section Resets.
+held low for at least 2 cycles of that clock. The block registers each reset
+at its pin and distributes it from there, so its domain enters and leaves
+reset one edge after the pin. What each reset does alone, and when the ports
+go quiet and open again, is given in the interface, section Resets.
 
 The far end of the AXI4 port, in the host DMA fabric, must be reset by the
 same ``rst_n`` as the slice, as AXI4 resets both ends of a link together. The
@@ -989,6 +991,28 @@ by 167.940 um.
      - 0.336
 
 .. end pin table
+
+Operating limits
+----------------
+
+The transport engine sees the slice's limits at the arm and expiry ports,
+and the interface states them in section Rates. These are the ones that the
+top's traffic should be planned around.
+
+==========================================  ==========================================================
+Limit                                       What the engine sees
+==========================================  ==========================================================
+one operation a cycle                       handles spread over the four table macros; one handle or
+                                            one word takes one every 4 cycles
+two records due in one microsecond          the third leaves at once with status slot full, up to
+                                            511 us early, and must be armed again
+far re-arms beyond the ring (FARX)          each appends a record, so a handle re-armed often with a
+                                            timeout beyond about 16.6 ms fills the farthest bin
+bin full                                    2,048 records at BIN_SHIFT 14 (8,192 at 16); a far arm
+                                            into a full bin leaves at once as bin full, timer gone
+refill of a full bin                        commands wait about 2,048 cycles once a window, and the
+                                            host round trip must stay within the table below
+==========================================  ==========================================================
 
 Host memory
 -----------
