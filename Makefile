@@ -86,9 +86,13 @@ timing-model-check-fails: views
 abstract-check-fails:
 	mkdir -p $(BUILD)
 	! python3 scripts/check_abstract.py --lef tests/cases/abstract_bad.lef --def tests/cases/floorplan_bad.def \
-		> $(BUILD)/abstract_bad.txt
+		--tech-lef $(TECH_LEF) > $(BUILD)/abstract_bad.txt
+	grep -q 'supply pin VDD is on .*M8' $(BUILD)/abstract_bad.txt
 	grep -q 'VSS .* covered by an M9 obstruction' $(BUILD)/abstract_bad.txt
 	grep -q 'obstructions on M8 leave' $(BUILD)/abstract_bad.txt
+	grep -q 'obstructions on M5 leave' $(BUILD)/abstract_bad.txt
+	grep -q 'pin arm_valid .* covered by an M4 obstruction' $(BUILD)/abstract_bad.txt
+	grep -q 'pin scan_in\[0\] .* M5 obstruction within its clearance' $(BUILD)/abstract_bad.txt
 	! python3 scripts/pin_table.py --def tests/cases/floorplan_bad.def --doc /dev/null
 
 # Pin table of the integration notes from the final DEF

@@ -1150,7 +1150,7 @@ those it rebuilds. The committed views come from run r15.
      - Contents
    * - ``views/timer_slice.lef``
      - abstract (``CLASS BLOCK``, 217.026 by 167.940 um) with the signal pins
-       as placed and the supply pins
+       as placed, the supply pins and the obstructions
    * - ``views/timer_slice_<corner>.lib``
      - late timing model at SS, TT or FF, read with ``-max``
    * - ``views/timer_slice_<corner>_early.lib``
@@ -1172,18 +1172,43 @@ Abstract
 
 The abstract obstructs the whole outline, keep-out included, on M1 to M8, so
 the top routes nothing across the block and reaches it only at the edge pins.
+The signal pins are 0.3 um long and lie on M4 at the west and east edges and
+on M5 at the north edge. On its own layer each pin is cut out of the
+obstruction together with a margin of 0.072 um. This is the spacing that the
+platform's technology LEF requires next to a shape wider than 0.024 um on M4
+and M5, and the router applies it to the obstruction. Every pin touches the
+outline, so the cut-out opens to the outside and the top's wire runs onto the
+pin along its track from beyond the edge. For example, ``arm_valid`` covers
+x 0 to 0.300 um and y 162.336 to 162.360 um on M4, and the M4 obstruction
+leaves x 0 to 0.372 um and y 162.264 to 162.432 um open. The layers above and
+below a pin stay obstructed, so the top reaches each pin on the pin's own
+layer and not through a via.
+
+The cut-outs were tried in a small top with the block placed as a macro and
+three nets routed by OpenROAD's global and detailed routers to ``arm_valid``
+(M4, west), ``m_axi_awaddr[0]`` (M4, east) and ``s_axil_rdata[0]`` (M5,
+north). With the 0.072 um margin all three were routed without violations.
+With a margin of the minimum spacing (0.024 um), and also with 0.048 um, the
+detailed router found no access point on ``arm_valid`` and stopped. The same
+three nets also routed without violations with the pins under a full-outline
+obstruction, so OpenROAD accepts either form. The cut-outs are there for
+routers that treat a pin under an obstruction of its own layer as closed.
+
 M8 is fully covered by the block's power mesh and carries no pin. On M9 the
 abstract has only the supply pins, ``VDD`` and ``VSS``, as 20 straps each,
 1.6 um wide and running north to south. The top joins its mesh to them on M9.
 M9 metal of the block outside these pins would be obstructed, and the current
 grid has none. Signals inside the block use M2 to M7.
 
-``scripts/check_abstract.py`` holds the abstract to the final DEF. It checks
-the outline, that every signal pin lies on the outline where the DEF places
-it, that the supply pins are on M9 and not under an M9 obstruction, that the
-obstructions cover the outline on M1 to M8, and that no signal is routed on
-M9. The tests hold an abstract with planted faults that it must reject
-(``make abstract-check-fails``).
+``scripts/check_abstract.py`` holds the abstract to the final DEF and takes
+each layer's largest spacing from the technology LEF. It checks the outline,
+that every signal pin lies on the outline where the DEF places it, that no
+obstruction on a signal pin's layer comes within that spacing of the pin,
+that the obstructions cover the outline on M1 to M8 except for these
+cut-outs, that the supply pins are on M9 and not under an M9 obstruction, and
+that no signal is routed on M9. The tests hold an abstract with planted faults
+that it must reject, among them a pin under an obstruction and a cut-out
+without the spacing (``make abstract-check-fails``).
 
 Timing models
 ~~~~~~~~~~~~~

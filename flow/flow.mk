@@ -7,6 +7,7 @@ FLOW_STAMPS := $(FLOW_BUILD)/stamps
 FLOW_LOGS := $(FLOW_BUILD)/logs
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TECH_LEF := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef
 THREADS ?= 4
 VIEWS_DIR := $(FLOW_BUILD)/views
 
@@ -169,7 +170,7 @@ $(VIEWS_DIR)/timer_slice_%.lib: $(FLOW_STAMPS)/views
 	cd $(PROJECT_DIR) && FLOW_BUILD=$(FLOW_BUILD) FLOW_PLATFORM=$(FLOW_PLATFORM) VIEW_CORNER=$* \
 	openroad -exit -no_init -no_splash -threads $(THREADS) -log $(FLOW_LOGS)/views_$*.log flow/views.tcl
 	$(if $(filter tt,$*),python3 $(PROJECT_DIR)/scripts/check_abstract.py \
-		--lef $(VIEWS_DIR)/timer_slice.lef --def $(FLOW_BUILD)/final.def)
+		--lef $(VIEWS_DIR)/timer_slice.lef --def $(FLOW_BUILD)/final.def --tech-lef $(TECH_LEF))
 
 $(VIEWS_DIR)/timer_slice.lef $(VIEWS_DIR)/timer_slice.v $(VIEWS_DIR)/timer_slice_pg.v: $(VIEWS_DIR)/timer_slice_tt.lib ;
 

@@ -380,8 +380,10 @@ if {$corner eq "tt"} {
     # Abstract
     # With its occupied layers bloated, the abstract leaves out a strip along the south edge below the
     # first row and adds the implant layers. Its obstructions are replaced by the whole outline on M1 to
-    # M8, the keep-out included, so the top routes nothing across the block. On M9 the supply pins stay
-    # open for the top's mesh, and only M9 metal outside them is obstructed (none in the current grid).
+    # M8, the keep-out included, so the top routes nothing across the block. Each signal pin is cut out
+    # of the obstruction on its own layer, and the cut-out reaches the outline, so the top's wire can
+    # come in from outside. On M9 the supply pins stay open for the top's mesh, and only M9 metal
+    # outside them is obstructed (none in the current grid).
     set abstract $views_dir/timer_slice_raw.lef
     write_abstract_lef -bloat_occupied_layers $abstract
     set block [ord::get_db_block]
@@ -428,6 +430,79 @@ if {$corner eq "tt"} {
         }
     }
 
+    # Signal pin cut-outs
+    # The margin around each pin is the layer's spacing next to a wide shape (0.072 um on M4 and M5),
+    # not its minimum spacing (0.024 um). The router holds the obstruction to the wide-metal rule, and
+    # with the minimum spacing it found no access point on the pins.
+    set cut_outs {}
+    foreach term [$block getBTerms] {
+        if {[$term getSigType] in {POWER GROUND}} continue
+        foreach pin [$term getBPins] {
+            foreach box [$pin getBoxes] {
+                set layer [$box getTechLayer]
+                set clearance [$layer getSpacing [expr {max([$die dx], [$die dy])}] 0]
+                if {$clearance <= 0} {
+                    error "views: [$layer getName] has no minimum spacing in the technology LEF"
+                }
+                dict lappend cut_outs [$layer getName] [list \
+                    [expr {max([$box xMin] - $clearance, [$die xMin])}] \
+                    [expr {max([$box yMin] - $clearance, [$die yMin])}] \
+                    [expr {min([$box xMax] + $clearance, [$die xMax])}] \
+                    [expr {min([$box yMax] + $clearance, [$die yMax])}]]
+            }
+        }
+    }
+
+    # Outline less the cut-outs, in strips across the layer's direction
+    proc flip {boxes} {
+        lmap box $boxes {lassign $box x0 y0 x1 y1; list $y0 $x0 $y1 $x1}
+    }
+
+    proc obstruction_boxes {outline holes} {
+        lassign $outline x0 y0 x1 y1
+        set edges [list $x0 $x1]
+        foreach hole $holes {
+            lappend edges [lindex $hole 0] [lindex $hole 2]
+        }
+        set edges [lsort -integer -unique $edges]
+        set boxes {}
+        foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+            set spans {}
+            foreach hole $holes {
+                lassign $hole hole_x0 hole_y0 hole_x1 hole_y1
+                if {$hole_x0 <= $left && $hole_x1 >= $right} {
+                    lappend spans [list $hole_y0 $hole_y1]
+                }
+            }
+            set bottom $y0
+            foreach span [lsort -integer -index 0 $spans] {
+                lassign $span low high
+                if {$low > $bottom} {
+                    lappend boxes [list $left $bottom $right $low]
+                }
+                set bottom [expr {max($bottom, $high)}]
+            }
+            if {$bottom < $y1} {
+                lappend boxes [list $left $bottom $right $y1]
+            }
+        }
+        return $boxes
+    }
+
+    set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+    set layer_obstructions {}
+    dict for {name holes} $cut_outs {
+        if {[[[ord::get_db_tech] findLayer $name] getDirection] eq "VERTICAL"} {
+            set boxes [flip [obstruction_boxes [lindex [flip [list $die_box]] 0] [flip $holes]]]
+        } else {
+            set boxes [obstruction_boxes $die_box $holes]
+        }
+        dict set layer_obstructions $name [lmap box $boxes {
+            format "%.3f %.3f %.3f %.3f" {*}[lmap value $box {ord::dbu_to_microns $value}]
+        }]
+        puts "views: [llength $holes] pin cut-outs on $name, [llength $boxes] obstruction rectangles"
+    }
+
     set input [open $abstract]
     set output [open $views_dir/timer_slice.lef w]
     puts $output "# $written_by"
@@ -438,8 +513,13 @@ if {$corner eq "tt"} {
             puts $output $line
             set top_level [[[ord::get_db_tech] findLayer M8] getRoutingLevel]
             foreach layer [[ord::get_db_tech] getLayers] {
-                if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $top_level} {
-                    puts $output "    LAYER [$layer getName] ;"
+                if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_level} continue
+                puts $output "    LAYER [$layer getName] ;"
+                if {[dict exists $layer_obstructions [$layer getName]]} {
+                    foreach box [dict get $layer_obstructions [$layer getName]] {
+                        puts $output "     RECT  $box ;"
+                    }
+                } else {
                     puts $output "     RECT  $outline ;"
                 }
             }

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Holds the block's LEF abstract to the final DEF: outline, pins as placed, obstructions over the
-whole outline on M1 to M8, and the supply pins on M9 open to the top."""
+whole outline on M1 to M8 except a cut-out around each signal pin on its own layer, and the supply
+pins on M9 open to the top."""
 
 import argparse
 import re
@@ -72,9 +73,39 @@ def signal_layers(path):
     return layers
 
 
+def read_spacings(path):
+    """{layer: largest spacing of SPACING and SPACINGTABLE} of the layers in a technology LEF."""
+    spacings = {}
+    layer = None
+    in_table = False
+    with open(path) as lef_file:
+        for line in lef_file:
+            line = line.split("#")[0]
+            start = re.match(r"\s*LAYER (\w+)\s*$", line)
+            spacing = re.match(r"\s*SPACING ([0-9.]+)\s*;", line)
+            row = re.match(r"\s*WIDTH ([0-9.]+)((?:\s+[0-9.]+)+)\s*;?", line)
+            if start:
+                layer = start.group(1)
+            elif layer and re.match(rf"\s*END {layer}\s*$", line):
+                layer = None
+                in_table = False
+            elif layer and re.match(r"\s*SPACINGTABLE\b", line):
+                in_table = True
+            elif layer and in_table and row:
+                widest = max(float(value) for value in row.group(2).split())
+                spacings[layer] = max(spacings.get(layer, 0.0), widest)
+                in_table = not line.rstrip().endswith(";")
+            elif layer and spacing:
+                spacings[layer] = max(spacings.get(layer, 0.0), float(spacing.group(1)))
+    if not spacings:
+        sys.exit(f"{path}: no layer with a SPACING")
+    return spacings
+
+
 def overlap(first, second):
-    return (min(first[2], second[2]) - max(first[0], second[0]) > 0 and
-            min(first[3], second[3]) - max(first[1], second[1]) > 0)
+    """Whether two boxes share area, ignoring differences below a thousandth of a nanometre."""
+    return (min(first[2], second[2]) - max(first[0], second[0]) > 1e-6 and
+            min(first[3], second[3]) - max(first[1], second[1]) > 1e-6)
 
 
 def read_lef(path):
@@ -147,10 +178,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--tech-lef", required=True, help="technology LEF with the layers' spacings")
     arguments = parser.parse_args()
 
     die, def_pins = read_def_pins(arguments.def_path)
     size, lef_pins, obstructions = read_lef(arguments.lef)
+    spacings = read_spacings(arguments.tech_lef)
     errors = []
     tolerance = 0.0015
 
@@ -172,22 +205,44 @@ def main():
             errors.append(f"pin {name} is {lef_direction} {lef_use} in the abstract, "
                           f"{def_direction} {def_use} in the DEF")
         if def_use in ("POWER", "GROUND"):
-            layers = {shape[0] for shape in lef_shapes}
-            if layers != {SUPPLY_LAYER}:
-                errors.append(f"supply pin {name} is on {sorted(layers)}, not on {SUPPLY_LAYER} alone")
             continue
         signal_pins += 1
         def_set = sorted((shape[0], *(round(value, 3) for value in shape[1:])) for shape in def_shapes)
         lef_set = sorted((shape[0], *(round(value, 3) for value in shape[1:])) for shape in lef_shapes)
         if def_set != lef_set:
             errors.append(f"pin {name} is at {lef_set} in the abstract, {def_set} in the DEF")
+
+    # Signal pin access
+    # Each pin must touch the outline and be clear of obstructions on its layer by the layer's spacing
+    # next to a wide shape, so that a wire of the top reaches it from outside. That clearance, cut to
+    # the outline, is the only opening that the obstructions may leave on M1 to M8.
+    cut_outs = {}
+    for name, (direction, use, shapes) in sorted(lef_pins.items()):
+        if use in ("POWER", "GROUND"):
             continue
-        for layer, x0, y0, x1, y1 in lef_shapes:
-            on_edge = (abs(x0 - die[0]) < tolerance or abs(x1 - die[2]) < tolerance or
-                       abs(y0 - die[1]) < tolerance or abs(y1 - die[3]) < tolerance)
+        for layer, x0, y0, x1, y1 in shapes:
+            if layer not in spacings:
+                errors.append(f"pin {name} is on {layer}, which has no SPACING in {arguments.tech_lef}")
+                continue
+            on_edge = (abs(x0) < tolerance or abs(x1 - size[0]) < tolerance or
+                       abs(y0) < tolerance or abs(y1 - size[1]) < tolerance)
             if not on_edge:
                 errors.append(f"pin {name} at ({x0}, {y0}) on {layer} does not touch the outline")
+            clearance = spacings[layer]
+            clear_box = (max(x0 - clearance, 0.0), max(y0 - clearance, 0.0),
+                         min(x1 + clearance, size[0]), min(y1 + clearance, size[1]))
+            cut_outs.setdefault(layer, []).append(clear_box)
+            pin_box = (x0, y0, x1, y1)
+            if any(overlap(pin_box, rectangle) for rectangle in obstructions.get(layer, [])):
+                errors.append(f"pin {name} at {pin_box} is covered by an {layer} obstruction")
+            elif any(overlap(clear_box, rectangle) for rectangle in obstructions.get(layer, [])):
+                errors.append(f"pin {name} at {pin_box} has an {layer} obstruction within "
+                              f"its clearance of {clearance} um")
     supplies = [name for name, pin in lef_pins.items() if pin[1] in ("POWER", "GROUND")]
+    for name in sorted(supplies):
+        layers = {shape[0] for shape in lef_pins[name][2]}
+        if layers != {SUPPLY_LAYER}:
+            errors.append(f"supply pin {name} is on {sorted(layers)}, not on {SUPPLY_LAYER} alone")
     if sorted(supplies) != ["VDD", "VSS"]:
         errors.append(f"supply pins are {sorted(supplies)}, not VDD and VSS")
 
@@ -202,15 +257,17 @@ def main():
     if routed:
         errors.append(f"signals are routed on {SUPPLY_LAYER}, which the abstract leaves open")
     for layer in BLOCKED_LAYERS:
-        rectangles = obstructions.get(layer, [])
+        rectangles = obstructions.get(layer, []) + cut_outs.get(layer, [])
         open_area = uncovered_area(rectangles, (0.0, 0.0, size[0], size[1]))
         if open_area > tolerance * tolerance:
-            errors.append(f"obstructions on {layer} leave {open_area:.3f} um2 of the outline open")
+            errors.append(f"obstructions on {layer} leave {open_area:.3f} um2 of the outline open "
+                          f"outside the pin cut-outs")
 
     for error in errors:
         print(f"FAIL {error}")
     print(f"{arguments.lef}: {len(lef_pins)} pins ({signal_pins} signal, {len(supplies)} supply), "
-          f"outline {size[0]} x {size[1]} um, obstructions on {', '.join(sorted(obstructions))}")
+          f"outline {size[0]} x {size[1]} um, obstructions on {', '.join(sorted(obstructions))}, "
+          f"pin cut-outs on {', '.join(f'{layer} ({len(boxes)})' for layer, boxes in sorted(cut_outs.items()))}")
     if errors:
         print(f"abstract check failed: {len(errors)} errors")
         return 1

@@ -1,6 +1,7 @@
 # Abstract with planted faults, read against floorplan_bad.def: scan_in[0] off its place, scan_out[0]
-# missing, VDD on M8, VSS under an M9 obstruction, a hole in the M5 obstruction over the keep-out and
-# none on M7 or M8
+# missing, VDD on M8, VSS under an M9 obstruction, arm_valid under the M4 obstruction, scan_in[0] cut
+# out of the M5 obstruction without the spacing around it, a hole in the M5 obstruction over the
+# keep-out and none on M7 or M8
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
@@ -55,7 +56,9 @@ MACRO timer_slice
      RECT  0 0 217.026 167.94 ;
     LAYER M5 ;
      RECT  0 0 79.742 167.94 ;
-     RECT  94.742 0 217.026 167.94 ;
+     RECT  94.742 0 150.768 167.94 ;
+     RECT  150.768 0 150.792 167.64 ;
+     RECT  150.792 0 217.026 167.94 ;
      RECT  79.742 0 94.742 51.926 ;
      RECT  79.742 66.926 94.742 167.94 ;
     LAYER M6 ;
