@@ -1163,7 +1163,7 @@ which runs one session for each corner with only that corner's libraries
 loaded. With several corners in one session the fast view would get the slow
 corner's clock-to-output delays, which hides hold misses at the top.
 ``make views-commit`` copies the abstract and the Liberty files into
-``views/`` and commits them, and sign-off compares the committed files with
+``views/`` to be committed, and sign-off compares the committed files with
 those it rebuilds. The committed views come from run r15.
 
 .. list-table::
