@@ -2293,6 +2293,79 @@ module timer_slice_tb;
     finish_checks();
   endtask
 
+  // Table write queue crowded while compare-and-clears of its macro are due
+  // Each round arms a pair of timers of one table macro into one slot and, around the tick that
+  // makes the slot due, sends a burst of arms on other words of that macro. The queue then runs
+  // near full while the pair's compare-and-clears wait and are forced, with write-backs still
+  // arriving. Rounds take the macros in turn and step the burst against the tick by two cycles.
+  // Drains and write-backs take two queue entries in turn, so the second pass shifts every burst
+  // by one cycle, and the third starts two cycles earlier with the shared word one arm later.
+  //
+  // One arm of the burst shares its word with the first timer of the pair. Its write-back lands
+  // above the two entries that take turns, so the word is still queued when that timer's
+  // compare-and-clear is forced. A lost compare-and-clear write would leave the timer's entry
+  // naming its old way, so every pair is armed again for its slot one revolution on.
+  task automatic test_queue_crowd();
+    localparam int ROUNDS = 32;
+    localparam int BURST = 12;
+    int shift [3];
+    int shared [3];
+    int pair [ROUNDS][2];
+    longint due [ROUNDS];
+    longint window;
+    longint first_slot;
+    shift = '{0, 1, -2};
+    shared = '{2, 2, 3};
+    set_host(40, 20, 1'b0, 1'b0, 0);
+    start_slice(16, 14, HOST_BASE);
+    calibrate();
+    board.configure(1'b0, 1'b0, 1'b1, 0);
+    board_on = 1'b1;
+    pad_on = 1'b1;
+
+    for (int pass = 0; pass < 3; pass++) begin
+      window = (now_at(cycle) >> 8) + 1;
+      cycle_limit = tick_at((window + 3) << 8) + 20000;
+      wait_until_now(window << 8, 1);
+
+      for (int round = 0; round < ROUNDS; round++) begin
+        int macro;
+        int words;
+        macro = round % 4;
+        words = (round / 4) << 4;
+        due[round] = (window << 8) + 4 + 8 * round;
+        pair[round][0] = (words << 4) | macro;
+        pair[round][1] = ((words + 1) << 4) | macro;
+
+        // Pair, decoded in the microsecond of its send
+        wait_until_now(due[round] - 4, 1);
+        for (int index = 0; index < 2; index++) begin
+          send(make_arm(pair[round][index], TYPE_RETRANSMIT, 4));
+        end
+
+        // Burst into the next window, one arm a slot for each round of a pair of rounds. A tick
+        // during the burst moves the later arms one slot on together, so no slot takes three.
+        wait_until_cycle(tick_at(due[round] + 1) + 2 * (round / 4) - 4 + shift[pass]);
+        first_slot = ((window + 1) << 8) + (round / 2) * (BURST + 1);
+        for (int index = 0; index < BURST; index++) begin
+          int handle;
+          handle = index == shared[pass] ? pair[round][0] | (1 << 2) : ((words + 2 + index) << 4) | macro;
+          send(make_arm(handle, TYPE_KEEPALIVE, first_slot + index - now_at(cycle)));
+        end
+      end
+
+      // Every pair again, one revolution on, sent just after a tick
+      for (int round = 0; round < ROUNDS; round++) begin
+        wait_until_now(((window + 1) << 8) + round, 1);
+        for (int index = 0; index < 2; index++) begin
+          send(make_arm(pair[round][index], TYPE_RETRANSMIT, due[round] + 512 - now_at(cycle)));
+        end
+      end
+      wait_until_now(due[ROUNDS - 1] + 516);
+    end
+    finish_checks();
+  endtask
+
   task automatic test_far_slow_host();
     longint boundary [6];
     logic [31:0] status;
@@ -2928,7 +3001,7 @@ module timer_slice_tb;
   end
 
   // Several cases, separated by commas, run one after another with both resets between.
-  // The name held_patch stands for the directed test of that name, not for a file.
+  // The names held_patch and queue_crowd stand for the directed tests of those names, not for files.
   task automatic run_case_list(input string names, input logic after_run);
     int first;
     first = 0;
@@ -2942,6 +3015,8 @@ module timer_slice_tb;
         end
         if (names.substr(first, position - 1) == "held_patch") begin
           test_held_patch();
+        end else if (names.substr(first, position - 1) == "queue_crowd") begin
+          test_queue_crowd();
         end else begin
           run_case(names.substr(first, position - 1));
         end
