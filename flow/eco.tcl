@@ -127,21 +127,78 @@ puts "eco: $added cells added, $resized resized or moved, $rerouted nets lose th
 # stage's own count. The count is fixed here because the router repeats exactly only at one count.
 set_thread_count 14
 
+# Moves the cells within a micron of a pin that the router found no access point for, with two
+# sites of padding on each side, while every other cell stays where it is, and returns them.
+proc clear_around {inst changed} {
+    set block [ord::get_db_block]
+    set reach [ord::microns_to_dbu 1.0]
+    set box [$inst getBBox]
+    set near {}
+    set changed_near {}
+    foreach other [$block getInsts] {
+        if {$other eq $inst || [[$other getMaster] isBlock] || [$other getPlacementStatus] in {FIRM FIXED COVER}} continue
+        set other_box [$other getBBox]
+        if {[$other_box xMax] + $reach < [$box xMin] || [$other_box xMin] - $reach > [$box xMax]} continue
+        if {[$other_box yMax] + $reach < [$box yMin] || [$other_box yMin] - $reach > [$box yMax]} continue
+        lappend near $other
+        if {$other in $changed} {
+            lappend changed_near $other
+        }
+    }
+    set moving [expr {[llength $changed_near] ? $changed_near : $near}]
+    foreach other [$block getInsts] {
+        if {$other ni $moving && [$other getPlacementStatus] eq "PLACED"} {
+            $other setPlacementStatus LOCKED
+        }
+    }
+    set names [lmap cell $moving {$cell getName}]
+    set_placement_padding -instances [get_cells $names] -left 2 -right 2
+    detailed_placement
+    set_placement_padding -instances [get_cells $names] -left 0 -right 0
+    foreach other [$block getInsts] {
+        if {[$other getPlacementStatus] eq "LOCKED" && ![[$other getMaster] isBlock]} {
+            $other setPlacementStatus PLACED
+        }
+    }
+    return $moving
+}
+
 # If the router stops, the wires of the cells within 0.5 um of each changed cell go too and it runs
-# again; if it stops once more, those within 3 um.
+# again; if it stops once more, those within 3 um. A pin without an access point (DRT-1231) comes
+# from a new or resized cell placed against it, which no loss of wires cures (run r18 stopped
+# three times on one scan-enable pin), so the cells around that pin move and their nets and the
+# pin's own lose their wires.
 set route_note "first attempt"
-foreach distance {0.5 3.0 none} {
-    if {![catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]} {
-        break
-    }
+set attempts 0
+while {1} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    incr attempts
     puts "eco: detailed route stopped: $message"
-    if {$distance eq "none"} {
-        error "eco: detailed route stopped three times: $message"
+    if {$attempts > 4} {
+        error "eco: detailed route stopped $attempts times: $message"
     }
-    set more [destroy_wires_near $changed $bins $bin $distance]
+    if {[regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $output -> inst_name]} {
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            error "eco: no instance $inst_name for the pin without access"
+        }
+        global_route -start_incremental
+        set moving [clear_around $inst $changed]
+        lappend changed {*}$moving
+        set more [destroy_wires_near [list $inst {*}$moving] $bins $bin 0.0]
+        global_route -end_incremental
+        set route_note "attempt after [llength $moving] cells beside $inst_name moved"
+        puts "eco: [llength $moving] cells beside $inst_name moved, $more more nets lose their wires"
+    } else {
+        set distance [lindex {0.5 3.0 3.0 3.0} [expr {$attempts - 1}]]
+        set more [destroy_wires_near $changed $bins $bin $distance]
+        set route_note "attempt after wires within $distance um went: [lindex [split $message \n] 0]"
+        puts "eco: $more more nets lose their wires (cells within $distance um)"
+    }
     set rerouted [expr {$rerouted + $more}]
-    set route_note "attempt after wires within $distance um went: [lindex [split $message \n] 0]"
-    puts "eco: $more more nets lose their wires (cells within $distance um)"
 }
 set violations 0
 if {[file exists $report_dir/eco_drc.rpt]} {
