@@ -7,6 +7,51 @@ set ::clock_tree_built 1
 read_constraints
 
 set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+
+# Scan-enable tree nets
+# The tree step gives each buffer and the net it drives one name, which a SPEF reader takes for a pin
+# of that buffer at the net's internal nodes ("scan_en_tree_0_331:203 not found"), so those nets
+# lost their parasitics. The nets take names of their own here.
+set renamed 0
+foreach net [$block getNets] {
+    if {[regexp {^scan_en_tree_(\d+_\d+)$} [$net getName] -> index]} {
+        $net rename scan_en_net_$index
+        incr renamed
+    }
+}
+puts "finish: $renamed scan-enable nets renamed"
+
+# Threshold swaps on the routed block
+# The ECO's reroute left run r18 6.5 ps short of setup at SS on a few register paths. An SLVT cell
+# has the footprint and pins of its LVT twin, so swapping the threshold of cells on the failing
+# paths needs no new wire. Nothing else may change here.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/finish_before.spef
+foreach corner {ss ff} {
+    read_spef -corner $corner $build_dir/finish_before.spef
+}
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -setup -sequence vt_swap -setup_margin 3 -verbose
+set swapped 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name]} {
+        error "finish: threshold repair added $name"
+    }
+    set before [dict get $masters_before $name]
+    set after [[$inst getMaster] getName]
+    if {$before eq $after} continue
+    if {[regsub {_ASAP7_75t_S?L$} $before {}] ne [regsub {_ASAP7_75t_S?L$} $after {}]} {
+        error "finish: $name changed from $before to $after, not only in threshold"
+    }
+    incr swapped
+}
+puts "finish: $swapped cells swapped in threshold"
 
 # Fill
 # Every gap in the rows gets a filler of the threshold beside it. Decap cells are left out, because
@@ -39,7 +84,7 @@ write_spef $build_dir/final.spef
 foreach corner {ss ff} {
     read_spef -corner $corner $build_dir/final.spef
 }
-report_stage final
+report_stage final [list "threshold swaps after the ECO: $swapped, scan-enable nets renamed: $renamed"]
 
 # Layout picture
 # Only the clock nets' wires are drawn, so that the macros, the cells, the tree and the keep-out stay
