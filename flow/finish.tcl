@@ -36,7 +36,11 @@ set masters_before [dict create]
 foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
+# The global router follows every swap, and crashes on the first one unless its incremental mode
+# is open. Its guides change, the detailed wires stay.
+global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin 3 -verbose
+global_route -end_incremental
 set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
