@@ -38,9 +38,23 @@ foreach inst [$block getInsts] {
 }
 # The global router follows every swap, and crashes on the first one unless its incremental mode
 # is open. Its guides change, the detailed wires stay.
+# The repair also calls a change of cell family a threshold swap (a hold buffer HB4xp67 to BUFx4),
+# so the cells without an SLVT twin of the same name are kept out of it.
+set held {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} continue
+    if {[[ord::get_db] findMaster $twin] eq "NULL"} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+}
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin 3 -verbose
 global_route -end_incremental
+foreach inst $held {
+    $inst setDoNotTouch 0
+}
 set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
