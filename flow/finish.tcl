@@ -38,13 +38,12 @@ foreach inst [$block getInsts] {
 }
 # The global router follows every swap, and crashes on the first one unless its incremental mode
 # is open. Its guides change, the detailed wires stay.
-# The repair also calls a change of cell family a threshold swap (a hold buffer HB4xp67 to BUFx4),
-# so the cells without an SLVT twin of the same name are kept out of it.
+# The repair also calls a change of cell family a threshold swap (a hold buffer HB4xp67, whose
+# twin is barred from repair, to BUFx4), so cells of the barred masters are kept out of it.
 set held {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} continue
-    if {[[ord::get_db] findMaster $twin] eq "NULL"} {
+    if {[string match *xp* $master] || [string match *x1p* $master]} {
         $inst setDoNotTouch 1
         lappend held $inst
     }
