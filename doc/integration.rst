@@ -1164,7 +1164,7 @@ loaded. With several corners in one session the fast view would get the slow
 corner's clock-to-output delays, which hides hold misses at the top.
 ``make views-commit`` copies the abstract and the Liberty files into
 ``views/`` to be committed, and sign-off compares the committed files with
-those it rebuilds. The committed views come from run r15.
+those it rebuilds. The committed views come from run r18.
 
 .. list-table::
    :header-rows: 1
