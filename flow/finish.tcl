@@ -37,7 +37,8 @@ foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 # The global router follows every swap, and crashes on the first one unless its incremental mode
-# is open. Its guides change, the detailed wires stay.
+# is open. Closing that mode would reroute the swapped cells' nets globally and take their
+# detailed wires away (121 nets open in run r18), so it is left open and its guides are dropped.
 # The repair also calls a change of cell family a threshold swap (a hold buffer HB4xp67, whose
 # twin is barred from repair, to BUFx4), so cells of the barred masters are kept out of it.
 set held {}
@@ -50,7 +51,6 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin 3 -verbose
-global_route -end_incremental
 foreach inst $held {
     $inst setDoNotTouch 0
 }
@@ -79,6 +79,19 @@ check_placement -verbose
 # Final database
 global_connect
 check_supplies
+# Every signal net with two pins or more keeps its wire
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+if {$unrouted} {
+    error "finish: $unrouted nets have no wire"
+}
+
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 
