@@ -22,54 +22,6 @@ foreach net [$block getNets] {
 }
 puts "finish: $renamed scan-enable nets renamed"
 
-# Threshold swaps on the routed block
-# The ECO's reroute left run r18 6.5 ps short of setup at SS on a few register paths. An SLVT cell
-# has the footprint and pins of its LVT twin, so swapping the threshold of cells on the failing
-# paths needs no new wire. Nothing else may change here.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/finish_before.spef
-foreach corner {ss ff} {
-    read_spef -corner $corner $build_dir/finish_before.spef
-}
-set masters_before [dict create]
-foreach inst [$block getInsts] {
-    dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
-# The global router follows every swap, and crashes on the first one unless its incremental mode
-# is open. Closing that mode would reroute the swapped cells' nets globally and take their
-# detailed wires away (121 nets open in run r18), so it is left open and its guides are dropped.
-# The repair also calls a change of cell family a threshold swap (a hold buffer HB4xp67, whose
-# twin is barred from repair, to BUFx4), so cells of the barred masters are kept out of it.
-set held {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[string match *xp* $master] || [string match *x1p* $master]} {
-        $inst setDoNotTouch 1
-        lappend held $inst
-    }
-}
-global_route -start_incremental
-repair_timing -setup -sequence vt_swap -setup_margin 3 -verbose
-foreach inst $held {
-    $inst setDoNotTouch 0
-}
-set swapped 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters_before $name]} {
-        error "finish: threshold repair added $name"
-    }
-    set before [dict get $masters_before $name]
-    set after [[$inst getMaster] getName]
-    if {$before eq $after} continue
-    if {[regsub {_ASAP7_75t_S?L$} $before {}] ne [regsub {_ASAP7_75t_S?L$} $after {}]} {
-        error "finish: $name changed from $before to $after, not only in threshold"
-    }
-    incr swapped
-}
-puts "finish: $swapped cells swapped in threshold"
-
 # Fill
 # Every gap in the rows gets a filler of the threshold beside it. Decap cells are left out, because
 # their M1 can come too close to routed wires.
@@ -114,7 +66,7 @@ write_spef $build_dir/final.spef
 foreach corner {ss ff} {
     read_spef -corner $corner $build_dir/final.spef
 }
-report_stage final [list "threshold swaps after the ECO: $swapped, scan-enable nets renamed: $renamed"]
+report_stage final [list "scan-enable nets renamed: $renamed"]
 
 # Layout picture
 # Only the clock nets' wires are drawn, so that the macros, the cells, the tree and the keep-out stay
