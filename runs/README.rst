@@ -278,13 +278,13 @@ of run r15.
      - 52.3% of the core
      - x6_closure_fixes.rst
    * - r18 closure run, ``make signoff`` from an empty build folder, ECO and finish again after flow fixes
-     - RTL 9120d04; ECO 9e1c558, finish FINISH_COMMIT, checks SIGNOFF_COMMIT
-     - sign-off
-     - -0.1 (place), -14.6 (tree), -17.0 (global route), -24.5 (route), -6.5 (ECO), FINAL_WNS (final)
-     - 0.0 at the final stage
-     - FINAL_HOLD at FF
+     - RTL 9120d04; ECO 9e1c558, finish b1598d6, partial sign-off 4f0e93b
+     - final database; sign-off stopped on an earlier final database
+     - -0.1 (place), -14.6 (tree), -17.0 (global route), -24.5 (route), -6.5 (ECO), -6.5 (final)
+     - -0.03 at the final stage
+     - +9.8 at FF
      - 0
-     - DRC_FIGURE
+     - 0 router violations; sign-off DRC not run
      - 77,763
      - 52.0% of the core
      - r18_closure.rst

@@ -14,11 +14,36 @@ The picture is the final layout of the closure run r18 (RTL of commit 9120d04, f
 4f0e93b): the handle table's four macros on the west, two rows of four wheel banks around the
 keep-out (the square), staging and refill macros on the east, and the cells between them.
 
-SIGNOFF_STATUS
+**Not signed off.** Run r18 rebuilt the block from an empty build folder with every fix of this
+round: the resets registered at their pins, the handle table that keeps one operation a cycle,
+the scan-enable tree, clock leaves next to their registers and the macros' power counted as the
+specification counts it. Its layout is routed with 0 router violations. The routed-database ECO
+stopped on a pin without access point and, once that was fixed, rerouted the whole block, which
+left the flow's extracted setup at -6.5 ps at SS on 17 register endpoints. Threshold swaps on the
+routed block closed that (+3.5 ps), but removed the wires of 121 nets, which sign-off's LVS found.
+They were taken out again, so the final database of r18 has the ECO's -6.5 ps, and the sign-off
+command did not run on it in this session. Its partial run on the database with the swaps passed
+lock, rebuilt, size, structure, design, bench, crossings, equivalence, coverage and placement
+before the LVS opens stopped it.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-SIGNOFF_TABLE
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | WNS >= 0 | -6.5 ps in `func` in the flow's extracted timing, 17 endpoints (sign-off not run); r15 signed +1.5 ps | r18 final database, 9e1c558 |
+| Hold at SS, TT and FF, 10 ps uncertainty | >= 0 | +9.8 ps at FF, +30.0 ps at SS in the flow (r15 signed +0.7 ps at SS) | r18 final database |
+| Data slew | <= 320 ps | scan enable 144.1 ps at SS at worst, no pin over its limit at SS or FF in the flow (r15: 355 ps) | r18 final database |
+| Clock slew at register clock pins, TT | <= 60 ps | 50.6 ps at SS at worst in the flow, which reads about 8% above TT (r15: 66.7 ps at TT) | r18 final database |
+| Static IR drop per rail (2.0 mW a two-port macro, 1.5 mW a single-port one) | <= 3% | VDD 1.09%, VSS 1.37% with the specification's macro power; 1.61% and 3.60% with the kit's placeholder energy | r15 database, sign-off power and ir at 687e015 |
+| Power at the workload's activity, TT | | 44.1 mW, of which 29.0 mW macros (estimate) | r15 database, 687e015 |
+| Sustained arm, cancel or refill inserts a cycle (workload run) | 1.0 | 1.0000 | bench at 9120d04, and in r18's partial sign-off |
+| Cells | about 50,000; planned about 70,000 (plan, section Cells and macros) | 68,911 placed, 77,763 after routing | r18 |
+| SLVT share of cells | <= 32% | 13.7% | r18 final database |
+| Utilization, placed (cells, taps and macros over the core) | 48% | 48.7% placed, 52.0% final | r18 |
+| Router violations | clean | 0 after detailed routing and after the ECO | r18 |
+| Bench line and branch coverage | 90% | 98.6% and 97.0% | sign-off coverage, r18 partial run |
+| Mutants caught (all modules / control logic) | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | `signoff --only mutants` at 92f5166 |
+| Scanner update issue, from request to accept at the handle table | <= 12 cycles | at most 12 in 6 stress runs | `make table-stress`, 9120d04 |
+| Bank access from the crossbar's request register to the scanner | <= 8 cycles | 4 cycles for each of the 8 banks on the RTL | `make bank-latency`, 9120d04 |
+| Timing model against the block (hand-off views) | within 5 ps | within 0.05 ps at inputs, 2.6 ps at outputs, SS, TT and FF | r15 database, 81c882e |
 
 Die 217.03 x 167.94 um (36,448 um2), core 212.71 x 163.62 um (34,803 um2), fixed since RTL freeze.
 The SRAM figures rest on the macros' typical-only views, so the timing through them, the power
@@ -32,7 +57,8 @@ distribution, and the handle table takes its queue room from the queued words an
 read behind a compare-and-clear (dda6c05, run x5), which met the workload goal. The freeze now
 stands at 9120d04, the RTL of r18.
 
-Run r15's open checks were each fixed at their cause (runs x6 and r18). The scan enable is a tree
+Each of run r15's open checks now has a fix at its cause, judged in the flow (runs x6 and r18)
+and not yet by the sign-off command. The scan enable is a tree
 by region built at placement, which reads 144.1 ps at SS in r18's final database against the
 320 ps limit, where r15's repaired nets read 355 ps. Clock leaf buffers that the tree builder
 left on a macro's far edge move next to their registers, which leaves the worst register clock
@@ -40,7 +66,16 @@ pin at 50.6 ps at SS. The drop was computed with the kit's placeholder clock ene
 SRAM views, three times the specification's macro figures. The sign-off configuration now names
 power views without that energy, and the ground grid stays as it was.
 
-OPEN_ITEMS
+Open, and listed in signoff/pending with their figures:
+
+- Setup at SS: -6.5 ps in the flow on r18's final database. The ECO's repair reached +0.05 ps
+  before its reroute, and threshold swaps reached +3.5 ps but cost wires (runs/r18_closure.rst).
+- The sign-off command has not judged r18's final database, nor its DRC, LVS, power, drop, slew
+  or port budgets. r15's figures for those are in runs/r15_release.rst.
+- Mutants 23 (the stager's group clock gate held open in reset, which changes power only), 98 and
+  104 (a reset of the stager's prefetch read-data valid and of a bank's output valid, which a
+  reset of two cycles makes redundant) survive, and no test that the interface allows reaches
+  them.
 
 The hand-off views are built by `make views` from the final database and checked at sign-off:
 the timing model against the block's own timing (bar 5 ps), and the abstract against the final
