@@ -18,14 +18,14 @@ block are timed at one core period.
 
 The insertion delay from each clock pin to the block's registers and macros
 is given below at the slow and fast corners, and the top balances its own trees to those
-figures. They come from the routed database of run r14, with extracted
-parasitics, before its timing ECO, which added no clock buffer.
+figures. They come from the final database of run r18, with extracted
+parasitics.
 
 ============  ===================  ===================
 Clock         SS (ps)              FF (ps)
 ============  ===================  ===================
-``clk``       256 to 366           154 to 231
-``lite_clk``  296 to 354           180 to 218
+``clk``       261 to 374           155 to 230
+``lite_clk``  326 to 377           198 to 228
 ============  ===================  ===================
 
 Resets

@@ -603,8 +603,8 @@ sustained operations       1.0 a cycle          1.0000 (bench workload run, RTL 
 setup WNS at SS, placed    0 ps                 -195 ps (first placement, 16 banks)
 setup WNS at SS, signed    0 ps                 +1.5 ps (release run r15, RTL of 02bdff9)
 hold at FF, signed         0 ps                 +5.1 ps (release run r15)
-static drop, VSS           at most 3%           3.60% (release run r15)
-power, workload at TT                           102.3 mW (release run r15)
+static drop, VSS           at most 3%           1.37% with the macros as specified, 3.60% with the kit's placeholder energy (r15 database)
+power, workload at TT                           44.1 mW, 102.3 mW with the placeholder energy (r15 database)
 cells after routing        about 50,000         78,645 (release run r15)
 =========================  ===================  =====================================================
 
