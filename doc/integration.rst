@@ -69,7 +69,7 @@ expiry), its east edge with the host interface (AXI4), and its north edge with
 the register bus, the test controller and the clock and reset sources
 (AXI4-Lite, clocks, resets and scan). The south edge has no pins. The table
 below is generated from the pin order and the DEF of the routed block (run
-r15), so it is not edited by hand. Positions are pin centres in um from the
+r18), so it is not edited by hand. Positions are pin centres in um from the
 block's south-west corner, measured along the edge, on an outline of 217.026
 by 167.940 um.
 
