@@ -43,7 +43,7 @@ before the LVS opens stopped it.
 | Mutants caught (all modules / control logic) | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | `signoff --only mutants` at 92f5166 |
 | Scanner update issue, from request to accept at the handle table | <= 12 cycles | at most 12 in 6 stress runs | `make table-stress`, 9120d04 |
 | Bank access from the crossbar's request register to the scanner | <= 8 cycles | 4 cycles for each of the 8 banks on the RTL | `make bank-latency`, 9120d04 |
-| Timing model against the block (hand-off views) | within 5 ps | within 0.05 ps at inputs, 2.6 ps at outputs, SS, TT and FF | r15 database, 81c882e |
+| Timing model against the block (hand-off views) | within 5 ps | within 3.4 ps at worst (exp_ output setup at TT), SS, TT and FF | `make timing-model-check` on r18's final database, 5349f43 |
 
 Die 217.03 x 167.94 um (36,448 um2), core 212.71 x 163.62 um (34,803 um2), fixed since RTL freeze.
 The SRAM figures rest on the macros' typical-only views, so the timing through them, the power
