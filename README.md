@@ -10,8 +10,9 @@ in doc/ (plan, interface, review table and integration notes).
 
 ![Final layout of run r18](runs/r18_final.png)
 
-The picture is the final layout of the closure run r18 (RTL of commit 9120d04, flow and checks of
-4f0e93b): the handle table's four macros on the west, two rows of four wheel banks around the
+The picture is the final layout of the closure run r18 (RTL of commit 9120d04, ECO of 9e1c558,
+finish of b1598d6; the figures below name their run and commit): the handle table's four macros
+on the west, two rows of four wheel banks around the
 keep-out (the square), staging and refill macros on the east, and the cells between them.
 
 **Not signed off.** Run r18 rebuilt the block from an empty build folder with every fix of this
