@@ -12,8 +12,8 @@ in doc/ (plan, interface, review table and integration notes).
 
 The picture is the final layout of the closure run r18 (RTL of commit 9120d04, ECO of 9e1c558,
 finish of b1598d6; the figures below name their run and commit): the handle table's four macros
-on the west, two rows of four wheel banks around the
-keep-out (the square), staging and refill macros on the east, and the cells between them.
+on the west, two rows of four wheel banks around the keep-out (the square), staging and refill
+macros on the east, and the cells between them.
 
 **Not signed off.** Run r18 rebuilt the block from an empty build folder with every fix of this
 round: the resets registered at their pins, the handle table that keeps one operation a cycle,
