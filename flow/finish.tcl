@@ -22,6 +22,100 @@ foreach net [$block getNets] {
 }
 puts "finish: $renamed scan-enable nets renamed"
 
+# Threshold swaps on the routed block
+# A low-threshold cell on a path short of the setup target at SS takes its super-low twin, which has
+# the same outline and pins, so the wires stay as routed (the resizer's own swaps removed the wires
+# of 121 nets in run r18, so it is not used). Latches, hold buffers and the cells of the clock
+# trees keep their threshold, and so do clock gates, save one whose enable ends such a path. After
+# each round, a swapped cell on a hold path under the hold floor at FF or SS takes its old master
+# back. The target leaves room for sign-off's own extraction, which read 3 ps above the flow in run
+# r15.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/finish_before.spef
+foreach corner {ss ff} {
+    read_spef -corner $corner $build_dir/finish_before.spef
+}
+set swap_target 8.0
+set hold_floor 5.0
+set db [ord::get_db]
+
+# Returns the instance of a path pin that may take a faster threshold, or NULL.
+proc path_inst {pin} {
+    return [sta::sta_to_db_inst [$pin instance]]
+}
+
+proc swap_candidate {pin path} {
+    set inst [path_inst $pin]
+    if {$inst eq "NULL"} {
+        return NULL
+    }
+    set master [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_L $master]} {
+        return NULL
+    }
+    # A clock gate whose enable ends the path takes the faster threshold, for its shorter setup
+    if {[string match ICG* $master]} {
+        if {[get_full_name $pin] eq [get_full_name [$path pin]]} {
+            return $inst
+        }
+        return NULL
+    }
+    if {[regexp {^(DHL|DLL|HB)} $master]} {
+        return NULL
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return NULL
+        }
+    }
+    return $inst
+}
+
+proc worst_ps {scene min_max} {
+    return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $min_max]]
+}
+
+set swapped [dict create]
+set reverted 0
+for {set round 1} {$round <= 30} {incr round} {
+    set ends [find_timing_paths -path_delay max -scenes ss -group_path_count 5000 -endpoint_path_count 10 \
+        -slack_max $swap_target]
+    set round_swaps {}
+    foreach end $ends {
+        foreach pin [[$end path] pins] {
+            set inst [swap_candidate $pin [$end path]]
+            if {$inst eq "NULL" || [dict exists $swapped [$inst getName]]} continue
+            set old [[$inst getMaster] getName]
+            set new [$db findMaster [regsub {_L$} $old _SL]]
+            if {$new eq "NULL"} continue
+            $inst swapMaster $new
+            dict set swapped [$inst getName] $old
+            lappend round_swaps $inst
+        }
+    }
+    if {![llength $round_swaps]} break
+    # Hold: swapped cells on hold paths below the floor go back
+    foreach scene {ff ss} {
+        foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 5000 -endpoint_path_count 3 \
+                -slack_max $hold_floor] {
+            foreach pin [[$end path] pins] {
+                set inst [path_inst $pin]
+                if {$inst eq "NULL" || $inst ni $round_swaps} continue
+                $inst swapMaster [$db findMaster [dict get $swapped [$inst getName]]]
+                set round_swaps [lsearch -all -inline -not -exact $round_swaps $inst]
+                incr reverted
+            }
+        }
+    }
+    puts [format "finish: swap round %d: %d cells to SLVT, setup at SS %.1f ps, hold at FF %.1f ps, at SS %.1f ps" \
+        $round [llength $round_swaps] [worst_ps ss max] [worst_ps ff min] [worst_ps ss min]]
+}
+set swap_note [format "threshold swaps: %d cells to SLVT (%d taken back for hold), setup at SS %.1f ps before extraction" \
+    [expr {[dict size $swapped] - $reverted}] $reverted [worst_ps ss max]]
+puts "finish: $swap_note"
+
 # Fill
 # Every gap in the rows gets a filler of the threshold beside it. Decap cells are left out, because
 # their M1 can come too close to routed wires.
@@ -66,7 +160,7 @@ write_spef $build_dir/final.spef
 foreach corner {ss ff} {
     read_spef -corner $corner $build_dir/final.spef
 }
-report_stage final [list "scan-enable nets renamed: $renamed"]
+report_stage final [list "scan-enable nets renamed: $renamed" $swap_note]
 
 # Layout picture
 # Only the clock nets' wires are drawn, so that the macros, the cells, the tree and the keep-out stay
