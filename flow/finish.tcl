@@ -9,17 +9,8 @@ read_constraints
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 
-# Scan-enable tree nets
-# The tree step gives each buffer and the net it drives one name, which a SPEF reader takes for a pin
-# of that buffer at the net's internal nodes ("scan_en_tree_0_331:203 not found"), so those nets
-# lost their parasitics. The nets take names of their own here.
-set renamed 0
-foreach net [$block getNets] {
-    if {[regexp {^scan_en_tree_(\d+_\d+)$} [$net getName] -> index]} {
-        $net rename scan_en_net_$index
-        incr renamed
-    }
-}
+source $flow_dir/net_names.tcl
+set renamed [rename_scan_enable_nets]
 puts "finish: $renamed scan-enable nets renamed"
 
 # Threshold swaps on the routed block
@@ -30,9 +21,12 @@ puts "finish: $renamed scan-enable nets renamed"
 # each round, a swapped cell on a hold path under the hold floor at FF or SS takes its old master
 # back. The target leaves room for sign-off's own extraction, which read 3 ps above the flow in run
 # r15.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/finish_before.spef
+#
+# Extraction rewrites every wire of the database in order and drops the router's patches (run r18:
+# 61,000 stacked vias lost their M2 patch, and sign-off's DRC and routing checks failed), so the ECO's
+# database is extracted in a session of its own and this one is never extracted before it is saved.
+exec openroad -exit -no_init -no_splash -threads $::env(THREADS) -log $build_dir/logs/finish_parasitics.log \
+    $flow_dir/finish_parasitics.tcl >@ stdout 2>@ stderr
 foreach corner {ss ff} {
     read_spef -corner $corner $build_dir/finish_before.spef
 }
