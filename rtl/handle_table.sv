@@ -167,7 +167,6 @@ module handle_table
   logic [QUEUE-1:0]     queue_valid [BANKS];
   logic [7:0]           queue_index [BANKS][QUEUE];
   logic [63:0]          queue_data [BANKS][QUEUE];
-  logic [QUEUE-1:0]     own_match [BANKS];
   logic [BANKS-1:0]     a_room;
   logic [BANKS-1:0]     s_room;
 
@@ -495,6 +494,7 @@ module handle_table
     logic             a_use;
     logic             s_use;
     logic             drain;
+    logic [QUEUE-1:0] own_match;
     logic [QUEUE-1:0] own_word;
     logic [QUEUE-1:0] first;
     logic [QUEUE-1:0] drain_select;
@@ -525,16 +525,16 @@ module handle_table
     always_ff @(posedge clk) begin
       for (int entry = 0; entry < QUEUE; entry++) begin
         if (a_place[entry]) begin
-          own_match[bank][entry] <= a_enqueue_index == s_index;
+          own_match[entry] <= a_enqueue_index == s_index;
         end else if (s_place[entry]) begin
-          own_match[bank][entry] <= s_enqueue_index == s_index;
+          own_match[entry] <= s_enqueue_index == s_index;
         end else begin
-          own_match[bank][entry] <= queue_index[bank][entry] == s_index;
+          own_match[entry] <= queue_index[bank][entry] == s_index;
         end
       end
     end
 
-    assign own_word = queue_valid[bank] & own_match[bank];
+    assign own_word = queue_valid[bank] & own_match;
     assign first = (s_force && s_bank == 2'(bank) && own_word != '0) ? own_word
                                                                      : lowest_one(queue_valid[bank]);
     assign drain_select = first & {QUEUE{drain}};
