@@ -1060,6 +1060,29 @@ the window. Between the two figures a full bin's timers due early in the
 window can come out late, and past the longest they will. None is lost, and
 late records leave with the late status.
 
+Wheel bank latency
+------------------
+
+A wheel bank read takes four cycles from the crossbar's request register to the
+data registered at the scanner, for every bank. The bound is eight. The figures
+below come from the final netlist of run r18 at commit 991c568, simulated in
+Icarus with the kit's cell models and the bank macros' models
+(``scripts/bank_latency.py --netlist``, a step of ``make signoff``). The RTL
+gives the same four cycles (``make bank-latency``).
+
+====  ================
+Bank  Latency (cycles)
+====  ================
+0     4
+1     4
+2     4
+3     4
+4     4
+5     4
+6     4
+7     4
+====  ================
+
 Layout
 ------
 

@@ -288,3 +288,14 @@ of run r15.
      - 77,763
      - 52.0% of the core
      - r18_closure.rst
+   * - r18, finish again with threshold swaps by odb, and sign-off
+     - finish 6f8fd2b, sign-off at 991c568; finish 6a31631 for lvs, routing and drc
+     - sign-off: 25 passed; failed rtl, routing, drc, lvs (rtl fixed in 29477c0; the other three pass after 6a31631)
+     - +6.6 (final, flow and sign-off)
+     - 0.0
+     - +5.0 at FF (sign-off)
+     - 0
+     - 0 router violations; sign-off DRC passed after 6a31631
+     - 77,763
+     - 52.0% of the core
+     - r18_closure.rst

@@ -92,12 +92,76 @@ out (commit b1598d6). The final database is now the ECO's with fill, with setup 
 flow, and the sign-off command has not run on it. The bench, coverage and equivalence results
 above do not depend on the layout.
 
+Threshold swaps by odb
+----------------------
+
+The finish stage now swaps thresholds itself, cell by cell with ``swapMaster`` (commit 6f8fd2b):
+each LVT cell on a path under 8 ps of setup slack at SS takes its SLVT twin, which has the same
+outline and pins, and a swapped cell on a hold path under 5 ps at FF or SS goes back. Clock-tree
+cells, latches and hold buffers keep their threshold, and a clock gate is swapped only where its
+enable ends the path, for its shorter setup time. On r18's ECO database this took 13 rounds:
+
+=========================== ========== ==========
+figure                      ECO        final
+=========================== ========== ==========
+setup WNS, SS, func         -6.5 ps    +6.6 ps
+setup endpoints failing     17         0
+hold worst, FF / SS         +9.8 ps    +9.8 / +28.4 ps
+cells swapped to SLVT                  308
+SLVT share                  13.7%      14.1%
+nets without a wire         0          0
+=========================== ========== ==========
+
+The three worst endpoints after the swaps are the clock-gate enable of occupancy row group 3
+(+6.6 ps), ingress ``head_old[1]`` and the enable of row group 5. Their paths have no LVT cell
+left apart from the clock tree.
+
+Sign-off on the swapped database
+--------------------------------
+
+``make signoff THREADS=6 RECORD=1`` ran in the r18 clone at 991c568 with the views of that
+database committed. It ended ``SIGNOFF FAIL: 25 passed; failed: rtl, routing, drc, lvs``, and
+the project's own checks passed 9 of 9 (scan shift, four-state, bank latency on the RTL and on
+the final netlist, floorplan targets, cell mix, channel fill and the timing model check).
+
+::
+
+   PASS  slack        36 of 36 items passed      setup +6.6 ps at SS, hold +5.0 ps at FF
+   PASS  electrical   13 of 13 items passed
+   PASS  clocks       16 of 16 items passed      register clock slew 45.6 ps at TT
+   PASS  ir           2 of 2 items passed        1.40% (9.8 mV)
+   PASS  power        4 of 4 items passed        44.2 mW, of which 29.0 mW macros
+   FAIL  lvs          6 of 7 items passed        gds/wires: 11 wires missing from the GDS
+   FAIL  drc          2 of 8 items passed        V1.M2.EN.2 19,601, M3.S.6 1,606, M2.S.6 300, ...
+   FAIL  routing      5 of 18 items passed       corner spacing on M2 to M6
+   FAIL  rtl          4 of 6 items passed        10 registers and 72 macro inputs of table bank 1
+
+The sign-off timing equals the flow's this time (+6.6 ps against +6.6 ps).
+
+**drc, routing, lvs.** The final DEF had 61,000 stacked V1 and V2 vias without the M2 patch that
+the router had drawn beside each of them in the ECO's database, and no RECT patch at all. The
+swaps needed parasitics, so the finish stage extracted before it saved the database, and the
+extraction rewrites every wire in order and drops the patches. The ordered wires also end some
+paths with a 3 nm stub, which KLayout read as shorter than the database (the 11 wires of
+gds/wires). The extraction for the swaps now runs in a session of its own on the ECO's database
+(commit 6a31631). Rerun on r18's ECO database, the finish stage made the same 308 swaps, its DEF
+has the ECO's 135,305 patches and no stacked via without one, and ``signoff run --only
+lvs,routing,drc`` on it passed lvs 7 of 7, routing 6 of 6 and drc 3 of 3 (on 75 of the
+die's 374 windows, as in every run).
+
+**rtl.** Synthesis read ``own_match [BANKS]``, an array of 5-bit vectors in the handle table,
+as a memory, widened it to two 10-bit words and named the flops after the words. Bank 1's bits
+came out as ``own_match[0][5..9]`` and bank 2's as ``own_match[1][0..4]``, so the check paired
+registers that hold different bits. A side-by-side simulation of the RTL module and the
+synthesised one (1.6 million cycles from reset, random and queue-filling stimulus) found no
+difference at the outputs, the queue state, the own_match bits under that mapping or any macro
+pin, so the function was right and the names were not. Each bank port now keeps its own packed
+vector (commit 29477c0), which synthesis leaves as ``bank_port[b].own_match[e]``. The RTL bench,
+design and coverage checks pass on it. This is a change after the freeze, so the block is laid
+out again from synthesis in run r19.
+
 What is left
 ------------
 
-Setup at SS (-6.5 ps in the flow) is open. The next attempts, in order: a threshold swap done cell
-by cell with ``odb`` only, outside the resizer, with the wire check after it; the ECO's repair
-aimed 10 ps above zero, so that a reroute of the whole block keeps a margin; and the ECO's
-padding of new cells from the start, so that the router does not stop on a pin without access.
-Then the sign-off command on the final database, and release 1.0 from a clean checkout.
-
+Run r19 rebuilds the block from an empty build folder on commit 29477c0 with these fixes (record
+r19_release.rst). The sign-off command has not judged a layout with all of them.
