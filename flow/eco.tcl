@@ -218,3 +218,9 @@ foreach corner {ss ff} {
 }
 report_stage eco [list "cells added: $added, resized or moved: $resized, nets rerouted: $rerouted" \
     "detailed route violations: $violations ($route_note)"]
+
+# A route that ends with violations stops the flow here, after the database and reports are saved
+# for a look (run r19's ECO ended at 1,090 and went on to finish).
+if {$violations} {
+    error "eco: $violations detailed route violations remain"
+}
