@@ -1167,6 +1167,10 @@ macros' clock tree (``macro_clock_6`` at (101.7, 146.1) um on VDD and
 both are worst at bank macro 1 of the south bank row, near (78.5, 18.7) um,
 because the bank rows then draw most of the current.
 
+The whole sign-off run on r18's final database with the threshold swaps
+(commit 991c568), with the specification's figures, gave 44.2 mW (29.0 mW
+macros, 6.4 mW clock, 2.2 mW leakage) and a worst drop of 1.40% (9.8 mV).
+
 Scan
 ----
 
@@ -1302,18 +1306,19 @@ setup and hold, with the slack of the routed block under its functional
 constraints. This runs at SS, TT and FF. A difference beyond 5 ps in either
 direction fails the check. ``make timing-model-check-fails`` runs it on a
 copy of the SS model whose setup at ``arm_valid`` is 20 ps later, which must
-fail. On run r15 every input agreed to within 0.05 ps. The outputs differ by
-up to 2.6 ps, because the clock-to-output arcs are written at an ideal clock
-edge, where sign-off drives the clock pins through a buffer, and are read
-between table points at 10 fF. The worst differences (model
-minus block, in ps, negative where the model is pessimistic) are given below.
+fail. On r18's final database with the threshold swaps (``make signoff`` at
+991c568) every input agreed to within 0.05 ps. The outputs differ by up to
+3.1 ps, because the clock-to-output arcs are written at an ideal clock edge,
+where sign-off drives the clock pins through a buffer, and are read between
+table points at 10 fF. The worst differences (model minus block, in ps,
+negative where the model is pessimistic) are given below.
 
 ======  =============  =============  ==============  ==============
 Corner  Input setup    Input hold     Output setup    Output hold
 ======  =============  =============  ==============  ==============
-SS      0.0            0.0            +1.1            -2.6
-TT      0.0            0.0            +0.7            -1.9
-FF      0.0            0.0            +1.7            -0.8
+SS      0.0            0.0            +2.7            -2.2
+TT      0.0            0.0            -1.2            -3.1
+FF      0.0            0.0            +0.9            -1.2
 ======  =============  =============  ==============  ==============
 
 The macros' own timing comes from the platform's typical-only views derated

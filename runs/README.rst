@@ -299,3 +299,14 @@ of run r15.
      - 77,763
      - 52.0% of the core
      - r18_closure.rst
+   * - r19 ``make views`` from an empty build folder with the own_match RTL fix and the new finish stage
+     - 29477c0
+     - final database, with 1,090 router violations from the ECO; views not committed, sign-off not run
+     - +13.4 (place), +2.8 (tree), -16.9 (global route), -27.6 (route), +4.6 (ECO), +10.5 (final)
+     - 0.0 at the final stage
+     - +6.6 at FF
+     - 0
+     - 0 after detailed routing, 1,090 after the ECO
+     - 78,482
+     - 52.2% of the core
+     - r19_release.rst

@@ -153,7 +153,8 @@ die's 374 windows, as in every run).
 as a memory, widened it to two 10-bit words and named the flops after the words. Bank 1's bits
 came out as ``own_match[0][5..9]`` and bank 2's as ``own_match[1][0..4]``, so the check paired
 registers that hold different bits. A side-by-side simulation of the RTL module and the
-synthesised one (1.6 million cycles from reset, random and queue-filling stimulus) found no
+synthesised one (a one-off Verilator bench that is not kept in the repository, 1.6 million
+cycles from reset with random and queue-filling stimulus) found no
 difference at the outputs, the queue state, the own_match bits under that mapping or any macro
 pin, so the function was right and the names were not. Each bank port now keeps its own packed
 vector (commit 29477c0), which synthesis leaves as ``bank_port[b].own_match[e]``. The RTL bench,

@@ -10,41 +10,43 @@ in doc/ (plan, interface, review table and integration notes).
 
 ![Final layout of run r18](runs/r18_final.png)
 
-The picture is the final layout of the closure run r18 (RTL of commit 9120d04, ECO of 9e1c558,
-finish of b1598d6; the figures below name their run and commit): the handle table's four macros
-on the west, two rows of four wheel banks around the keep-out (the square), staging and refill
-macros on the east, and the cells between them.
+The picture is the final layout of the closure run r18 (RTL of commit 9120d04; the figures below
+name their run and commit): the handle table's four macros on the west, two rows of four wheel
+banks around the keep-out (the square), staging and refill macros on the east, and the cells
+between them.
 
-**Not signed off.** Run r18 rebuilt the block from an empty build folder with every fix of this
-round: the resets registered at their pins, the handle table that keeps one operation a cycle,
-the scan-enable tree, clock leaves next to their registers and the macros' power counted as the
-specification counts it. Its layout is routed with 0 router violations. The routed-database ECO
-stopped on a pin without access point and, once that was fixed, rerouted the whole block, which
-left the flow's extracted setup at -6.5 ps at SS on 17 register endpoints. Threshold swaps on the
-routed block closed that (+3.5 ps), but removed the wires of 121 nets, which sign-off's LVS found.
-They were taken out again, so the final database of r18 has the ECO's -6.5 ps, and the sign-off
-command did not run on it in this session. Its partial run on the database with the swaps passed
-lock, rebuilt, size, structure, design, bench, crossings, equivalence, coverage and placement
-before the LVS opens stopped it.
+**Not signed off.** The last whole sign-off run judged r18's final database with the finish
+stage's threshold swaps (commit 991c568) and ended `SIGNOFF FAIL: 25 passed; failed: rtl,
+routing, drc, lvs`. Timing, slew, clocks, power and drop passed in it. The four failures have
+their causes found and fixed. The finish stage extracted parasitics before it saved the
+database, and the extraction dropped the router's patches, which broke drc, routing and lvs
+(fixed in 6a31631; on r18's database rebuilt with that stage, lvs, routing and drc pass). The
+handle table's `own_match` flops were named after a memory that synthesis had widened, so rtl
+paired the wrong registers (fixed in the RTL in 29477c0; rtl and equiv pass on the netlist of
+run r19). Run r19 rebuilt the block from an empty build folder on 29477c0. Its ECO met timing
+(+4.6 ps, +10.5 ps after the finish stage's swaps) but its detailed routing ended with 1,090
+violations after it had rerouted the whole block, so r19 was not taken to sign-off
+(runs/r19_release.rst). No layout with every fix has passed the sign-off command, and release
+1.0 has not been made.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | WNS >= 0 | -6.5 ps in `func` in the flow's extracted timing, 17 endpoints (sign-off not run); r15 signed +1.5 ps | r18 final database, 9e1c558 |
-| Hold at SS, TT and FF, 10 ps uncertainty | >= 0 | +9.8 ps at FF, +30.0 ps at SS in the flow (r15 signed +0.7 ps at SS) | r18 final database |
-| Data slew | <= 320 ps | scan enable 144.1 ps at SS at worst, no pin over its limit at SS or FF in the flow (r15: 355 ps) | r18 final database |
-| Clock slew at register clock pins, TT | <= 60 ps | 50.6 ps at SS at worst in the flow, which reads about 8% above TT (r15: 66.7 ps at TT) | r18 final database |
-| Static IR drop per rail (2.0 mW a two-port macro, 1.5 mW a single-port one) | <= 3% | VDD 1.09%, VSS 1.37% with the specification's macro power; 1.61% and 3.60% with the kit's placeholder energy | r15 database, sign-off power and ir at 687e015 |
-| Power at the workload's activity, TT | | 44.1 mW, of which 29.0 mW macros (estimate) | r15 database, 687e015 |
-| Sustained arm, cancel or refill inserts a cycle (workload run) | 1.0 | 1.0000 | bench at 9120d04, and in r18's partial sign-off |
-| Cells | about 50,000; planned about 70,000 (plan, section Cells and macros) | 68,911 placed, 77,763 after routing | r18 |
-| SLVT share of cells | <= 32% | 13.7% | r18 final database |
-| Utilization, placed (cells, taps and macros over the core) | 48% | 48.7% placed, 52.0% final | r18 |
-| Router violations | clean | 0 after detailed routing and after the ECO | r18 |
-| Bench line and branch coverage | 90% | 98.6% and 97.0% | sign-off coverage, r18 partial run |
-| Mutants caught (all modules / control logic) | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | `signoff --only mutants` at 92f5166 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | WNS >= 0 | +6.6 ps in `func` (sign-off and flow agree) | r18 with swaps, sign-off at 991c568 |
+| Hold at SS, TT and FF, 10 ps uncertainty | >= 0 | +5.0 ps at FF, +13.6 ps at TT, +20.1 ps at SS | r18 with swaps, sign-off at 991c568 |
+| Data slew | <= 320 ps | every pin within its limit at each corner (sign-off electrical 13 of 13); scan enable 144.1 ps at SS at worst in the flow | r18 with swaps, sign-off at 991c568 |
+| Clock slew at register clock pins, TT | <= 60 ps | 45.6 ps | r18 with swaps, sign-off at 991c568 |
+| Static IR drop per rail (2.0 mW a two-port macro, 1.5 mW a single-port one) | <= 3% | 1.40% (9.8 mV) at worst | r18 with swaps, sign-off at 991c568 |
+| Power at the workload's activity, TT | | 44.2 mW, of which 29.0 mW macros (estimate) | r18 with swaps, sign-off at 991c568 |
+| Sustained arm, cancel or refill inserts a cycle (workload run) | 1.0 | 1.0000 | sign-off bench at 29477c0 |
+| Cells | about 50,000; planned about 70,000 (plan, section Cells and macros) | 68,911 placed, 77,763 after routing (r19: 69,643 placed) | r18 |
+| SLVT share of cells | <= 32% | 14.1% | r18 with swaps |
+| Utilization, placed (cells, taps and macros over the core) | 48% | 48.7% placed, 52.0% final (r19: 49.0% placed) | r18 |
+| Router violations and DRC | clean | 0 router violations; sign-off drc 3 of 3 and routing 6 of 6 on r18's database from the finish stage of 6a31631 | r18, `signoff --only lvs,routing,drc` |
+| Bench line and branch coverage | 90% | 98.6% and 97.0% | sign-off coverage at 29477c0 |
+| Mutants caught (all modules / control logic) | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | `signoff --only mutants` at 29477c0 |
 | Scanner update issue, from request to accept at the handle table | <= 12 cycles | at most 12 in 6 stress runs | `make table-stress`, 9120d04 |
-| Bank access from the crossbar's request register to the scanner | <= 8 cycles | 4 cycles for each of the 8 banks on the RTL | `make bank-latency`, 9120d04 |
-| Timing model against the block (hand-off views) | within 5 ps | within 3.4 ps at worst (exp_ output setup at TT), SS, TT and FF | `make timing-model-check` on r18's final database, 5349f43 |
+| Bank access from the crossbar's request register to the scanner | <= 8 cycles | 4 cycles for each of the 8 banks on r18's final netlist and on the RTL | `make signoff` own checks at 991c568 |
+| Timing model against the block (hand-off views) | within 5 ps | within 3.1 ps at worst (m_axi_ output hold at TT), SS, TT and FF | `make signoff` own checks at 991c568 |
 
 Die 217.03 x 167.94 um (36,448 um2), core 212.71 x 163.62 um (34,803 um2), fixed since RTL freeze.
 The SRAM figures rest on the macros' typical-only views, so the timing through them, the power
@@ -52,27 +54,29 @@ and the drop are estimates.
 
 ## What is closed and what is open
 
-The RTL was frozen for r15 at 02bdff9. Two changes followed, each with its report: the resets are
-registered at their pins (d4a8b52), because r15's last setup miss in the flow was the reset's
-distribution, and the handle table takes its queue room from the queued words and lets ingress
-read behind a compare-and-clear (dda6c05, run x5), which met the workload goal. The freeze now
-stands at 9120d04, the RTL of r18.
+The RTL was frozen for r15 at 02bdff9. Three changes followed, each with its report: the resets
+are registered at their pins (d4a8b52), because r15's last setup miss in the flow was the
+reset's distribution; the handle table takes its queue room from the queued words and lets
+ingress read behind a compare-and-clear (dda6c05, run x5), which met the workload goal; and the
+handle table keeps `own_match` in each bank port (29477c0), so that synthesis names its flops as
+the RTL does. The functional RTL is that of r18, and the freeze now stands at 29477c0.
 
-Each of run r15's open checks now has a fix at its cause, judged in the flow (runs x6 and r18)
-and not yet by the sign-off command. The scan enable is a tree
-by region built at placement, which reads 144.1 ps at SS in r18's final database against the
-320 ps limit, where r15's repaired nets read 355 ps. Clock leaf buffers that the tree builder
-left on a macro's far edge move next to their registers, which leaves the worst register clock
-pin at 50.6 ps at SS. The drop was computed with the kit's placeholder clock energy in the fake
-SRAM views, three times the specification's macro figures. The sign-off configuration now names
-power views without that energy, and the ground grid stays as it was.
+Each of run r15's open checks passed at sign-off on r18's database with the swaps: the scan
+enable is a tree by region built at placement, clock leaf buffers that the tree builder left on
+a macro's far edge move next to their registers, and the macros' power is counted as the
+specification counts it. Setup at SS closes in the finish stage, where each LVT cell on a path
+under 8 ps of slack takes its SLVT twin by odb, which keeps every wire (r18: 308 cells, -6.5 to
++6.6 ps). The record is runs/r18_closure.rst, and r19's is runs/r19_release.rst.
 
-Open, and listed in signoff/pending with their figures:
+Open:
 
-- Setup at SS: -6.5 ps in the flow on r18's final database. The ECO's repair reached +0.05 ps
-  before its reroute, and threshold swaps reached +3.5 ps but cost wires (runs/r18_closure.rst).
-- The sign-off command has not judged r18's final database, nor its DRC, LVS, power, drop, slew
-  or port budgets. r15's figures for those are in runs/r15_release.rst.
+- A layout with every fix through sign-off. The ECO's detailed routing stops on a scan-enable
+  pin without access point of a staging FIFO register (r18 and r19), and once the cells beside
+  it move it routes the whole block again. In r18 that converged to 0 violations in 1 h 5 min,
+  and in r19 it stopped at 1,090 (metal spacing between clock-tree nets and the M1/M2 rails).
+  The stage now stops on any violation left (30e20ac).
+- signoff/pending lists routing with r19's 1,090 router violations. Every check that failed in
+  the last whole run (r18 with the swaps) passed on its own after its fix.
 - Mutants 23 (the stager's group clock gate held open in reset, which changes power only), 98 and
   104 (a reset of the stager's prefetch read-data valid and of a bank's output valid, which a
   reset of two cycles makes redundant) survive, and no test that the interface allows reaches
@@ -80,8 +84,9 @@ Open, and listed in signoff/pending with their figures:
 
 The hand-off views are built by `make views` from the final database and checked at sign-off:
 the timing model against the block's own timing (bar 5 ps), and the abstract against the final
-DEF. Release 1.0 has not been made. It needs a whole `make signoff` from a clean checkout on the
-release commit, which this session had no time left for.
+DEF. The committed views come from r18's database with the swaps. Release 1.0 has not been made.
+It needs a whole `make signoff` from a clean checkout on the release commit with nothing open,
+then `signoff run signoff/timer_slice.toml --release`.
 
 ## Hand-off views
 
