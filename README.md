@@ -41,7 +41,7 @@ violations after it had rerouted the whole block, so r19 was not taken to sign-o
 | Cells | about 50,000; planned about 70,000 (plan, section Cells and macros) | 68,911 placed, 77,763 after routing (r19: 69,643 placed) | r18 |
 | SLVT share of cells | <= 32% | 14.1% | r18 with swaps |
 | Utilization, placed (cells, taps and macros over the core) | 48% | 48.7% placed, 52.0% final (r19: 49.0% placed) | r18 |
-| Router violations and DRC | clean | 0 router violations; sign-off drc 3 of 3 and routing 6 of 6 on r18's database from the finish stage of 6a31631 | r18, `signoff --only lvs,routing,drc` |
+| Router violations and DRC | clean | r18: 0 router violations, sign-off drc 3 of 3 and routing 6 of 6 on its database from the finish stage of 6a31631; r19: 1,090 router violations after the ECO (pending) | r18, `signoff --only lvs,routing,drc`; r19 |
 | Bench line and branch coverage | 90% | 98.6% and 97.0% | sign-off coverage at 29477c0 |
 | Mutants caught (all modules / control logic) | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | `signoff --only mutants` at 29477c0 |
 | Scanner update issue, from request to accept at the handle table | <= 12 cycles | at most 12 in 6 stress runs | `make table-stress`, 9120d04 |
