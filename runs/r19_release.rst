@@ -38,7 +38,7 @@ pin without access point, the scan-enable pin of ``u_stager/g_fifo[0].g_entry[8]
 as in r18 on a neighbouring register of the same FIFO. The stage moved the 34 cells beside it and
 routed again, and the router again took up the whole block (28,483 violations in its first pass,
 then 5,118, 4,031 and 1,196). It then stayed at 1,090 violations until its last pass, 1,084 of
-them metal spacing on M1 and M2 between clock-tree nets and the VDD rails, spread over the die:
+them metal spacing on M1 and M2 between clock-tree nets and the VDD and VSS rails, spread over the die:
 
 ::
 
@@ -51,9 +51,18 @@ stopped it. It now stops there (commit 30e20ac). The ECO took 1 h 46 min. Its ti
 +4.6 ps of setup at SS and +7.1 ps of hold at FF, so the layout itself is not far from closure,
 but this database cannot pass drc or routing, and r19 was not taken to sign-off.
 
-Why the reroute of r19 left spacing violations at clock-tree nets where r18's converged was not
-found in this session. The cause to remove is the reroute itself: the scan-enable pin loses its
-access in both runs, on the same FIFO, although no new or resized cell is near it.
+The 1,090 were there before the reroute. The ECO's first routing call had 1,290 and then 1,090
+violations in its first two passes, and stopped on the pin in its third. All of them lie between
+the root nets of the gated clock trees (``clknet_*`` below the clock gates of the staging FIFO,
+the table's queue entries, the DMA beats and the occupancy row groups, which carry the tree's
+non-default rule) and the M1 and M2 rails. Detailed routing of the same nets in the route stage
+ended with none. Why the ECO's router sees them was not found in this session.
+
+Two faults of the ECO stage showed in its log. The DRT-1231 handler pads the cells that it moves
+by name, and ``set_placement_padding`` found none of the 34 whose names hold brackets
+(``STA-0349 instance ... not found``), so they moved without padding. And the pin that lost its
+access point had no new or resized cell near it, in r18 and in r19, so the handler's premise
+does not hold for it.
 
 Checks ahead of sign-off
 ------------------------
@@ -75,6 +84,6 @@ in it, so the views that the run went on to build are not committed and sign-off
 What is left
 ------------
 
-The next run needs an ECO whose routing stays local. The scan-enable pin of the staging FIFO
-registers that loses its access point is the thing to find, and the reroute of the whole block
-that follows it is the thing to avoid.
+The next run needs an ECO whose routing ends clean and stays local: the cause of the spacing
+violations at the gated clocks' root nets in the ECO's router, the cause of the lost access
+point on the staging FIFO's scan-enable pin, and the handler's padding by escaped names.

@@ -25,7 +25,7 @@ handle table's `own_match` flops were named after a memory that synthesis had wi
 paired the wrong registers (fixed in the RTL in 29477c0; rtl and equiv pass on the netlist of
 run r19). Run r19 rebuilt the block from an empty build folder on 29477c0. Its ECO met timing
 (+4.6 ps, +10.5 ps after the finish stage's swaps) but its detailed routing ended with 1,090
-violations after it had rerouted the whole block, so r19 was not taken to sign-off
+violations, so r19 was not taken to sign-off
 (runs/r19_release.rst). No layout with every fix has passed the sign-off command, and release
 1.0 has not been made.
 
@@ -72,9 +72,11 @@ Open:
 
 - A layout with every fix through sign-off. The ECO's detailed routing stops on a scan-enable
   pin without access point of a staging FIFO register (r18 and r19), and once the cells beside
-  it move it routes the whole block again. In r18 that converged to 0 violations in 1 h 5 min,
-  and in r19 it stopped at 1,090 (metal spacing between clock-tree nets and the M1/M2 rails).
-  The stage now stops on any violation left (30e20ac).
+  it move it routes the whole block again. In r18 that converged to 0 violations in 1 h 5 min.
+  In r19 the ECO's router had 1,090 violations before that stop and kept them (metal spacing
+  between the gated clock trees' root nets and the M1/M2 rails, which the route stage had
+  routed clean), for a reason not found yet. The stage now stops on any violation left
+  (30e20ac). Its handler's cell padding also misses cells with brackets in their names.
 - signoff/pending lists routing with r19's 1,090 router violations. Every check that failed in
   the last whole run (r18 with the swaps) passed on its own after its fix.
 - Mutants 23 (the stager's group clock gate held open in reset, which changes power only), 98 and
