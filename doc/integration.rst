@@ -18,14 +18,14 @@ block are timed at one core period.
 
 The insertion delay from each clock pin to the block's registers and macros
 is given below at the slow and fast corners, and the top balances its own trees to those
-figures. They come from the final database of run r18, with extracted
-parasitics.
+figures. They come from the final database of run r20 (commit eb2fb97), with
+extracted parasitics, as the flow's final stage reports them.
 
 ============  ===================  ===================
 Clock         SS (ps)              FF (ps)
 ============  ===================  ===================
-``clk``       261 to 374           155 to 230
-``lite_clk``  326 to 377           198 to 228
+``clk``       238 to 379           143 to 224
+``lite_clk``  277 to 321           168 to 195
 ============  ===================  ===================
 
 Resets
@@ -69,7 +69,7 @@ expiry), its east edge with the host interface (AXI4), and its north edge with
 the register bus, the test controller and the clock and reset sources
 (AXI4-Lite, clocks, resets and scan). The south edge has no pins. The table
 below is generated from the pin order and the DEF of the routed block (run
-r18), so it is not edited by hand. Positions are pin centres in um from the
+r20), so it is not edited by hand. Positions are pin centres in um from the
 block's south-west corner, measured along the edge, on an outline of 217.026
 by 167.940 um.
 
@@ -1065,7 +1065,7 @@ Wheel bank latency
 
 A wheel bank read takes four cycles from the crossbar's request register to the
 data registered at the scanner, for every bank. The bound is eight. The figures
-below come from the final netlist of run r18 at commit 991c568, simulated in
+below come from the final netlist of run r20 (``make signoff`` at eb2fb97), simulated in
 Icarus with the kit's cell models and the bank macros' models
 (``scripts/bank_latency.py --netlist``, a step of ``make signoff``). The RTL
 gives the same four cycles (``make bank-latency``).
@@ -1167,9 +1167,9 @@ macros' clock tree (``macro_clock_6`` at (101.7, 146.1) um on VDD and
 both are worst at bank macro 1 of the south bank row, near (78.5, 18.7) um,
 because the bank rows then draw most of the current.
 
-The whole sign-off run on r18's final database with the threshold swaps
-(commit 991c568), with the specification's figures, gave 44.2 mW (29.0 mW
-macros, 6.4 mW clock, 2.2 mW leakage) and a worst drop of 1.40% (9.8 mV).
+The whole sign-off run on run r20's final database (``make signoff`` at
+eb2fb97), with the specification's figures, gave 44.4 mW (29.0 mW macros,
+6.4 mW clock, 2.1 mW leakage) and a worst drop of 1.32% (9.2 mV).
 
 Scan
 ----
@@ -1191,7 +1191,9 @@ loaded. With several corners in one session the fast view would get the slow
 corner's clock-to-output delays, which hides hold misses at the top.
 ``make views-commit`` copies the abstract and the Liberty files into
 ``views/`` to be committed, and sign-off compares the committed files with
-those it rebuilds. The committed views come from run r18.
+those it rebuilds. The committed views come from run r20's final database
+(commit 7685084), and sign-off's rebuilt check found them equal to those that
+r20 built.
 
 .. list-table::
    :header-rows: 1
@@ -1306,9 +1308,8 @@ setup and hold, with the slack of the routed block under its functional
 constraints. This runs at SS, TT and FF. A difference beyond 5 ps in either
 direction fails the check. ``make timing-model-check-fails`` runs it on a
 copy of the SS model whose setup at ``arm_valid`` is 20 ps later, which must
-fail. On r18's final database with the threshold swaps (``make signoff`` at
-991c568) every input agreed to within 0.05 ps. The outputs differ by up to
-3.1 ps, because the clock-to-output arcs are written at an ideal clock edge,
+fail. On run r20's final database (``make signoff`` at eb2fb97) every input
+agreed to within 0.05 ps. The outputs differ by up to 4.7 ps, because the clock-to-output arcs are written at an ideal clock edge,
 where sign-off drives the clock pins through a buffer, and are read between
 table points at 10 fF. The worst differences (model minus block, in ps,
 negative where the model is pessimistic) are given below.
@@ -1316,10 +1317,14 @@ negative where the model is pessimistic) are given below.
 ======  =============  =============  ==============  ==============
 Corner  Input setup    Input hold     Output setup    Output hold
 ======  =============  =============  ==============  ==============
-SS      0.0            0.0            +2.7            -2.2
-TT      0.0            0.0            -1.2            -3.1
-FF      0.0            0.0            +0.9            -1.2
+SS      0.0            0.0            -2.5            -4.7
+TT      0.0            0.0            +1.2            -1.4
+FF      0.0            0.0            +1.7            -0.9
 ======  =============  =============  ==============  ==============
+
+The worst of them, -4.7 ps for output hold at SS (``exp_data[30]`` and
+``m_axi_wdata[127]``), lies 0.3 ps inside the bar; the model is pessimistic
+there, so the top's hold at those outputs is better than the model gives.
 
 The macros' own timing comes from the platform's typical-only views derated
 by 10%, so every arc of the block's Liberty that passes through a macro is an

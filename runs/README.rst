@@ -8,7 +8,7 @@ route. Each run that decided something has a record beside this file.
 
 signoff.csv is generated. The sign-off command writes it in ``make signoff`` when it is absent or
 when ``RECORD=1`` is given, and later whole runs are compared with it. It now holds the figures
-of run r15.
+of run r20.
 
 .. list-table::
    :header-rows: 1
@@ -310,3 +310,14 @@ of run r15.
      - 78,482
      - 52.2% of the core
      - r19_release.rst
+   * - r20 from an empty build folder: to routing at 2d453a9, ECO, finish and views at 7685084 (clock nets routed past without their spacing rule), ``make signoff`` at eb2fb97
+     - 2d453a9, 7685084, eb2fb97
+     - sign-off: SIGNOFF PASS, 29 passed; own checks 10 of 10
+     - +13.4 (place), +2.8 (tree), -16.9 (global route), -27.6 (route), +4.0 (ECO), +11.8 (final), +8.6 (sign-off)
+     - 0.0 at the final stage
+     - +6.9 at FF (sign-off)
+     - 0
+     - 0 router violations after routing and after the ECO; sign-off drc 3 of 3
+     - 78,482
+     - 52.2% of the core
+     - r20_release.rst

@@ -8,45 +8,39 @@ and kept in host memory over AXI4, and a handle table finds every live timer. Th
 `timer_slice`, flat, in ASAP7 at 900 MHz, with its SRAM macros placed flat. The specification is
 in doc/ (plan, interface, review table and integration notes).
 
-![Final layout of run r18](runs/r18_final.png)
+![Final layout of run r20](runs/r20_final.png)
 
-The picture is the final layout of the closure run r18 (RTL of commit 9120d04; the figures below
-name their run and commit): the handle table's four macros on the west, two rows of four wheel
-banks around the keep-out (the square), staging and refill macros on the east, and the cells
-between them.
+The picture is the final layout of run r20 (the figures below name their run and commit): the
+handle table's four macros on the west, two rows of four wheel banks around the keep-out (the
+square), staging and refill macros on the east, and the cells between them.
 
-**Not signed off.** The last whole sign-off run judged r18's final database with the finish
-stage's threshold swaps (commit 991c568) and ended `SIGNOFF FAIL: 25 passed; failed: rtl,
-routing, drc, lvs`. Timing, slew, clocks, power and drop passed in it. The four failures have
-their causes found and fixed. The finish stage extracted parasitics before it saved the
-database, and the extraction dropped the router's patches, which broke drc, routing and lvs
-(fixed in 6a31631; on r18's database rebuilt with that stage, lvs, routing and drc pass). The
-handle table's `own_match` flops were named after a memory that synthesis had widened, so rtl
-paired the wrong registers (fixed in the RTL in 29477c0; rtl and equiv pass on the netlist of
-run r19). Run r19 rebuilt the block from an empty build folder on 29477c0. Its ECO met timing
-(+4.6 ps, +10.5 ps after the finish stage's swaps) but its detailed routing ended with 1,090
-violations, so r19 was not taken to sign-off
-(runs/r19_release.rst). No layout with every fix has passed the sign-off command, and release
-1.0 has not been made.
+**Signed off by `make signoff` in run r20; release 1.0 not yet made.** Run r20 built the block
+from an empty build folder in a fresh clone (to routing at 2d453a9, then the ECO, finish and
+views at 7685084) and ran `make signoff THREADS=12 RECORD=1` at eb2fb97: `SIGNOFF PASS
+timer_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record`, and the
+project's own checks 10 of 10 (runs/r20_release.rst). signoff/pending has no row. The release
+run, one `make signoff` from a clean checkout with an empty build folder on commit 0f0b82e and
+then `signoff run signoff/timer_slice.toml --release`, was started and has no result in this
+README yet.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | WNS >= 0 | +6.6 ps in `func` (sign-off and flow agree) | r18 with swaps, sign-off at 991c568 |
-| Hold at SS, TT and FF, 10 ps uncertainty | >= 0 | +5.0 ps at FF, +13.6 ps at TT, +20.1 ps at SS | r18 with swaps, sign-off at 991c568 |
-| Data slew | <= 320 ps | every pin within its limit at each corner (sign-off electrical 13 of 13); scan enable 144.1 ps at SS at worst in the flow | r18 with swaps, sign-off at 991c568 |
-| Clock slew at register clock pins, TT | <= 60 ps | 45.6 ps | r18 with swaps, sign-off at 991c568 |
-| Static IR drop per rail (2.0 mW a two-port macro, 1.5 mW a single-port one) | <= 3% | 1.40% (9.8 mV) at worst | r18 with swaps, sign-off at 991c568 |
-| Power at the workload's activity, TT | | 44.2 mW, of which 29.0 mW macros (estimate) | r18 with swaps, sign-off at 991c568 |
-| Sustained arm, cancel or refill inserts a cycle (workload run) | 1.0 | 1.0000 | sign-off bench at 29477c0 |
-| Cells | about 50,000; planned about 70,000 (plan, section Cells and macros) | 68,911 placed, 77,763 after routing (r19: 69,643 placed) | r18 |
-| SLVT share of cells | <= 32% | 14.1% | r18 with swaps |
-| Utilization, placed (cells, taps and macros over the core) | 48% | 48.7% placed, 52.0% final (r19: 49.0% placed) | r18 |
-| Router violations and DRC | clean | r18: 0 router violations, sign-off drc 3 of 3 and routing 6 of 6 on its database from the finish stage of 6a31631; r19: 1,090 router violations after the ECO (pending) | r18, `signoff --only lvs,routing,drc`; r19 |
-| Bench line and branch coverage | 90% | 98.6% and 97.0% | sign-off coverage at 29477c0 |
-| Mutants caught (all modules / control logic) | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | `signoff --only mutants` at 29477c0 |
-| Scanner update issue, from request to accept at the handle table | <= 12 cycles | at most 12 in 6 stress runs | `make table-stress`, 9120d04 |
-| Bank access from the crossbar's request register to the scanner | <= 8 cycles | 4 cycles for each of the 8 banks on r18's final netlist and on the RTL | `make signoff` own checks at 991c568 |
-| Timing model against the block (hand-off views) | within 5 ps | within 3.1 ps at worst (m_axi_ output hold at TT), SS, TT and FF | `make signoff` own checks at 991c568 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | WNS >= 0 | +8.6 ps in `func` (the flow's final stage read +11.8 ps) | r20, sign-off at eb2fb97 |
+| Hold at SS, TT and FF, 10 ps uncertainty | >= 0 | +6.9 ps at FF, +17.0 ps at TT, +25.8 ps at SS | r20, sign-off at eb2fb97 |
+| Data slew | <= 320 ps | every pin within its limit at each corner (sign-off electrical 13 of 13); scan enable 177.5 ps at SS at worst in the flow's final stage | r20, sign-off at eb2fb97 |
+| Clock slew at register clock pins, TT | <= 60 ps | 54.2 ps | r20, sign-off at eb2fb97 |
+| Static IR drop per rail (2.0 mW a two-port macro, 1.5 mW a single-port one) | <= 3% | 1.32% (9.2 mV) at worst | r20, sign-off at eb2fb97 |
+| Power at the workload's activity, TT | | 44.4 mW, of which 29.0 mW macros, 6.4 mW clock, 2.1 mW leakage (estimate) | r20, sign-off at eb2fb97 |
+| Sustained arm, cancel or refill inserts a cycle (workload run) | 1.0 | 1.0 | r20, sign-off bench at eb2fb97 |
+| Cells | about 50,000; planned about 70,000 (plan, section Cells and macros) | 70,592 synthesised, 69,643 placed, 78,482 final | r20 |
+| SLVT share of cells | <= 32% | 12.0% | r20, final stage |
+| Utilization, placed (cells, taps and macros over the core) | 48% | 49.0% placed, 52.2% final | r20 |
+| Router violations and DRC | clean | 0 router violations after routing and after the ECO; sign-off drc 3 of 3, routing 6 of 6, lvs 7 of 7 | r20, sign-off at eb2fb97 |
+| Bench line and branch coverage | 90% | 98.6% and 97.0% | r20, sign-off at eb2fb97 |
+| Mutants caught (all modules / control logic) | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | r20, sign-off at eb2fb97 |
+| Scanner update issue, from request to accept at the handle table | <= 12 cycles | at most 12 in 6 stress runs | `make table-stress`, 29477c0 |
+| Bank access from the crossbar's request register to the scanner | <= 8 cycles | 4 cycles for each of the 8 banks on r20's final netlist and on the RTL | r20, `make signoff` own checks at eb2fb97 |
+| Timing model against the block (hand-off views) | within 5 ps | within 4.7 ps at worst (output hold at SS, where the model is pessimistic), SS, TT and FF | r20, `make signoff` own checks at eb2fb97 |
 
 Die 217.03 x 167.94 um (36,448 um2), core 212.71 x 163.62 um (34,803 um2), fixed since RTL freeze.
 The SRAM figures rest on the macros' typical-only views, so the timing through them, the power
@@ -59,36 +53,36 @@ are registered at their pins (d4a8b52), because r15's last setup miss in the flo
 reset's distribution; the handle table takes its queue room from the queued words and lets
 ingress read behind a compare-and-clear (dda6c05, run x5), which met the workload goal; and the
 handle table keeps `own_match` in each bank port (29477c0), so that synthesis names its flops as
-the RTL does. The functional RTL is that of r18, and the freeze now stands at 29477c0.
+the RTL does. The freeze now stands at 29477c0.
 
-Each of run r15's open checks passed at sign-off on r18's database with the swaps: the scan
-enable is a tree by region built at placement, clock leaf buffers that the tree builder left on
-a macro's far edge move next to their registers, and the macros' power is counted as the
-specification counts it. Setup at SS closes in the finish stage, where each LVT cell on a path
-under 8 ps of slack takes its SLVT twin by odb, which keeps every wire (r18: 308 cells, -6.5 to
-+6.6 ps). The record is runs/r18_closure.rst, and r19's is runs/r19_release.rst.
+Closed in r20, each at its cause: the scan enable is a tree by region built at placement; clock
+leaf buffers that the tree builder left on a macro's far edge move next to their registers; the
+macros' power is counted as the specification counts it; setup at SS closes in the finish stage,
+where each LVT cell on a path under 8 ps of slack takes its SLVT twin by odb, which keeps every
+wire (r20: 22 cells); the finish stage's parasitics come from a session of its own, so that the
+saved database keeps the router's patches (6a31631); and the ECO's router no longer holds the
+clock nets' routed access vias to the tree's double-spacing rule, which had left r19 with 1,090
+violations (94fc03b; r20's ECO routed clean at its first attempt in 10 minutes). The records are
+runs/r18_closure.rst, runs/r19_release.rst and runs/r20_release.rst.
 
 Open:
 
-- A layout with every fix through sign-off. The ECO's detailed routing stops on a scan-enable
-  pin without access point of a staging FIFO register (r18 and r19), and once the cells beside
-  it move it routes the whole block again. In r18 that converged to 0 violations in 1 h 5 min.
-  In r19 the ECO's router had 1,090 violations before that stop and kept them (metal spacing
-  between the gated clock trees' root nets and the M1/M2 rails, which the route stage had
-  routed clean), for a reason not found yet. The stage now stops on any violation left
-  (30e20ac). Its handler's cell padding also misses cells with brackets in their names.
-- signoff/pending lists routing with r19's 1,090 router violations. Every check that failed in
-  the last whole run (r18 with the swaps) passed on its own after its fix.
+- Release 1.0: the release run is described above and has no result here yet.
 - Mutants 23 (the stager's group clock gate held open in reset, which changes power only), 98 and
   104 (a reset of the stager's prefetch read-data valid and of a bank's output valid, which a
   reset of two cycles makes redundant) survive, and no test that the interface allows reaches
   them.
+- The ECO's handler for a router stop on a pin without access point (DRT-1231) was rewritten in
+  94fc03b and has not run since, because the router did not stop in r20.
+- The timing model's worst difference, -4.7 ps at SS for output hold, lies 0.3 ps inside the
+  model check's 5 ps bar.
+- A flow stage's stamp hashes its inputs with their absolute paths, so a checkout at another path
+  redoes every stage even where no content changed.
 
 The hand-off views are built by `make views` from the final database and checked at sign-off:
 the timing model against the block's own timing (bar 5 ps), and the abstract against the final
-DEF. The committed views come from r18's database with the swaps. Release 1.0 has not been made.
-It needs a whole `make signoff` from a clean checkout on the release commit with nothing open,
-then `signoff run signoff/timer_slice.toml --release`.
+DEF. The committed views come from r20's final database (7685084), and sign-off's rebuilt check
+found them equal to those r20 built.
 
 ## Hand-off views
 
