@@ -94,3 +94,50 @@ setup, ``scan_out[2]``) and -4.7 ps (output hold, ``exp_data[30]``), at TT +1.2 
 +1.7 and -0.9 ps, inputs within 0.05 ps, bar 5 ps.
 
 Figures from ``build/signoff/timer_slice/report.json`` and ``build/signoff_all/*.log`` of r20.
+
+Worst paths
+~~~~~~~~~~~
+
+From the slack check of r20's sign-off (``func`` and ``shift``; TNS is 0 in every mode and
+corner, since no path fails):
+
+====== ====== ============ =================================================================
+mode   corner check        worst slack and path
+====== ====== ============ =================================================================
+func   SS     setup        +8.6 ps, ``m_axi_wready`` to ``u_dma/u_w_skid/out_data[50]``
+func   SS     hold         +25.8 ps, ``u_scanner/record[1][38]`` to ``queue_entry[1].stored[36]`` (SI)
+func   SS     output setup +209.1 ps, ``u_dma/u_ar_skid/out_data[52]`` to ``m_axi_araddr[52]``
+func   SS     output hold  +101.3 ps, ``u_csr_lite/u_r_skid/out_data[10]`` to ``s_axil_rdata[10]``
+func   TT     setup        +129.6 ps, ``m_axi_rvalid`` to ``u_dma/u_r_skid/out_data[6]``
+func   TT     hold         +17.0 ps, ``u_dma/u_w_skid/skid_data[44]`` to ``skid_data[22]`` (SI)
+func   FF     setup        +191.3 ps, ``m_axi_rvalid`` to ``u_dma/u_r_skid/out_data[6]``
+func   FF     hold         +6.9 ps, ``u_ingress/head_old[12]`` to ``u_ingress/ha_wb_word[12]``
+func   FF     output hold  +48.9 ps, ``u_csr_lite/u_r_skid/out_data[19]`` to ``s_axil_rdata[19]``
+shift  SS     setup        +5,378.5 ps, ``arm_data[51]`` to ``u_scanner/exp_valid``
+shift  all    hold         as in ``func`` (+25.8 SS, +17.0 TT, +6.9 FF)
+====== ====== ============ =================================================================
+
+Electrical: worst data slew 271.9 ps at SS (``u_stager/_28501_/A``, limit 320 ps), worst load
+15.4 fF at FF (limit 23.04 fF), no pin over in either mode. Clocks: worst register clock pin slew
+54.2 ps at TT (limit 60 ps); port skew at SS 18.6 ps on ``clk`` (limit 55.6 ps) and 4.1 ps on
+``lite_clk`` (limit 111.1 ps). Drop: VDD 1.08% (7.54 mV at ``macro_clock_6``), VSS 1.32%
+(9.21 mV at ``macro_clock_2``), with the specification's macro figures; the count with the kit's
+placeholder macro energy added was not run on r20 (r15's figures for it are in the integration
+notes).
+
+Against r15
+~~~~~~~~~~~
+
+============================== =============================== ===============================
+figure                         r15 (sign-off, RTL 02bdff9)     r20 (sign-off, eb2fb97)
+============================== =============================== ===============================
+verdict                        SIGNOFF OPEN, 25 passed; open   SIGNOFF PASS, 29 passed
+                               ir, clocks, electrical, goals
+setup WNS, SS, func            +1.5 ps                         +8.6 ps
+hold worst                     +0.7 ps                         +6.9 ps (FF)
+data slew                      25 pins over, 354.8 ps at FF    0 over, 271.9 ps at SS
+register clock pin slew, TT    66.7 ps, 7 pins over            54.2 ps
+power                          102.3 mW (placeholder energy)   44.4 mW (specification's macros)
+worst drop                     3.60% (VSS)                     1.32% (VSS)
+workload, operations a cycle   0.9989                          1.0
+============================== =============================== ===============================
