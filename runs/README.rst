@@ -321,3 +321,14 @@ of run r20.
      - 78,482
      - 52.2% of the core
      - r20_release.rst
+   * - r21 release attempt, ``make signoff THREADS=8`` from an empty build folder
+     - 0f0b82e
+     - ECO stopped with 263 router violations after a DRT-1231 stop; sign-off and release not run
+     - tree database differs from r20's; ECO added 68 cells, resized 12
+     -
+     -
+     - 0
+     - 263 after the ECO
+     -
+     -
+     - r21_release.rst

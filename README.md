@@ -14,14 +14,16 @@ The picture is the final layout of run r20 (the figures below name their run and
 handle table's four macros on the west, two rows of four wheel banks around the keep-out (the
 square), staging and refill macros on the east, and the cells between them.
 
-**Signed off by `make signoff` in run r20; release 1.0 not yet made.** Run r20 built the block
-from an empty build folder in a fresh clone (to routing at 2d453a9, then the ECO, finish and
-views at 7685084) and ran `make signoff THREADS=12 RECORD=1` at eb2fb97: `SIGNOFF PASS
-timer_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record`, and the
-project's own checks 10 of 10 (runs/r20_release.rst). signoff/pending has no row. The release
-run, one `make signoff` from a clean checkout with an empty build folder on commit 0f0b82e and
-then `signoff run signoff/timer_slice.toml --release`, was started and has no result in this
-README yet.
+**Signed off by `make signoff` in run r20; release 1.0 not made.** Run r20 built the block from
+an empty build folder in a fresh clone (to routing at 2d453a9, then the ECO, finish and views at
+7685084) and ran `make signoff THREADS=12 RECORD=1` at eb2fb97: `SIGNOFF PASS timer_slice: 29
+passed; not applicable: frozen, antenna, levels, faults, record`, and the project's own checks
+10 of 10 (runs/r20_release.rst). signoff/pending has no row. The release attempt, run r21, one
+`make signoff THREADS=8` from a clean checkout with an empty build folder on 0f0b82e, stopped in
+the ECO with 263 router violations (runs/r21_release.rst): its tree stage's database differed
+from r20's, and the ECO's router then stopped on a pin without access point and did not
+converge after the handler's rerun. So the passing layout has not yet been reproduced by one
+command from a clean checkout.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -67,13 +69,15 @@ runs/r18_closure.rst, runs/r19_release.rst and runs/r20_release.rst.
 
 Open:
 
-- Release 1.0: the release run is described above and has no result here yet.
+- Release 1.0: run r21 stopped in the ECO with 263 router violations (above). Its causes are
+  open: the tree stage gave a different database from the same inputs at the same thread count
+  (r19 and r20 gave equal ones), and after a DRT-1231 stop the ECO's rerun ended with violations.
 - Mutants 23 (the stager's group clock gate held open in reset, which changes power only), 98 and
   104 (a reset of the stager's prefetch read-data valid and of a bank's output valid, which a
   reset of two cycles makes redundant) survive, and no test that the interface allows reaches
   them.
-- The ECO's handler for a router stop on a pin without access point (DRT-1231) was rewritten in
-  94fc03b and has not run since, because the router did not stop in r20.
+- The ECO's handler for a router stop on a pin without access point (DRT-1231), rewritten in
+  94fc03b, ran once, in r21, and its rerun ended with 263 violations.
 - The timing model's worst difference, -4.7 ps at SS for output hold, lies 0.3 ps inside the
   model check's 5 ps bar.
 - A flow stage's stamp hashes its inputs with their absolute paths, so a checkout at another path
