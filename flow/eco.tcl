@@ -17,7 +17,41 @@ foreach corner {ss ff} {
 # Cells before the edits
 set cells_before [dict create]
 foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Pin shapes and metal and via obstructions of a master (the implant layers tell the twins apart)
+proc master_shapes {master} {
+    set shapes {}
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    foreach box [$master getObstructions] {
+        set layer [$box getTechLayer]
+        if {[$layer getType] in {ROUTING CUT}} {
+            lappend shapes [list OBS [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return [lsort $shapes]
+}
+
+# A cell that only changed its threshold (the twin has the same outline, pins and obstructions)
+# keeps its place and its wires, as in the finish stage. In run r21 ten such swaps sent the nets on
+# their pins back to the router, among them two of the table's fanout nets with 18 and 32 pins,
+# and the router left 263 violations beside them.
+proc threshold_twin {inst} {
+    lassign [dict get $::cells_before [$inst getName]] master_name
+    set old [[ord::get_db] findMaster $master_name]
+    set new [$inst getMaster]
+    if {$old eq $new} {
+        return 1
+    }
+    return [expr {[$old getWidth] == [$new getWidth] && [$old getHeight] == [$new getHeight] &&
+        [master_shapes $old] eq [master_shapes $new]}]
 }
 
 # Repair
@@ -32,7 +66,7 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10 -verbose
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[dict exists $cells_before $name] && [threshold_twin $inst]} {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
         }
@@ -53,11 +87,17 @@ check_placement -verbose
 set changed {}
 set added 0
 set resized 0
+set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $cells_before $name]} {
-        lassign [dict get $cells_before $name] master location
-        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+        lassign [dict get $cells_before $name] master location orient
+        if {$location eq [$inst getLocation] && $orient eq [$inst getOrient] && [threshold_twin $inst]} {
+            if {$master ne [[$inst getMaster] getName]} {
+                incr swapped
+            }
+            continue
+        }
         incr resized
     } else {
         incr added
@@ -74,37 +114,36 @@ foreach inst [$block getInsts] {
     dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
 }
 
-# Removes the wires of every signal net on a changed cell, or on a cell within the given distance
-# of one (um), and returns how many nets lost their wires.
-proc destroy_wires_near {changed bins bin distance} {
-    set reach [ord::microns_to_dbu $distance]
-    set touched [dict create]
-    foreach inst $changed {
-        set box [$inst getBBox]
-        set near [list $inst]
-        if {$reach > 0} {
-            set x0 [expr {([$box xMin] - $reach) / $bin - 1}]
-            set x1 [expr {([$box xMax] + $reach) / $bin}]
-            set y0 [expr {([$box yMin] - $reach) / $bin - 1}]
-            set y1 [expr {([$box yMax] + $reach) / $bin}]
-            for {set bx $x0} {$bx <= $x1} {incr bx} {
-                for {set by $y0} {$by <= $y1} {incr by} {
-                    if {![dict exists $bins "$bx,$by"]} continue
-                    foreach other [dict get $bins "$bx,$by"] {
-                        set other_box [$other getBBox]
-                        if {[$other_box xMax] + $reach < [$box xMin] || [$other_box xMin] - $reach > [$box xMax]} continue
-                        if {[$other_box yMax] + $reach < [$box yMin] || [$other_box yMin] - $reach > [$box yMax]} continue
-                        lappend near $other
-                    }
-                }
+# Cells whose outline comes within reach (dbu) of a box {x0 y0 x1 y1}
+proc cells_within {box reach bins bin} {
+    lassign $box x0 y0 x1 y1
+    set cells {}
+    for {set bx [expr {($x0 - $reach) / $bin - 1}]} {$bx <= ($x1 + $reach) / $bin} {incr bx} {
+        for {set by [expr {($y0 - $reach) / $bin - 1}]} {$by <= ($y1 + $reach) / $bin} {incr by} {
+            if {![dict exists $bins "$bx,$by"]} continue
+            foreach other [dict get $bins "$bx,$by"] {
+                set other_box [$other getBBox]
+                if {[$other_box xMax] + $reach < $x0 || [$other_box xMin] - $reach > $x1} continue
+                if {[$other_box yMax] + $reach < $y0 || [$other_box yMin] - $reach > $y1} continue
+                lappend cells $other
             }
         }
-        foreach cell $near {
-            foreach iterm [$cell getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial]} {
-                    dict set touched [$net getName] $net
-                }
+    }
+    return $cells
+}
+
+# Removes the wires of the given nets and of every signal net on the given cells, and returns how
+# many nets lost their wires.
+proc destroy_wires {cells {nets {}}} {
+    set touched [dict create]
+    foreach net $nets {
+        dict set touched [$net getName] $net
+    }
+    foreach cell $cells {
+        foreach iterm [$cell getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
             }
         }
     }
@@ -119,9 +158,70 @@ proc destroy_wires_near {changed bins bin distance} {
     return $destroyed
 }
 
+# Nets of the changed cells, or of every cell within the given distance of one (um)
+proc destroy_wires_near {changed bins bin distance} {
+    set reach [ord::microns_to_dbu $distance]
+    set near {}
+    foreach inst $changed {
+        lappend near $inst
+        if {$reach > 0} {
+            set box [$inst getBBox]
+            lappend near {*}[cells_within [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $reach $bins $bin]
+        }
+    }
+    return [destroy_wires $near]
+}
+
+# Nets named in the router's report, and those of every cell within the given distance (um) of a
+# violation
+proc destroy_wires_at_violations {report bins bin distance} {
+    set block [ord::get_db_block]
+    set reach [ord::microns_to_dbu $distance]
+    set nets {}
+    set cells {}
+    foreach line [split [exec cat $report] \n] {
+        foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "eco: no net $name in the router's report"
+            }
+            if {![$net isSpecial]} {
+                lappend nets $net
+            }
+        }
+        if {[regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $line -> x0 y0 x1 y1]} {
+            set box [lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}]
+            lappend cells {*}[cells_within $box $reach $bins $bin]
+        }
+    }
+    return [destroy_wires $cells $nets]
+}
+
+# Every signal net's wires; the global route's guides stay
+proc destroy_all_wires {} {
+    set destroyed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    return $destroyed
+}
+
+# The router writes its report even when it is empty, so a missing one stops the stage.
+proc count_violations {report} {
+    if {![file exists $report]} {
+        error "eco: the router wrote no report $report"
+    }
+    return [regexp -all -line {^\s*violation type:} [exec cat $report]]
+}
+
 set rerouted [destroy_wires_near $changed $bins $bin 0.0]
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-puts "eco: $added cells added, $resized resized or moved, $rerouted nets lose their wires"
+puts "eco: $added cells added, $resized resized or moved, $swapped threshold swaps, $rerouted nets lose their wires"
 
 # Detailed routing takes most of the run, so it gets 14 of the machine's 15 cores whatever the
 # stage's own count. The count is fixed here because the router repeats exactly only at one count.
@@ -165,32 +265,51 @@ puts "eco: [dict size $ndr_nets] clock nets keep their wires and are checked wit
 # on that pin's cell go and it runs again; at the second stop on the same cell, those of the cells
 # within a micron too. Any other stop takes the wires of the cells within 0.5 um, then 3 um, of each
 # changed cell. No cell moves.
+# A route that ends with violations gets two more attempts, each after the wires of the nets in the
+# violations and of the cells within 1 um of them go. In run r21 the router could not mend 263
+# shorts and spacing violations round the rerouted nets in 64 passes. If violations still remain,
+# every signal wire goes and the whole block is routed again along the global route's guides.
 set route_note "first attempt"
 set attempts 0
+set cleanups 0
 set stops [dict create]
+set report $report_dir/eco_drc.rpt
 while {1} {
+    file delete $report
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $report -verbose 1} message]
     set output [utl::teeStringEnd]
-    if {!$failed} break
-    incr attempts
-    puts "eco: detailed route stopped: $message"
-    if {$attempts > 4} {
-        error "eco: detailed route stopped $attempts times: $message"
-    }
-    if {[regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $output -> inst_name]} {
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            error "eco: no instance $inst_name for the pin without access"
+    if {!$failed} {
+        set violations [count_violations $report]
+        if {$violations == 0 || $cleanups == 3} break
+        incr cleanups
+        if {$cleanups < 3} {
+            set more [destroy_wires_at_violations $report $bins $bin 1.0]
+            set route_note "attempt after the wires at $violations violations went"
+        } else {
+            set more [destroy_all_wires]
+            set route_note "attempt with every signal wire removed, after $violations violations"
         }
-        dict incr stops $inst_name
-        set distance [expr {[dict get $stops $inst_name] > 1 ? 1.0 : 0.0}]
-        set more [destroy_wires_near [list $inst] $bins $bin $distance]
-        set route_note "attempt after the wires at $inst_name (within $distance um) went"
     } else {
-        set distance [lindex {0.5 3.0 3.0 3.0} [expr {$attempts - 1}]]
-        set more [destroy_wires_near $changed $bins $bin $distance]
-        set route_note "attempt after wires within $distance um went: [lindex [split $message \n] 0]"
+        incr attempts
+        puts "eco: detailed route stopped: $message"
+        if {$attempts > 4} {
+            error "eco: detailed route stopped $attempts times: $message"
+        }
+        if {[regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $output -> inst_name]} {
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                error "eco: no instance $inst_name for the pin without access"
+            }
+            dict incr stops $inst_name
+            set distance [expr {[dict get $stops $inst_name] > 1 ? 1.0 : 0.0}]
+            set more [destroy_wires_near [list $inst] $bins $bin $distance]
+            set route_note "attempt after the wires at $inst_name (within $distance um) went"
+        } else {
+            set distance [lindex {0.5 3.0 3.0 3.0} [expr {$attempts - 1}]]
+            set more [destroy_wires_near $changed $bins $bin $distance]
+            set route_note "attempt after wires within $distance um went: [lindex [split $message \n] 0]"
+        }
     }
     set restored [restore_rules_of_unrouted $ndr_nets]
     puts "eco: $more more nets lose their wires ($route_note), $restored of them clock nets"
@@ -200,11 +319,6 @@ dict for {name entry} $ndr_nets {
     lassign $entry net rule
     $net setNonDefaultRule $rule
 }
-set violations 0
-if {[file exists $report_dir/eco_drc.rpt]} {
-    set violations [regexp -all -line {^\s*violation type:} [exec cat $report_dir/eco_drc.rpt]]
-}
-
 global_connect
 write_db $build_dir/eco.odb
 write_def $build_dir/eco.def
@@ -216,7 +330,7 @@ write_spef $build_dir/eco.spef
 foreach corner {ss ff} {
     read_spef -corner $corner $build_dir/eco.spef
 }
-report_stage eco [list "cells added: $added, resized or moved: $resized, nets rerouted: $rerouted" \
+report_stage eco [list "cells added: $added, resized or moved: $resized, threshold swaps: $swapped, nets rerouted: $rerouted" \
     "detailed route violations: $violations ($route_note)"]
 
 # A route that ends with violations stops the flow here, after the database and reports are saved
