@@ -265,10 +265,11 @@ puts "eco: [dict size $ndr_nets] clock nets keep their wires and are checked wit
 # on that pin's cell go and it runs again; at the second stop on the same cell, those of the cells
 # within a micron too. Any other stop takes the wires of the cells within 0.5 um, then 3 um, of each
 # changed cell. No cell moves.
-# A route that ends with violations gets two more attempts, each after the wires of the nets in the
-# violations and of the cells within 1 um of them go. In run r21 the router could not mend 263
-# shorts and spacing violations round the rerouted nets in 64 passes. If violations still remain,
-# every signal wire goes and the whole block is routed again along the global route's guides.
+# A route that ends with violations gets two more attempts: the first after the wires of the nets in
+# the violations go, the second after those of the cells within 1 um of them go as well. In run r21
+# the router could not mend 263 violations in 64 passes, 230 of them between a rerouted net and a
+# net whose wires it had left exactly as they were. If violations still remain, every signal wire
+# goes and the whole block is routed again along the global route's guides.
 set route_note "first attempt"
 set attempts 0
 set cleanups 0
@@ -283,9 +284,11 @@ while {1} {
         set violations [count_violations $report]
         if {$violations == 0 || $cleanups == 3} break
         incr cleanups
+        file copy -force $report $report_dir/eco_drc_$cleanups.rpt
         if {$cleanups < 3} {
-            set more [destroy_wires_at_violations $report $bins $bin 1.0]
-            set route_note "attempt after the wires at $violations violations went"
+            set distance [expr {$cleanups == 1 ? 0.0 : 1.0}]
+            set more [destroy_wires_at_violations $report $bins $bin $distance]
+            set route_note "attempt after the wires at $violations violations (within $distance um) went"
         } else {
             set more [destroy_all_wires]
             set route_note "attempt with every signal wire removed, after $violations violations"
