@@ -19,7 +19,9 @@ block are timed at one core period.
 The insertion delay from each clock pin to the block's registers and macros
 is given below at the slow and fast corners, and the top balances its own trees to those
 figures. They come from the final database of run r20 (commit eb2fb97), with
-extracted parasitics, as the flow's final stage reports them.
+extracted parasitics, as the flow's final stage reports them. Release 1.0 (run r22,
+commit 1b29a4b) rebuilt the same database from a clean checkout, so every figure
+of run r20 in these notes holds for the release.
 
 ============  ===================  ===================
 Clock         SS (ps)              FF (ps)
@@ -1134,6 +1136,8 @@ Both rows below come from the run r15 database, sign-off command 1.6d, power
 and ir only, with the same workload and bumps. The first is the block's
 figure. The second counts the platform's placeholder energy on top of the
 specification's figures and is kept for comparison with earlier records.
+On the release database (run r22) the second count gave 102.5 mW, with a
+drop of 1.61% (11.3 mV) on VDD and 3.60% (25.2 mV) on VSS.
 
 .. list-table::
    :header-rows: 1

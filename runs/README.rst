@@ -7,8 +7,8 @@ there is a tree, overflow once there is a global route and DRC once there is a d
 route. Each run that decided something has a record beside this file.
 
 signoff.csv is generated. The sign-off command writes it in ``make signoff`` when it is absent or
-when ``RECORD=1`` is given, and later whole runs are compared with it. It now holds the figures
-of run r20.
+when ``RECORD=1`` is given, and later whole runs are compared with it. It holds the figures of
+run r20, which run r22 wrote again unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -332,3 +332,14 @@ of run r20.
      -
      -
      - r21_release.rst
+   * - r22 release 1.0, ``make signoff THREADS=8 RECORD=1`` from an empty build folder, then ``--release``
+     - 1b29a4b
+     - sign-off: SIGNOFF PASS, 29 passed; own checks 10 of 10; release run SIGNOFF PASS, 30 passed
+     - as r20: +13.4 (place), +4.0 (ECO), +11.8 (final), +8.6 (sign-off)
+     - 0.0 at the final stage
+     - +6.9 at FF (sign-off)
+     - 0
+     - 0 router violations after routing and after the ECO; sign-off drc 3 of 3
+     - 78,482
+     - 52.2% of the core
+     - r22_release.rst

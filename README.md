@@ -8,41 +8,39 @@ and kept in host memory over AXI4, and a handle table finds every live timer. Th
 `timer_slice`, flat, in ASAP7 at 900 MHz, with its SRAM macros placed flat. The specification is
 in doc/ (plan, interface, review table and integration notes).
 
-![Final layout of run r20](runs/r20_final.png)
+![Final layout of runs r20 and r22](runs/r20_final.png)
 
-The picture is the final layout of run r20 (the figures below name their run and commit): the
-handle table's four macros on the west, two rows of four wheel banks around the keep-out (the
-square), staging and refill macros on the east, and the cells between them.
+The picture is the final layout of run r22, release 1.0, which equals r20's byte for byte (the
+figures below name their run and commit): the handle table's four macros on the west, two rows of
+four wheel banks around the keep-out (the square), staging and refill macros on the east, and
+the cells between them.
 
-**Signed off by `make signoff` in run r20; release 1.0 not made.** Run r20 built the block from
-an empty build folder in a fresh clone (to routing at 2d453a9, then the ECO, finish and views at
-7685084) and ran `make signoff THREADS=12 RECORD=1` at eb2fb97: `SIGNOFF PASS timer_slice: 29
-passed; not applicable: frozen, antenna, levels, faults, record`, and the project's own checks
-10 of 10 (runs/r20_release.rst). signoff/pending has no row. The release attempt, run r21, one
-`make signoff THREADS=8` from a clean checkout with an empty build folder on 0f0b82e, stopped in
-the ECO with 263 router violations (runs/r21_release.rst): its tree stage's database differed
-from r20's, and the ECO's router then stopped on a pin without access point and did not
-converge after the handler's rerun. So the passing layout has not yet been reproduced by one
-command from a clean checkout.
+**Signed off and released: release 1.0 is run r22 at commit 1b29a4b.** One `make signoff
+THREADS=8 RECORD=1` in a fresh clone of 1b29a4b with an empty build folder rebuilt every result
+in 2 h 54 min and ended `SIGNOFF PASS timer_slice: 29 passed; not applicable: frozen, antenna,
+levels, faults, record`, with the project's own checks 10 of 10. Then `signoff run
+signoff/timer_slice.toml --release` in the same clone ended `SIGNOFF PASS timer_slice: 30 passed;
+not applicable: frozen, antenna, levels, faults` (runs/r22_release.rst). signoff/pending has no
+row. Every stage gave run r20's result, so r22's figures are r20's.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | WNS >= 0 | +8.6 ps in `func` (the flow's final stage read +11.8 ps) | r20, sign-off at eb2fb97 |
-| Hold at SS, TT and FF, 10 ps uncertainty | >= 0 | +6.9 ps at FF, +17.0 ps at TT, +25.8 ps at SS | r20, sign-off at eb2fb97 |
-| Data slew | <= 320 ps | every pin within its limit at each corner (sign-off electrical 13 of 13); scan enable 177.5 ps at SS at worst in the flow's final stage | r20, sign-off at eb2fb97 |
-| Clock slew at register clock pins, TT | <= 60 ps | 54.2 ps | r20, sign-off at eb2fb97 |
-| Static IR drop per rail (2.0 mW a two-port macro, 1.5 mW a single-port one) | <= 3% | 1.32% (9.2 mV) at worst | r20, sign-off at eb2fb97 |
-| Power at the workload's activity, TT | | 44.4 mW, of which 29.0 mW macros, 6.4 mW clock, 2.1 mW leakage (estimate) | r20, sign-off at eb2fb97 |
-| Sustained arm, cancel or refill inserts a cycle (workload run) | 1.0 | 1.0 | r20, sign-off bench at eb2fb97 |
-| Cells | about 50,000; planned about 70,000 (plan, section Cells and macros) | 70,592 synthesised, 69,643 placed, 78,482 final | r20 |
-| SLVT share of cells | <= 32% | 12.0% | r20, final stage |
-| Utilization, placed (cells, taps and macros over the core) | 48% | 49.0% placed, 52.2% final | r20 |
-| Router violations and DRC | clean | 0 router violations after routing and after the ECO; sign-off drc 3 of 3, routing 6 of 6, lvs 7 of 7 | r20, sign-off at eb2fb97 |
-| Bench line and branch coverage | 90% | 98.6% and 97.0% | r20, sign-off at eb2fb97 |
-| Mutants caught (all modules / control logic) | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | r20, sign-off at eb2fb97 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | WNS >= 0 | +8.6 ps in `func` (the flow's final stage read +11.8 ps) | r22, sign-off at 1b29a4b |
+| Hold at SS, TT and FF, 10 ps uncertainty | >= 0 | +6.9 ps at FF, +17.0 ps at TT, +25.8 ps at SS | r22, sign-off at 1b29a4b |
+| Data slew | <= 320 ps | every pin within its limit at each corner (sign-off electrical 13 of 13); scan enable 177.5 ps at SS at worst in the flow's final stage | r22, sign-off at 1b29a4b |
+| Clock slew at register clock pins, TT | <= 60 ps | 54.2 ps | r22, sign-off at 1b29a4b |
+| Static IR drop per rail (2.0 mW a two-port macro, 1.5 mW a single-port one) | <= 3% | 1.32% (9.2 mV) at worst | r22, sign-off at 1b29a4b |
+| Power at the workload's activity, TT | | 44.4 mW, of which 29.0 mW macros, 6.4 mW clock, 2.1 mW leakage (estimate) | r22, sign-off at 1b29a4b |
+| Sustained arm, cancel or refill inserts a cycle (workload run) | 1.0 | 1.0 | r22, sign-off bench at 1b29a4b |
+| Cells | about 50,000; planned about 70,000 (plan, section Cells and macros) | 70,592 synthesised, 69,643 placed, 78,482 final | r22 |
+| SLVT share of cells | <= 32% | 12.0% | r22, final stage |
+| Utilization, placed (cells, taps and macros over the core) | 48% | 49.0% placed, 52.2% final | r22 |
+| Router violations and DRC | clean | 0 router violations after routing and after the ECO; sign-off drc 3 of 3, routing 6 of 6, lvs 7 of 7 | r22, sign-off at 1b29a4b |
+| Bench line and branch coverage | 90% | 98.6% and 97.0% | r22, sign-off at 1b29a4b |
+| Mutants caught (all modules / control logic) | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | r22, sign-off at 1b29a4b |
 | Scanner update issue, from request to accept at the handle table | <= 12 cycles | at most 12 in 6 stress runs | `make table-stress`, 29477c0 |
-| Bank access from the crossbar's request register to the scanner | <= 8 cycles | 4 cycles for each of the 8 banks on r20's final netlist and on the RTL | r20, `make signoff` own checks at eb2fb97 |
-| Timing model against the block (hand-off views) | within 5 ps | within 4.7 ps at worst (output hold at SS, where the model is pessimistic), SS, TT and FF | r20, `make signoff` own checks at eb2fb97 |
+| Bank access from the crossbar's request register to the scanner | <= 8 cycles | 4 cycles for each of the 8 banks on r22's final netlist and on the RTL | r22, `make signoff` own checks at 1b29a4b |
+| Timing model against the block (hand-off views) | within 5 ps | within 4.7 ps at worst (output hold at SS, where the model is pessimistic), SS, TT and FF | r22, `make signoff` own checks at 1b29a4b |
 
 Die 217.03 x 167.94 um (36,448 um2), core 212.71 x 163.62 um (34,803 um2), fixed since RTL freeze.
 The SRAM figures rest on the macros' typical-only views, so the timing through them, the power
@@ -67,17 +65,25 @@ clock nets' routed access vias to the tree's double-spacing rule, which had left
 violations (94fc03b; r20's ECO routed clean at its first attempt in 10 minutes). The records are
 runs/r18_closure.rst, runs/r19_release.rst and runs/r20_release.rst.
 
+Closed in r22: release 1.0. The ECO keeps the wires of cells that only change threshold, and a
+route that finishes with violations is rerouted in widening steps before the stage gives up
+(583d1e3, 1b29a4b). r22's ECO routed clean at its first attempt, as r20's did.
+
 Open:
 
-- Release 1.0: run r21 stopped in the ECO with 263 router violations (above). Its causes are
-  open: the tree stage gave a different database from the same inputs at the same thread count
-  (r19 and r20 gave equal ones), and after a DRT-1231 stop the ECO's rerun ended with violations.
+- The tree stage gave a different database once (r21) from the same inputs at the same thread
+  count: two cells mirrored the other way by the mirroring pass. r19, r20 and r22 gave equal
+  ones, and 28 reruns of the pass on the rebuilt input gave r20's. The cause was not found.
+- On r21's routed database, which the ECO could not route clean (263 violations, then 258 with
+  the twins' wires kept), the ECO's new steps after a finished route with violations have not yet
+  been seen to converge. A scratch run of the first version was killed for memory, and the
+  version of 1b29a4b has not been run on it (runs/r22_release.rst).
 - Mutants 23 (the stager's group clock gate held open in reset, which changes power only), 98 and
   104 (a reset of the stager's prefetch read-data valid and of a bank's output valid, which a
   reset of two cycles makes redundant) survive, and no test that the interface allows reaches
   them.
-- The ECO's handler for a router stop on a pin without access point (DRT-1231), rewritten in
-  94fc03b, ran once, in r21, and its rerun ended with 263 violations.
+- The ECO's handler for a router stop on a pin without access point (DRT-1231) has run only on
+  r21's routed database, where its rerun ended without a stop but with violations.
 - The timing model's worst difference, -4.7 ps at SS for output hold, lies 0.3 ps inside the
   model check's 5 ps bar.
 - A flow stage's stamp hashes its inputs with their absolute paths, so a checkout at another path
@@ -86,7 +92,7 @@ Open:
 The hand-off views are built by `make views` from the final database and checked at sign-off:
 the timing model against the block's own timing (bar 5 ps), and the abstract against the final
 DEF. The committed views come from r20's final database (7685084), and sign-off's rebuilt check
-found them equal to those r20 built.
+found them equal to those that r22 built from a clean checkout.
 
 ## Hand-off views
 
