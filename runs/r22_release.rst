@@ -71,7 +71,7 @@ The route stage's global-route layer adjustments, set in the ECO as well in the 
 runs, changed nothing (the same 142 and 263 violations in the first pass) and were left out.
 So keeping the twins' wires did not cure r21's case by itself, and the steps after a finished
 route with violations have not yet been seen to converge on it. 1b29a4b, which frees only the
-nets in the violations first, was not run on r21's database before r22. On r20's routed database
+nets in the violations first, was run on r21's database only after r22 (below). On r20's routed database
 the ECO of 583d1e3 routed clean at its first attempt (passes 202, 8, 5, 0), and its DEF equals
 r20's, which is why r22's ECO did not reach the new steps.
 
@@ -127,5 +127,10 @@ specification             44.4 mW (macros 29.0 mW)       VDD 1.08%, VSS 1.32% (9
 plus placeholder energy   102.5 mW (macros 87.1 mW)      VDD 1.61%, VSS 3.60% (25.2 mV)
 ========================= ============================== ==============================
 
-What was not run: the 1b29a4b steps after a route with violations on r21's routed database (a
-scratch run was started after the release; see the README for its outcome).
+After the release, the ECO of 1b29a4b was run on r21's routed database in a scratch build. It
+stopped on the same DRT-1231 pin, ended the rerun with 258 violations, and then removed the wires
+of the 430 nets named in them. The router went 2,652, 331, 282, 259 and then held 258 again (125
+shorts, 93 end-of-line keep-outs, 18 metal spacing, 12 end-of-line spacing, 8 cut spacing, 2 cut
+shorts), so these violations are not held by wires that the router leaves alone. The next step,
+which removed the wires of 5,020 nets within 1 um, was still in its first pass when the session
+ended, and the full reroute was not reached. What holds those violations is open.

@@ -74,10 +74,12 @@ Open:
 - The tree stage gave a different database once (r21) from the same inputs at the same thread
   count: two cells mirrored the other way by the mirroring pass. r19, r20 and r22 gave equal
   ones, and 28 reruns of the pass on the rebuilt input gave r20's. The cause was not found.
-- On r21's routed database, which the ECO could not route clean (263 violations, then 258 with
-  the twins' wires kept), the ECO's new steps after a finished route with violations have not yet
-  been seen to converge. A scratch run of the first version was killed for memory, and the
-  version of 1b29a4b has not been run on it (runs/r22_release.rst).
+- On r21's routed database the ECO does not route clean: 263 violations (94fc03b), 258 with the
+  twins' wires kept. A scratch run of 1b29a4b after the release removed the wires of the 430 nets
+  in those 258 violations, and the router came back to 258 (passes 2,652, 331, 282, 259, then 258
+  held), so the violations do not come from wires that the router leaves alone. Its next step
+  (5,020 nets within 1 um) was still in its first pass when the session ended, and the full
+  reroute has not been tried (runs/r22_release.rst).
 - Mutants 23 (the stager's group clock gate held open in reset, which changes power only), 98 and
   104 (a reset of the stager's prefetch read-data valid and of a bank's output valid, which a
   reset of two cycles makes redundant) survive, and no test that the interface allows reaches
