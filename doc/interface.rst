@@ -133,7 +133,7 @@ example).
                                         deadline beyond the ring, and the
                                         record's own deadline stands
 01     10:2 slot, 1:0 way, 13:11 are 0  NEAR, the record is in that slot and
-                                        way (way bit 1 is always 0)
+                                        way (way bit 1 is 0 at 8 banks)
 10     13:8 bin, 7:0 offset             FAR, retransmission, deadline
                                         ``{window of the bin, offset}``
 11     13:8 bin, 7:0 offset             FAR, keepalive, deadline as above
@@ -249,8 +249,9 @@ A record with status 00 and deadline d never leaves before the tick that ends
 microsecond d. While ``exp_ready`` stays high, and if the scanner has
 finished all earlier slots by that tick, each record of slot d leaves within
 64 cycles after it, so with TICK_DIV of 100 or more it leaves while ``now`` is
-d + 1. A full slot holds two records. They leave in two consecutive cycles
-when ``exp_ready`` is high, the output queue is empty, their handles lie in
+d + 1. Whether the scanner has finished the earlier slots is internal and
+cannot be seen at the ports, so this bound cannot be checked from outside. A full slot holds ``WHEEL_BANKS`` / 4 records, which leave in
+consecutive cycles when ``exp_ready`` is high, the output queue is empty, their handles lie in
 different table words, and no command or refill reads their table macros
 meanwhile.
 
@@ -262,7 +263,8 @@ bin-full records can leave before their deadline.
 
 Records wait in an output queue of 8 entries ahead of the port registers.
 While ``exp_ready`` is low the queue fills, the scanner stops and
-``cursor_time`` falls behind ``now``. Those records leave late but keep
+``cursor_time`` falls behind ``now``. The scanner stops with one entry free,
+which only a record made at commit takes. Those records leave late but keep
 status 00, which marks a record from the wheel, not one on time. Inserts into
 slots that the scanner has not finished wait at commit, and the arm port
 eventually stops taking commands. Once ``exp_ready`` is high again and the
@@ -331,11 +333,12 @@ a record each time, so a handle re-armed often with such a timeout fills the
 farthest bin at the arm rate. Cancelled far records stay in their bin until it
 is read back and still count.
 
-A bin's records come back into a wheel of two ways a slot, so at most two live
-records due in any one microsecond, and 512 in a window, are sure to leave on
-time. A third record due in a microsecond whose slot is full leaves at once
-with status slot full, up to 511 us early, and the transport engine is to arm
-it again. For example, 600 keepalives due within one 100 us stretch of a
+A bin's records come back into a wheel of ``WHEEL_BANKS`` / 4 ways a slot,
+so at most that many live records due in any one microsecond, and 256 times
+that many in a window, are sure to leave on time. At 8 banks, a third record
+due in a microsecond whose slot is full leaves at once with status slot full,
+up to 511 us early, and the transport engine is to arm it again. For example,
+600 keepalives due within one 100 us stretch of a
 window come back with at most 200 on time.
 
 Staging and the host also limit new far records. Far appends offered in two of
@@ -372,9 +375,10 @@ No two outstanding bursts share an ID, and the choice among free IDs is free.
 A write ID is free again once its response has arrived. The W beats follow
 the order of the AW addresses, and whether a burst's data go before or after
 its address is free. ``m_axi_bready`` is high from the second edge after
-the core leaves reset, since it comes from a port register. ``m_axi_rready`` can be low in any cycle, and the slice takes at most
-one R beat every two cycles. R beats of different IDs may arrive in any order
-and interleaved.
+the core leaves reset, since it comes from a port register.
+``m_axi_rready`` can be low in any cycle, and the slice takes one R beat every
+two cycles, after up to two more into its skid buffer. R beats of different
+IDs may arrive in any order and interleaved.
 
 The prefetch of window W reads bin ``W[5:0]``. It starts once the counter has
 entered window W - 1, no operation at commit still holds a far decision made
@@ -446,8 +450,9 @@ Access rules:
   and their timers never expire.
 * The port serves one access at a time. When a read and a write both wait,
   they take turns, the write first after a ``lite_rst_n`` reset. An access
-  completes within 16 ``lite_clk`` cycles when ``s_axil_bready`` or
-  ``s_axil_rready`` is held high, and a read that follows a write's response
+  completes within 16 ``lite_clk`` cycles of the first cycle in which all its
+  valids are high, or, when a read and a write both wait, of the other
+  access's response, when ``s_axil_bready`` or ``s_axil_rready`` is held high, and a read that follows a write's response
   returns the written value.
 
 Resets
@@ -488,7 +493,8 @@ while their valid is low.
    * - ``lite_rst_n`` alone
      - Clears the register port's logic. An access in flight gets no
        response. A write whose address and data handshakes have both
-       completed takes effect anyway, and a NOW_LO read that had reached the
+       completed takes effect anyway, also when they complete at the first
+       edge with ``lite_rst_n`` low, and a NOW_LO read that had reached the
        registers may have latched NOW_HI. The core and its registers run on.
      - The port takes accesses again within 4 ``lite_clk`` cycles.
 
@@ -563,8 +569,7 @@ Requests that meet
        macro is not yet drained. A commit waits only when its FIFO has no
        room. Host memory receives each batch whole, in append order.
    * - two records made in one cycle
-     - The scanner's record enters the output queue first, and the scanner is
-       also served first for queue room.
+     - The scanner's record enters the output queue first.
    * - scanner update and ingress read on one table macro
      - Ingress first, the scanner by force after 5 cycles (section Rates).
    * - register read and write at once
@@ -574,8 +579,8 @@ Requests that meet
    * - TICK_DIV written during a microsecond
      - The new value applies at once to the microsecond in progress.
    * - enable cleared while timers run
-     - ``now`` holds, ``arm_ready`` falls, and work already accepted, due
-       slots and prefetches go on.
+     - ``now`` holds, ``arm_ready`` is low once the write's response is
+       shown, and work already accepted, due slots and prefetches go on.
    * - register access during a core reset
      - An access in flight completes with SLVERR and no effect. A new one
        waits until the port takes accesses again.

@@ -49,8 +49,8 @@ host memory. The scanner reads each due slot, checks each record against the
 handle table and sends the live ones out. The prefetch engine reads each bin
 back and hands its records to ``arm_ingress``, which treats them like arms.
 
-The parameter ``WHEEL_BANKS`` is 8, so a slot has two ways and the wheel holds
-1,024 records. The requirements allow 8 to 16 banks, and we chose 8 after the
+A slot has ``WHEEL_BANKS`` / 4 ways, two at 8 banks and four at 16. The
+parameter is 8, so the wheel holds 1,024 records. The requirements allow 8 to 16 banks, and we chose 8 after the
 trial synthesis as the setting nearest to the estimated 50,000 cells (section
 Results).
 
@@ -161,9 +161,8 @@ way clears that way, so an entry never names a freed way. A compare-and-clear
 uses a table cycle that ingress leaves free and takes one by force after a
 bounded wait (interface, section Rates). It keeps the word interlock, except
 against an op held in H1 to H3 while H3 holds (section Hazards). The scanner
-reserves an output-queue entry before each compare-and-clear and is served
-before ingress, so a full queue holds the scanner back and ``cursor_time``
-falls behind ``now``.
+reserves an output-queue entry before each compare-and-clear, so a full queue
+holds the scanner back and ``cursor_time`` falls behind ``now``.
 
 The force comes after 5 cycles of waiting. From then on no ingress op issues
 on that macro until the compare-and-clear has issued, and a queued write of
