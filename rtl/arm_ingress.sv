@@ -843,10 +843,12 @@ module arm_ingress
                    && head_keep == same_slot(head_old, head_slot));
 
   // The flags of H3 give exactly the compares they replace
+  // The unscanned flag is exact only within half the time range of the cursor, which a near
+  // deadline always is. Only near heads read it, so the check stops there.
   a_late_exact: assert property (@(posedge clk) disable iff (!rst_n)
     head_valid |-> late_now == time_before(head.deadline, now));
   a_unscanned_exact: assert property (@(posedge clk) disable iff (!rst_n)
-    head_valid |-> unscanned == !time_before(head.deadline, cursor_turn));
+    head_near |-> unscanned == !time_before(head.deadline, cursor_turn));
 
   // Port and skid agree on the room left
   a_arm_room: assert property (@(posedge clk) disable iff (!rst_n)
