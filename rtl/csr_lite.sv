@@ -41,7 +41,8 @@ module csr_lite (
   input  logic        lack_toggle,
   input  logic [31:0] lack_rdata,
   input  logic        lack_slverr,
-  input  logic        core_in_reset
+  input  logic        core_reset_n,
+  input  logic        core_reset_pin_n
 );
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
@@ -78,6 +79,15 @@ module csr_lite (
   logic r_room;
   logic response_taken;
   logic port_empty;
+  logic core_in_reset;
+  logic port_open;
+
+  // Core reset
+  // The core is in reset at this edge when its registered reset is low. A ready set now is seen at the
+  // next lite_clk edge, so it follows rst_n at the pin. A reset that first goes low at the clk edge
+  // between comes too late for the port budget, and an access taken then ends in SLVERR.
+  assign core_in_reset = !core_reset_n;
+  assign port_open = core_reset_pin_n;
 
   assign s_axil_awready = awready;
   assign s_axil_wready = wready;
@@ -155,7 +165,7 @@ module csr_lite (
           aw_taken <= 1'b0;
           w_taken <= 1'b0;
           aborted <= 1'b0;
-          if (!core_in_reset) begin
+          if (port_open) begin
             if ((s_axil_awvalid || s_axil_wvalid) && !(s_axil_arvalid && read_turn)) begin
               state <= WRITE;
               lreq_write <= 1'b1;
@@ -181,8 +191,8 @@ module csr_lite (
             lreq_wstrb <= s_axil_wstrb;
             w_taken <= 1'b1;
           end
-          awready <= !aw_done && !core_in_reset;
-          wready <= !w_done && !core_in_reset;
+          awready <= !aw_done && port_open;
+          wready <= !w_done && port_open;
           if (core_in_reset && (aw_done || w_done)) begin
             aborted <= 1'b1;
           end
@@ -196,7 +206,7 @@ module csr_lite (
               state <= WAIT;
               lreq_toggle <= !lreq_toggle;
             end
-          end else if (core_in_reset && !aw_done && !w_done) begin
+          end else if (!port_open && !aw_done && !w_done) begin
             state <= IDLE;
           end
         end
@@ -214,7 +224,7 @@ module csr_lite (
               state <= WAIT;
               lreq_toggle <= !lreq_toggle;
             end
-          end else if (core_in_reset) begin
+          end else if (!port_open) begin
             state <= IDLE;
           end else begin
             arready <= 1'b1;
@@ -249,8 +259,9 @@ module csr_lite (
         end
       endcase
 
-      // A core reset clears lack_toggle, so we clear our side to match. csr_regs ignores the toggles
-      // until core_in_reset falls, which is after at least one lite_clk edge has seen it.
+      // A core reset clears lack_toggle, so we clear our side to match. rst_n is low for at least two
+      // clk cycles, so the core is in reset at one lite_clk edge or more, and the toggles agree when
+      // csr_regs leaves reset.
       if (core_in_reset) begin
         lreq_toggle <= 1'b0;
       end

@@ -18,7 +18,6 @@ module csr_regs
   output logic                lack_toggle,
   output logic [31:0]         lack_rdata,
   output logic                lack_slverr,
-  output logic                core_in_reset,
 
   output logic                cfg_enable,
   output logic [15:0]         cfg_tick_div,
@@ -82,7 +81,6 @@ module csr_regs
     return merged;
   endfunction
 
-  logic reset_delay;
   logic dma_error;
   logic [7:0] now_high;
   logic [25:0] host_base_low;
@@ -119,20 +117,8 @@ module csr_regs
 
   assign cfg_host_base = {host_base_high, host_base_low};
 
-  // Core reset seen by csr_lite
-  // The flag is held one cycle past rst_n so that a one-cycle reset still lands on a lite_clk edge.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_delay <= 1'b1;
-      core_in_reset <= 1'b1;
-    end else begin
-      reset_delay <= 1'b0;
-      core_in_reset <= reset_delay;
-    end
-  end
-
   // Request decode
-  assign request = (lreq_toggle != lack_toggle) && !lite_in_reset && !core_in_reset;
+  assign request = (lreq_toggle != lack_toggle) && !lite_in_reset;
   assign write_request = request && lreq_write;
   assign read_request = request && !lreq_write;
   assign counter_selected = lreq_addr >= ADDR_FIRST_COUNTER && lreq_addr < ADDR_FIRST_COUNTER + 10'(COUNTERS);

@@ -236,11 +236,11 @@ module timer_slice
   logic                           lack_toggle;
   logic [31:0]                    lack_rdata;
   logic                           lack_slverr;
-  logic                           core_in_reset;
 
   // Reset registers
   // Each reset is registered at its pin, so its distribution to every flop of the domain has a
   // whole cycle rather than what is left of the port budget. The domain is in reset one edge later.
+  // csr_lite alone also takes rst_n from the pin, for the few registers behind its readies.
   logic                           core_reset_n;
   logic                           lite_reset_n;
 
@@ -599,7 +599,8 @@ module timer_slice
     .lack_toggle(lack_toggle),
     .lack_rdata(lack_rdata),
     .lack_slverr(lack_slverr),
-    .core_in_reset(core_in_reset)
+    .core_reset_n(core_reset_n),
+    .core_reset_pin_n(rst_n)
   );
 
   csr_regs u_csr_regs (
@@ -615,7 +616,6 @@ module timer_slice
     .lack_toggle(lack_toggle),
     .lack_rdata(lack_rdata),
     .lack_slverr(lack_slverr),
-    .core_in_reset(core_in_reset),
     .cfg_enable(cfg_enable),
     .cfg_tick_div(cfg_tick_div),
     .cfg_bin_shift(cfg_bin_shift),
