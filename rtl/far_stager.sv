@@ -52,6 +52,7 @@ module far_stager
   localparam int GROUPS = BINS / GROUP_BINS;
   localparam int BATCH_W = 11;
   localparam int FIFO_DEPTH = 12;
+  localparam int FIFO_FILLING = 10;
   localparam int POINTER_W = 4;
   localparam int COUNT_W = 4;
   localparam int WRITES_IN_FLIGHT = 4;
@@ -395,7 +396,8 @@ module far_stager
 
   // Macro arbitration
   // Drain reads come first, then writes, and a prefetch read that has waited three cycles is
-  // let ahead of a write to the same macro.
+  // let ahead of a write to the same macro. The drain setup below holds the next burst back
+  // while a FIFO is filling.
   logic [1:0] write_go;
   logic pf_go;
 
@@ -606,6 +608,7 @@ module far_stager
   // batch index and the prefetch open share one read of the counts, and the setup waits in the
   // cycle of an open.
   drain_state_t drain_state;
+  logic write_turn;
   logic [BINS-1:0] drain_candidates;
   logic [BIN_W-1:0] drain_pick;
   logic [BIN_W-1:0] lookup_bin;
@@ -619,6 +622,13 @@ module far_stager
   logic [16:0] address_low;
 
   assign drain_candidates = bin_complete & ~(BINS'(burst_active) << burst_bin);
+
+  // Write turn
+  // Back-to-back bursts leave the FIFOs no macro cycle, so a drain is not offered while a FIFO
+  // holds FIFO_FILLING records and its head can be written. A head that waits for its own bin
+  // never counts, so that bin's drain still goes.
+  assign write_turn = (write_ready[0] && fifo_count[0] >= COUNT_W'(FIFO_FILLING))
+                      || (write_ready[1] && fifo_count[1] >= COUNT_W'(FIFO_FILLING));
 
   always_comb begin
     if (head_waiting[0] && drain_candidates[head_bin[0]]) begin
@@ -680,8 +690,10 @@ module far_stager
         DRAIN_ADDRESS: begin
           drain_address <= {address_low[16] ? base_upper_plus : cfg_host_base[63:22],
                             address_low[15:0]};
-          dr_valid <= 1'b1;
-          drain_state <= DRAIN_OFFER;
+          if (!write_turn) begin
+            dr_valid <= 1'b1;
+            drain_state <= DRAIN_OFFER;
+          end
         end
         DRAIN_OFFER: begin
           if (dr_ready) begin
