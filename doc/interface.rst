@@ -338,11 +338,16 @@ so at most that many live records due in any one microsecond, and 256 times
 that many in a window, are sure to leave on time. At 8 banks, a third record
 due in a microsecond whose slot is full leaves at once with status slot full,
 up to 511 us early, and the transport engine is to arm it again. For example,
-600 keepalives due within one 100 us stretch of a
-window come back with at most 200 on time.
+600 keepalives due within one 100 us stretch of a window come back with at
+most 200 on time.
 
 Staging and the host also limit new far records. Far appends offered in two of
-every three cycles and spread over bins never hold H3. A stream of appends
+every three cycles never hold H3 when their bins are chosen at random or taken
+eight in turn. Appends that visit many bins in turn fill those bins' batches
+together, and each of the drains that follow takes both staging macros for 4
+cycles, so H3 then holds. For example, 600 arms so offered over 37 bins in
+turn (TICK_DIV 64, BIN_SHIFT 12, each a new handle, the host answering at once)
+are taken in 951 cycles, 0.63 a cycle. A stream of appends
 into one bin, offered every cycle, is taken at about 0.8 a cycle. With four
 write bursts outstanding the AXI4 port takes at most 32 records per host
 write round trip. When appends outrun either, they wait at commit.
@@ -482,14 +487,22 @@ while their valid is low.
      - Clears the ``clk`` logic: all timers, ``now``, ``pf_w``, the cursor,
        the bin counts, the counters and the registers, which take their reset
        values. The memories keep their contents, but nothing refers to them
-       any more, and host memory is abandoned. A register access in flight
-       completes with SLVERR and no effect. ``s_axil_awready``,
-       ``s_axil_wready`` and ``s_axil_arready`` are low while the core is in
-       reset. The ``lite_clk`` logic runs on.
+       any more, and host memory is abandoned. A register access whose last
+       handshake comes between the ``clk`` edge before the first one at
+       which ``rst_n`` is sampled low and the end of the reset completes
+       with SLVERR and no effect, and an access taken earlier completes
+       normally. ``s_axil_awready``,
+       ``s_axil_wready`` and ``s_axil_arready`` are low at every
+       ``lite_clk`` edge at which the core is in reset, except the first one
+       when ``rst_n`` is first sampled low at an edge between two
+       ``lite_clk`` edges. A ready can still be high there, because the
+       register port's budget leaves no time to follow that sample, and an
+       access taken there completes with SLVERR and no effect. The
+       ``lite_clk`` logic runs on.
      - The handle table clears itself (STATUS bit 0). ``arm_ready`` stays low
-       until the clear is done and enable is 1. The register port takes its
-       first access about 3 ``lite_clk`` cycles after ``rst_n`` rises, and at
-       most 4, and reads return reset values.
+       until the clear is done and enable is 1. The register port takes
+       accesses again from the second ``lite_clk`` edge after the last
+       ``clk`` edge at which ``rst_n`` is sampled low, and reads return reset values.
    * - ``lite_rst_n`` alone
      - Clears the register port's logic. An access in flight gets no
        response. A write whose address and data handshakes have both
@@ -564,8 +577,9 @@ Requests that meet
      - The entry is rewritten and no record is written, even if the bin is
        full or the stager has no room.
    * - staging write against a batch drain
-     - Drains go first on both staging macros. Appends queue in a write FIFO
-       per macro, whose head waits while its bin's previous batch in that
+     - A drain once offered goes first on both staging macros. A new drain is
+       not offered while a write FIFO holds 10 records and its head can be
+       written. Appends queue in a write FIFO per macro, whose head waits while its bin's previous batch in that
        macro is not yet drained. A commit waits only when its FIFO has no
        room. Host memory receives each batch whole, in append order.
    * - two records made in one cycle

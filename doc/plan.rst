@@ -229,8 +229,11 @@ and since positions alternate, each FIFO takes every other record. A FIFO's
 head waits only while its bin's half batch in that macro is not yet drained,
 and H3 waits only for FIFO room, so a drain never holds the ingress lane. A
 batch whose eight records are written drains as four 128-bit beats, reading
-both macros at ``{b, beat}``. Drains take priority on both macros and can run
-back to back, a burst every 4 cycles.
+both macros at ``{b, beat}``. An offered drain takes priority on both macros,
+and drains can run back to back, a burst every 4 cycles. A drain is not offered
+while a FIFO holds 10 records whose head can be written, so that the FIFOs get
+macro cycles between bursts. Bins filled in step still close their batches
+together, and their drains then hold H3 (interface, section Rates).
 
 ``axi_dma`` holds two 4-beat W buffers used in turn, and a buffer is free once
 its last beat enters the W skid buffer. Up to four write bursts are in flight
