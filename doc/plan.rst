@@ -399,9 +399,10 @@ Bands
 ~~~~~
 
 Coordinates run east and north from the core's south-west corner, with W and
-H the core's width and height. Macro corners snap to 0.432 um in x and
-2.16 um in y, and stacked macros take pitches of 34.56 um (two-port) and
-43.2 um (single-port). Rows stop 1.08 um short of every macro.
+H the core's width and height. The die reaches 2.16 um beyond the core on
+every side, so it measures W + 4.32 by H + 4.32 um. Macro corners snap to
+0.432 um in x and 2.16 um in y, and stacked macros take pitches of 34.56 um
+(two-port) and 43.2 um (single-port). Rows stop 1.08 um short of every macro.
 
 ===========  ==========================================================================
 Region       Contents
@@ -423,13 +424,14 @@ north strip  18 um over the full width, with AXI4-Lite, registers, scan ports, a
 The banks of a pair face each other across a 9 um pin channel, which holds
 their input and output registers and their hold buffers, so a pair is
 8.36 + 9 + 8.36 = 25.72 um wide. The two pairs of a row stand one channel
-apart on either side of the keep-out's centre line x = 0.4 W, so the wheel
-spans 0.4 W - 30.22 to 0.4 W + 30.22 um. Banks 0 to 3 (the first crossbar
-group) stand in the south row and 4 to 7 in the north row, west to east. The
-bands fit when:
+apart on either side of the keep-out's centre line. The keep-out is centred
+on the die (section Keep-out), so that line is x = 0.4 (W + 4.32) - 2.16 =
+0.4 W - 0.43 um, and the wheel spans 0.4 W - 30.65 to 0.4 W + 29.79 um.
+Banks 0 to 3 (the first crossbar group) stand in the south row and 4 to 7 in
+the north row, west to east. The bands fit when:
 
 * The handle-table block, 6 + 16.72 + 9 + 16.72 = 48.44 um plus two halos of
-  1.08 um, ends west of the wheel, which needs W >= 202 um.
+  1.08 um, ends west of the wheel, which needs W >= 203.13 um.
 * The macro column, 43.2 + 43.2 + 34.56 = 120.96 um tall and centred, stays
   below the north strip, which needs H >= 18 * 2 + 120.96 = 157 um.
 * The spine between the rows is H - 18 - 2 * 33.6 = H - 85.2 um tall, about
@@ -447,13 +449,18 @@ The staging and refill macros are R0.
 Keep-out
 ~~~~~~~~
 
-The process and voltage monitor's keep-out is 15 by 15 um, centred at
-(0.4 W, 0.35 H). It stands on the spine about 14 um above the south row, over
-the gap between the two south pairs. Both south pin channels stay about
-5.4 um clear of it and open toward the spine, and the crossbar's wires to them
-pass either side of it. The keep-out is a hard placement blockage, the
-rows are cut around it, and it is a routing blockage on M1 to M7, so only the
-M8 and M9 power mesh crosses it.
+The process and voltage monitor's keep-out is 15 by 15 um, centred at 40% of
+the die's width and 35% of its height from the die's south-west corner. On
+the 217.03 by 167.94 um die that is (86.81, 58.78) um, and the keep-out spans
+x 79.31 to 94.31 um and y 51.28 to 66.28 um. In the core coordinates of
+section Bands its centre is (0.4 W - 0.43, 0.35 H - 0.65) um. It stands on
+the spine about 15.5 um above the south row, over the gap between the two
+south pairs. The south pin channels stay 5.36 um (west) and 5.20 um (east)
+clear of it and open toward the spine, and the crossbar's wires to them pass
+either side of it. The keep-out is a hard placement blockage, every row that
+touches it is cut, and it is a routing blockage on M1 to M7, so only the M8
+and M9 power mesh crosses it. The block's abstract leaves it open on M1 to M7
+for the top's monitor (integration notes, section Abstract).
 
 Pins
 ~~~~

@@ -129,9 +129,10 @@ set halo 1.08
 # Keep-out
 # The process and voltage monitor takes 15 x 15 um. Cells are kept out by a hard blockage and by
 # cutting the rows, and signals and M1 to M7 power by obstructions. Only the M8 and M9 mesh crosses it.
+# Its centre is measured on the die, from the die's corner, and not on the core.
 set keepout_size 15.0
-set keepout_centre_x [expr {$core_x0 + 0.40 * $core_width}]
-set keepout_centre_y [expr {$core_y0 + 0.35 * $core_height}]
+set keepout_centre_x [expr {0.40 * $die_width}]
+set keepout_centre_y [expr {0.35 * $die_height}]
 set keepout_x0 [expr {$keepout_centre_x - $keepout_size / 2}]
 set keepout_y0 [expr {$keepout_centre_y - $keepout_size / 2}]
 set keepout_x1 [expr {$keepout_x0 + $keepout_size}]

@@ -258,17 +258,39 @@ def check_design(design, masters, check):
                f"{utilization:.1f}% of a {core_width:.1f} x {core_height:.1f} um core, target {TARGET_UTILIZATION:.0f} +/- {UTILIZATION_TOLERANCE:.0f}")
 
     # Keep-out
-    centre_x = core[0] + KEEPOUT_CENTRE[0] * core_width
-    centre_y = core[1] + KEEPOUT_CENTRE[1] * core_height
+    # The centre is measured on the die from its corner, and the core's margin plays no part.
+    die = design["die"]
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    centre_x = die[0] + KEEPOUT_CENTRE[0] * die_width
+    centre_y = die[1] + KEEPOUT_CENTRE[1] * die_height
     half = KEEPOUT_SIZE / 2
     keepout = (centre_x - half, centre_y - half, centre_x + half, centre_y + half)
+    where = (f"({keepout[0]:.2f}, {keepout[1]:.2f}) to ({keepout[2]:.2f}, {keepout[3]:.2f}), centred at "
+             f"({centre_x:.2f}, {centre_y:.2f}) um on the {die_width:.3f} x {die_height:.2f} um die")
     placement = [box for kind, layer, box in design["blockages"] if kind == "PLACEMENT" and contains(box, keepout)]
-    check.item("keep-out placement blockage", bool(placement),
-               f"a hard blockage over ({keepout[0]:.2f}, {keepout[1]:.2f}) to ({keepout[2]:.2f}, {keepout[3]:.2f})")
+    if placement:
+        detail = f"a hard blockage over {where}"
+    else:
+        nearby = [box for kind, layer, box in design["blockages"] if kind == "PLACEMENT" and overlaps(box, keepout)]
+        detail = f"no hard blockage covers {where}"
+        if nearby:
+            box = max(nearby, key=lambda box: (min(box[2], keepout[2]) - max(box[0], keepout[0])) *
+                      (min(box[3], keepout[3]) - max(box[1], keepout[1])))
+            detail += (f"; the one there is centred at ({(box[0] + box[2]) / 2:.2f}, {(box[1] + box[3]) / 2:.2f}) um "
+                       f"and leaves {max(box[0] - keepout[0], 0.0):.2f} um open on the west, "
+                       f"{max(box[1] - keepout[1], 0.0):.2f} um on the south, "
+                       f"{max(keepout[2] - box[2], 0.0):.2f} um on the east and {max(keepout[3] - box[3], 0.0):.2f} um on the north")
+    check.item("keep-out placement blockage", bool(placement), detail)
     missing = [layer for layer in KEEPOUT_LAYERS
                if not any(kind == "LAYER" and blocked == layer and contains(box, keepout) for kind, blocked, box in design["blockages"])]
     check.item("keep-out routing obstructions", not missing,
-               "M1 to M7 obstructed" if not missing else f"no obstruction on {', '.join(missing)}")
+               "M1 to M7 obstructed" if not missing else f"no obstruction on {', '.join(missing)} covers the keep-out")
+    row_height = masters[""]["row_height"]
+    crossing = sorted((row[1], row[0]) for row in design["rows"]
+                      if overlaps((row[0], row[1], row[0] + row[2], row[1] + row_height), inner_box(keepout)))
+    check.item("keep-out rows", not crossing,
+               "every row stops at it" if not crossing
+               else f"{len(crossing)} rows cross it, first at y {crossing[0][0]:.2f} to {crossing[0][0] + row_height:.2f} um")
     inside = [name for name, component in design["components"].items()
               if component["location"] and overlaps(footprint(component, masters), inner_box(keepout))]
     check.item("keep-out cells", not inside,

@@ -1,5 +1,6 @@
-# Placed-design excerpt with planted faults: a wheel bank turned to R180, a cell in the keep-out,
-# no M7 obstruction, an M5 strap across the keep-out, an arm port on the east edge and no chains
+# Placed-design excerpt with planted faults: a wheel bank turned to R180, the hard blockage centred
+# on the core as in run r20, so a row crosses the keep-out's south edge, a cell in the keep-out, no M7
+# obstruction, an M5 strap across the keep-out, an arm port on the east edge and no chains
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -7,6 +8,7 @@ DESIGN timer_slice ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 217026 167940 ) ;
 ROW ROW_0 asap7sc7p5t 2160 2160 FS DO 3939 BY 1 STEP 54 0 ;
+ROW ROW_182 asap7sc7p5t 2160 51300 FS DO 3939 BY 1 STEP 54 0 ;
 ROW ROW_605 asap7sc7p5t 2160 165510 N DO 3939 BY 1 STEP 54 0 ;
 COMPONENTS 4 ;
     - u_crossbar/u_bank\[0\]/u_sram/u_macro fakeregfile_128x64 + FIXED ( 56160 2160 ) S ;
@@ -30,12 +32,12 @@ PINS 3 ;
 END PINS
 BLOCKAGES 7 ;
     - PLACEMENT RECT ( 79742 51926 ) ( 94742 66926 ) ;
-    - LAYER M1 RECT ( 79742 51926 ) ( 94742 66926 ) ;
-    - LAYER M2 RECT ( 79742 51926 ) ( 94742 66926 ) ;
-    - LAYER M3 RECT ( 79742 51926 ) ( 94742 66926 ) ;
-    - LAYER M4 RECT ( 79742 51926 ) ( 94742 66926 ) ;
-    - LAYER M5 RECT ( 79742 51926 ) ( 94742 66926 ) ;
-    - LAYER M6 RECT ( 79742 51926 ) ( 94742 66926 ) ;
+    - LAYER M1 RECT ( 79310 51279 ) ( 94310 66279 ) ;
+    - LAYER M2 RECT ( 79310 51279 ) ( 94310 66279 ) ;
+    - LAYER M3 RECT ( 79310 51279 ) ( 94310 66279 ) ;
+    - LAYER M4 RECT ( 79310 51279 ) ( 94310 66279 ) ;
+    - LAYER M5 RECT ( 79310 51279 ) ( 94310 66279 ) ;
+    - LAYER M6 RECT ( 79310 51279 ) ( 94310 66279 ) ;
 END BLOCKAGES
 SPECIALNETS 1 ;
     - VDD ( * VDD ) + USE POWER
