@@ -82,15 +82,20 @@ timing-model-check-fails: views
 	python3 scripts/check_timing_model.py --build $(FLOW_BUILD) --corners ss \
 		--model $(TIMING_MODEL_OUT)_bad/timer_slice_ss.lib --out $(TIMING_MODEL_OUT)_bad --expect-fail arm_valid
 
-# The abstract check on an abstract with planted faults, and the pin order on a DEF with a misplaced pin
+# The abstract check on an abstract with planted faults, and the pin order on a DEF with a misplaced pin.
+# Its M1 to M3 and M6 open exactly the keep-out, which the check must accept.
 abstract-check-fails:
 	mkdir -p $(BUILD)
 	! python3 scripts/check_abstract.py --lef tests/cases/abstract_bad.lef --def tests/cases/floorplan_bad.def \
 		--tech-lef $(TECH_LEF) > $(BUILD)/abstract_bad.txt
 	grep -q 'supply pin VDD is on .*M8' $(BUILD)/abstract_bad.txt
 	grep -q 'VSS .* covered by an M9 obstruction' $(BUILD)/abstract_bad.txt
-	grep -q 'obstructions on M8 leave' $(BUILD)/abstract_bad.txt
-	grep -q 'obstructions on M5 leave' $(BUILD)/abstract_bad.txt
+	grep -q 'obstructions on M8 leave .* of the keep-out open' $(BUILD)/abstract_bad.txt
+	grep -q 'obstructions on M4 close .* of the keep-out' $(BUILD)/abstract_bad.txt
+	grep -q 'obstructions on M5 close .* of the keep-out' $(BUILD)/abstract_bad.txt
+	grep -q 'obstructions on M5 leave .* outside the pin cut-outs and the keep-out' $(BUILD)/abstract_bad.txt
+	grep -q 'obstructions on M7 leave .* outside the pin cut-outs and the keep-out' $(BUILD)/abstract_bad.txt
+	! grep -q 'obstructions on M[1236] ' $(BUILD)/abstract_bad.txt
 	grep -q 'pin arm_valid .* covered by an M4 obstruction' $(BUILD)/abstract_bad.txt
 	grep -q 'pin scan_in\[0\] .* M5 obstruction within its clearance' $(BUILD)/abstract_bad.txt
 	! python3 scripts/pin_table.py --def tests/cases/floorplan_bad.def --doc /dev/null

@@ -1090,15 +1090,18 @@ Layout
 
 The outline is fixed at RTL freeze. Its planned size and the position of the
 process and voltage monitor's keep-out are given in the plan, section
-Floorplan. The block keeps cells, signal routing and power below M8 out of
+Floorplan. The keep-out is centred at 40% of the block's width and 35% of its
+height from its south-west corner and spans x 79.31 to 94.31 um and y 51.28
+to 66.28 um. The block keeps cells, signal routing and power below M8 out of
 the keep-out for the top's monitor, and its own M8 and M9 power mesh crosses
-it.
+it. The abstract leaves the keep-out open on M1 to M7 (section Abstract).
 
 The flow generates the block's pin order as placed, which gives every pin
 its edge, layer and position, and writes it beside the LEF. The top takes its
 own pin positions for each copy from that file. The block's signals stay on M7
 and below, and its power mesh is on M8 and M9 with the supply pins on M9. The
-top joins the block's supply from M9 and routes no signal over the block.
+top joins the block's supply from M9 and routes no signal over the block
+outside the keep-out.
 
 Power and IR drop
 -----------------
@@ -1227,8 +1230,9 @@ and are not committed. The GDS is ``build/flow/final.gds``.
 Abstract
 ~~~~~~~~
 
-The abstract obstructs the whole outline, keep-out included, on M1 to M8, so
-the top routes nothing across the block and reaches it only at the edge pins.
+The abstract obstructs the whole outline on M1 to M8, so the top routes
+nothing across the block and reaches it only at the edge pins. It has two
+kinds of opening, the signal pins' cut-outs and the keep-out.
 The signal pins are 0.3 um long and lie on M4 at the west and east edges and
 on M5 at the north edge. On its own layer each pin is cut out of the
 obstruction together with a margin of 0.072 um. This is the spacing that the
@@ -1251,21 +1255,34 @@ three nets also routed without violations with the pins under a full-outline
 obstruction, so OpenROAD accepts either form. The cut-outs are there for
 routers that treat a pin under an obstruction of its own layer as closed.
 
-M8 is fully covered by the block's power mesh and carries no pin. On M9 the
-abstract has only the supply pins, ``VDD`` and ``VSS``, as 20 straps each,
-1.6 um wide and running north to south. The top joins its mesh to them on M9.
-M9 metal of the block outside these pins would be obstructed, and the current
-grid has none. Signals inside the block use M2 to M7.
+The keep-out is open on M1 to M7, exactly over the plan's square, so the top
+can place its monitor there. The view writer takes the opening from the
+block's own M1 to M7 obstructions in the final database, whose edges lie on
+the 1 nm grid (x 79.310 to 94.310 um, y 51.279 to 66.279 um). Note that the
+opening is enclosed. M1 to M7 stay obstructed around it and M8 over it, so
+the top's router cannot reach it from beyond the block's edge through the
+abstract.
+
+M8 is obstructed over the whole outline, the keep-out included, because the
+block's mesh crosses it, and carries no pin. On M9 the abstract has only the
+supply pins, ``VDD`` and ``VSS``, as 20 straps each, 1.6 um wide and running
+north to south. The top joins its mesh to them on M9. M9 metal of the block
+outside these pins would be obstructed, and the current grid has none. Signals
+inside the block use M2 to M7.
 
 ``scripts/check_abstract.py`` holds the abstract to the final DEF and takes
 each layer's largest spacing from the technology LEF. It checks the outline,
 that every signal pin lies on the outline where the DEF places it, that no
 obstruction on a signal pin's layer comes within that spacing of the pin,
-that the obstructions cover the outline on M1 to M8 except for these
+that the obstructions leave the keep-out open on M1 to M7 and cover it on M8,
+that they cover the rest of the outline on M1 to M8 except for the pin
 cut-outs, that the supply pins are on M9 and not under an M9 obstruction, and
-that no signal is routed on M9. The tests hold an abstract with planted faults
-that it must reject, among them a pin under an obstruction and a cut-out
-without the spacing (``make abstract-check-fails``).
+that no signal is routed on M9. The check places the keep-out from the die in
+the DEF, at 40% of its width and 35% of its height, and allows its edges
+1.5 nm from those figures. The tests hold an abstract with planted faults
+that it must reject, among them a pin under an obstruction, a cut-out without
+the spacing, the keep-out closed on M4, open on M8, and opened on M5 where run
+r20 had it, centred on the core (``make abstract-check-fails``).
 
 Timing models
 ~~~~~~~~~~~~~

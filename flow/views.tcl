@@ -380,10 +380,11 @@ if {$corner eq "tt"} {
     # Abstract
     # With its occupied layers bloated, the abstract leaves out a strip along the south edge below the
     # first row and adds the implant layers. Its obstructions are replaced by the whole outline on M1 to
-    # M8, the keep-out included, so the top routes nothing across the block. Each signal pin is cut out
-    # of the obstruction on its own layer, and the cut-out reaches the outline, so the top's wire can
-    # come in from outside. On M9 the supply pins stay open for the top's mesh, and only M9 metal
-    # outside them is obstructed (none in the current grid).
+    # M8, so the top routes nothing across the block, less two kinds of opening. Each signal pin is cut
+    # out of the obstruction on its own layer, and the cut-out reaches the outline, so the top's wire can
+    # come in from outside. The monitor's keep-out is left open on M1 to M7 for the top's monitor, and
+    # M8 stays closed over it, since the block's mesh crosses it there. On M9 the supply pins stay open
+    # for the top's mesh, and only M9 metal outside them is obstructed (none in the current grid).
     set abstract $views_dir/timer_slice_raw.lef
     write_abstract_lef -bloat_occupied_layers $abstract
     set block [ord::get_db_block]
@@ -453,7 +454,34 @@ if {$corner eq "tt"} {
         }
     }
 
-    # Outline less the cut-outs, in strips across the layer's direction
+    # Keep-out
+    # Its opening is the block's own obstruction of M1 to M7, one box on each, so the abstract opens
+    # exactly what the layout keeps clear.
+    set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
+    set keepout_boxes {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        set name [[$box getTechLayer] getName]
+        if {$name ni $keepout_layers} {
+            error "views: the database has an obstruction on $name, which the abstract does not expect"
+        }
+        dict lappend keepout_boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {![dict exists $keepout_boxes M1]} {
+        error "views: the database has no keep-out obstruction"
+    }
+    set keepout [lindex [dict get $keepout_boxes M1] 0]
+    foreach name $keepout_layers {
+        if {![dict exists $keepout_boxes $name] || [dict get $keepout_boxes $name] ne [list $keepout]} {
+            error "views: the keep-out is not one box alike on M1 to M7 (on $name:\
+                [expr {[dict exists $keepout_boxes $name] ? [dict get $keepout_boxes $name] : "none"}])"
+        }
+        dict lappend cut_outs $name $keepout
+    }
+    puts [format "views: keep-out open on M1 to M7 at (%.3f, %.3f) to (%.3f, %.3f) um" \
+        {*}[lmap value $keepout {ord::dbu_to_microns $value}]]
+
+    # Outline less the openings, in strips across the layer's direction
     proc flip {boxes} {
         lmap box $boxes {lassign $box x0 y0 x1 y1; list $y0 $x0 $y1 $x1}
     }
@@ -500,7 +528,7 @@ if {$corner eq "tt"} {
         dict set layer_obstructions $name [lmap box $boxes {
             format "%.3f %.3f %.3f %.3f" {*}[lmap value $box {ord::dbu_to_microns $value}]
         }]
-        puts "views: [llength $holes] pin cut-outs on $name, [llength $boxes] obstruction rectangles"
+        puts "views: [llength $holes] openings on $name, [llength $boxes] obstruction rectangles"
     }
 
     set input [open $abstract]

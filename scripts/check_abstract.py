@@ -1,13 +1,16 @@
 #!/usr/bin/env python3
 """Holds the block's LEF abstract to the final DEF: outline, pins as placed, obstructions over the
-whole outline on M1 to M8 except a cut-out around each signal pin on its own layer, and the supply
-pins on M9 open to the top."""
+whole outline on M1 to M8 except a cut-out around each signal pin on its own layer and the monitor's
+keep-out on M1 to M7, and the supply pins on M9 open to the top."""
 
 import argparse
 import re
 import sys
 
 BLOCKED_LAYERS = [f"M{level}" for level in range(1, 9)]
+KEEPOUT_LAYERS = [f"M{level}" for level in range(1, 8)]
+KEEPOUT_SIZE = 15.0
+KEEPOUT_CENTRE = (0.40, 0.35)
 SUPPLY_LAYER = "M9"
 
 
@@ -256,18 +259,43 @@ def main():
     routed = signal_layers(arguments.def_path) & {SUPPLY_LAYER}
     if routed:
         errors.append(f"signals are routed on {SUPPLY_LAYER}, which the abstract leaves open")
+
+    # Keep-out
+    # The monitor's keep-out, centred at 40% of the die's width and 35% of its height from its corner,
+    # must be open on M1 to M7 and closed on M8. Its edges may lie off the exact figures by the
+    # tolerance, since the layout rounds them to the database grid.
+    centre_x = KEEPOUT_CENTRE[0] * width
+    centre_y = KEEPOUT_CENTRE[1] * height
+    half = KEEPOUT_SIZE / 2
+    keepout = (centre_x - half, centre_y - half, centre_x + half, centre_y + half)
+    keepout_inner = tuple(value + tolerance * sign for value, sign in zip(keepout, (1, 1, -1, -1)))
+    keepout_outer = tuple(value - tolerance * sign for value, sign in zip(keepout, (1, 1, -1, -1)))
+    keepout_area = (keepout_inner[2] - keepout_inner[0]) * (keepout_inner[3] - keepout_inner[1])
     for layer in BLOCKED_LAYERS:
-        rectangles = obstructions.get(layer, []) + cut_outs.get(layer, [])
-        open_area = uncovered_area(rectangles, (0.0, 0.0, size[0], size[1]))
+        layer_obstructions = obstructions.get(layer, [])
+        if layer in KEEPOUT_LAYERS:
+            closed = keepout_area - uncovered_area(layer_obstructions, keepout_inner)
+            if closed > tolerance * tolerance:
+                errors.append(f"obstructions on {layer} close {closed:.3f} um2 of the keep-out at "
+                              f"({keepout[0]:.3f}, {keepout[1]:.3f}) to ({keepout[2]:.3f}, {keepout[3]:.3f}), "
+                              f"which must stay open on M1 to M7")
+        else:
+            left_open = uncovered_area(layer_obstructions, keepout_inner)
+            if left_open > tolerance * tolerance:
+                errors.append(f"obstructions on {layer} leave {left_open:.3f} um2 of the keep-out open, "
+                              f"which {layer} must cover")
+        openings = cut_outs.get(layer, []) + [keepout_outer]
+        open_area = uncovered_area(layer_obstructions + openings, (0.0, 0.0, size[0], size[1]))
         if open_area > tolerance * tolerance:
             errors.append(f"obstructions on {layer} leave {open_area:.3f} um2 of the outline open "
-                          f"outside the pin cut-outs")
+                          f"outside the pin cut-outs and the keep-out")
 
     for error in errors:
         print(f"FAIL {error}")
     print(f"{arguments.lef}: {len(lef_pins)} pins ({signal_pins} signal, {len(supplies)} supply), "
           f"outline {size[0]} x {size[1]} um, obstructions on {', '.join(sorted(obstructions))}, "
-          f"pin cut-outs on {', '.join(f'{layer} ({len(boxes)})' for layer, boxes in sorted(cut_outs.items()))}")
+          f"pin cut-outs on {', '.join(f'{layer} ({len(boxes)})' for layer, boxes in sorted(cut_outs.items()))}, "
+          f"keep-out ({keepout[0]:.3f}, {keepout[1]:.3f}) to ({keepout[2]:.3f}, {keepout[3]:.3f})")
     if errors:
         print(f"abstract check failed: {len(errors)} errors")
         return 1

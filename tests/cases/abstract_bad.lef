@@ -1,7 +1,8 @@
 # Abstract with planted faults, read against floorplan_bad.def: scan_in[0] off its place, scan_out[0]
 # missing, VDD on M8, VSS under an M9 obstruction, arm_valid under the M4 obstruction, scan_in[0] cut
-# out of the M5 obstruction without the spacing around it, a hole in the M5 obstruction over the
-# keep-out and none on M7 or M8
+# out of the M5 obstruction without the spacing around it, the keep-out closed on M4, opened on M5
+# where run r20 had it (centred on the core), open on M8, and no obstruction on M7. M1 to M3 and M6
+# are right, with the keep-out open.
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
@@ -47,11 +48,20 @@ MACRO timer_slice
   END VSS
   OBS
     LAYER M1 ;
-     RECT  0 0 217.026 167.94 ;
+     RECT  0 0 79.31 167.94 ;
+     RECT  94.31 0 217.026 167.94 ;
+     RECT  79.31 0 94.31 51.279 ;
+     RECT  79.31 66.279 94.31 167.94 ;
     LAYER M2 ;
-     RECT  0 0 217.026 167.94 ;
+     RECT  0 0 79.31 167.94 ;
+     RECT  94.31 0 217.026 167.94 ;
+     RECT  79.31 0 94.31 51.279 ;
+     RECT  79.31 66.279 94.31 167.94 ;
     LAYER M3 ;
-     RECT  0 0 217.026 167.94 ;
+     RECT  0 0 79.31 167.94 ;
+     RECT  94.31 0 217.026 167.94 ;
+     RECT  79.31 0 94.31 51.279 ;
+     RECT  79.31 66.279 94.31 167.94 ;
     LAYER M4 ;
      RECT  0 0 217.026 167.94 ;
     LAYER M5 ;
@@ -62,7 +72,15 @@ MACRO timer_slice
      RECT  79.742 0 94.742 51.926 ;
      RECT  79.742 66.926 94.742 167.94 ;
     LAYER M6 ;
-     RECT  0 0 217.026 167.94 ;
+     RECT  0 0 79.31 167.94 ;
+     RECT  94.31 0 217.026 167.94 ;
+     RECT  79.31 0 94.31 51.279 ;
+     RECT  79.31 66.279 94.31 167.94 ;
+    LAYER M8 ;
+     RECT  0 0 79.31 167.94 ;
+     RECT  94.31 0 217.026 167.94 ;
+     RECT  79.31 0 94.31 51.279 ;
+     RECT  79.31 66.279 94.31 167.94 ;
     LAYER M9 ;
      RECT  0 0 217.026 167.94 ;
   END
