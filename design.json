@@ -68,8 +68,8 @@
       "+test=r3_far_alias",
       "+test=r5_enable",
       "+test=r6_window_edge",
-      "+test=far_rearm,far_crowded,stager_crowd",
-      "+test=slot_full,slot_keep"
+      "+test=far_rearm,far_crowded,stager_crowd,far_spread",
+      "+test=slot_full,slot_keep,scan_behind_cancel,scan_behind_far_arm"
     ]
   },
   "spec": "doc/interface.rst",

@@ -125,11 +125,26 @@ module scoreboard
     due_slack = slack;
   endfunction
 
+  // Commands decoded under the old phase keep the microsecond of their release
   function automatic void set_time(input longint cycle, input longint microsecond, input longint divider);
+    longint latest_release [HANDLES];
+    longint previous_release [HANDLES];
+    for (int h = 0; h < HANDLES; h++) begin
+      latest_release[h] = time_known && latest[h].valid && latest[h].released >= 0 ? now_at(latest[h].released) : -1;
+      previous_release[h] = time_known && previous[h].valid && previous[h].released >= 0 ? now_at(previous[h].released) : -1;
+    end
     phase_cycle = cycle;
     phase_now = microsecond;
     tick_div = divider;
     time_known = 1'b1;
+    for (int h = 0; h < HANDLES; h++) begin
+      if (latest_release[h] >= 0) begin
+        latest[h].released = tick_at(latest_release[h]);
+      end
+      if (previous_release[h] >= 0) begin
+        previous[h].released = tick_at(previous_release[h]);
+      end
+    end
   endfunction
 
   function automatic void on_cycle(input longint cycle, input logic ready);

@@ -342,11 +342,18 @@ module timer_slice_tb;
     return {OP_CANCEL, 2'b00, 12'(handle), 48'h0};
   endfunction
 
+  // Calibration handles, 0xc00 upwards unless a run moves them to handles it leaves idle
+  int   calibration_handles [CALIBRATION_ARMS];
+  logic calibration_moved = 1'b0;
+
   function automatic int calibration_handle(input int index);
-    return 32'hc00 | (index << 4) | (index & 3);
+    return calibration_handles[index];
   endfunction
 
   function automatic logic is_calibration_handle(input int handle);
+    if (calibration_moved) begin
+      return calibration_index(handle) < CALIBRATION_ARMS;
+    end
     return handle[11:10] == 2'b11 && handle[11:4] < 8'hfe;
   endfunction
 
@@ -460,7 +467,10 @@ module timer_slice_tb;
     calibrating = 1'b0;
   endfunction
 
-  // Arm port
+  // Arm port. With offer_thirds set, arm_valid is low in every third cycle.
+  logic   offer_thirds = 1'b0;
+  int     offer_phase = 0;
+
   function automatic logic [63:0] filler();
     int handle;
     handle = ((filler_index & 4) != 0 ? 32'hff0 : 32'hfe0) | (filler_index & 3);
@@ -482,12 +492,13 @@ module timer_slice_tb;
       commands.push_back(filler());
       pad_pending--;
     end
-    if (commands.size() > 0) begin
+    if (commands.size() > 0 && !(offer_thirds && offer_phase == 2)) begin
       arm_valid <= 1'b1;
       arm_data <= commands[0];
     end else begin
       arm_valid <= 1'b0;
     end
+    offer_phase <= offer_phase == 2 ? 0 : offer_phase + 1;
   end
 
   function automatic void on_accept(input logic [63:0] command);
@@ -669,6 +680,12 @@ module timer_slice_tb;
   int lite_release_asked = 0;
   int lite_release_served = 0;
 
+  // Core reset pulse: rst_n falls at the edge core_pulse_at and is sampled low at the
+  // core_pulse_length edges after it
+  longint core_pulse_at = -1;
+  int     core_pulse_length = 2;
+  int     core_pulse_left = 0;
+
   always @(posedge clk) begin
     if (core_reset_asked != core_reset_served) begin
       rst_n <= 1'b0;
@@ -678,6 +695,14 @@ module timer_slice_tb;
     end else if (core_release_asked != core_release_served && lite_clk) begin
       rst_n <= 1'b1;
       core_release_served <= core_release_asked;
+    end else if (cycle == core_pulse_at) begin
+      rst_n <= 1'b0;
+      core_pulse_left <= core_pulse_length;
+    end else if (core_pulse_left > 0) begin
+      if (core_pulse_left == 1) begin
+        rst_n <= 1'b1;
+      end
+      core_pulse_left <= core_pulse_left - 1;
     end
   end
 
@@ -692,6 +717,7 @@ module timer_slice_tb;
   logic [31:0] lite_request_data;
   logic [3:0]  lite_request_strb;
   int          lite_request_reset;
+  longint      lite_request_at = 0;
   logic [31:0] lite_reply_data;
   logic [1:0]  lite_reply_resp;
   logic        lite_reply_answered;
@@ -727,7 +753,8 @@ module timer_slice_tb;
 
   task automatic lite_access(input logic write, input logic [11:0] addr, input logic [31:0] data,
                              input logic [3:0] strb, input int reset_after,
-                             output logic [31:0] rdata, output logic [1:0] resp, output logic answered);
+                             output logic [31:0] rdata, output logic [1:0] resp, output logic answered,
+                             input longint issue_at = 0);
     int ticket;
     while (lite_busy) begin
       @(posedge clk);
@@ -738,6 +765,7 @@ module timer_slice_tb;
     lite_request_data = data;
     lite_request_strb = strb;
     lite_request_reset = reset_after;
+    lite_request_at = issue_at;
     lite_asked++;
     ticket = lite_asked;
     wait (lite_replied == ticket);
@@ -762,6 +790,7 @@ module timer_slice_tb;
     lite_request_data = data;
     lite_request_strb = 4'hf;
     lite_request_reset = 0;
+    lite_request_at = 0;
     lite_pair_read_addr = read_addr;
     lite_asked++;
     ticket = lite_asked;
@@ -809,7 +838,7 @@ module timer_slice_tb;
 
     case (lite_phase)
       0: begin
-        if (lite_asked != lite_served && !in_reset_after_edge) begin
+        if (lite_asked != lite_served && !in_reset_after_edge && cycle >= lite_request_at) begin
           lite_served = lite_served + 1;
           lite_issued = cycle;
           lite_reply_data = '0;
@@ -1140,7 +1169,12 @@ module timer_slice_tb;
   int     calibration_records = 0;
 
   function automatic int calibration_index(input int handle);
-    return (handle >> 4) & 8'h3f;
+    for (int index = 0; index < CALIBRATION_ARMS; index++) begin
+      if (calibration_handles[index] == handle) begin
+        return index;
+      end
+    end
+    return CALIBRATION_ARMS;
   endfunction
 
   function automatic void calibration_accept(input logic [63:0] command);
@@ -2093,6 +2127,134 @@ module timer_slice_tb;
     finish_checks();
   endtask
 
+  // Far appends spread over bins, offered in two cycles of three
+  // Arm k of 600 has handle 7k modulo 4096, type k modulo 2 and timeout (3 + k modulo 37) x 256
+  // + (k modulo 256) us, so the bins of windows cur_w + 3 to cur_w + 39 take appends in turn and
+  // close their first batches within a few dozen cycles of each other. The host takes AW and W at
+  // once and answers one cycle after the last W beat. Offered in two cycles of every three, such
+  // appends never hold H3, and with no wait the last arm is accepted 898 or 899 cycles after the
+  // first offer, depending on the phase of the offers. We allow a margin of 4 cycles with arm_valid
+  // high and arm_ready low, which can move the last accept to 905 cycles (0.662 arms a cycle,
+  // within 1% of the stated rate). Once the arms are in, TICK_DIV goes to 16 so that every timer
+  // expires within a short run.
+  localparam int SPREAD_ARMS = 600;
+  localparam int SPREAD_WAITS = 4;
+  localparam longint SPREAD_SPAN = 905;
+
+  logic   spread_watch = 1'b0;
+  longint spread_first = -1;
+  longint spread_last = -1;
+  int     spread_waits = 0;
+  int     spread_taken = 0;
+  int     spread_longest = 0;
+  int     spread_run = 0;
+
+  always @(posedge clk) begin
+    if (spread_watch && rst_n && spread_taken < SPREAD_ARMS && arm_valid) begin
+      if (spread_first < 0) begin
+        spread_first = cycle;
+      end
+      if (arm_ready) begin
+        spread_taken++;
+        spread_last = cycle;
+        spread_run = 0;
+      end else begin
+        spread_waits++;
+        spread_run++;
+        if (spread_run > spread_longest) begin
+          spread_longest = spread_run;
+        end
+      end
+    end
+  end
+
+  // 3511 is the inverse of 7 modulo 4096
+  function automatic logic spread_handle(input int handle);
+    return (handle * 3511) % HANDLES < SPREAD_ARMS;
+  endfunction
+
+  task automatic test_far_spread();
+    longint start;
+    longint last_deadline;
+    longint issued;
+    longint span;
+    set_host(40, 0, 1'b0, 1'b0, 0);
+    start_slice(64, 12, HOST_BASE);
+    calibrate();
+    board.configure(1'b0, 1'b0, 1'b1, 0);
+    board_on = 1'b1;
+    pad_on = 1'b0;
+    exp_random_percent = 0;
+
+    // Start well inside a window, so that no window tick falls among the arms
+    if ((now_at(cycle) & 255) > 200) begin
+      wait_until_now(((now_at(cycle) >> 8) + 1) << 8, 4);
+    end
+    start = now_at(cycle);
+    spread_first = -1;
+    spread_last = -1;
+    spread_waits = 0;
+    spread_taken = 0;
+    spread_longest = 0;
+    spread_run = 0;
+    spread_watch = 1'b1;
+    offer_thirds = 1'b1;
+    for (int k = 0; k < SPREAD_ARMS; k++) begin
+      send(make_arm((7 * k) % HANDLES, k[0] ? TYPE_KEEPALIVE : TYPE_RETRANSMIT,
+                    longint'(3 + k % 37) * 256 + longint'(k % 256)));
+    end
+    wait_commands_sent(4000);
+    offer_thirds = 1'b0;
+    spread_watch = 1'b0;
+
+    // Three cancels of idle handles, so that the scoreboard knows when the last arms were decoded
+    for (int handle = 1; handle <= 3; handle++) begin
+      send(make_cancel(handle));
+    end
+    wait_commands_sent(64);
+
+    span = spread_last - spread_first;
+    $display("NOTE far spread: %0d arms in %0d cycles from the first offer to the last accept, arm_ready low for %0d cycles with arm_valid high, at most %0d in a row",
+             spread_taken, span, spread_waits, spread_longest);
+    if (spread_taken != SPREAD_ARMS || spread_waits > SPREAD_WAITS || span > SPREAD_SPAN) begin
+      fault($sformatf("far appends over bins, offered in two cycles of three, took %0d cycles for %0d arms with %0d cycles of wait (at most %0d cycles and %0d waits)",
+                      span, spread_taken, spread_waits, SPREAD_SPAN, SPREAD_WAITS));
+    end
+
+    // Every timer expires, at TICK_DIV 16. The tick phase is found again with calibration arms
+    // on handles that the test leaves idle, one word for each.
+    board_on = 1'b0;
+    issued = cycle;
+    reg_write(TICK_DIV, 32'd16);
+    case_divider(issued, 64);
+    for (int index = 0; index < CALIBRATION_ARMS; index++) begin
+      for (int word = 32'h40 + index; word < 256; word += 64) begin
+        int handle;
+        handle = -1;
+        for (int bits = 0; bits < 4 && handle < 0; bits++) begin
+          if (!spread_handle((word << 4) | (bits << 2) | (index & 3))) begin
+            handle = (word << 4) | (bits << 2) | (index & 3);
+          end
+        end
+        if (handle >= 0) begin
+          calibration_handles[index] = handle;
+          break;
+        end
+      end
+    end
+    calibration_moved = 1'b1;
+    calibrate();
+    calibration_moved = 1'b0;
+    for (int index = 0; index < CALIBRATION_ARMS; index++) begin
+      calibration_handles[index] = 32'hc00 | (index << 4) | (index & 3);
+    end
+    board_on = 1'b1;
+    last_deadline = start + 39 * 256 + 255 + 2;
+    cycle_limit = tick_at(last_deadline + 8) + 20000;
+    wait_until_now(last_deadline + 4);
+    finish_checks();
+  endtask
+
   // Prefetch start against the microsecond phase
   longint write_response_cycle = -1;
   longint read_request_cycle = -1;
@@ -2636,6 +2798,7 @@ module timer_slice_tb;
     wait_cycles(800);
     finish_checks();
     reset_read_sweep();
+    reset_port_sweep();
   endtask
 
   // A write and a read offered together take turns, the write first after a lite reset. The
@@ -2855,6 +3018,192 @@ module timer_slice_tb;
     end
   endtask
 
+  // Register port around short core resets
+  // The core is in reset from the edge after the first one with rst_n low up to and including the
+  // first edge with it high again. At every lite_clk edge in that span the port's readies must be
+  // low. A TICK_DIV write or read is offered at each edge from 6 cycles before the first edge in
+  // reset to 4 cycles after the last, for resets of 2 to 5 cycles, so the reset falls at both
+  // phases of lite_clk. Among these are a write offered from the first edge of a 3-cycle reset,
+  // where the port had raised its readies before it saw the reset, and a write offered across a
+  // 2-cycle reset and taken at the first edge after it.
+  localparam logic [31:0] SWEEP_WRITTEN = 32'h2c;
+  localparam logic [31:0] SWEEP_BEFORE = 32'h40;
+  localparam int SWEEP_SHOWN = 30;
+
+  logic   port_watch = 1'b0;
+  logic   lite_parity;
+  longint sweep_aw = -1;
+  longint sweep_w = -1;
+  longint sweep_ar = -1;
+  longint sweep_answer = -1;
+  int     sweep_answers = 0;
+  int     sweep_ready_edges = 0;
+  int     sweep_reset_handshakes = 0;
+  logic   sweep_pending = 1'b0;
+
+  always @(posedge lite_clk) begin
+    lite_parity = cycle[0];
+    if (port_watch) begin
+      if (core_reset_edges != 0 && (s_axil_awready || s_axil_wready || s_axil_arready)) begin
+        sweep_ready_edges++;
+      end
+      if (core_reset_edges != 0 && ((s_axil_awvalid && s_axil_awready) || (s_axil_wvalid && s_axil_wready) ||
+                                    (s_axil_arvalid && s_axil_arready))) begin
+        sweep_reset_handshakes++;
+      end
+      if (s_axil_awvalid && s_axil_awready) begin
+        sweep_aw = cycle;
+      end
+      if (s_axil_wvalid && s_axil_wready) begin
+        sweep_w = cycle;
+      end
+      if (s_axil_arvalid && s_axil_arready) begin
+        sweep_ar = cycle;
+      end
+      if ((s_axil_bvalid && s_axil_bready) || (s_axil_rvalid && s_axil_rready)) begin
+        sweep_answer = cycle;
+        sweep_answers++;
+      end
+    end
+  end
+
+  // Outcome of one access around a reset whose edges in reset are first_in to last_in. An access
+  // taken before the reset and not answered by its first edge may end in SLVERR with no effect,
+  // and a read of it may return the value before or after the reset. An access taken after the
+  // reset is served normally. The text is empty when the port did right.
+  function automatic string reset_port_verdict(input logic write, input longint offered, input longint first_in,
+                                               input longint last_in, input logic [1:0] resp, input logic [31:0] data,
+                                               input logic [31:0] value);
+    string found;
+    longint taken;
+    longint started;
+    found = "";
+    if (sweep_ready_edges != 0) begin
+      found = {found, $sformatf(", ready high at %0d edges in reset", sweep_ready_edges)};
+    end
+    if (sweep_reset_handshakes != 0) begin
+      found = {found, $sformatf(", %0d handshakes in reset", sweep_reset_handshakes)};
+    end
+    if (sweep_answers != 1 || sweep_pending) begin
+      found = {found, $sformatf(", %0d responses", sweep_answers + int'(sweep_pending))};
+    end
+    if (write) begin
+      taken = sweep_aw > sweep_w ? sweep_aw : sweep_w;
+      started = sweep_aw < sweep_w ? sweep_aw : sweep_w;
+    end else begin
+      taken = sweep_ar;
+      started = sweep_ar;
+    end
+    if (started > last_in) begin
+      if (offered <= last_in && taken > last_in + 8) begin
+        found = {found, $sformatf(", taken %0d cycles after the reset", taken - last_in)};
+      end
+      if (resp != OKAY || (write && value != SWEEP_WRITTEN) || (!write && data != 32'd900)) begin
+        found = {found, $sformatf(", taken after the reset and answered %0d", resp)};
+      end
+    end else if (taken < first_in) begin
+      if (sweep_answer < first_in && resp != OKAY) begin
+        found = {found, $sformatf(", answered %0d before the reset", resp)};
+      end
+      if (write && value != 32'd900) begin
+        found = {found, ", a write taken before the reset took effect after it"};
+      end
+      if (!write && !((resp == SLVERR && data == 32'h0) || (resp == OKAY && (data == SWEEP_BEFORE || data == 32'd900)))) begin
+        found = {found, ", taken before the reset and answered with a wrong value"};
+      end
+    end else if (taken > last_in && (resp == SLVERR ? value != 32'd900 : value != SWEEP_WRITTEN)) begin
+      found = {found, ", address and data on both sides of the reset, and the response does not tell the effect"};
+    end
+    if (found != "") begin
+      found = $sformatf("taken at %0d, answered %0d at %0d with %h, TICK_DIV then %h%s", taken - first_in, resp,
+                        sweep_answer - first_in, data, value, found);
+    end
+    return found;
+  endfunction
+
+  // One access whose valid is first seen at the edge offered, around a reset of length edges in
+  // reset from first_in
+  task automatic reset_port_step(input logic write, input int length, input longint offered, input longint first_in,
+                                 inout int wrong);
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [1:0] resp;
+    logic answered;
+    longint last_in;
+    string kind;
+    string found;
+    kind = "read";
+    if (write) begin
+      kind = "write";
+    end
+    last_in = first_in + length - 1;
+    sweep_aw = -1;
+    sweep_w = -1;
+    sweep_ar = -1;
+    sweep_answer = -1;
+    sweep_answers = 0;
+    sweep_ready_edges = 0;
+    sweep_reset_handshakes = 0;
+    core_pulse_length = length;
+    core_pulse_at = first_in - 2;
+    lite_access(write, TICK_DIV, SWEEP_WRITTEN, 4'hf, 0, data, resp, answered, offered - 2);
+    wait_until_cycle(last_in + 2);
+    core_pulse_at = -1;
+    wait_cycles(16);
+    sweep_pending = s_axil_bvalid || s_axil_rvalid;
+    value = '0;
+    if (answered) begin
+      port_watch = 1'b0;
+      reg_read(TICK_DIV, value);
+      port_watch = 1'b1;
+      found = reset_port_verdict(write, offered, first_in, last_in, resp, data, value);
+    end else begin
+      found = "no response";
+    end
+    if (found != "") begin
+      wrong++;
+      if (wrong <= SWEEP_SHOWN) begin
+        fault($sformatf("TICK_DIV %s offered at edge %0d of a %0d-cycle core reset (edges 0 to %0d in reset): %s", kind,
+                        offered - first_in, length, length - 1, found));
+      end
+    end
+  endtask
+
+  task automatic reset_port_sweep();
+    int steps;
+    int wrong;
+    board_on = 1'b0;
+    pad_on = 1'b0;
+    generator_on = 1'b0;
+    commands.delete();
+    cycle_limit = cycle + 80000;
+    port_watch = 1'b1;
+    steps = 0;
+    wrong = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int length = 2; length <= 5; length++) begin
+        for (int lead = -6; lead <= length + 3; lead++) begin
+          longint offered;
+          if (pass == 1) begin
+            reg_write(TICK_DIV, SWEEP_BEFORE);
+          end
+          wait_cycles(4);
+          offered = cycle + 12;
+          if (offered[0] != lite_parity) begin
+            offered++;
+          end
+          reset_port_step(pass == 0, length, offered, offered - lead, wrong);
+          steps++;
+        end
+      end
+    end
+    port_watch = 1'b0;
+    $display("NOTE register port: %0d accesses offered around core resets, %0d served wrongly", steps, wrong);
+    if (wrong > SWEEP_SHOWN) begin
+      fault($sformatf("%0d more accesses around core resets served wrongly", wrong - SWEEP_SHOWN));
+    end
+  endtask
+
   // End of every scoreboard run
   logic [31:0] latest_value;
 
@@ -2910,6 +3259,9 @@ module timer_slice_tb;
 
   initial begin
     int seed;
+    for (int index = 0; index < CALIBRATION_ARMS; index++) begin
+      calibration_handles[index] = 32'hc00 | (index << 4) | (index & 3);
+    end
     for (int handle = 0; handle < HANDLES; handle++) begin
       last_accept[handle] = -1;
       last_leave[handle] = -1;
@@ -3001,7 +3353,8 @@ module timer_slice_tb;
   end
 
   // Several cases, separated by commas, run one after another with both resets between.
-  // The names held_patch and queue_crowd stand for the directed tests of those names, not for files.
+  // The names held_patch, queue_crowd and far_spread stand for the directed tests of those names,
+  // not for files.
   task automatic run_case_list(input string names, input logic after_run);
     int first;
     first = 0;
@@ -3017,6 +3370,8 @@ module timer_slice_tb;
           test_held_patch();
         end else if (names.substr(first, position - 1) == "queue_crowd") begin
           test_queue_crowd();
+        end else if (names.substr(first, position - 1) == "far_spread") begin
+          test_far_spread();
         end else begin
           run_case(names.substr(first, position - 1));
         end
