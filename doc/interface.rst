@@ -497,8 +497,9 @@ while their valid is low.
        when ``rst_n`` is first sampled low at an edge between two
        ``lite_clk`` edges. A ready can still be high there, because the
        register port's budget leaves no time to follow that sample, and an
-       access taken there completes with SLVERR and no effect. The
-       ``lite_clk`` logic runs on.
+       access taken there completes with SLVERR and no effect. A write whose
+       address and data handshakes fall on both sides of the reset also
+       completes with SLVERR and no effect. The ``lite_clk`` logic runs on.
      - The handle table clears itself (STATUS bit 0). ``arm_ready`` stays low
        until the clear is done and enable is 1. The register port takes
        accesses again from the second ``lite_clk`` edge after the last
@@ -596,8 +597,10 @@ Requests that meet
      - ``now`` holds, ``arm_ready`` is low once the write's response is
        shown, and work already accepted, due slots and prefetches go on.
    * - register access during a core reset
-     - An access in flight completes with SLVERR and no effect. A new one
-       waits until the port takes accesses again.
+     - An access taken from the ``clk`` edge before ``rst_n`` is first
+       sampled low to the end of the reset completes with SLVERR and no
+       effect, and one taken earlier completes normally. A new one waits
+       until the port takes accesses again.
    * - ``lite_clk`` reset in mid-access
      - The access gets no response. A write whose address and data had both
        been taken has taken effect.

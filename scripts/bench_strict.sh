@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Bench runs under the register port and far append rules of the issues as first raised (+strict)
+# Bench runs held to the requirements' register-port reset rule and to far appends at two in three (+strict)
 set -u
 cd "$(dirname "$0")/.."
 out=${BENCH_STRICT_OUT:-build/bench_strict}
