@@ -254,6 +254,37 @@ foreach file [list $netlist $script $pin_arrivals $views_dir/pin_arrivals_$corne
     file delete $file
 }
 
+# Clock crossing
+# The model has port arcs only, so the paths between clk and lite_clk are reported beside it, with
+# the skew between the two clock pins that they leave to the top. The skew is counted at the pins,
+# so it comes from the paths with the clock pins ideal and the data inputs driven, as in the top
+# constraints. A lite_clk edge that comes later at its pin adds to the setup slack of paths from clk
+# to lite_clk and takes from their hold slack, and does the reverse for paths from lite_clk to clk.
+proc crossing_paths {} {
+    set worst {}
+    foreach {from to} {clk lite_clk lite_clk clk} {
+        foreach delay {max min} {
+            set found ""
+            foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay \
+                -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
+                set slack [get_property $path slack]
+                if {$found eq "" || $slack < [lindex $found 0]} {
+                    set found [list $slack [get_full_name [get_property $path startpoint]] \
+                        [get_full_name [get_property $path endpoint]]]
+                }
+            }
+            if {$found eq "" || ![string is double -strict [lindex $found 0]] || abs([lindex $found 0]) > 1e6} {
+                error "views: no constrained $delay path from $from to $to"
+            }
+            dict set worst $from $to $delay $found
+        }
+    }
+    return $worst
+}
+
+set_driving_cell {*}$top_driver $data_inputs
+set crossing_top [crossing_paths]
+
 # Sign-off conditions
 # The drivers go back where the constraints put them, the clock pins included. Sign-off places them
 # before it picks the register nearest the mean arrival, which can then be another one than here,
@@ -275,6 +306,31 @@ foreach clock {clk lite_clk} outside [list $clk_outside $lite_outside] {
     puts [format "views: %s counts from %s here and from %s at sign-off (%+.2f ps late, %+.2f ps early)" \
         $clock [get_full_name $here] [get_full_name $there] {*}$moves]
 }
+
+set crossing_signoff [crossing_paths]
+set later [expr {min([lindex [dict get $crossing_top clk lite_clk min] 0], [lindex [dict get $crossing_top lite_clk clk max] 0])}]
+set earlier [expr {min([lindex [dict get $crossing_top clk lite_clk max] 0], [lindex [dict get $crossing_top lite_clk clk min] 0])}]
+set report [open $views_dir/clock_crossing_$corner.txt w]
+puts $report "# Paths between clk and lite_clk at [string toupper $corner] (ps), with extracted parasitics and derates.\
+    $written_by."
+puts $report "# Top: clock pins ideal and data inputs driven, as in the top constraints. Sign-off: every input\
+    driven, the clock pins included."
+puts $report ""
+puts $report [format "%-18s %-6s %8s %9s  %s" Paths Check Top Sign-off "Worst path at the top"]
+foreach {from to} {clk lite_clk lite_clk clk} {
+    foreach delay {max min} check {setup hold} {
+        lassign [dict get $crossing_top $from $to $delay] slack start end
+        puts $report [format "%-18s %-6s %8.1f %9.1f  %s to %s" "$from to $to" $check $slack \
+            [lindex [dict get $crossing_signoff $from $to $delay] 0] $start $end]
+    }
+}
+puts $report ""
+puts $report "# Skew that the top may leave between the clock pins, from the top column"
+puts $report [format "lite_clk later than clk:   %.1f ps (hold of clk to lite_clk, setup of lite_clk to clk)" $later]
+puts $report [format "lite_clk earlier than clk: %.1f ps (setup of clk to lite_clk, hold of lite_clk to clk)" $earlier]
+close $report
+puts [format "views: the clock pins may be skewed by %.1f ps with lite_clk later and %.1f ps with it earlier" \
+    $later $earlier]
 
 set_timing_derate -early 1.0 -cell_delay
 set_timing_derate -late 1.0 -cell_delay
