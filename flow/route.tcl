@@ -32,7 +32,12 @@ if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $congestion -> overflow]} {
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_last_gasp -verbose
+
+# Run r23's repair reached its best slack by iteration 110, then swung between two endpoints for 260
+# iterations without gain until the incremental global route failed (GRT-0229, an edge usage of
+# 65535). The cap stops such a repair while its best result stands; what it leaves is taken up by the
+# threshold swaps of the finish stage.
+repair_timing -setup -skip_last_gasp -max_iterations 150 -verbose
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repaired.rpt
