@@ -293,6 +293,31 @@ foreach args $held_drivers {
     set_driving_cell {*}$args
 }
 set signoff [input_slacks]
+
+# An input that also reaches registers of the other clock (rst_n, whose pin feeds the register port's
+# readies) gets an arc to each clock in the model, so its slacks are taken per capture clock.
+proc clock_slacks {port clock} {
+    set figures {}
+    foreach delay {max max min min} edge {rise fall rise fall} {
+        set paths [find_timing_paths -${edge}_from [get_ports $port] -to [get_clocks $clock] -path_delay $delay]
+        lappend figures [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+    }
+    return $figures
+}
+
+set clock_signoff {}
+dict for {port budget} $port_budgets {
+    set other [expr {[lindex $budget 0] eq "clk" ? "lite_clk" : "clk"}]
+    if {[get_property [get_ports $port] direction] ne "input" ||
+        ![llength [find_timing_paths -from [get_ports $port] -to [get_clocks $other] -path_delay max]]} {
+        continue
+    }
+    foreach clock {clk lite_clk} {
+        dict set clock_signoff $port $clock [clock_slacks $port $clock]
+    }
+    puts "views: $port reaches registers of clk and lite_clk, and its model has an arc to each"
+}
+
 set reference_moves {}
 foreach clock {clk lite_clk} outside [list $clk_outside $lite_outside] {
     set here [lindex $outside end]
@@ -348,20 +373,24 @@ proc model_constraint {port clock edge check} {
     if {![dict exists $::arrivals $port]} {
         error "views: $port has a $check arc to $clock in the model but no arrival in the top"
     }
-    set slack [lindex [dict get $::signoff $port] $column]
+    lassign [dict get $::port_budgets $port] budget_clock budget
+    if {[dict exists $::clock_signoff $port $clock]} {
+        set slack [lindex [dict get $::clock_signoff $port $clock] $column]
+    } elseif {$budget_clock eq $clock} {
+        set slack [lindex [dict get $::signoff $port] $column]
+    } else {
+        error "views: $port is budgeted on $budget_clock but has a $check arc to $clock"
+    }
     set arrival [lindex [dict get $::arrivals $port] $column]
     foreach value [list $slack $arrival] {
         if {![string is double -strict $value] || abs($value) > 1e6} {
             error "views: $port has a $check arc to $clock in the model but no $edge figures"
         }
     }
-    lassign [dict get $::port_budgets $port] budget_clock budget
-    if {$budget_clock ne $clock} {
-        error "views: $port is budgeted on $budget_clock but has a $check arc to $clock"
-    }
     lassign [dict get $::reference_moves $clock] late_move early_move
     if {$check eq "setup"} {
-        set period [get_property [get_clocks $clock] period]
+        # lite_clk rises on every second rising edge of clk, so a path between them has one core period
+        set period [expr {min([get_property [get_clocks $clock] period], [get_property [get_clocks $budget_clock] period])}]
         return [expr {$period - $::setup_uncertainty - $arrival - ($slack - $late_move)}]
     }
     return [expr {$arrival - $::hold_uncertainty - ($slack + $early_move)}]
