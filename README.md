@@ -106,6 +106,7 @@ found them equal to those that r22 built from a clean checkout.
 | timing models, late and early, at SS, TT and FF | views/timer_slice_{ss,tt,ff}.lib and timer_slice_{ss,tt,ff}_early.lib (committed) | `make views`, then `make views-commit` |
 | parasitics | build/flow/views/timer_slice_{ss,tt,ff}.spef | `make views` |
 | constraints for the top, one file a corner | build/flow/views/timer_slice_top_{ss,tt,ff}.sdc | `make views` |
+| slack of the paths between `clk` and `lite_clk` and the clock-pin skew that they allow, one file a corner | build/flow/views/clock_crossing_{ss,tt,ff}.txt | `make views` |
 
 Sign-off compares the committed abstract and models with those it rebuilds. doc/integration.rst
 describes each view, the pin order and the model check.
@@ -124,6 +125,7 @@ and the simulators.
 |---|---|
 | `make test` | what CI runs: model tests, case files current, bump sources current, bank latency, table stress, macro power views, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
 | `make bench` | the testbench on the RTL through the sign-off command |
+| `make bench-strict` | the resets and far-append runs of the testbench under the requirements' stricter rules (`+strict`), which fail today and are listed in signoff/pending |
 | `make bank-latency` | the crossbar bench and the per-bank latency table |
 | `make table-stress` | the handle table's stress bench, six runs, with the longest wait of a scanner update |
 | `make table-stress-fails` | the same bench on a copy of the handle table that forces a scanner update only after 8 cycles, which it must fail |
