@@ -14,20 +14,28 @@ divider of ``clk`` by two, with its rising edges on rising edges of ``clk``,
 and reaches the block on its own pin. The two clocks are timed together and
 the block has no synchronizer, so the top must deliver both with the
 alignment that the block's timing views assume. Paths between them inside the
-block are timed at one core period.
+block are timed at one core period, with both clock pins ideal.
+
+The timing models have port arcs only, so they do not show these paths. On the
+final database of run r23, with extracted parasitics and the top's drivers,
+the paths from ``clk`` to ``lite_clk`` have 23.1 ps of hold slack at SS and
+9.4 ps at FF, and those from ``lite_clk`` to ``clk`` 88.1 ps at SS and 32.7 ps
+at FF. Their setup slack is at least 259.0 ps. The top may therefore let
+``lite_clk`` reach its pin at most 9 ps after ``clk``, and at most 32 ps before
+it. These figures already include the block's clock uncertainty. ``make
+views`` writes the slacks of each corner and their worst paths beside the
+timing models (``clock_crossing_<corner>.txt``).
 
 The insertion delay from each clock pin to the block's registers and macros
 is given below at the slow and fast corners, and the top balances its own trees to those
-figures. They come from the final database of run r20 (commit eb2fb97), with
-extracted parasitics, as the flow's final stage reports them. Release 1.0 (run r22,
-commit 1b29a4b) rebuilt the same database from a clean checkout, so every figure
-of run r20 in these notes holds for the release.
+figures. They come from the final database of run r23, with extracted
+parasitics, as the flow's final stage reports them.
 
 ============  ===================  ===================
 Clock         SS (ps)              FF (ps)
 ============  ===================  ===================
-``clk``       238 to 379           143 to 224
-``lite_clk``  277 to 321           168 to 195
+``clk``       252 to 355           151 to 215
+``lite_clk``  297 to 342           179 to 207
 ============  ===================  ===================
 
 Resets
@@ -71,7 +79,7 @@ expiry), its east edge with the host interface (AXI4), and its north edge with
 the register bus, the test controller and the clock and reset sources
 (AXI4-Lite, clocks, resets and scan). The south edge has no pins. The table
 below is generated from the pin order and the DEF of the routed block (run
-r20), so it is not edited by hand. Positions are pin centres in um from the
+r23), so it is not edited by hand. Positions are pin centres in um from the
 block's south-west corner, measured along the edge, on an outline of 217.026
 by 167.940 um.
 
@@ -1067,7 +1075,7 @@ Wheel bank latency
 
 A wheel bank read takes four cycles from the crossbar's request register to the
 data registered at the scanner, for every bank. The bound is eight. The figures
-below come from the final netlist of run r20 (``make signoff`` at eb2fb97), simulated in
+below come from the final netlist of run r23 (``make signoff`` at 829782e), simulated in
 Icarus with the kit's cell models and the bank macros' models
 (``scripts/bank_latency.py --netlist``, a step of ``make signoff``). The RTL
 gives the same four cycles (``make bank-latency``).
@@ -1174,9 +1182,9 @@ macros' clock tree (``macro_clock_6`` at (101.7, 146.1) um on VDD and
 both are worst at bank macro 1 of the south bank row, near (78.5, 18.7) um,
 because the bank rows then draw most of the current.
 
-The whole sign-off run on run r20's final database (``make signoff`` at
-eb2fb97), with the specification's figures, gave 44.4 mW (29.0 mW macros,
-6.4 mW clock, 2.1 mW leakage) and a worst drop of 1.32% (9.2 mV).
+The whole sign-off run on run r23's final database (``make signoff`` at
+829782e), with the specification's figures, gave 44.3 mW (29.0 mW macros,
+6.3 mW clock, 2.2 mW leakage) and a worst drop of 1.66% (11.6 mV).
 
 Scan
 ----
@@ -1198,9 +1206,8 @@ loaded. With several corners in one session the fast view would get the slow
 corner's clock-to-output delays, which hides hold misses at the top.
 ``make views-commit`` copies the abstract and the Liberty files into
 ``views/`` to be committed, and sign-off compares the committed files with
-those it rebuilds. The committed views come from run r20's final database
-(commit 7685084), and sign-off's rebuilt check found them equal to those that
-r20 built.
+those it rebuilds. The committed views come from run r23's final database
+(commit 829782e), and sign-off's rebuilt check passed on them in that run.
 
 .. list-table::
    :header-rows: 1
@@ -1317,7 +1324,7 @@ derates (0.95 early, 1.05 late) and the port delays, all as plain numbers.
 The port budgets count from the arrival at the reference register, the
 register nearest the mean clock arrival, at that corner. For example, the
 arm and expiry ports at SS have an input delay of 450 + 300.5 ps (late) and
-261.9 ps (early). The clock pins have no driver, because the top's trees
+259.5 ps (early), from run r23's views. The clock pins have no driver, because the top's trees
 drive them and are balanced to the model's insertion delay.
 
 Model check
@@ -1329,8 +1336,8 @@ setup and hold, with the slack of the routed block under its functional
 constraints. This runs at SS, TT and FF. A difference beyond 5 ps in either
 direction fails the check. ``make timing-model-check-fails`` runs it on a
 copy of the SS model whose setup at ``arm_valid`` is 20 ps later, which must
-fail. On run r20's final database (``make signoff`` at eb2fb97) every input
-agreed to within 0.05 ps. The outputs differ by up to 4.7 ps, because the clock-to-output arcs are written at an ideal clock edge,
+fail. On run r23's final database (``make signoff`` at 829782e) every input
+agreed to within 0.7 ps. The outputs differ by up to 2.3 ps, because the clock-to-output arcs are written at an ideal clock edge,
 where sign-off drives the clock pins through a buffer, and are read between
 table points at 10 fF. The worst differences (model minus block, in ps,
 negative where the model is pessimistic) are given below.
@@ -1338,9 +1345,9 @@ negative where the model is pessimistic) are given below.
 ======  =============  =============  ==============  ==============
 Corner  Input setup    Input hold     Output setup    Output hold
 ======  =============  =============  ==============  ==============
-SS      0.0            0.0            -2.5            -4.7
-TT      0.0            0.0            +1.2            -1.4
-FF      0.0            0.0            +1.7            -0.9
+SS      +0.7           +0.1           +1.1            -2.3
+TT      +0.2           -0.2           +1.2            -1.2
+FF      -0.6           -0.7           +1.5            -0.8
 ======  =============  =============  ==============  ==============
 
 The worst of them, -4.7 ps for output hold at SS (``exp_data[30]`` and

@@ -8,7 +8,7 @@ route. Each run that decided something has a record beside this file.
 
 signoff.csv is generated. The sign-off command writes it in ``make signoff`` when it is absent or
 when ``RECORD=1`` is given, and later whole runs are compared with it. It holds the figures of
-run r20, which run r22 wrote again unchanged.
+run r23.
 
 .. list-table::
    :header-rows: 1
@@ -343,3 +343,14 @@ run r20, which run r22 wrote again unchanged.
      - 78,482
      - 52.2% of the core
      - r22_release.rst
+   * - r23 new layout (register port, drain hold, keep-out on the die): ``make views`` from an empty build folder at 0bfd3e0, route stage again at 142d659, views again at bdd6a26, ``make signoff THREADS=8 RECORD=1`` at 829782e
+     - 0bfd3e0, 142d659, bdd6a26, 829782e
+     - sign-off: SIGNOFF FAIL, 28 passed, rtl failed (listed); own checks 9 passed, bench_strict open (listed)
+     - -0.5 (place), +2.3 (tree), -17.1 (global route), -35.4 (route), -9.0 (ECO), +6.7 (final), +6.7 (sign-off)
+     - 0.0 at the final stage
+     - +7.8 at FF (sign-off)
+     - 0
+     - 0 router violations after routing and after the ECO; sign-off drc 3 of 3
+     - 77,594
+     - 51.9% of the core
+     - r23_layout.rst

@@ -8,39 +8,43 @@ and kept in host memory over AXI4, and a handle table finds every live timer. Th
 `timer_slice`, flat, in ASAP7 at 900 MHz, with its SRAM macros placed flat. The specification is
 in doc/ (plan, interface, review table and integration notes).
 
-![Final layout of runs r20 and r22](runs/r20_final.png)
+![Final layout of run r23](runs/r23_final.png)
 
-The picture is the final layout of run r22, release 1.0, which equals r20's byte for byte (the
-figures below name their run and commit): the handle table's four macros on the west, two rows of
-four wheel banks around the keep-out (the square), staging and refill macros on the east, and
-the cells between them.
+The picture is the final layout of run r23: the handle table's four macros on the west, two rows
+of four wheel banks around the monitor's keep-out (the square, now centred at 40% and 35% of the
+die), staging and refill macros on the east, and the cells between them.
 
-**Signed off and released: release 1.0 is run r22 at commit 1b29a4b.** One `make signoff
-THREADS=8 RECORD=1` in a fresh clone of 1b29a4b with an empty build folder rebuilt every result
-in 2 h 54 min and ended `SIGNOFF PASS timer_slice: 29 passed; not applicable: frozen, antenna,
-levels, faults, record`, with the project's own checks 10 of 10. Then `signoff run
-signoff/timer_slice.toml --release` in the same clone ended `SIGNOFF PASS timer_slice: 30 passed;
-not applicable: frozen, antenna, levels, faults` (runs/r22_release.rst). signoff/pending has no
-row. Every stage gave run r20's result, so r22's figures are r20's.
+**Not signed off.** Run r23 is the layout of commit 829782e, with the register port's reset fix,
+the stager's drain hold, the narrowed H3 assertion, the keep-out centred on the die and the
+abstract open over it. `make views` and then `make signoff THREADS=8 RECORD=1` in one clone (the
+route stage was redone once after it stopped, runs/r23_layout.rst) ended `SIGNOFF FAIL
+timer_slice (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, levels,
+faults, record`. The rtl check found 83 registers of the stager's drain whose next states differ
+from the RTL, which the equivalence with the synthesised netlist and the gate-level bench did not
+see (signoff/pending). Of the project's own checks, the strict bench runs fail as listed misses.
+Release 1.0 (run r22, tag release-1.0 at 1b29a4b) was signed off on the earlier RTL and floorplan.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | WNS >= 0 | +8.6 ps in `func` (the flow's final stage read +11.8 ps) | r22, sign-off at 1b29a4b |
-| Hold at SS, TT and FF, 10 ps uncertainty | >= 0 | +6.9 ps at FF, +17.0 ps at TT, +25.8 ps at SS | r22, sign-off at 1b29a4b |
-| Data slew | <= 320 ps | every pin within its limit at each corner (sign-off electrical 13 of 13); scan enable 177.5 ps at SS at worst in the flow's final stage | r22, sign-off at 1b29a4b |
-| Clock slew at register clock pins, TT | <= 60 ps | 54.2 ps | r22, sign-off at 1b29a4b |
-| Static IR drop per rail (2.0 mW a two-port macro, 1.5 mW a single-port one) | <= 3% | 1.32% (9.2 mV) at worst | r22, sign-off at 1b29a4b |
-| Power at the workload's activity, TT | | 44.4 mW, of which 29.0 mW macros, 6.4 mW clock, 2.1 mW leakage (estimate) | r22, sign-off at 1b29a4b |
-| Sustained arm, cancel or refill inserts a cycle (workload run) | 1.0 | 1.0 | r22, sign-off bench at 1b29a4b |
-| Cells | about 50,000; planned about 70,000 (plan, section Cells and macros) | 70,592 synthesised, 69,643 placed, 78,482 final | r22 |
-| SLVT share of cells | <= 32% | 12.0% | r22, final stage |
-| Utilization, placed (cells, taps and macros over the core) | 48% | 49.0% placed, 52.2% final | r22 |
-| Router violations and DRC | clean | 0 router violations after routing and after the ECO; sign-off drc 3 of 3, routing 6 of 6, lvs 7 of 7 | r22, sign-off at 1b29a4b |
-| Bench line and branch coverage | 90% | 98.6% and 97.0% | r22, sign-off at 1b29a4b |
-| Mutants caught (all modules / control logic) | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | r22, sign-off at 1b29a4b |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | WNS >= 0 | +6.7 ps in `func` (the flow's final stage also read +6.7 ps) | r23, sign-off at 829782e |
+| Hold at SS, TT and FF, 10 ps uncertainty | >= 0 | +7.8 ps at FF, +14.3 ps at TT, +13.4 ps at SS | r23 |
+| Data slew | <= 320 ps | every pin within its limit at each corner (sign-off electrical 13 of 13) | r23 |
+| Clock slew at register clock pins, TT | <= 60 ps | 37.6 ps | r23 |
+| Static IR drop per rail (2.0 mW a two-port macro, 1.5 mW a single-port one) | <= 3% | 1.66% (11.6 mV) at worst | r23 |
+| Power at the workload's activity, TT | | 44.3 mW, of which 29.0 mW macros, 6.3 mW clock, 2.2 mW leakage (estimate) | r23 |
+| Sustained arm, cancel or refill inserts a cycle (workload run) | 1.0 | 1.0 | r23, sign-off bench |
+| Far appends offered two cycles in three, bins filled in step | two in three, no hold of H3 (requirements' arm rate; interface, Rates, as first written) | **miss**: 0.63 a cycle, 951 cycles and 35 waits for 600 arms over 37 bins in turn; eight bins in turn 898 cycles, no wait | r23 RTL, `make bench-strict` |
+| No port accepts a transfer while the logic behind it is in reset | requirements | **miss**: a ready can be high at the first `lite_clk` edge of a core reset first sampled between two `lite_clk` edges (32 of 148 accesses in the strict resets run); such an access ends in SLVERR with no effect | r23 RTL, `make bench-strict` |
+| Monitor keep-out, 15 x 15 um centred at 40% and 35% of the outline, no cells or signal routing inside | requirements, Floorplan and clocks | centred at (86.81, 58.78) um; floorplan check 14 of 14 on r23's placed DEF; abstract open on M1 to M7 over it, M8 closed | r23 |
+| Cells | about 50,000; planned about 70,000 (plan, section Cells and macros) | 69,996 synthesised, 69,084 placed, 77,594 final | r23 |
+| SLVT share of cells | <= 32% | 13.1% | r23, final stage |
+| Utilization, placed (cells, taps and macros over the core) | 48% | 48.8% placed, 51.9% final | r23 |
+| Router violations and DRC | clean | 0 router violations after routing and after the ECO; sign-off drc 3 of 3, routing 6 of 6, lvs 7 of 7 | r23 |
+| Bench line and branch coverage | 90% | 99.1% and 97.9% | r23 |
+| Mutants caught (all modules / control logic) | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | r23 |
 | Scanner update issue, from request to accept at the handle table | <= 12 cycles | at most 12 in 6 stress runs | `make table-stress`, 29477c0 |
-| Bank access from the crossbar's request register to the scanner | <= 8 cycles | 4 cycles for each of the 8 banks on r22's final netlist and on the RTL | r22, `make signoff` own checks at 1b29a4b |
-| Timing model against the block (hand-off views) | within 5 ps | within 4.7 ps at worst (output hold at SS, where the model is pessimistic), SS, TT and FF | r22, `make signoff` own checks at 1b29a4b |
+| Bank access from the crossbar's request register to the scanner | <= 8 cycles | 4 cycles for each of the 8 banks on r23's final netlist and on the RTL | r23, own checks |
+| Timing model against the block (hand-off views) | within 5 ps | within 2.3 ps at worst (output hold at SS, where the model is pessimistic), SS, TT and FF | r23, own checks |
 
 Die 217.03 x 167.94 um (36,448 um2), core 212.71 x 163.62 um (34,803 um2), fixed since RTL freeze.
 The SRAM figures rest on the macros' typical-only views, so the timing through them, the power
@@ -53,7 +57,7 @@ are registered at their pins (d4a8b52), because r15's last setup miss in the flo
 reset's distribution; the handle table takes its queue room from the queued words and lets
 ingress read behind a compare-and-clear (dda6c05, run x5), which met the workload goal; and the
 handle table keeps `own_match` in each bank port (29477c0), so that synthesis names its flops as
-the RTL does. The freeze now stands at 29477c0.
+the RTL does. The freeze stood at 29477c0 until the changes for r23 below.
 
 Closed in r20, each at its cause: the scan enable is a tree by region built at placement; clock
 leaf buffers that the tree builder left on a macro's far edge move next to their registers; the
@@ -69,7 +73,31 @@ Closed in r22: release 1.0. The ECO keeps the wires of cells that only change th
 route that finishes with violations is rerouted in widening steps before the stage gives up
 (583d1e3, 1b29a4b). r22's ECO routed clean at its first attempt, as r20's did.
 
+Changed for r23, each with a test of the project's bench that failed before and passes after:
+the register port's readies follow `rst_n` at the pin and an access taken after a core reset is
+served (a51c8c1); no drain is offered while a write FIFO holds 10 records whose head can be
+written (be58493); the H3 assertion `a_unscanned_exact` checks near heads only (0d9e7de). The
+keep-out is centred on the die in the floorplan, its check and the plan (c9d5b77), and the
+abstract leaves it open on M1 to M7 (0bfd3e0). The views report the slack between `clk` and
+`lite_clk` and the clock-pin skew that it allows (5fce790, bdd6a26), and the route stage's repair
+stops at 150 iterations (142d659). runs/r23_layout.rst has the run.
+
 Open:
+
+- Sign-off's rtl check fails on r23: 83 registers of the stager's drain, whose state machine
+  synthesis recoded from two bits to four, have next states that differ from the RTL. Outputs
+  and macro inputs were proved equal, and equiv and the gate-level bench passed on the same
+  netlist. Whether the check's pairing or the netlist is at fault is not settled
+  (signoff/pending, runs/r23_layout.rst).
+- Missed, listed in signoff/pending with `make bench-strict`: a `lite_clk` ready can be high at the
+  first `lite_clk` edge of a core reset first sampled between two `lite_clk` edges, since the
+  register port's 1,100 ps budget leaves no time to follow that sample (such an access ends in
+  SLVERR with no effect); and far appends offered two cycles in three over many bins filled in
+  step reach 0.63 a cycle, since each bin stages one batch and each drain reads both staging
+  macros. Meeting the second needs a second staging batch a bin, which the macro plan does not
+  hold.
+- The abstract's opening over the keep-out is enclosed: M1 to M7 stay obstructed round it and M8
+  over it, so a monitor placed there by the top has no route out through the block.
 
 - The tree stage gave a different database once (r21) from the same inputs at the same thread
   count: two cells mirrored the other way by the mirroring pass. r19, r20 and r22 gave equal
@@ -86,15 +114,14 @@ Open:
   them.
 - The ECO's handler for a router stop on a pin without access point (DRT-1231) has run only on
   r21's routed database, where its rerun ended without a stop but with violations.
-- The timing model's worst difference, -4.7 ps at SS for output hold, lies 0.3 ps inside the
-  model check's 5 ps bar.
+- The timing model's worst difference on r23 is -2.3 ps at SS for output hold (bar 5 ps).
 - A flow stage's stamp hashes its inputs with their absolute paths, so a checkout at another path
   redoes every stage even where no content changed.
 
 The hand-off views are built by `make views` from the final database and checked at sign-off:
 the timing model against the block's own timing (bar 5 ps), and the abstract against the final
-DEF. The committed views come from r20's final database (7685084), and sign-off's rebuilt check
-found them equal to those that r22 built from a clean checkout.
+DEF. The committed views come from r23's final database (829782e), and sign-off's rebuilt check
+passed on them in r23.
 
 ## Hand-off views
 
