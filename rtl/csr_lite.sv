@@ -83,9 +83,9 @@ module csr_lite (
   logic port_open;
 
   // Core reset
-  // The core is in reset at this edge when its registered reset is low. A ready set now is seen at the
-  // next lite_clk edge, so it follows rst_n at the pin. A reset that first goes low at the clk edge
-  // between comes too late for the port budget, and an access taken then ends in SLVERR.
+  // The core is in reset at this edge when its registered reset is low. The core enters reset two
+  // clk edges after rst_n is first sampled low at the pin, so a ready set now from rst_n at the pin
+  // is low at the next lite_clk edge whenever the core is in reset there.
   assign core_in_reset = !core_reset_n;
   assign port_open = core_reset_pin_n;
 

@@ -51,10 +51,10 @@ module far_stager
   localparam int GROUP_BINS = 8;
   localparam int GROUPS = BINS / GROUP_BINS;
   localparam int BATCH_W = 11;
-  localparam int FIFO_DEPTH = 12;
-  localparam int FIFO_FILLING = 10;
-  localparam int POINTER_W = 4;
-  localparam int COUNT_W = 4;
+  localparam int FIFO_DEPTH = 24;
+  localparam int FIFO_FILLING = 22;
+  localparam int POINTER_W = $clog2(FIFO_DEPTH);
+  localparam int COUNT_W = $clog2(FIFO_DEPTH + 1);
   localparam int WRITES_IN_FLIGHT = 4;
   localparam int STAGED_W = 54;
 
@@ -607,7 +607,7 @@ module far_stager
   // every four cycles. A bin that holds up a FIFO head goes first, then the lowest. The drain's
   // batch index and the prefetch open share one read of the counts, and the setup waits in the
   // cycle of an open.
-  drain_state_t drain_state;
+  (* fsm_encoding = "none" *) drain_state_t drain_state;
   logic write_turn;
   logic [BINS-1:0] drain_candidates;
   logic [BIN_W-1:0] drain_pick;

@@ -239,13 +239,18 @@ module timer_slice
 
   // Reset registers
   // Each reset is registered at its pin, so its distribution to every flop of the domain has a
-  // whole cycle rather than what is left of the port budget. The domain is in reset one edge later.
-  // csr_lite alone also takes rst_n from the pin, for the few registers behind its readies.
+  // whole cycle rather than what is left of the port budget. The register port's logic is in reset
+  // one edge after lite_rst_n. rst_n is registered twice, so the core is in reset two edges after
+  // its pin. csr_lite sets its readies at a lite_clk edge from rst_n at the pin, and the next
+  // lite_clk edge comes two clk edges later, so a ready is low at every lite_clk edge at which the
+  // core is in reset.
+  logic                           core_reset_first_n;
   logic                           core_reset_n;
   logic                           lite_reset_n;
 
   always_ff @(posedge clk) begin
-    core_reset_n <= rst_n;
+    core_reset_first_n <= rst_n;
+    core_reset_n <= core_reset_first_n;
   end
 
   always_ff @(posedge lite_clk) begin
