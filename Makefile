@@ -6,7 +6,7 @@ RECORD ?= 0
 SIGNOFF_CONFIG := signoff/timer_slice.toml
 BUILD := build
 
-.PHONY: all test ci bench bench-strict mutants early macro-views macro-views-fails check-floorplan bank-latency table-stress \
+.PHONY: all test ci bench mutants early macro-views macro-views-fails check-floorplan bank-latency table-stress \
 	table-stress-fails cases model-test signoff clean views-commit timing-model-check timing-model-check-fails \
 	abstract-check-fails pin-table
 
@@ -37,10 +37,6 @@ macro-views-fails: macro-views
 # Bench on the RTL (and mutants once the bench passes)
 bench: macro-views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
-
-# Resets and far appends under the rules as the issues first raised them, stricter than the interface
-bench-strict:
-	bash scripts/bench_strict.sh
 
 mutants: macro-views
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff/mutants

@@ -51,9 +51,6 @@ else
     echo "FAIL signoff ($((SECONDS - start)) s), $(tail -n 1 "$LOGS/signoff.log")"
 fi
 
-# Bench runs under the requirements' stricter rules (listed misses)
-step bench_strict bash scripts/bench_strict.sh
-
 # Netlist simulations
 step scan_shift python3 scripts/scan_shift_sim.py --netlist $LAYOUT/final.v --chains $LAYOUT/scan_chains.txt
 step four_state python3 scripts/four_state_sim.py --netlist $LAYOUT/final.v

@@ -60,7 +60,7 @@ module axi_checker (
   int writes_by_id [16];
   int reads_by_id [16];
   int read_beats [16];
-  int reset_cycles;
+  logic [2:0] reset_history;  // rst_n at the last three edges, the newest in bit 0
   int run_cycles;
   int batches_written [64];
   int next_read [64];
@@ -103,11 +103,12 @@ module axi_checker (
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    // The slice registers rst_n at its pin, so the core is in reset up to and including the first
-    // edge with rst_n high again, and its outputs show the reset from the third low edge
-    if (!rst_n || reset_cycles != 0) begin
-      reset_cycles <= rst_n ? 0 : reset_cycles + 1;
-      if ((rst_n ? reset_cycles >= 3 : reset_cycles >= 2) && (awvalid || wvalid || wlast || arvalid || bready || rready)) begin
+    // The slice registers rst_n twice, so the core is in reset from the third low edge up to and
+    // including the edge after the first one with rst_n high again, and its outputs show the reset
+    // from the edge after the first one in reset
+    reset_history <= {reset_history[1:0], rst_n};
+    if (!rst_n || !reset_history[1]) begin
+      if (!reset_history[1] && !reset_history[2] && (awvalid || wvalid || wlast || arvalid || bready || rready)) begin
         fault($sformatf("valid, ready or wlast high in reset (aw %b w %b wlast %b ar %b b %b r %b)",
                         awvalid, wvalid, wlast, arvalid, bready, rready));
       end
@@ -258,7 +259,7 @@ module axi_checker (
   initial begin
     cycle = 0;
     faults = 0;
-    reset_cycles = 0;
+    reset_history = 3'b111;
     run_cycles = 0;
   end
 

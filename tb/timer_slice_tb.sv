@@ -361,12 +361,11 @@ module timer_slice_tb;
     return handle[11:4] == 8'hfe || handle[11:4] == 8'hff;
   endfunction
 
-  // With +strict, the register port gets no exception at the first lite_clk edge of a core reset,
-  // and far appends over many bins must keep the rate of appends over a few
-  logic strict = 1'b0;
-
   // Reset bookkeeping
+  // core_pin_history holds rst_n as sampled at the last three edges, the newest in bit 0. It starts
+  // high because the reset at the start of the run has not reached the core at the first edges.
   int     core_reset_edges = 0;
+  logic [2:0] core_pin_history = 3'b111;
   int     lite_reset_edges = 0;
   longint reset_released = 0;
   logic   enable_state = 1'b0;
@@ -415,25 +414,34 @@ module timer_slice_tb;
   int     port_kill_state = 0;
   logic [63:0] port_kill_command = '0;
 
-  // The core is in reset from the second edge with rst_n low up to and including the first edge
-  // with it high again, and arm_ready and exp_valid are low from the third low edge
+  // rst_n is registered twice, so the core is in reset at an edge when rst_n was low two edges
+  // before: from the third edge with rst_n low up to and including the edge after the first one
+  // with it high again. A transfer at the first two low edges still enters the slice and the
+  // reset removes it, so the bench takes nothing from those edges either.
+  function automatic logic core_in_reset();
+    return !core_pin_history[1];
+  endfunction
+
   function automatic logic core_running();
-    return rst_n && core_reset_edges == 0;
+    return rst_n && !core_in_reset();
   endfunction
 
   always @(posedge clk) begin
+    core_pin_history <= {core_pin_history[1:0], rst_n};
     if (!rst_n) begin
       core_reset_edges <= core_reset_edges + 1;
       if (core_reset_edges == 0) begin
         core_reset_bookkeeping();
       end
     end else begin
-      if (core_reset_edges != 0) begin
-        reset_released <= cycle;
-      end
       core_reset_edges <= 0;
     end
-    if (rst_n ? core_reset_edges >= 3 : core_reset_edges >= 2) begin
+    if (core_in_reset() && core_pin_history[0]) begin
+      reset_released <= cycle;
+    end
+
+    // Valid and ready outputs are low from the edge after the first one in reset
+    if (core_in_reset() && !core_pin_history[2]) begin
       if (arm_ready) begin
         fault("arm_ready high in core reset");
       end
@@ -624,11 +632,10 @@ module timer_slice_tb;
   logic [1:0]  lite_last_bresp;
   logic [1:0]  lite_last_rresp;
   logic [31:0] lite_last_rdata;
-  int     lite_core_reset_edges = 0;
+  logic   port_watch = 1'b0;
 
   always @(posedge lite_clk) begin
-    lite_core_reset_edges <= rst_n ? 0 : lite_core_reset_edges + 1;
-    // As in the core, up to and including the first edge with lite_rst_n high
+    // The register port is in reset up to and including the first edge with lite_rst_n high
     if (!lite_rst_n || lite_reset_edges != 0) begin
       lite_reset_edges <= lite_rst_n ? 0 : lite_reset_edges + 1;
       lite_writes_open <= 0;
@@ -662,8 +669,10 @@ module timer_slice_tb;
           (s_axil_rvalid && s_axil_rresp != OKAY && s_axil_rresp != SLVERR)) begin
         fault("register response neither OKAY nor SLVERR");
       end
-      if (lite_core_reset_edges >= 3 && ((s_axil_awvalid && s_axil_awready) || (s_axil_arvalid && s_axil_arready))) begin
-        fault("register port took a request while the core is in reset");
+      // The reset sweep counts these for each of its accesses
+      if (core_in_reset() && !port_watch && (s_axil_awready || s_axil_wready || s_axil_arready)) begin
+        fault($sformatf("register port ready with the core in reset (awready %b wready %b arready %b)",
+                        s_axil_awready, s_axil_wready, s_axil_arready));
       end
       lite_writes_open <= lite_writes_open + int'(s_axil_awvalid && s_axil_awready) - int'(s_axil_bvalid && s_axil_bready);
       lite_reads_open <= lite_reads_open + int'(s_axil_arvalid && s_axil_arready) - int'(s_axil_rvalid && s_axil_rready);
@@ -736,8 +745,8 @@ module timer_slice_tb;
   longint      lite_released = 0;
 
   // A register access that asks for a core reset lowers rst_n at the clk edge between the lite_clk
-  // edges, just before its handshakes complete. The core is then in reset one edge later, at the edge
-  // at which the request reaches it, so the access is in flight in the reset.
+  // edges, just before its handshakes complete, so rst_n is first sampled low at the edge of its last
+  // handshake. The core is in reset two edges later, while the access waits for its answer.
   function automatic logic lite_handshakes_complete();
     if (lite_request_write) begin
       return (lite_address_done || (s_axil_awvalid && s_axil_awready)) && (lite_data_done || (s_axil_wvalid && s_axil_wready));
@@ -2142,35 +2151,42 @@ module timer_slice_tb;
   endtask
 
   // Far appends spread over bins, offered in two cycles of three
-  // Arm k of 600 has handle 7k modulo 4096, type k modulo 2 and timeout (3 + k modulo 37) x 256
-  // + (k modulo 256) us, so the bins of windows cur_w + 3 to cur_w + 39 take appends in turn and
-  // close their first batches within a few dozen cycles of each other. The host takes AW and W at
-  // once and answers one cycle after the last W beat. With no wait the last arm is accepted 898 or
-  // 899 cycles after the first offer, depending on the phase of the offers. Each batch drain takes
-  // both staging macros for 4 cycles, so over 37 bins the arms wait, and the interface gives 951
-  // cycles for this case. We hold the stager to that figure and to the 35 cycles of wait that go
-  // with it, so that any slower staging fails. With +strict the rate of two in three must hold here
-  // too, with a margin of 4 cycles of wait (at most 905 cycles, 0.662 arms a cycle).
-  // A second pass sends 600 arms of new handles over eight bins in turn, windows cur_w + 3 to
-  // cur_w + 10, at the same offer rate, and must not wait at all. Neither pass puts two deadlines
-  // in one microsecond, so every slot has room for both.
+  // Far appends so offered never hold H3, however they spread over the bins, so no pass may wait.
+  // Its N arms then take N - 1 + (N - 1) / 2 cycles from the first offer to the last accept when the
+  // first offer opens a pair of offered cycles, and one more when it closes one (898 or 899 cycles
+  // for 600 arms). The host takes AW and W at once and answers one cycle after the last W beat.
+  // The first pass is the 600 arms k with handle 7k modulo 4096, type k modulo 2 and timeout
+  // (3 + k modulo 37) x 256 + (k modulo 256) us. The bins of windows cur_w + 3 to cur_w + 39 take
+  // appends in turn and close their first batches within a few dozen cycles of each other. The
+  // second pass sends 600 arms of new handles over eight bins in turn, windows cur_w + 3 to
+  // cur_w + 10. The third sends 16 arms of new handles to each bin of windows cur_w + 3 to
+  // cur_w + 65 in turn. These are all the FAR bins but the one whose prefetch the next tick starts,
+  // and each closes two batches, which its write bursts must show. The pass starts once the prefetch
+  // of window cur_w + 1 has ended, so that pf_w is cur_w + 2 and window cur_w + 65 is FAR.
+  // No pass puts two deadlines in one microsecond, but a microsecond can take one from each pass,
+  // and the third record then comes back slot full. The scoreboard accepts that only when two
+  // timers hold the slot.
   // Once the arms are in, TICK_DIV goes to 16 so that every timer expires within a short run.
   localparam int SPREAD_ARMS = 600;
-  localparam int SPREAD_WAITS = 35;
-  localparam longint SPREAD_SPAN = 951;
-  localparam int SPREAD_STRICT_WAITS = 4;
-  localparam longint SPREAD_STRICT_SPAN = 905;
+  localparam int SPREAD_BINS = 37;
+  localparam int SPREAD_FEW_BINS = 8;
+  localparam int SPREAD_ALL_BINS = 63;
+  localparam int SPREAD_ALL_ARMS = 16 * SPREAD_ALL_BINS;
+  localparam int SPREAD_HANDLES = 2 * SPREAD_ARMS + SPREAD_ALL_ARMS;
 
   logic   spread_watch = 1'b0;
+  int     spread_arms = 0;
   longint spread_first = -1;
   longint spread_last = -1;
   int     spread_waits = 0;
   int     spread_taken = 0;
   int     spread_longest = 0;
   int     spread_run = 0;
+  logic   spread_bursts_on = 1'b0;
+  int     spread_bursts [64];
 
   always @(posedge clk) begin
-    if (spread_watch && rst_n && spread_taken < SPREAD_ARMS && arm_valid) begin
+    if (spread_watch && rst_n && spread_taken < spread_arms && arm_valid) begin
       if (spread_first < 0) begin
         spread_first = cycle;
       end
@@ -2186,43 +2202,63 @@ module timer_slice_tb;
         end
       end
     end
+    if (spread_bursts_on && rst_n && m_axi_awvalid && m_axi_awready) begin
+      spread_bursts[int'(((m_axi_awaddr - cfg_host_base) >> cfg_bin_shift) & 64'h3f)]++;
+    end
   end
 
   // 3511 is the inverse of 7 modulo 4096
   function automatic logic spread_handle(input int handle);
-    return (handle * 3511) % HANDLES < 2 * SPREAD_ARMS;
+    return (handle * 3511) % HANDLES < SPREAD_HANDLES;
   endfunction
 
-  // One pass of 600 arms, over 37 bins or over eight
-  task automatic spread_pass(input logic eight_bins, output longint span);
+  // One pass of arms over bins in turn, with handles 7k modulo 4096 from k = first
+  task automatic spread_pass(input int bin_count, input int arms, input int first, output longint span);
+    longint now;
     spread_first = -1;
     spread_last = -1;
     spread_waits = 0;
     spread_taken = 0;
     spread_longest = 0;
     spread_run = 0;
+    spread_arms = arms;
     spread_watch = 1'b1;
     offer_thirds = 1'b1;
-    for (int k = 0; k < SPREAD_ARMS; k++) begin
-      if (eight_bins) begin
-        send(make_arm((7 * (SPREAD_ARMS + k)) % HANDLES, k[0] ? TYPE_KEEPALIVE : TYPE_RETRANSMIT,
-                      longint'(3 + k % 8) * 256 + longint'(3 * (k / 8) + 1)));
+    now = now_at(cycle);
+    for (int k = 0; k < arms; k++) begin
+      longint timeout;
+      if (bin_count == SPREAD_BINS) begin
+        timeout = longint'(3 + k % SPREAD_BINS) * 256 + longint'(k % 256);
+      end else if (bin_count == SPREAD_FEW_BINS) begin
+        timeout = longint'(3 + k % SPREAD_FEW_BINS) * 256 + longint'(3 * (k / SPREAD_FEW_BINS) + 1);
       end else begin
-        send(make_arm((7 * k) % HANDLES, k[0] ? TYPE_KEEPALIVE : TYPE_RETRANSMIT,
-                      longint'(3 + k % 37) * 256 + longint'(k % 256)));
+        // Offsets from the window start, so that the 24 us of the pass keep every deadline in its window
+        timeout = (((now >> 8) + 3 + longint'(k % bin_count)) << 8) + longint'(14 * (k / bin_count)) - now;
       end
+      send(make_arm((7 * (first + k)) % HANDLES, k[0] ? TYPE_KEEPALIVE : TYPE_RETRANSMIT, timeout));
     end
     wait_commands_sent(4000);
     offer_thirds = 1'b0;
-    spread_watch = 1'b0;
 
     // Three cancels of idle handles, so that the scoreboard knows when the last arms were decoded
     for (int handle = 1; handle <= 3; handle++) begin
       send(make_cancel(handle));
     end
     wait_commands_sent(64);
+    spread_watch = 1'b0;
     span = spread_last - spread_first;
   endtask
+
+  function automatic void spread_verdict(input string what, input longint span);
+    longint most;
+    most = longint'(spread_arms - 1 + spread_arms / 2);
+    $display("NOTE far spread over %s: %0d arms in %0d cycles from the first offer to the last accept, arm_ready low for %0d cycles with arm_valid high, at most %0d in a row",
+             what, spread_taken, span, spread_waits, spread_longest);
+    if (spread_taken != spread_arms || spread_waits != 0 || span > most) begin
+      fault($sformatf("far appends over %s, offered in two cycles of three, took %0d cycles for %0d arms with %0d cycles of wait (at most %0d cycles and no wait)",
+                      what, span, spread_taken, spread_waits, most));
+    end
+  endfunction
 
   // Wait for a point well inside a window, so that no window tick falls among the arms
   task automatic spread_window_start();
@@ -2232,12 +2268,11 @@ module timer_slice_tb;
   endtask
 
   task automatic test_far_spread();
-    longint start;
     longint last_deadline;
     longint issued;
     longint span;
-    int waits;
-    longint most;
+    longint window;
+    int closed;
     set_host(40, 0, 1'b0, 1'b0, 0);
     start_slice(64, 12, HOST_BASE);
     calibrate();
@@ -2248,26 +2283,46 @@ module timer_slice_tb;
 
     // 37 bins in turn
     spread_window_start();
-    start = now_at(cycle);
-    spread_pass(1'b0, span);
-    $display("NOTE far spread: %0d arms in %0d cycles from the first offer to the last accept, arm_ready low for %0d cycles with arm_valid high, at most %0d in a row",
-             spread_taken, span, spread_waits, spread_longest);
-    waits = strict ? SPREAD_STRICT_WAITS : SPREAD_WAITS;
-    most = strict ? SPREAD_STRICT_SPAN : SPREAD_SPAN;
-    if (spread_taken != SPREAD_ARMS || spread_waits > waits || span > most) begin
-      fault($sformatf("far appends over 37 bins, offered in two cycles of three, took %0d cycles for %0d arms with %0d cycles of wait (at most %0d cycles and %0d waits)",
-                      span, spread_taken, spread_waits, most, waits));
-    end
+    spread_pass(SPREAD_BINS, SPREAD_ARMS, 0, span);
+    spread_verdict("37 bins", span);
 
     // Eight bins in turn, once the first pass's batches have left the write FIFOs
     wait_cycles(200);
     spread_window_start();
-    spread_pass(1'b1, span);
-    $display("NOTE far spread over eight bins: %0d arms in %0d cycles from the first offer to the last accept, arm_ready low for %0d cycles with arm_valid high",
-             spread_taken, span, spread_waits);
-    if (spread_taken != SPREAD_ARMS || spread_waits != 0) begin
-      fault($sformatf("far appends over eight bins, offered in two cycles of three, took %0d cycles for %0d arms with %0d cycles of wait (none allowed)",
-                      span, spread_taken, spread_waits));
+    spread_pass(SPREAD_FEW_BINS, SPREAD_ARMS, SPREAD_ARMS, span);
+    spread_verdict("eight bins", span);
+
+    // Every FAR bin in turn, from 8 us into the window. The prefetch that its tick started reads at
+    // most a few dozen records here.
+    wait_cycles(200);
+    spread_window_start();
+    if ((now_at(cycle) & 255) < 8) begin
+      wait_until_now(((now_at(cycle) >> 8) << 8) + 8);
+    end
+    window = now_at(cycle) >> 8;
+    for (int bin = 0; bin < 64; bin++) begin
+      spread_bursts[bin] = 0;
+    end
+    spread_bursts_on = 1'b1;
+    spread_pass(SPREAD_ALL_BINS, SPREAD_ALL_ARMS, 2 * SPREAD_ARMS, span);
+    spread_verdict("63 bins", span);
+
+    // Batches closed late in the pass are written as the drains catch up
+    for (int quiet = 0; quiet < 64 && cycle < tick_at((window + 1) << 8); quiet = m_axi_awvalid ? 0 : quiet + 1) begin
+      @(posedge clk);
+    end
+    spread_bursts_on = 1'b0;
+    if (now_at(cycle) >> 8 != window) begin
+      fault("the far appends over 63 bins and their write bursts took longer than their window");
+    end
+    closed = 0;
+    for (int offset = 3; offset <= 65; offset++) begin
+      if (spread_bursts[int'((window + offset) & 63)] >= 2) begin
+        closed++;
+      end
+    end
+    if (closed != SPREAD_ALL_BINS) begin
+      fault($sformatf("only %0d of %0d bins closed two batches during the far appends over 63 bins", closed, SPREAD_ALL_BINS));
     end
 
     // Every timer expires, at TICK_DIV 16. The tick phase is found again with calibration arms
@@ -2277,18 +2332,19 @@ module timer_slice_tb;
     reg_write(TICK_DIV, 32'd16);
     case_divider(issued, 64);
     for (int index = 0; index < CALIBRATION_ARMS; index++) begin
-      for (int word = 32'h40 + index; word < 256; word += 64) begin
-        int handle;
-        handle = -1;
+      int handle;
+      handle = -1;
+      for (int word = 32'h40 + index; word < 256 && handle < 0; word += 64) begin
         for (int bits = 0; bits < 4 && handle < 0; bits++) begin
           if (!spread_handle((word << 4) | (bits << 2) | (index & 3))) begin
             handle = (word << 4) | (bits << 2) | (index & 3);
           end
         end
-        if (handle >= 0) begin
-          calibration_handles[index] = handle;
-          break;
-        end
+      end
+      if (handle < 0) begin
+        fault($sformatf("no idle handle for calibration arm %0d", index));
+      end else begin
+        calibration_handles[index] = handle;
       end
     end
     calibration_moved = 1'b1;
@@ -2298,7 +2354,7 @@ module timer_slice_tb;
       calibration_handles[index] = 32'hc00 | (index << 4) | (index & 3);
     end
     board_on = 1'b1;
-    last_deadline = start + 39 * 256 + 255 + 2;
+    last_deadline = ((window + 3 + SPREAD_ALL_BINS) << 8) - 1;
     cycle_limit = tick_at(last_deadline + 8) + 20000;
     wait_until_now(last_deadline + 4);
     finish_checks();
@@ -3068,22 +3124,19 @@ module timer_slice_tb;
   endtask
 
   // Register port around short core resets
-  // The core is in reset from the edge after the first one with rst_n low up to and including the
-  // first edge with it high again. At every lite_clk edge in that span the port's readies must be
-  // low, except at the first when rst_n was first sampled low between two lite_clk edges, where the
-  // port cannot follow in time. An access taken there must end in SLVERR with no effect, as must
-  // every access whose last handshake lies between the edge before the first low sample and the end
-  // of the reset. One taken earlier completes normally, and one offered across the reset is taken at
-  // the second lite_clk edge after the last low sample and served normally. A TICK_DIV write or read
-  // is offered at each edge from 6 cycles before the first edge in reset to 4 cycles after the last,
-  // for resets of 2 to 5 cycles, so the reset falls at both phases of lite_clk. Writes whose address
-  // and data lie on both sides of the reset may end either way, but the response must tell the
-  // effect. With +strict the readies must be low at every edge in reset.
+  // When rst_n is first sampled low at edge E and first sampled high again at edge H, the core is in
+  // reset from E + 2 up to and including H + 1, and the port's readies must be low at every lite_clk
+  // edge in that span. An access whose last handshake falls from E to the end of the reset ends in
+  // SLVERR with no effect. One taken earlier completes normally, and one offered across the reset is
+  // taken at the second lite_clk edge after the last low sample and served normally. A TICK_DIV write
+  // or read is offered at each edge from 7 cycles before the first edge in reset to 4 cycles after
+  // the last, for resets of 2 to 5 cycles, so the reset falls at both phases of lite_clk. A write
+  // whose address and data handshakes fall on both sides of the reset also ends in SLVERR with no
+  // effect.
   localparam logic [31:0] SWEEP_WRITTEN = 32'h2c;
   localparam logic [31:0] SWEEP_BEFORE = 32'h40;
   localparam int SWEEP_SHOWN = 30;
 
-  logic   port_watch = 1'b0;
   logic   lite_parity;
   longint sweep_aw = -1;
   longint sweep_w = -1;
@@ -3094,17 +3147,13 @@ module timer_slice_tb;
   int     sweep_reset_handshakes = 0;
   logic   sweep_pending = 1'b0;
 
-  // core_reset_edges still holds the count before this edge. It is 1 at a lite_clk edge only when
-  // that edge is the first in reset and the first low sample fell between two lite_clk edges.
   always @(posedge lite_clk) begin
-    logic excused;
     lite_parity = cycle[0];
     if (port_watch) begin
-      excused = !strict && core_reset_edges == 1;
-      if (core_reset_edges != 0 && !excused && (s_axil_awready || s_axil_wready || s_axil_arready)) begin
+      if (core_in_reset() && (s_axil_awready || s_axil_wready || s_axil_arready)) begin
         sweep_ready_edges++;
       end
-      if (core_reset_edges != 0 && !excused &&
+      if (core_in_reset() &&
           ((s_axil_awvalid && s_axil_awready) || (s_axil_wvalid && s_axil_wready) || (s_axil_arvalid && s_axil_arready))) begin
         sweep_reset_handshakes++;
       end
@@ -3124,11 +3173,12 @@ module timer_slice_tb;
     end
   end
 
-  // Outcome of one access around a reset whose edges in reset are first_in to last_in. The text is
-  // empty when the port did right.
+  // Faults of one access around a reset whose edges in reset are first_in to last_in, with TICK_DIV
+  // at value_before until then. The text is empty when the port did right.
   function automatic string reset_port_verdict(input logic write, input longint offered, input longint first_in,
-                                               input longint last_in, input logic [1:0] resp, input logic [31:0] data,
-                                               input logic [31:0] value);
+                                               input longint last_in, input logic [31:0] value_before,
+                                               input logic [31:0] written, input logic [1:0] resp,
+                                               input logic [31:0] data, input logic [31:0] value);
     string found;
     longint taken;
     longint started;
@@ -3151,8 +3201,8 @@ module timer_slice_tb;
       started = sweep_ar;
     end
 
-    // The last low sample is last_in - 1, and lite_clk edges fall at the parity of offered
-    reopened = last_in + 3 - ((last_in - 1 - offered) & 1);
+    // The last low sample is last_in - 2, and lite_clk edges fall at the parity of offered
+    reopened = last_in + 2 - ((last_in - offered) & 1);
     if (started > last_in) begin
       if (started < reopened) begin
         found = {found, $sformatf(", taken %0d cycles before the port takes accesses again", reopened - started)};
@@ -3160,7 +3210,7 @@ module timer_slice_tb;
       if (offered <= last_in && taken != reopened) begin
         found = {found, $sformatf(", taken %0d cycles after the port takes accesses again", taken - reopened)};
       end
-      if (resp != OKAY || (write && value != SWEEP_WRITTEN) || (!write && data != 32'd900)) begin
+      if (resp != OKAY || (write && value != written) || (!write && data != 32'd900)) begin
         found = {found, $sformatf(", taken after the reset and answered %0d", resp)};
       end
     end else if (taken < first_in - 2) begin
@@ -3170,27 +3220,25 @@ module timer_slice_tb;
       if (write && value != 32'd900) begin
         found = {found, ", a write taken before the reset took effect after it"};
       end
-      if (!write && data != SWEEP_BEFORE) begin
+      if (!write && data != value_before) begin
         found = {found, ", taken before the reset and answered with a wrong value"};
       end
     end else if (taken <= last_in) begin
       if (resp != SLVERR || (write && value != 32'd900) || (!write && data != 32'h0)) begin
-        found = {found, $sformatf(", taken from the edge before the reset to its end and answered %0d with an effect or a value", resp)};
+        found = {found, $sformatf(", taken from the first low sample to the end of the reset and answered %0d with an effect or a value", resp)};
       end
-    end else if (resp == SLVERR ? value != 32'd900 : value != SWEEP_WRITTEN) begin
-      found = {found, ", address and data on both sides of the reset, and the response does not tell the effect"};
-    end
-    if (found != "") begin
-      found = $sformatf("taken at %0d, answered %0d at %0d with %h, TICK_DIV then %h%s", taken - first_in, resp,
-                        sweep_answer - first_in, data, value, found);
+    end else if (resp != SLVERR || value != 32'd900) begin
+      found = {found, $sformatf(", address and data handshakes on both sides of the reset and answered %0d with an effect or a value", resp)};
     end
     return found;
   endfunction
 
   // One access whose valid is first seen at the edge offered, around a reset of length edges in
-  // reset from first_in
+  // reset from first_in. With shown set, the outcome is printed even when it is right.
   task automatic reset_port_step(input logic write, input int length, input longint offered, input longint first_in,
-                                 inout int wrong, input longint second_offered = 0, input logic data_first = 1'b0);
+                                 inout int wrong, input longint second_offered = 0, input logic data_first = 1'b0,
+                                 input logic [31:0] value_before = SWEEP_BEFORE, input logic [31:0] written = SWEEP_WRITTEN,
+                                 input logic shown = 1'b0);
     logic [31:0] data;
     logic [31:0] value;
     logic [1:0] resp;
@@ -3198,6 +3246,7 @@ module timer_slice_tb;
     longint last_in;
     string kind;
     string found;
+    string outcome;
     kind = "read";
     if (write) begin
       kind = "write";
@@ -3214,28 +3263,34 @@ module timer_slice_tb;
     sweep_ready_edges = 0;
     sweep_reset_handshakes = 0;
     core_pulse_length = length;
-    core_pulse_at = first_in - 2;
-    lite_access(write, TICK_DIV, SWEEP_WRITTEN, 4'hf, 0, data, resp, answered, offered - 2,
+    core_pulse_at = first_in - 3;
+    lite_access(write, TICK_DIV, written, 4'hf, 0, data, resp, answered, offered - 2,
                 second_offered > 0 ? second_offered - 2 : 0, data_first);
     wait_until_cycle(second_offered > last_in ? second_offered + 2 : last_in + 2);
     core_pulse_at = -1;
     wait_cycles(16);
     sweep_pending = s_axil_bvalid || s_axil_rvalid;
     value = '0;
+    outcome = "no response";
+    found = "";
     if (answered) begin
       port_watch = 1'b0;
       reg_read(TICK_DIV, value);
       port_watch = 1'b1;
-      found = reset_port_verdict(write, offered, first_in, last_in, resp, data, value);
-    end else begin
-      found = "no response";
+      found = reset_port_verdict(write, offered, first_in, last_in, value_before, written, resp, data, value);
+      outcome = $sformatf("taken at %0d, answered %0d at %0d with %h, TICK_DIV then %h",
+                          (write ? (sweep_aw > sweep_w ? sweep_aw : sweep_w) : sweep_ar) - first_in, resp,
+                          sweep_answer - first_in, data, value);
     end
-    if (found != "") begin
+    if (!answered || found != "") begin
       wrong++;
       if (wrong <= SWEEP_SHOWN) begin
-        fault($sformatf("TICK_DIV %s offered at edge %0d of a %0d-cycle core reset (edges 0 to %0d in reset): %s", kind,
-                        offered - first_in, length, length - 1, found));
+        fault($sformatf("TICK_DIV %s offered at edge %0d of a %0d-cycle core reset (edges 0 to %0d in reset): %s%s", kind,
+                        offered - first_in, length, length - 1, outcome, found));
       end
+    end else if (shown) begin
+      $display("NOTE register port: TICK_DIV %s offered at edge %0d of a %0d-cycle core reset (edges 0 to %0d in reset): %s",
+               kind, offered - first_in, length, length - 1, outcome);
     end
   endtask
 
@@ -3252,7 +3307,7 @@ module timer_slice_tb;
     wrong = 0;
     for (int pass = 0; pass < 2; pass++) begin
       for (int length = 2; length <= 5; length++) begin
-        for (int lead = -6; lead <= length + 3; lead++) begin
+        for (int lead = -7; lead <= length + 3; lead++) begin
           longint offered;
           if (pass == 1) begin
             reg_write(TICK_DIV, SWEEP_BEFORE);
@@ -3271,7 +3326,7 @@ module timer_slice_tb;
     // Writes with the address or the data offered before the reset and the other after it
     for (int order = 0; order < 2; order++) begin
       for (int length = 2; length <= 5; length++) begin
-        for (int lead = -6; lead <= -2; lead++) begin
+        for (int lead = -7; lead <= -3; lead++) begin
           longint offered;
           longint second_offered;
           wait_cycles(4);
@@ -3284,6 +3339,27 @@ module timer_slice_tb;
           reset_port_step(1'b1, length, offered, offered - lead, wrong, second_offered, order == 1);
           steps++;
         end
+      end
+    end
+
+    // An access seen at a lite_clk edge with rst_n first sampled low at the clk edge after it: a
+    // write of 0x3a, AW and W together, before a reset 4 edges long, and a read before one 2 edges
+    // long, with TICK_DIV 16 and enable set. The port takes it at the next lite_clk edge, where the
+    // core is not yet in reset, and answers SLVERR. The same access seen one lite_clk edge later
+    // waits and is taken exactly at the edge where the port takes accesses again.
+    for (int write = 1; write >= 0; write--) begin
+      for (int later = 0; later < 2; later++) begin
+        longint offered;
+        reg_write(TICK_DIV, 32'd16);
+        reg_write(CTRL, 32'h1);
+        wait_cycles(4);
+        offered = cycle + 12;
+        if (offered[0] != lite_parity) begin
+          offered++;
+        end
+        reset_port_step(write == 1, write == 1 ? 4 : 2, offered + 2 * later, offered + 3, wrong, 0, 1'b0,
+                        32'd16, 32'h3a, 1'b1);
+        steps++;
       end
     end
     port_watch = 1'b0;
@@ -3379,7 +3455,6 @@ module timer_slice_tb;
     if ($test$plusargs("mixed")) begin
       mixed_timeouts = 1'b1;
     end
-    strict = $test$plusargs("strict");
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
