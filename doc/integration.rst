@@ -44,9 +44,10 @@ Resets
 ``rst_n`` and ``lite_rst_n`` are synchronous and active low. Each must come
 from a register on its own clock at the top, within the port budget, and be
 held low for at least 2 cycles of that clock. The block registers each reset
-at its pin and distributes it from there, so its domain enters and leaves
-reset one edge after the pin. What each reset does alone, and when the ports
-go quiet and open again, is given in the interface, section Resets.
+at its pin and distributes it from there. The register port enters and leaves
+reset one edge after ``lite_rst_n``, and the core two edges after ``rst_n``.
+What each reset does alone, and when the ports go quiet and open again, is
+given in the interface, section Resets.
 
 The far end of the AXI4 port, in the host DMA fabric, must be reset by the
 same ``rst_n`` as the slice, as AXI4 resets both ends of a link together. The

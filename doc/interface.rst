@@ -342,12 +342,7 @@ up to 511 us early, and the transport engine is to arm it again. For example,
 most 200 on time.
 
 Staging and the host also limit new far records. Far appends offered in two of
-every three cycles never hold H3 when their bins are chosen at random or taken
-eight in turn. Appends that visit many bins in turn fill those bins' batches
-together, and each of the drains that follow takes both staging macros for 4
-cycles, so H3 then holds. For example, 600 arms so offered over 37 bins in
-turn (TICK_DIV 64, BIN_SHIFT 12, each a new handle, the host answering at once)
-are taken in 951 cycles, 0.63 a cycle. A stream of appends
+every three cycles and spread over bins never hold H3. A stream of appends
 into one bin, offered every cycle, is taken at about 0.8 a cycle. With four
 write bursts outstanding the AXI4 port takes at most 32 records per host
 write round trip. When appends outrun either, they wait at commit.
@@ -465,15 +460,18 @@ Resets
 
 Each reset is sampled at the rising edges of its own clock and must be held
 low for at least 2 cycles of it. The slice registers each reset at its pin, so
-a domain is in reset one edge later than its pin says: from the edge after the
-first one at which the reset is sampled low, up to and including the first
-edge at which it is sampled high again. At an edge where a domain's reset is
-sampled low, and at that last edge in reset, the slice takes nothing from that
-domain's ports, and a record or burst shown there does not count as sent. A
-transfer at the first edge with the reset low may still enter the slice, and
-the reset then removes it. Valid and ready outputs of the domain, and
-``m_axi_wlast``, are low from the third edge at which the reset is sampled low
-at least until the domain leaves reset. Data and address outputs have no reset, and their value is undefined
+the register port's logic is in reset from the edge after the first one at
+which ``lite_rst_n`` is sampled low, up to and including the first edge at
+which it is sampled high again. ``rst_n`` is registered twice, and the core is
+in reset one edge later: from the second edge after the first one at which
+``rst_n`` is sampled low, up to and including the edge after the first one at
+which it is sampled high again. At an edge where a domain is in reset, the
+slice takes nothing from that domain's ports, and a record or burst shown
+there does not count as sent. A transfer at an earlier edge with the reset
+low may still enter the slice, and the reset then removes it. Valid and ready
+outputs of the domain, and ``m_axi_wlast``, are low from the edge after the
+first one in reset at least until the domain leaves reset. Data and address
+outputs have no reset, and their value is undefined
 while their valid is low.
 
 .. list-table::
@@ -488,16 +486,11 @@ while their valid is low.
        the bin counts, the counters and the registers, which take their reset
        values. The memories keep their contents, but nothing refers to them
        any more, and host memory is abandoned. A register access whose last
-       handshake comes between the ``clk`` edge before the first one at
-       which ``rst_n`` is sampled low and the end of the reset completes
-       with SLVERR and no effect, and an access taken earlier completes
-       normally. ``s_axil_awready``,
-       ``s_axil_wready`` and ``s_axil_arready`` are low at every
-       ``lite_clk`` edge at which the core is in reset, except the first one
-       when ``rst_n`` is first sampled low at an edge between two
-       ``lite_clk`` edges. A ready can still be high there, because the
-       register port's budget leaves no time to follow that sample, and an
-       access taken there completes with SLVERR and no effect. A write whose
+       handshake comes between the first ``clk`` edge at which ``rst_n`` is
+       sampled low and the end of the reset completes with SLVERR and no
+       effect, and an access taken earlier completes normally.
+       ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low
+       at every ``lite_clk`` edge at which the core is in reset. A write whose
        address and data handshakes fall on both sides of the reset also
        completes with SLVERR and no effect. The ``lite_clk`` logic runs on.
      - The handle table clears itself (STATUS bit 0). ``arm_ready`` stays low
@@ -579,7 +572,7 @@ Requests that meet
        full or the stager has no room.
    * - staging write against a batch drain
      - A drain once offered goes first on both staging macros. A new drain is
-       not offered while a write FIFO holds 10 records and its head can be
+       not offered while a write FIFO holds 42 records and its head can be
        written. Appends queue in a write FIFO per macro, whose head waits while its bin's previous batch in that
        macro is not yet drained. A commit waits only when its FIFO has no
        room. Host memory receives each batch whole, in append order.
@@ -597,7 +590,7 @@ Requests that meet
      - ``now`` holds, ``arm_ready`` is low once the write's response is
        shown, and work already accepted, due slots and prefetches go on.
    * - register access during a core reset
-     - An access taken from the ``clk`` edge before ``rst_n`` is first
+     - An access taken from the first ``clk`` edge at which ``rst_n`` is
        sampled low to the end of the reset completes with SLVERR and no
        effect, and one taken earlier completes normally. A new one waits
        until the port takes accesses again.
