@@ -51,8 +51,8 @@ module far_stager
   localparam int GROUP_BINS = 8;
   localparam int GROUPS = BINS / GROUP_BINS;
   localparam int BATCH_W = 11;
-  localparam int FIFO_DEPTH = 56;
-  localparam int FIFO_FILLING = 42;
+  localparam int FIFO_DEPTH = 36;
+  localparam int FIFO_FILLING = 26;
   localparam int POINTER_W = $clog2(FIFO_DEPTH);
   localparam int COUNT_W = $clog2(FIFO_DEPTH + 1);
   localparam int WRITES_IN_FLIGHT = 4;
