@@ -342,7 +342,12 @@ up to 511 us early, and the transport engine is to arm it again. For example,
 most 200 on time.
 
 Staging and the host also limit new far records. Far appends offered in two of
-every three cycles and spread over bins never hold H3. A stream of appends
+every three cycles and spread over bins never hold H3, as long as no more than
+48 bins are visited in turn for long. Bins visited in turn fill their batches
+together, and each of the drains that follow takes both staging macros for 4
+cycles. For example, 3,000 arms so offered over 62 bins in turn (TICK_DIV 64,
+BIN_SHIFT 12, each a new handle, the host answering at once) wait 55 cycles in
+all, 0.65 a cycle. A stream of appends
 into one bin, offered every cycle, is taken at about 0.8 a cycle. With four
 write bursts outstanding the AXI4 port takes at most 32 records per host
 write round trip. When appends outrun either, they wait at commit.
@@ -572,7 +577,7 @@ Requests that meet
        full or the stager has no room.
    * - staging write against a batch drain
      - A drain once offered goes first on both staging macros. A new drain is
-       not offered while a write FIFO holds 42 records and its head can be
+       not offered while a write FIFO holds 26 records and its head can be
        written. Appends queue in a write FIFO per macro, whose head waits while its bin's previous batch in that
        macro is not yet drained. A commit waits only when its FIFO has no
        room. Host memory receives each batch whole, in append order.

@@ -224,21 +224,25 @@ Far tier
 
 Staging position ``p`` of bin ``b`` is in macro ``p[0]`` at address
 ``{b, p[2:1]}``. The bin's fill and batch counts are flops, kept exact at the
-append (H3). Appends then queue in one write FIFO per staging macro, 56 entries each,
+append (H3). Appends then queue in one write FIFO per staging macro, 36 entries each,
 and since positions alternate, each FIFO takes every other record. A FIFO's
 head waits only while its bin's half batch in that macro is not yet drained,
 and H3 waits only for FIFO room, so a drain never holds the ingress lane. A
 batch whose eight records are written drains as four 128-bit beats, reading
 both macros at ``{b, beat}``. An offered drain takes priority on both macros,
 and drains can run back to back, a burst every 4 cycles. A drain is not offered
-while a FIFO holds 42 records whose head can be written, so that the FIFOs get
+while a FIFO holds 26 records whose head can be written, so that the FIFOs get
 macro cycles between bursts. Bins visited in turn close their batches within
 1.5 cycles of each other, and each drain takes both macros for 4 cycles, so
 the next records of the bins still waiting for their drains queue behind
-them. That room grows with the number of bins. With appends offered in two
-of every three cycles over all 63 bins of windows ``cur_w + 3`` to
-``cur_w + 65`` in turn, a scratch run of the testbench with 3,000 arms used at most 50 entries of
-a FIFO, and 48 entries were too few, so each FIFO has 56.
+them. That room grows with the number of bins. In scratch runs of the
+testbench with appends offered in two of every three cycles, 36 entries took
+16 arms to each of the 63 bins of windows ``cur_w + 3`` to ``cur_w + 65`` in
+turn without a wait, where 32 waited 7 cycles, and 3,000 arms over 48 bins in
+turn without a wait. A long stream over 62 bins in turn waited 55 cycles in
+3,000 arms, and 56 entries would have been needed. Each entry of depth, one in
+each FIFO, costs about 0.2% of utilization, and at 56 entries the placed
+design reached 58.5% and missed setup by 69 ps, so the FIFOs stop at 36.
 
 ``axi_dma`` holds two 4-beat W buffers used in turn, and a buffer is free once
 its last beat enters the W skid buffer. Up to four write bursts are in flight
