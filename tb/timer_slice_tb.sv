@@ -37,6 +37,13 @@ module timer_slice_tb;
   // Ways of a wheel slot with the design's eight wheel banks
   localparam int WAYS = 2;
 
+  // Write bursts outstanding at once
+  localparam int WRITE_IDS = 4;
+
+  // Entries of each stager write FIFO. This is not visible at the ports, so it must follow
+  // FIFO_DEPTH in far_stager, or the tests that fill a FIFO stop reaching their hazard.
+  localparam int STAGER_FIFO_DEPTH = 56;
+
   // Clocks and resets
   real period_ns;
   int period_ps;
@@ -2470,12 +2477,14 @@ module timer_slice_tb;
   // handle 0x40 above it, in another word of the same macro, passes and returns in the cycle
   // before the re-arm commits. The re-arm must still free the way of its old record, so two new
   // timers fit in that slot afterwards. Write responses are held, so four batches of the target
-  // bin take every ID and the fifth waits, and the records after it fill the macro-0 FIFO. The
-  // re-arm goes to the first position of a fresh bin, which is in that FIFO. The responses are
-  // released at another cycle from the passing record's tick in each round, and a spare cancel
-  // puts the re-arm in the other H3 entry in every other round.
+  // bin take every ID and the fifth waits, and the records after it fill the macro-0 FIFO to its
+  // depth and leave the macro-1 FIFO one short. The re-arm goes to the first position of a fresh
+  // bin, which is in the full FIFO. The responses are released at another cycle from the passing
+  // record's tick in each round, and a spare cancel puts the re-arm in the other H3 entry in
+  // every other round.
   task automatic test_held_patch();
     localparam int ROUNDS = 16;
+    localparam int FAR_RECORDS = (WRITE_IDS + 1) * 8 + 2 * STAGER_FIFO_DEPTH - 1;
     int old_slot [ROUNDS];
     int leaves_before [ROUNDS][2];
     longint due_last;
@@ -2513,10 +2522,11 @@ module timer_slice_tb;
       send(make_arm(passing, TYPE_RETRANSMIT, passing_due - start));
       wait_commands_sent(64);
 
-      // Far records for the target bin
+      // Far records for the target bin. Rounds eight apart share handles, so the later round
+      // moves those timers to its own bin.
       host_write_hold = 1'b1;
-      for (int index = 0; index < 63; index++) begin
-        send(make_arm(round * 64 + index, TYPE_KEEPALIVE, (target << 8) + 3 * index + 2 - start));
+      for (int index = 0; index < FAR_RECORDS; index++) begin
+        send(make_arm(((round % 8) << 8) + index, TYPE_KEEPALIVE, (target << 8) + index + 2 - start));
       end
       wait_commands_sent(400);
       wait_cycles(100);
