@@ -42,7 +42,7 @@ module timer_slice_tb;
 
   // Entries of each stager write FIFO. This is not visible at the ports, so it must follow
   // FIFO_DEPTH in far_stager, or the tests that fill a FIFO stop reaching their hazard.
-  localparam int STAGER_FIFO_DEPTH = 56;
+  localparam int STAGER_FIFO_DEPTH = 36;
 
   // Clocks and resets
   real period_ns;
