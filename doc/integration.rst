@@ -17,25 +17,25 @@ alignment that the block's timing views assume. Paths between them inside the
 block are timed at one core period, with both clock pins ideal.
 
 The timing models have port arcs only, so they do not show these paths. On the
-final database of run r23, with extracted parasitics and the top's drivers,
-the paths from ``clk`` to ``lite_clk`` have 23.1 ps of hold slack at SS and
-9.4 ps at FF, and those from ``lite_clk`` to ``clk`` 88.1 ps at SS and 32.7 ps
-at FF. Their setup slack is at least 259.0 ps. The top may therefore let
-``lite_clk`` reach its pin at most 9 ps after ``clk``, and at most 32 ps before
+final database of run r24, with extracted parasitics and the top's drivers,
+the paths from ``clk`` to ``lite_clk`` have 21.4 ps of hold slack at SS and
+4.9 ps at FF, and those from ``lite_clk`` to ``clk`` 88.9 ps at SS and 36.7 ps
+at FF. Their setup slack is at least 209.2 ps. The top may therefore let
+``lite_clk`` reach its pin at most 4 ps after ``clk``, and at most 36 ps before
 it. These figures already include the block's clock uncertainty. ``make
 views`` writes the slacks of each corner and their worst paths beside the
 timing models (``clock_crossing_<corner>.txt``).
 
 The insertion delay from each clock pin to the block's registers and macros
 is given below at the slow and fast corners, and the top balances its own trees to those
-figures. They come from the final database of run r23, with extracted
+figures. They come from the final database of run r24, with extracted
 parasitics, as the flow's final stage reports them.
 
 ============  ===================  ===================
 Clock         SS (ps)              FF (ps)
 ============  ===================  ===================
-``clk``       252 to 355           151 to 215
-``lite_clk``  297 to 342           179 to 207
+``clk``       265 to 402           158 to 251
+``lite_clk``  332 to 381           201 to 230
 ============  ===================  ===================
 
 Resets
@@ -79,10 +79,10 @@ The top should face the block's west edge with the transport engine (arm and
 expiry), its east edge with the host interface (AXI4), and its north edge with
 the register bus, the test controller and the clock and reset sources
 (AXI4-Lite, clocks, resets and scan). The south edge has no pins. The table
-below is generated from the pin order and the DEF of the routed block (run
-r23), so it is not edited by hand. Positions are pin centres in um from the
-block's south-west corner, measured along the edge, on an outline of 217.026
-by 167.940 um.
+below is generated from the pin order and the DEF of the routed block
+(build/flow/final.def), so it is not edited by hand. Positions are pin centres
+in um from the block's south-west corner, measured along the edge, on an
+outline of 217.026 by 167.940 um.
 
 .. list-table::
    :header-rows: 1
@@ -1324,8 +1324,8 @@ hold), the driver on the data inputs, a 10 fF load on each output, the
 derates (0.95 early, 1.05 late) and the port delays, all as plain numbers.
 The port budgets count from the arrival at the reference register, the
 register nearest the mean clock arrival, at that corner. For example, the
-arm and expiry ports at SS have an input delay of 450 + 300.5 ps (late) and
-259.5 ps (early), from run r23's views. The clock pins have no driver, because the top's trees
+arm and expiry ports at SS have an input delay of 450 + 334.2 ps (late) and
+287.4 ps (early), from run r24's views. The clock pins have no driver, because the top's trees
 drive them and are balanced to the model's insertion delay.
 
 Model check
