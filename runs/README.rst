@@ -8,7 +8,7 @@ route. Each run that decided something has a record beside this file.
 
 signoff.csv is generated. The sign-off command writes it in ``make signoff`` when it is absent or
 when ``RECORD=1`` is given, and later whole runs are compared with it. It holds the figures of
-run r23.
+run r24.
 
 .. list-table::
    :header-rows: 1
@@ -354,3 +354,47 @@ run r23.
      - 77,594
      - 51.9% of the core
      - r23_layout.rst
+   * - x24a stager FIFOs 24 / 22, ``make views THREADS=8``, stopped in routing
+     - 966a8fc
+     - global route
+     - +12.9 (place)
+     - 0.0 (place)
+     -
+     -
+     -
+     - 74,235 placed
+     - 51.4% placed
+     - r24_layout.rst
+   * - x24b stager FIFOs 32 / 30, stopped in routing
+     - bfceddd
+     - global route
+     - +3.0 (place), +1.6 (tree)
+     - 0.0
+     - -12.7 at FF (tree, before repair)
+     -
+     -
+     - 77,566 placed
+     - 53.0% placed
+     - r24_layout.rst
+   * - x24c stager FIFOs 56 / 42, stopped in the tree's repair
+     - e9c3be0
+     - clock tree
+     - -68.6 (place), -88.8 (tree repair)
+     - -0.99 (place)
+     -
+     -
+     -
+     - 89,233 placed
+     - 58.5% placed
+     - r24_layout.rst
+   * - r24 new layout (core reset registered twice, stager FIFOs 36 / 26, drain state kept as coded): ``make views THREADS=12`` from an empty build folder at df5f76e, ``make signoff THREADS=12 RECORD=1`` at e4769f4
+     - df5f76e, e4769f4
+     - sign-off: SIGNOFF PASS, 29 passed; own checks 7 passed, floorplan_targets and timing_model failed (listed)
+     - +4.8 (place), +1.2 (tree), -0.7 (global route), -15.3 (route), -12.4 (ECO), +8.2 (final), +2.8 (sign-off)
+     - 0.0 at the final stage
+     - +9.6 at FF (sign-off)
+     - 0
+     - 0 router violations after routing and after the ECO; sign-off drc 3 of 3
+     - 90,617
+     - 57.9% of the core
+     - r24_layout.rst

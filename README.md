@@ -8,43 +8,44 @@ and kept in host memory over AXI4, and a handle table finds every live timer. Th
 `timer_slice`, flat, in ASAP7 at 900 MHz, with its SRAM macros placed flat. The specification is
 in doc/ (plan, interface, review table and integration notes).
 
-![Final layout of run r23](runs/r23_final.png)
+![Final layout of run r24](runs/r24_final.png)
 
-The picture is the final layout of run r23: the handle table's four macros on the west, two rows
-of four wheel banks around the monitor's keep-out (the square, now centred at 40% and 35% of the
+The picture is the final layout of run r24: the handle table's four macros on the west, two rows
+of four wheel banks around the monitor's keep-out (the square, centred at 40% and 35% of the
 die), staging and refill macros on the east, and the cells between them.
 
-**Not signed off.** Run r23 is the layout of commit 829782e, with the register port's reset fix,
-the stager's drain hold, the narrowed H3 assertion, the keep-out centred on the die and the
-abstract open over it. `make views` and then `make signoff THREADS=8 RECORD=1` in one clone (the
-route stage was redone once after it stopped, runs/r23_layout.rst) ended `SIGNOFF FAIL
-timer_slice (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, levels,
-faults, record`. The rtl check found 83 registers of the stager's drain whose next states differ
-from the RTL, which the equivalence with the synthesised netlist and the gate-level bench did not
-see (signoff/pending). Of the project's own checks, the strict bench runs fail as listed misses.
-Release 1.0 (run r22, tag release-1.0 at 1b29a4b) was signed off on the earlier RTL and floorplan.
+**Signed off: run r24.** Run r24 is the layout of commit df5f76e, with the core reset registered
+twice, the stager's write FIFOs at 36 entries and its drain state kept as coded. `make views
+THREADS=12` from an empty build folder, then `make signoff THREADS=12 RECORD=1` at e4769f4, gave
+`SIGNOFF PASS timer_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record`.
+The project's own checks, run on the same layout beside it (scripts/signoff_all.sh without the
+sign-off step), passed 7 and failed 2, both listed in signoff/pending: the placed utilization is
+53.9% against the floorplan target of 48% +/- 3, and three output setup arcs of the SS timing
+model read up to 5.2 ps more slack than the block (bar 5.0 ps). runs/r24_layout.rst has the run.
+Release 1.0 (run r22, tag release-1.0 at 1b29a4b) was signed off on the earlier RTL and floorplan;
+no release run has been made of r24.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | WNS >= 0 | +6.7 ps in `func` (the flow's final stage also read +6.7 ps) | r23, sign-off at 829782e |
-| Hold at SS, TT and FF, 10 ps uncertainty | >= 0 | +7.8 ps at FF, +14.3 ps at TT, +13.4 ps at SS | r23 |
-| Data slew | <= 320 ps | every pin within its limit at each corner (sign-off electrical 13 of 13) | r23 |
-| Clock slew at register clock pins, TT | <= 60 ps | 37.6 ps | r23 |
-| Static IR drop per rail (2.0 mW a two-port macro, 1.5 mW a single-port one) | <= 3% | 1.66% (11.6 mV) at worst | r23 |
-| Power at the workload's activity, TT | | 44.3 mW, of which 29.0 mW macros, 6.3 mW clock, 2.2 mW leakage (estimate) | r23 |
-| Sustained arm, cancel or refill inserts a cycle (workload run) | 1.0 | 1.0 | r23, sign-off bench |
-| Far appends offered two cycles in three, bins filled in step | two in three, no hold of H3 (requirements' arm rate; interface, Rates, as first written) | **miss**: 0.63 a cycle, 951 cycles and 35 waits for 600 arms over 37 bins in turn; eight bins in turn 898 cycles, no wait | r23 RTL, `make bench-strict` |
-| No port accepts a transfer while the logic behind it is in reset | requirements | **miss**: a ready can be high at the first `lite_clk` edge of a core reset first sampled between two `lite_clk` edges (32 of 148 accesses in the strict resets run); such an access ends in SLVERR with no effect | r23 RTL, `make bench-strict` |
-| Monitor keep-out, 15 x 15 um centred at 40% and 35% of the outline, no cells or signal routing inside | requirements, Floorplan and clocks | centred at (86.81, 58.78) um; floorplan check 14 of 14 on r23's placed DEF; abstract open on M1 to M7 over it, M8 closed | r23 |
-| Cells | about 50,000; planned about 70,000 (plan, section Cells and macros) | 69,996 synthesised, 69,084 placed, 77,594 final | r23 |
-| SLVT share of cells | <= 32% | 13.1% | r23, final stage |
-| Utilization, placed (cells, taps and macros over the core) | 48% | 48.8% placed, 51.9% final | r23 |
-| Router violations and DRC | clean | 0 router violations after routing and after the ECO; sign-off drc 3 of 3, routing 6 of 6, lvs 7 of 7 | r23 |
-| Bench line and branch coverage | 90% | 99.1% and 97.9% | r23 |
-| Mutants caught (all modules / control logic) | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | r23 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | WNS >= 0 | +2.8 ps in `func` (TT +125.7, FF +180.8; the flow's final stage read +8.2 ps); `shift` +5,341.8 ps | r24, sign-off at e4769f4 |
+| Hold at SS, TT and FF, 10 ps uncertainty | >= 0 | +9.6 ps at FF, +11.9 ps at TT, +12.7 ps at SS | r24 |
+| Data slew | <= 320 ps | every pin within its limit at each corner (sign-off electrical 13 of 13) | r24 |
+| Clock slew at register clock pins, TT | <= 60 ps | 42.7 ps | r24 |
+| Static IR drop per rail (2.0 mW a two-port macro, 1.5 mW a single-port one) | <= 3% | 1.47% (10.3 mV) at worst | r24 |
+| Power at the workload's activity, TT | | 44.8 mW, of which 29.0 mW macros, 6.8 mW clock, 2.2 mW leakage (estimate) | r24 |
+| Sustained arm, cancel or refill inserts a cycle (workload run) | 1.0 | 1.0 | r24, sign-off bench |
+| Far appends offered two cycles in three, spread over bins | no hold of H3 (interface, Rates) | no wait in the bench over 37 bins in turn (600 arms, 898 cycles), eight bins and all 63 FAR bins in turn (16 arms a bin, 1,510 cycles); **miss** for long streams over more than 48 bins in turn: 55 waits in 3,000 arms over 62 bins (scratch run of the bench) | r24 RTL, sign-off bench |
+| No port accepts a transfer while the logic behind it is in reset | requirements | register-port readies low at every `lite_clk` edge in a core reset, in every bench run; 160 accesses around 2- to 5-cycle core resets served as the interface states | r24 RTL, sign-off bench |
+| Monitor keep-out, 15 x 15 um centred at 40% and 35% of the outline, no cells or signal routing inside | requirements, Floorplan and clocks | centred at (86.81, 58.78) um; keep-out items of the floorplan check pass on r24's placed DEF; abstract open on M1 to M7 over it, M8 closed | r24 |
+| Cells | about 50,000; planned about 70,000 (plan, section Cells and macros) | 81,272 synthesised, 79,738 placed, 90,617 final | r24 |
+| SLVT share of cells | <= 32% | 11.4% | r24, final stage |
+| Utilization, placed (cells, taps and macros over the core) | 48% | **miss**: 53.9% placed (band 45% to 51%), 57.9% final | r24 |
+| Router violations and DRC | clean | 0 router violations after routing and after the ECO; sign-off drc 3 of 3, routing 6 of 6, lvs 7 of 7 | r24 |
+| Bench line and branch coverage | 90% | 98.7% and 97.7% | r24 |
+| Mutants caught (all modules / control logic) | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | r24 |
 | Scanner update issue, from request to accept at the handle table | <= 12 cycles | at most 12 in 6 stress runs | `make table-stress`, 29477c0 |
-| Bank access from the crossbar's request register to the scanner | <= 8 cycles | 4 cycles for each of the 8 banks on r23's final netlist and on the RTL | r23, own checks |
-| Timing model against the block (hand-off views) | within 5 ps | within 2.3 ps at worst (output hold at SS, where the model is pessimistic), SS, TT and FF | r23, own checks |
+| Bank access from the crossbar's request register to the scanner | <= 8 cycles | 4 cycles for each of the 8 banks on r24's final netlist and on the RTL | r24, own checks |
+| Timing model against the block (hand-off views) | within 5 ps | **miss**: output setup at SS up to 5.2 ps optimistic (3 port groups); all else within 3.2 ps | r24, own checks |
 
 Die 217.03 x 167.94 um (36,448 um2), core 212.71 x 163.62 um (34,803 um2), fixed since RTL freeze.
 The SRAM figures rest on the macros' typical-only views, so the timing through them, the power
@@ -82,20 +83,33 @@ abstract leaves it open on M1 to M7 (0bfd3e0). The views report the slack betwee
 `lite_clk` and the clock-pin skew that it allows (5fce790, bdd6a26), and the route stage's repair
 stops at 150 iterations (142d659). runs/r23_layout.rst has the run.
 
+Changed for r24 (issue 24), each with a test in the bench's default runs that fails on r23's RTL
+and passes now: the core takes `rst_n` through a second register, so it enters reset two edges
+after the pin and no register-port ready is high at a `lite_clk` edge in a core reset (966a8fc;
+the `resets` run); and the stager's write FIFOs hold 36 records each with the drain hold at 26
+(df5f76e; `far_spread` over 37 bins, eight bins and all 63 FAR bins in turn without a wait).
+The rtl check's failure on r23 came from the drain state machine, which synthesis recoded to
+one-hot under its own name and which the check paired bit by bit with the RTL's two bits; a SAT
+run showed the netlist's code correct. The state register now keeps its coding (966a8fc), and the
+rtl check passes. `+strict` and `make bench-strict` are gone. No ECO or metal-change script lies
+outside the flow, so none is named here. runs/r24_layout.rst has the run and the sizing runs.
+
 Open:
 
-- Sign-off's rtl check fails on r23: 83 registers of the stager's drain, whose state machine
-  synthesis recoded from two bits to four, have next states that differ from the RTL. Outputs
-  and macro inputs were proved equal, and equiv and the gate-level bench passed on the same
-  netlist. Whether the check's pairing or the netlist is at fault is not settled
-  (signoff/pending, runs/r23_layout.rst).
-- Missed, listed in signoff/pending with `make bench-strict`: a `lite_clk` ready can be high at the
-  first `lite_clk` edge of a core reset first sampled between two `lite_clk` edges, since the
-  register port's 1,100 ps budget leaves no time to follow that sample (such an access ends in
-  SLVERR with no effect); and far appends offered two cycles in three over many bins filled in
-  step reach 0.63 a cycle, since each bin stages one batch and each drain reads both staging
-  macros. Meeting the second needs a second staging batch a bin, which the macro plan does not
-  hold.
+- Far appends offered two cycles in three over more than 48 bins in turn for long still hold H3:
+  a scratch run of the bench waited 55 cycles in 3,000 arms over 62 bins. About 56 entries a FIFO
+  would be needed, and at 56 the placed design reached 58.5% of the core and missed setup by
+  69 ps at placement, so the die fixed at RTL freeze does not hold them (runs/r24_layout.rst).
+- The placed utilization is 53.9%, outside the floorplan target of 48% +/- 3, because of the
+  deeper write FIFOs (signoff/pending).
+- The SS timing model's output setup arcs read up to 5.2 ps more slack than the block at
+  `exp_data`, `m_axi_awaddr` and `scan_out` (bar 5.0 ps), with the clock's insertion delay at SS
+  up to 402 ps (signoff/pending).
+- Mutant 8 survives: `csr_lite` answers SLVERR to a read taken while the core is in reset, which
+  can no longer happen now that no ready is high then. The same holds for the write's check of
+  the core reset at completion.
+- The bench's `STAGER_FIFO_DEPTH` is a copy of the stager's FIFO depth, which the bench cannot
+  read, and stager_crowd's case follows the depth by hand; nothing fails if they drift apart.
 - The abstract's opening over the keep-out is enclosed: M1 to M7 stay obstructed round it and M8
   over it, so a monitor placed there by the top has no route out through the block.
 
@@ -114,14 +128,13 @@ Open:
   them.
 - The ECO's handler for a router stop on a pin without access point (DRT-1231) has run only on
   r21's routed database, where its rerun ended without a stop but with violations.
-- The timing model's worst difference on r23 is -2.3 ps at SS for output hold (bar 5 ps).
 - A flow stage's stamp hashes its inputs with their absolute paths, so a checkout at another path
   redoes every stage even where no content changed.
 
 The hand-off views are built by `make views` from the final database and checked at sign-off:
 the timing model against the block's own timing (bar 5 ps), and the abstract against the final
-DEF. The committed views come from r23's final database (829782e), and sign-off's rebuilt check
-passed on them in r23.
+DEF. The committed views come from r24's final database (e4769f4), and sign-off's rebuilt check
+passed on them in r24.
 
 ## Hand-off views
 
@@ -152,7 +165,6 @@ and the simulators.
 |---|---|
 | `make test` | what CI runs: model tests, case files current, bump sources current, bank latency, table stress, macro power views, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
 | `make bench` | the testbench on the RTL through the sign-off command |
-| `make bench-strict` | the resets and far-append runs of the testbench under the requirements' stricter rules (`+strict`), which fail today and are listed in signoff/pending |
 | `make bank-latency` | the crossbar bench and the per-bank latency table |
 | `make table-stress` | the handle table's stress bench, six runs, with the longest wait of a scanner update |
 | `make table-stress-fails` | the same bench on a copy of the handle table that forces a scanner update only after 8 cycles, which it must fail |
