@@ -1076,7 +1076,7 @@ Wheel bank latency
 
 A wheel bank read takes four cycles from the crossbar's request register to the
 data registered at the scanner, for every bank. The bound is eight. The figures
-below come from the final netlist of run r23 (``make signoff`` at 829782e), simulated in
+below come from the final netlist of run r24 (``make signoff`` at e4769f4), simulated in
 Icarus with the kit's cell models and the bank macros' models
 (``scripts/bank_latency.py --netlist``, a step of ``make signoff``). The RTL
 gives the same four cycles (``make bank-latency``).
@@ -1183,9 +1183,9 @@ macros' clock tree (``macro_clock_6`` at (101.7, 146.1) um on VDD and
 both are worst at bank macro 1 of the south bank row, near (78.5, 18.7) um,
 because the bank rows then draw most of the current.
 
-The whole sign-off run on run r23's final database (``make signoff`` at
-829782e), with the specification's figures, gave 44.3 mW (29.0 mW macros,
-6.3 mW clock, 2.2 mW leakage) and a worst drop of 1.66% (11.6 mV).
+The whole sign-off run on run r24's final database (``make signoff`` at
+e4769f4), with the specification's figures, gave 44.8 mW (29.0 mW macros,
+6.8 mW clock, 2.2 mW leakage) and a worst drop of 1.47% (10.3 mV).
 
 Scan
 ----
@@ -1207,8 +1207,8 @@ loaded. With several corners in one session the fast view would get the slow
 corner's clock-to-output delays, which hides hold misses at the top.
 ``make views-commit`` copies the abstract and the Liberty files into
 ``views/`` to be committed, and sign-off compares the committed files with
-those it rebuilds. The committed views come from run r23's final database
-(commit 829782e), and sign-off's rebuilt check passed on them in that run.
+those it rebuilds. The committed views come from run r24's final database
+(commit e4769f4), and sign-off's rebuilt check passed on them in that run.
 
 .. list-table::
    :header-rows: 1
@@ -1337,8 +1337,9 @@ setup and hold, with the slack of the routed block under its functional
 constraints. This runs at SS, TT and FF. A difference beyond 5 ps in either
 direction fails the check. ``make timing-model-check-fails`` runs it on a
 copy of the SS model whose setup at ``arm_valid`` is 20 ps later, which must
-fail. On run r23's final database (``make signoff`` at 829782e) every input
-agreed to within 0.7 ps. The outputs differ by up to 2.3 ps, because the clock-to-output arcs are written at an ideal clock edge,
+fail. On run r24's final database (the own checks beside ``make signoff`` at
+e4769f4) every input agreed to within 3.2 ps. The outputs differ by up to
+5.2 ps, because the clock-to-output arcs are written at an ideal clock edge,
 where sign-off drives the clock pins through a buffer, and are read between
 table points at 10 fF. The worst differences (model minus block, in ps,
 negative where the model is pessimistic) are given below.
@@ -1346,14 +1347,15 @@ negative where the model is pessimistic) are given below.
 ======  =============  =============  ==============  ==============
 Corner  Input setup    Input hold     Output setup    Output hold
 ======  =============  =============  ==============  ==============
-SS      +0.7           +0.1           +1.1            -2.3
-TT      +0.2           -0.2           +1.2            -1.2
-FF      -0.6           -0.7           +1.5            -0.8
+SS      -2.2           -3.2           +5.2            +2.1
+TT      +0.3           -0.5           +2.1            -2.0
+FF      -1.0           -1.4           +2.5            -0.8
 ======  =============  =============  ==============  ==============
 
-The worst of them, -4.7 ps for output hold at SS (``exp_data[30]`` and
-``m_axi_wdata[127]``), lies 0.3 ps inside the bar; the model is pessimistic
-there, so the top's hold at those outputs is better than the model gives.
+Output setup at SS is 0.2 ps beyond the bar at ``m_axi_awaddr[45]`` (+5.2 ps),
+``exp_data[1]`` (+5.1 ps) and ``scan_out[1]`` (+5.0 ps). The model is
+optimistic there, so the top must keep 5.2 ps of margin at those outputs. The
+check fails and the item is open.
 
 The macros' own timing comes from the platform's typical-only views derated
 by 10%, so every arc of the block's Liberty that passes through a macro is an
