@@ -342,12 +342,7 @@ up to 511 us early, and the transport engine is to arm it again. For example,
 most 200 on time.
 
 Staging and the host also limit new far records. Far appends offered in two of
-every three cycles and spread over bins never hold H3, as long as no more than
-48 bins are visited in turn for long. Bins visited in turn fill their batches
-together, and each of the drains that follow takes both staging macros for 4
-cycles. For example, 3,000 arms so offered over 62 bins in turn (TICK_DIV 64,
-BIN_SHIFT 12, each a new handle, the host answering at once) wait 55 cycles in
-all, 0.65 a cycle. A stream of appends
+every three cycles and spread over bins never hold H3. A stream of appends
 into one bin, offered every cycle, is taken at about 0.8 a cycle. With four
 write bursts outstanding the AXI4 port takes at most 32 records per host
 write round trip. When appends outrun either, they wait at commit.
@@ -495,7 +490,8 @@ while their valid is low.
        sampled low and the end of the reset completes with SLVERR and no
        effect, and an access taken earlier completes normally.
        ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low
-       at every ``lite_clk`` edge at which the core is in reset. A write whose
+       at every ``lite_clk`` edge at which the core is in reset, and
+       ``arm_ready`` is low at every ``clk`` edge at which it is. A write whose
        address and data handshakes fall on both sides of the reset also
        completes with SLVERR and no effect. The ``lite_clk`` logic runs on.
      - The handle table clears itself (STATUS bit 0). ``arm_ready`` stays low

@@ -32,7 +32,8 @@ Unit                 Memories                 Job
 ``wheel_bank``       one 128x64 two-port      one wheel bank with its input and output registers
 ``expiry_scanner``                            prescaler and ``now``, cursor, slot scan, compare-and-clear
                                               requests, output queue, expiry port, port ordering rule
-``far_stager``       two 256x64 single-port   bin counts, staging write FIFOs, batch drain to the DMA
+``far_stager``       two 256x64 single-port,  bin counts, staging write FIFOs, batch drain to the DMA
+                     two 128x64 two-port
 ``prefetch_engine``  one 128x64 two-port      window schedule, batch reads, refill stream newest first, ``pf_w``
 ``axi_dma``                                   AXI4 manager, bursts of four beats, response checks
 ``csr_lite``                                  AXI4-Lite subordinate on ``lite_clk``
@@ -224,25 +225,28 @@ Far tier
 
 Staging position ``p`` of bin ``b`` is in macro ``p[0]`` at address
 ``{b, p[2:1]}``. The bin's fill and batch counts are flops, kept exact at the
-append (H3). Appends then queue in one write FIFO per staging macro, 36 entries each,
-and since positions alternate, each FIFO takes every other record. A FIFO's
-head waits only while its bin's half batch in that macro is not yet drained,
-and H3 waits only for FIFO room, so a drain never holds the ingress lane. A
-batch whose eight records are written drains as four 128-bit beats, reading
-both macros at ``{b, beat}``. An offered drain takes priority on both macros,
-and drains can run back to back, a burst every 4 cycles. A drain is not offered
-while a FIFO holds 26 records whose head can be written, so that the FIFOs get
-macro cycles between bursts. Bins visited in turn close their batches within
-1.5 cycles of each other, and each drain takes both macros for 4 cycles, so
-the next records of the bins still waiting for their drains queue behind
-them. That room grows with the number of bins. In scratch runs of the
-testbench with appends offered in two of every three cycles, 36 entries took
-16 arms to each of the 63 bins of windows ``cur_w + 3`` to ``cur_w + 65`` in
-turn without a wait, where 32 waited 7 cycles, and 3,000 arms over 48 bins in
-turn without a wait. A long stream over 62 bins in turn waited 55 cycles in
-3,000 arms, and 56 entries would have been needed. Each entry of depth, one in
-each FIFO, costs about 0.2% of utilization, and at 56 entries the placed
-design reached 58.5% and missed setup by 69 ps, so the FIFOs stop at 36.
+append (H3). Appends then queue in one write FIFO per staging macro, and
+since positions alternate, each FIFO takes every other record. A FIFO keeps
+its records in a two-port 128x64 macro and its four oldest in a head buffer of
+flops, and a record goes straight to the head buffer when nothing older is in
+the macro. A FIFO's head waits only while its bin's half batch in that macro
+is not yet drained, and H3 waits only for FIFO room, so a drain never holds the
+ingress lane. A batch whose eight records are written drains as four 128-bit
+beats, reading both macros at ``{b, beat}``. An offered drain takes priority
+on both macros, and drains can run back to back, a burst every 4 cycles. A
+drain is not offered while a FIFO holds 118 records whose head can be written,
+so that the FIFOs get macro cycles between bursts.
+
+The FIFO depth comes from bins visited in turn. Appends offered in two of
+every three cycles over n bins in turn close the bins' batches within about
+1.5n cycles of each other, and each drain takes both macros for 4 cycles, so
+the bins' next records arrive before the last drains are done and queue behind
+the heads that wait for them. The worst spread is all 63 FAR bins. Their
+drains take 4 x 63 = 252 cycles, or about 380 with the writes between bursts,
+and at most about 250 records arrive meanwhile, half in each FIFO. 128 entries,
+the depth of the two-port macro, hold that. An entry of depth in flops, one in
+each FIFO, costs about 0.2% of utilization, so the FIFOs take two of the eight
+two-port macros that the 8-bank wheel leaves of the statement of work's 23.
 
 ``axi_dma`` holds two 4-beat W buffers used in turn, and a buffer is free once
 its last beat enters the W skid buffer. Up to four write bursts are in flight
@@ -259,6 +263,7 @@ Memory             Macro                     Count  Size (um)    Use
 =================  ========================  =====  ===========  =======================================
 wheel banks        ``fakeregfile_128x64``    8      8.36 x 33.6  1,024 records, two ways of 512 slots
 refill buffer      ``fakeregfile_128x64``    1      8.36 x 33.6  16 batches in flight from host memory
+stager queues      ``fakeregfile_128x64``    2      8.36 x 33.6  two write FIFOs of 128 records
 staging buffer     ``fakeram_256x64``        2      16.72 x 42   64 bins of one 8-record batch
 handle table       ``fakeram_256x64``        4      16.72 x 42   4,096 entries of 16 bits
 =================  ========================  =====  ===========  =======================================
@@ -370,8 +375,8 @@ core is 1.3 times as wide as tall::
    height    = sqrt(core area / 1.3), on the 0.27 um row grid
    width     = 1.3 * height, on the 0.054 um site grid
 
-The macros take 6,741.5 um2 (section Sizes and margins). The flow sized the
-outline from the trial synthesis's 9,775 um2 of cells with scan flops, which
+The flow sized the outline from the trial synthesis's 9,775 um2 of cells with
+scan flops and its 15 macros of 6,741.5 um2, which
 gives a core of 212.71 by 163.62 um (34,803 um2). The outline is fixed at
 that size from RTL freeze on. The frozen netlist has 10,064 um2 of cells with
 scan flops, so cells and macros fill 48.3% of the core, and 48.9% with the
@@ -424,8 +429,9 @@ wheel        two rows of two bank pairs, the south row on the south edge and the
              row 18 um below the north edge, with the crossbar, the occupancy array and
              the scanner on the spine between them
 east band    the staging macros above the refill buffer in one column, pins facing
-             west, 12 um from the east edge, with the stager, prefetch and DMA logic
-             west of it and the AXI4 port registers east of it
+             west, 12 um from the east edge, the two stager queue macros facing them
+             across a 9 um channel, with the stager, prefetch and DMA logic west of
+             them and the AXI4 port registers east of the column
 north strip  18 um over the full width, with AXI4-Lite, registers, scan ports, and the
              clock and reset pins at the centre
 ===========  ==========================================================================
@@ -453,7 +459,7 @@ floorplan script checks both conditions.
 Macros are placed in R0 or MY only, found by master name and placed from the
 outline's dimensions. In a bank pair the west bank is MY and the east bank
 R0. In the handle-table block the west column is MY and the east column R0.
-The staging and refill macros are R0.
+The staging and refill macros are R0 and the stager queue macros MY.
 
 Keep-out
 ~~~~~~~~
@@ -549,15 +555,15 @@ netlist, not the planned size.
 ======================================  =====  ===============  ==========
 Macro                                   Count  Area each (um2)  Area (um2)
 ======================================  =====  ===============  ==========
-``fakeregfile_128x64``, 8.36 x 33.6 um  9      280.9            2,528.1
+``fakeregfile_128x64``, 8.36 x 33.6 um  11     280.9            3,089.9
 ``fakeram_256x64``, 16.72 x 42 um       6      702.2            4,213.4
-all macros                              15                      6,741.5
+all macros                              17                      7,303.3
 ======================================  =====  ===============  ==========
 
 The macro inputs need 50 ps of hold at every corner, three to five buffers
 each. The driven inputs are 80 per two-port macro (both addresses, write data
-and both enables, with the mask tied off) and 74 per single-port macro, 1,164
-in all, so 3,500 to 5,800 cells join after the clock tree, in the pin
+and both enables, with the mask tied off) and 74 per single-port macro, 1,324
+in all, so 4,000 to 6,600 cells join after the clock tree, in the pin
 channels.
 
 Stage timing

@@ -15,12 +15,14 @@ proc microns {dbu} {
 
 # Outline
 # The core holds the cells, taps and macros at the target utilization, at 1.3 times as wide as tall.
-# The cell area after scan swap comes from the flow's settings, so that it can be fixed at RTL freeze.
-# Taps and end caps are not placed yet, so they enter as their usual share of the core.
+# The cell area after scan swap and the macro area come from the flow's settings, so that they can be
+# fixed at RTL freeze. Taps and end caps are not placed yet, so they enter as their usual share of
+# the core.
 set target_utilization 0.48
 set tap_share 0.006
 set aspect_ratio 1.3
 set cell_area $::env(FLOORPLAN_CELL_AREA)
+set planned_macro_area $::env(FLOORPLAN_MACRO_AREA)
 set core_margin 2.16
 
 set macro_area 0.0
@@ -47,7 +49,7 @@ foreach lib [$db getLibs] {
 }
 set row_height [microns [$site getHeight]]
 set site_width [microns [$site getWidth]]
-set core_area [expr {($cell_area + $macro_area) / ($target_utilization - $tap_share)}]
+set core_area [expr {($cell_area + $planned_macro_area) / ($target_utilization - $tap_share)}]
 set core_height [expr {$row_height * round(sqrt($core_area / $aspect_ratio) / $row_height)}]
 set core_width [expr {$site_width * round($aspect_ratio * $core_height / $site_width)}]
 set die_width [expr {$core_width + 2 * $core_margin}]
@@ -73,12 +75,15 @@ set bank_names {}
 set refill_names {}
 set table_names {}
 set staging_names {}
+set queue_names {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     switch [[$inst getMaster] getName] {
         fakeregfile_128x64 {
             if {[regexp -nocase {prefetch|refill} $name]} {
                 lappend refill_names $name
+            } elseif {[regexp -nocase {stager} $name]} {
+                lappend queue_names $name
             } elseif {[regexp {bank\\?\[(\d+)\\?\]} $name -> index]} {
                 lappend bank_names [list $index $name]
             } else {
@@ -98,10 +103,11 @@ set wheel_banks [lmap entry [lsort -integer -index 0 $bank_names] {$block findIn
 set refill_buffers [lmap name $refill_names {$block findInst $name}]
 set table_macros [lmap name [lsort -dictionary $table_names] {$block findInst $name}]
 set staging_macros [lmap name [lsort -dictionary $staging_names] {$block findInst $name}]
+set queue_macros [lmap name [lsort -dictionary $queue_names] {$block findInst $name}]
 if {[llength $wheel_banks] != 8 || [llength $refill_buffers] != 1 ||
-    [llength $table_macros] != 4 || [llength $staging_macros] != 2} {
+    [llength $table_macros] != 4 || [llength $staging_macros] != 2 || [llength $queue_macros] != 2} {
     error "macros: found [llength $wheel_banks] wheel banks, [llength $refill_buffers] refill buffers,\
-        [llength $table_macros] handle-table and [llength $staging_macros] staging macros"
+        [llength $table_macros] handle-table, [llength $staging_macros] staging and [llength $queue_macros] stager queue macros"
 }
 
 set bank_master [$db findMaster fakeregfile_128x64]
@@ -233,6 +239,15 @@ foreach inst $staging_macros {
 }
 place_at [lindex $refill_buffers 0] $column_x [expr {$y - $bank_pitch}] R0
 
+# Stager queues
+# The write FIFOs' macros stand one channel west of the staging macros and face them, centred on
+# the pair, so that the head buffers and the staging input registers sit in the channel between.
+set queue_x [expr {$column_x - $channel - $bank_width}]
+set queue_y [expr {$y + $ram_pitch - $bank_pitch}]
+foreach inst $queue_macros level {1 0} {
+    place_at $inst $queue_x [expr {$queue_y + $level * $bank_pitch}] MY
+}
+
 # Band widths
 # The west band holds the handle-table block beside its port strip and the east band the macro column
 # beside the AXI4 port registers, each at least two halos clear of the wheel and below the north strip.
@@ -245,7 +260,7 @@ set strip_y [expr {$core_y1 - $north_strip}]
 if {$table_x + 2 * $ram_width + $channel > $wheel_x0 - 2 * $halo || $table_y + 2 * $ram_pitch > $strip_y} {
     error "floorplan: the handle-table block does not fit the west band of [format %.2f $west_band] um"
 }
-if {$column_x < $wheel_x1 + 2 * $halo || $core_y0 + ($core_height + $column_height) / 2 > $strip_y} {
+if {$queue_x < $wheel_x1 + 2 * $halo || $core_y0 + ($core_height + $column_height) / 2 > $strip_y} {
     error "floorplan: the staging and refill column does not fit the east band of [format %.2f $east_band] um"
 }
 
@@ -254,7 +269,7 @@ if {$column_x < $wheel_x1 + 2 * $halo || $core_y0 + ($core_height + $column_heig
 set keepout [odb::Rect x [ord::microns_to_dbu $keepout_x0] [ord::microns_to_dbu $keepout_y0] \
     [ord::microns_to_dbu $keepout_x1] [ord::microns_to_dbu $keepout_y1]]
 set core [$block getCoreArea]
-set macros [concat $wheel_banks $refill_buffers $table_macros $staging_macros]
+set macros [concat $wheel_banks $refill_buffers $table_macros $staging_macros $queue_macros]
 foreach inst $macros {
     set box [$inst getBBox]
     set name [$inst getName]

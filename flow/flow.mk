@@ -12,11 +12,12 @@ THREADS ?= 4
 VIEWS_DIR := $(FLOW_BUILD)/views
 
 # Floorplan settings
-# The outline holds this standard-cell area after scan swap (um2) at the target utilization, which
-# gives a core of 212.71 x 163.62 um and a die of 217.03 x 167.94 um. It came from the trial
-# synthesis with eight wheel banks and stays fixed from RTL freeze on: the frozen netlist's cells
-# with scan (10,064 um2) and the macros fill 48.3% of that core.
+# The outline holds these standard-cell and macro areas (um2, cells after scan swap) at the target
+# utilization, which gives a core of 212.71 x 163.62 um and a die of 217.03 x 167.94 um. They came
+# from the trial synthesis with eight wheel banks and its 15 macros, and stay fixed from RTL freeze
+# on, so the two stager queue macros added since then take room inside the same outline.
 FLOORPLAN_CELL_AREA ?= 9775
+FLOORPLAN_MACRO_AREA ?= 6741.5
 
 # Synthesis settings
 # The platform assigns DONT_USE_CELLS itself, so the whole list goes on make's command line. DFFHQx4
@@ -61,7 +62,7 @@ endef
 
 OPENROAD_STAGE = @mkdir -p $(FLOW_LOGS) && cd $(PROJECT_DIR) && \
 	FLOW_BUILD=$(FLOW_BUILD) FLOW_PLATFORM=$(FLOW_PLATFORM) THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen \
-	FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA) \
+	FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA) FLOORPLAN_MACRO_AREA=$(FLOORPLAN_MACRO_AREA) \
 	openroad -exit -no_init -no_splash -threads $(THREADS) -log $(FLOW_LOGS)/$(1).log flow/$(1).tcl
 
 .PHONY: synth floorplan global_place place cts route eco finish gds views flow-clean FORCE
@@ -93,7 +94,7 @@ $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.odb ;
 
 # Floorplan, scan flops and power grid
 $(FLOW_STAMPS)/floorplan: $(FLOW_BUILD)/synth.odb FORCE
-	$(call write_stamp,$(FLOORPLAN_INPUTS),$(FLOORPLAN_CELL_AREA))
+	$(call write_stamp,$(FLOORPLAN_INPUTS),$(FLOORPLAN_CELL_AREA) $(FLOORPLAN_MACRO_AREA))
 
 $(FLOW_BUILD)/floorplan.odb: $(FLOW_STAMPS)/floorplan
 	$(call OPENROAD_STAGE,floorplan)

@@ -22,7 +22,7 @@ set south_top 0
 set north_bottom [$core yMax]
 set north_top 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeregfile_128x64" || [regexp -nocase {prefetch|refill} [$inst getName]]} continue
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64" || [regexp -nocase {prefetch|refill|stager} [$inst getName]]} continue
     set box [$inst getBBox]
     if {[$box yMax] < $middle} {
         set south_top [expr {max($south_top, [$box yMax])}]

@@ -12,6 +12,7 @@ module arm_ingress
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      reset_ahead_n,
   input  logic                      scan_en,
 
   input  logic                      arm_valid,
@@ -243,7 +244,7 @@ module arm_ingress
       arm_ready <= 1'b0;
     end else begin
       arm_count <= arm_count_next;
-      arm_ready <= cfg_enable && table_clear_done && arm_count_next != 2'd2;
+      arm_ready <= reset_ahead_n && cfg_enable && table_clear_done && arm_count_next != 2'd2;
     end
   end
 

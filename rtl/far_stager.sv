@@ -51,12 +51,16 @@ module far_stager
   localparam int GROUP_BINS = 8;
   localparam int GROUPS = BINS / GROUP_BINS;
   localparam int BATCH_W = 11;
-  localparam int FIFO_DEPTH = 36;
-  localparam int FIFO_FILLING = 26;
-  localparam int POINTER_W = $clog2(FIFO_DEPTH);
+  localparam int FIFO_DEPTH = 128;
+  localparam int FIFO_FILLING = 118;
+  localparam int HEAD_DEPTH = 4;
+  localparam int QUEUE_ADDRESS_W = $clog2(FIFO_DEPTH);
   localparam int COUNT_W = $clog2(FIFO_DEPTH + 1);
+  localparam int SEQUENCE_W = COUNT_W;
   localparam int WRITES_IN_FLIGHT = 4;
   localparam int STAGED_W = 54;
+  localparam int ENTRY_W = STAGED_W + 8;
+  localparam int CLOSES_W = $clog2(FIFO_DEPTH / 4 + 1);
 
   typedef enum logic [1:0] {
     DRAIN_IDLE,
@@ -102,10 +106,6 @@ module far_stager
   // other 54 bits.
   function automatic logic [REC_W-1:0] staged_record(input logic [STAGED_W-1:0] bits);
     return {bits[53:40], 10'b0000000000, bits[39:0]};
-  endfunction
-
-  function automatic logic [POINTER_W-1:0] next_pointer(input logic [POINTER_W-1:0] pointer);
-    return (pointer == POINTER_W'(FIFO_DEPTH - 1)) ? '0 : pointer + POINTER_W'(1);
   endfunction
 
   // Bin size from the configuration
@@ -242,82 +242,141 @@ module far_stager
   end
 
   // Write FIFOs, one a macro
-  // Record positions alternate between the macros, so the two FIFOs can both write in a cycle,
-  // which leaves room for the four cycles of every drain.
+  // Record positions alternate between the staging macros, so the two FIFOs can both write in a
+  // cycle, which leaves room for the four cycles of every drain. Each FIFO keeps its records in a
+  // two-port macro and its oldest ones in a head buffer of flops. A record goes straight to the
+  // head buffer when nothing older is in the macro or on its way out of it.
   logic [1:0] fifo_push;
   logic [1:0] fifo_pop;
   logic [1:0] fifo_empty;
   logic [1:0] fifo_crowded;
-  logic [FIFO_DEPTH-1:0] fifo_valid [2];
-  logic [7:0] fifo_address [2][FIFO_DEPTH];
   logic [COUNT_W-1:0] fifo_count [2];
+  logic [SEQUENCE_W-1:0] push_sequence [2];
+  logic [SEQUENCE_W-1:0] pop_sequence [2];
   logic [STAGED_W-1:0] head_record [2];
   logic [7:0] head_address [2];
   logic [BIN_W-1:0] head_bin [2];
 
   for (genvar m = 0; m < 2; m++) begin : g_fifo
-    logic [POINTER_W-1:0] write_pointer;
-    logic [POINTER_W-1:0] read_pointer;
     logic [COUNT_W-1:0] count;
-    logic [FIFO_DEPTH-1:0] valid;
-    logic [STAGED_W-1:0] records [FIFO_DEPTH];
-    logic [7:0] addresses [FIFO_DEPTH];
+    logic [COUNT_W-1:0] stored;
+    logic [SEQUENCE_W-1:0] pushes;
+    logic [SEQUENCE_W-1:0] pops;
+    logic [QUEUE_ADDRESS_W-1:0] write_pointer;
+    logic [QUEUE_ADDRESS_W-1:0] read_pointer;
+    logic bypass;
+    logic store;
+    logic fetch;
+    logic insert;
+
+    // Queue macro with registered inputs
+    logic queue_write;
+    logic [QUEUE_ADDRESS_W-1:0] queue_write_address;
+    logic [ENTRY_W-1:0] queue_write_data;
+    logic queue_read;
+    logic [QUEUE_ADDRESS_W-1:0] queue_read_address;
+    logic [63:0] queue_read_data;
+    logic queue_returning;
+
+    // Head buffer
+    logic [2:0] buffer_count;
+    logic [1:0] buffer_write_pointer;
+    logic [1:0] buffer_read_pointer;
+    logic [ENTRY_W-1:0] buffer [HEAD_DEPTH];
+    logic [ENTRY_W-1:0] insert_entry;
 
     assign fifo_push[m] = append_valid && append_fill[0] == 1'(m);
 
-    for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_entry
-      logic entry_enable;
-      logic entry_clk;
-      logic [STAGED_W-1:0] record;
-      logic [7:0] address;
-
-      assign entry_enable = fifo_push[m] && write_pointer == POINTER_W'(e);
-
-      clock_gate u_gate (
-        .clk       (clk),
-        .enable    (entry_enable),
-        .scan_en   (scan_en),
-        .gated_clk (entry_clk)
-      );
-
-      always_ff @(posedge entry_clk) begin
-        record <= append_record;
-        address <= {append_bin, append_fill[2:1]};
-      end
-
-      assign records[e] = record;
-      assign addresses[e] = address;
-      assign fifo_address[m][e] = address;
-    end
+    // A read is started only while the head buffer has room for it without counting this cycle's
+    // pop, which keeps the write arbitration out of the read request.
+    assign bypass = fifo_push[m]
+                    && stored == '0
+                    && !queue_read
+                    && !queue_returning
+                    && buffer_count != 3'(HEAD_DEPTH);
+    assign store = fifo_push[m] && !bypass;
+    assign fetch = stored != '0
+                   && 3'(buffer_count + 3'(queue_read) + 3'(queue_returning)) < 3'(HEAD_DEPTH);
+    assign insert = bypass || queue_returning;
+    assign insert_entry = queue_returning ? queue_read_data[ENTRY_W-1:0]
+                                          : {append_bin, append_fill[2:1], append_record};
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
+        count <= '0;
+        stored <= '0;
+        pushes <= '0;
+        pops <= '0;
         write_pointer <= '0;
         read_pointer <= '0;
-        count <= '0;
-        valid <= '0;
+        queue_write <= 1'b0;
+        queue_read <= 1'b0;
+        queue_returning <= 1'b0;
+        buffer_count <= '0;
+        buffer_write_pointer <= '0;
+        buffer_read_pointer <= '0;
       end else begin
-        if (fifo_push[m]) begin
-          write_pointer <= next_pointer(write_pointer);
-          valid[write_pointer] <= 1'b1;
-        end
-        if (fifo_pop[m]) begin
-          read_pointer <= next_pointer(read_pointer);
-          valid[read_pointer] <= 1'b0;
-        end
         count <= count + COUNT_W'(fifo_push[m]) - COUNT_W'(fifo_pop[m]);
+        stored <= stored + COUNT_W'(store) - COUNT_W'(fetch);
+        pushes <= pushes + SEQUENCE_W'(fifo_push[m]);
+        pops <= pops + SEQUENCE_W'(fifo_pop[m]);
+        write_pointer <= write_pointer + QUEUE_ADDRESS_W'(store);
+        read_pointer <= read_pointer + QUEUE_ADDRESS_W'(fetch);
+        queue_write <= store;
+        queue_read <= fetch;
+        queue_returning <= queue_read;
+        buffer_count <= buffer_count + 3'(insert) - 3'(fifo_pop[m]);
+        buffer_write_pointer <= buffer_write_pointer + 2'(insert);
+        buffer_read_pointer <= buffer_read_pointer + 2'(fifo_pop[m]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (store) begin
+        queue_write_address <= write_pointer;
+        queue_write_data <= {append_bin, append_fill[2:1], append_record};
+      end
+      if (fetch) begin
+        queue_read_address <= read_pointer;
+      end
+    end
+
+    sram_2p_128x64 u_queue (
+      .clk           (clk),
+      .read_enable   (queue_read),
+      .read_address  (queue_read_address),
+      .read_data     (queue_read_data),
+      .write_enable  (queue_write),
+      .write_address (queue_write_address),
+      .write_data    (64'(queue_write_data))
+    );
+
+    for (genvar e = 0; e < HEAD_DEPTH; e++) begin : g_entry
+      always_ff @(posedge clk) begin
+        if (insert && buffer_write_pointer == 2'(e)) begin
+          buffer[e] <= insert_entry;
+        end
       end
     end
 
     // The append in the register enters its FIFO at the end of this cycle, so a FIFO counts as
     // full one entry early.
-    assign fifo_empty[m] = count == '0;
+    assign fifo_empty[m] = buffer_count == '0;
     assign fifo_crowded[m] = count + COUNT_W'(fifo_push[m]) >= COUNT_W'(FIFO_DEPTH);
-    assign fifo_valid[m] = valid;
     assign fifo_count[m] = count;
-    assign head_record[m] = records[read_pointer];
-    assign head_address[m] = addresses[read_pointer];
-    assign head_bin[m] = addresses[read_pointer][7:2];
+    assign push_sequence[m] = pushes;
+    assign pop_sequence[m] = pops;
+    assign head_record[m] = buffer[buffer_read_pointer][STAGED_W-1:0];
+    assign head_address[m] = buffer[buffer_read_pointer][ENTRY_W-1:STAGED_W];
+    assign head_bin[m] = buffer[buffer_read_pointer][ENTRY_W-1:STAGED_W+2];
+
+    always @(posedge clk) begin
+      if (rst_n) begin
+        a_head_room: assert (!insert || buffer_count != 3'(HEAD_DEPTH) || fifo_pop[m]);
+        a_head_pop: assert (!fifo_pop[m] || buffer_count != '0);
+        a_queue_room: assert (!store || stored != COUNT_W'(FIFO_DEPTH));
+      end
+    end
   end
 
   // The queried bin's fill tells which FIFO its append will enter, with the same bypass for an
@@ -590,16 +649,56 @@ module far_stager
   // Prefetch conditions for bin pf_open_bin
   // Only records of the bin to be opened hold the prefetch back, so that steady far appends to
   // other bins cannot starve it.
-  logic [2*FIFO_DEPTH-1:0] fifo_open_match;
+  // A bin's youngest record in each FIFO is marked by the push count after it, and the mark holds
+  // until the pop count reaches it. Records queued before the bin becomes the one to open are
+  // not told apart, so all of them are marked then.
+  logic [BIN_W-1:0] open_bin_seen;
+  logic open_bin_changed;
+  logic [1:0] open_mark_valid;
+  logic [SEQUENCE_W-1:0] open_mark [2];
 
-  for (genvar m = 0; m < 2; m++) begin : g_open
-    for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_entry
-      assign fifo_open_match[m * FIFO_DEPTH + e] = fifo_valid[m][e]
-                                                   && fifo_address[m][e][7:2] == pf_open_bin;
+  assign open_bin_changed = pf_open_bin != open_bin_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_bin_seen <= '0;
+    end else begin
+      open_bin_seen <= pf_open_bin;
     end
   end
 
-  assign st_fifo_empty = !(append_valid && append_bin == pf_open_bin) && !(|fifo_open_match);
+  for (genvar m = 0; m < 2; m++) begin : g_open
+    logic push_hit;
+    logic [SEQUENCE_W-1:0] pushes_next;
+    logic [SEQUENCE_W-1:0] pops_next;
+    logic [COUNT_W-1:0] count_next;
+
+    assign push_hit = fifo_push[m] && append_bin == pf_open_bin;
+    assign pushes_next = push_sequence[m] + SEQUENCE_W'(fifo_push[m]);
+    assign pops_next = pop_sequence[m] + SEQUENCE_W'(fifo_pop[m]);
+    assign count_next = fifo_count[m] + COUNT_W'(fifo_push[m]) - COUNT_W'(fifo_pop[m]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        open_mark_valid[m] <= 1'b0;
+        open_mark[m] <= '0;
+      end else begin
+        if (open_bin_changed) begin
+          open_mark_valid[m] <= count_next != '0;
+          open_mark[m] <= pushes_next;
+        end else if (push_hit) begin
+          open_mark_valid[m] <= 1'b1;
+          open_mark[m] <= pushes_next;
+        end else if (pops_next == open_mark[m]) begin
+          open_mark_valid[m] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign st_fifo_empty = !(append_valid && append_bin == pf_open_bin)
+                         && !open_bin_changed
+                         && !(|open_mark_valid);
   assign st_bin_draining = bin_complete[pf_open_bin] || |write_open_match;
 
   // Drain setup
@@ -613,7 +712,7 @@ module far_stager
   logic [BIN_W-1:0] drain_pick;
   logic [BIN_W-1:0] lookup_bin;
   logic [BATCH_W-1:0] lookup_batches;
-  logic [FIFO_DEPTH-1:0] fifo_close_match;
+  logic [CLOSES_W-1:0] closes_queued [BINS];
   logic [BATCH_W-1:0] later_closed;
   logic [BATCH_W-1:0] drain_index;
   logic [15:0] drain_offset;
@@ -641,13 +740,29 @@ module far_stager
   end
 
   // Later batches of the bin may have closed while this one waited, with their eighth records
-  // still in the FIFO of macro 1, and those are already in the batch count. The index is the
-  // count less one less those, which is the count plus the complement of their number.
-  for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_close
-    assign fifo_close_match[e] = fifo_valid[1][e] && fifo_address[1][e] == {drain_bin, 2'd3};
+  // still in the FIFO of macro 1, and those are already in the batch count. Each bin counts them
+  // from their push to their pop. The index is the count less one less those, which is the count
+  // plus the complement of their number.
+  for (genvar b = 0; b < BINS; b++) begin : g_close
+    logic queued;
+    logic written;
+    logic [CLOSES_W-1:0] closes;
+
+    assign queued = fifo_push[1] && append_closes && append_select[b];
+    assign written = fifo_pop[1] && head_address[1] == {BIN_W'(b), 2'd3};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        closes <= '0;
+      end else if (queued != written) begin
+        closes <= queued ? closes + CLOSES_W'(1) : closes - CLOSES_W'(1);
+      end
+    end
+
+    assign closes_queued[b] = closes;
   end
 
-  assign later_closed = BATCH_W'($countones(fifo_close_match));
+  assign later_closed = BATCH_W'(closes_queued[drain_bin]);
   assign drain_index = lookup_batches + ~later_closed;
   assign lookup_bin = pf_open_req ? pf_open_bin : drain_bin;
   assign lookup_batches = bin_batches[lookup_bin];
@@ -732,6 +847,7 @@ module far_stager
   logic [255:0] check_held [2];
   logic [BATCH_W-1:0] check_drained [BINS];
   logic [BATCH_W-1:0] check_index;
+  logic [8:0] check_queued [BINS];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -739,6 +855,7 @@ module far_stager
       check_held[1] <= '0;
       for (int b = 0; b < BINS; b++) begin
         check_drained[b] <= '0;
+        check_queued[b] <= '0;
       end
     end else begin
       for (int m = 0; m < 2; m++) begin
@@ -751,6 +868,13 @@ module far_stager
         if (pf_open_req) begin
           check_held[m][4 * pf_open_bin +: 4] <= 4'h0;
         end
+      end
+      for (int b = 0; b < BINS; b++) begin
+        check_queued[b] <= check_queued[b]
+                           + 9'(fifo_push[0] && append_bin == BIN_W'(b))
+                           + 9'(fifo_push[1] && append_bin == BIN_W'(b))
+                           - 9'(fifo_pop[0] && head_bin[0] == BIN_W'(b))
+                           - 9'(fifo_pop[1] && head_bin[1] == BIN_W'(b));
       end
       if (drain_accept) begin
         check_drained[drain_bin] <= check_drained[drain_bin] + BATCH_W'(1);
@@ -776,6 +900,7 @@ module far_stager
                            && !(fifo_push[1] && fifo_count[1] == COUNT_W'(FIFO_DEPTH)));
       a_open_settled: assert (!pf_open_req
                               || (!st_bin_draining && st_fifo_empty
+                                  && check_queued[pf_open_bin] == '0
                                   && check_drained[pf_open_bin] == bin_batches[pf_open_bin]));
       a_no_overwrite_0: assert (!write_go[0] || !check_held[0][head_address[0]]);
       a_no_overwrite_1: assert (!write_go[1] || !check_held[1][head_address[1]]);

@@ -243,7 +243,8 @@ module timer_slice
   // one edge after lite_rst_n. rst_n is registered twice, so the core is in reset two edges after
   // its pin. csr_lite sets its readies at a lite_clk edge from rst_n at the pin, and the next
   // lite_clk edge comes two clk edges later, so a ready is low at every lite_clk edge at which the
-  // core is in reset.
+  // core is in reset. arm_ready is cleared from the first register, one edge ahead of the core, so
+  // it is low at every clk edge in reset too.
   logic                           core_reset_first_n;
   logic                           core_reset_n;
   logic                           lite_reset_n;
@@ -260,6 +261,7 @@ module timer_slice
   arm_ingress u_ingress (
     .clk(clk),
     .rst_n(core_reset_n),
+    .reset_ahead_n(core_reset_first_n),
     .scan_en(scan_en),
     .arm_valid(arm_valid),
     .arm_ready(arm_ready),
