@@ -334,6 +334,72 @@ read_constraints
 check_constraints
 estimate_parasitics -placement
 
+# Clock-gate skew
+# A clock gate's clock arrives ahead of its registers by the gate and its own subtree, so an enable
+# from the H3 lookup has that much less than a cycle. In run x25a the occupancy array's row-group
+# enables missed setup at SS by up to 47 ps after the tree, while the paths from their registers kept
+# over 30 ps. Where an enable misses and the gated registers' own paths have room for it, a buffer at
+# the gate's clock pin delays the gate and its registers by one step, for up to three rounds.
+proc gate_registers {gate} {
+    set registers {}
+    set nets [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+    while {[llength $nets]} {
+        set next {}
+        foreach pin [get_pins -quiet -of_objects $nets -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            if {[string match BUF* [get_property $cell ref_name]]} {
+                lappend next {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            } elseif {[get_property $cell is_sequential]} {
+                lappend registers $cell
+            }
+        }
+        set nets $next
+    }
+    return $registers
+}
+
+proc worst_slack_from {cells} {
+    set paths [find_timing_paths -from $cells -scenes ss -path_delay max -group_path_count 1]
+    if {[llength $paths] == 0} {
+        return 1e9
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
+set gate_step 25.0
+set gate_margin 5.0
+set gate_buffers 0
+set gate_master [[ord::get_db] findMaster $clock_buffer]
+for {set round 0} {$round < 3} {incr round} {
+    set delayed {}
+    foreach enable [get_pins -hierarchical */u_icg/ENA] {
+        set slack [get_property $enable slack_max]
+        if {![string is double -strict $slack] || $slack >= 0} continue
+        set gate [get_cells -of_objects $enable]
+        set registers [gate_registers $gate]
+        if {[llength $registers] == 0 || [worst_slack_from $registers] < $gate_step + $gate_margin} continue
+        lappend delayed [sta::sta_to_db_pin [get_pins -of_objects $gate -filter is_clock]]
+    }
+    if {[llength $delayed] == 0} break
+    foreach iterm $delayed {
+        set feed [$iterm getNet]
+        set buffer [odb::dbInst_create $block $gate_master gate_clock_delay_$gate_buffers]
+        lassign [[$iterm getInst] getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block gate_clock_net_$gate_buffers]
+        $net setSigType CLOCK
+        $iterm disconnect
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        $iterm connect $net
+        incr gate_buffers
+    }
+    estimate_parasitics -placement
+}
+set gate_skew "clock-gate delay buffers: $gate_buffers"
+puts $gate_skew
+
 # Timing repair
 # Setup repair skips the last sweep over the remaining endpoints, which takes longer than the rest of
 # the stage and gains a few picoseconds, so what it leaves is mended by ECO after routing.
@@ -358,4 +424,4 @@ write_def $build_dir/cts.def
 
 # Reports
 estimate_parasitics -placement
-report_stage cts [list "leaf buffers moved to their registers: $moved_leaves" "clock balance: $balance" "hold buffers added: $hold_buffers"]
+report_stage cts [list "leaf buffers moved to their registers: $moved_leaves" "clock balance: $balance" $gate_skew "hold buffers added: $hold_buffers"]

@@ -264,6 +264,34 @@ if {$queue_x < $wheel_x1 + 2 * $halo || $core_y0 + ($core_height + $column_heigh
     error "floorplan: the staging and refill column does not fit the east band of [format %.2f $east_band] um"
 }
 
+# Occupancy array
+# The array's row-group lookup closes the H3 loop with the ingress, and its ways feed the crossbar
+# and the scanner, so it belongs on the spine. Left to itself, the global placer put it under the
+# north strip in run x25a, 60 um from the wheel, and global routing then missed setup by 145 ps on
+# the H3 lookup. A fence holds its cells at 55% in a square above the keep-out, centred on the
+# wheel's east edge between the keep-out and the north bank row.
+set occupancy_cells {}
+set occupancy_area 0.0
+foreach inst [$block getInsts] {
+    if {[string match u_occupancy/* [$inst getName]]} {
+        lappend occupancy_cells $inst
+        set master [$inst getMaster]
+        set occupancy_area [expr {$occupancy_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+}
+set occupancy_side [expr {sqrt($occupancy_area / 0.55)}]
+set occupancy_x [expr {$wheel_x1 - $occupancy_side / 2}]
+set occupancy_y [expr {($keepout_y1 + [lindex $row_y 1]) / 2 - $occupancy_side / 2}]
+set occupancy_region [odb::dbRegion_create $block occupancy]
+odb::dbBox_create $occupancy_region [ord::microns_to_dbu $occupancy_x] [ord::microns_to_dbu $occupancy_y] \
+    [ord::microns_to_dbu [expr {$occupancy_x + $occupancy_side}]] [ord::microns_to_dbu [expr {$occupancy_y + $occupancy_side}]]
+set occupancy_group [odb::dbGroup_create $occupancy_region occupancy]
+foreach inst $occupancy_cells {
+    $occupancy_group addInst $inst
+}
+puts [format "occupancy fence: %d cells, %.0f um2, in %.1f um square at (%.1f, %.1f) um" [llength $occupancy_cells] \
+    $occupancy_area $occupancy_side $occupancy_x $occupancy_y]
+
 # Macro legality
 # Each macro must lie in the core in R0 or MY, clear of the keep-out and of every other macro.
 set keepout [odb::Rect x [ord::microns_to_dbu $keepout_x0] [ord::microns_to_dbu $keepout_y0] \
