@@ -349,7 +349,7 @@ proc gate_registers {gate} {
             set cell [get_cells -of_objects $pin]
             if {[string match BUF* [get_property $cell ref_name]]} {
                 lappend next {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-            } elseif {[get_property $cell is_sequential]} {
+            } else {
                 lappend registers $cell
             }
         }
