@@ -34,6 +34,10 @@ read_spef $views_dir/timer_slice_$corner.spef
 set raw_model $views_dir/timer_slice_${corner}_raw.lib
 write_timing_model -library_name timer_slice_$corner -cell_name timer_slice $raw_model
 
+# write_timing_model leaves the output nets timed about 1.4 ps early at SS, as after a new load, so
+# the SPEF is read once more before the block's own figures are taken.
+read_spef $views_dir/timer_slice_$corner.spef
+
 # Interfaces and their budgets, as in the functional constraints
 # The uncertainties are those of constraints/clocks_ports.tcl.
 set setup_uncertainty 35
@@ -48,17 +52,15 @@ set interfaces [list \
     "" lite_clk $scan_budget [get_ports {scan_in[7]}] [get_ports {scan_out[7]}]]
 set port_budgets {}
 foreach {title clock budget inputs outputs} $interfaces {
-    foreach port $inputs {
+    foreach port [concat $inputs $outputs] {
         dict set port_budgets [get_full_name $port] [list $clock $budget]
     }
 }
 
 # Port figures
 # write_timing_model leaves out the derates, and with no drivers it sees an ideal edge at every
-# input. Its setup and hold values are replaced by the block's own at each input, measured at
-# sign-off conditions. Its single clock-to-output arc is the latest path, nominal, and the top
-# derates it like any cell. The early view takes the earliest path instead, measured without
-# derates, for hold at the top.
+# input, the clock pins included. Its setup and hold values and its clock-to-output arcs are
+# therefore replaced by the block's own at each port, measured at sign-off conditions.
 proc reference_arrivals {} {
     sta::worst_slack_cmd max
     sta::worst_slack_cmd min
@@ -70,26 +72,12 @@ proc reference_arrivals {} {
     return $arrivals
 }
 
-# Slacks of each input by edge, latest then earliest
-proc input_slacks {} {
+# Slacks of each port by edge, latest then earliest
+proc port_slacks {} {
     set figures {}
-    foreach port [get_ports -filter "direction == input"] {
+    foreach port [get_ports *] {
         dict set figures [get_full_name $port] [lmap property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
             get_property $port $property
-        }]
-    }
-    return $figures
-}
-
-# Latest and earliest arrival at each output by edge
-proc output_figures {} {
-    sta::worst_slack_cmd max
-    sta::worst_slack_cmd min
-    set figures {}
-    foreach port [get_ports -filter "direction == output"] {
-        set pin [sta::get_port_pin $port]
-        dict set figures [get_full_name $port] [lmap property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
-            get_property $pin $property
         }]
     }
     return $figures
@@ -168,10 +156,12 @@ puts $sdc ""
 puts $sdc "# Derates"
 puts $sdc "# The model's setup and hold values hold the block's derates already. Its clock-to-output arcs"
 puts $sdc "# are nominal, the latest in timer_slice_[set corner].lib and the earliest in the early view."
-puts $sdc "set_timing_derate -early 0.95 -cell_delay"
-puts $sdc "set_timing_derate -late 1.05 -cell_delay"
-puts $sdc "set_timing_derate -early 0.95 -net_delay"
-puts $sdc "set_timing_derate -late 1.05 -net_delay"
+set early_derate 0.95
+set late_derate 1.05
+puts $sdc "set_timing_derate -early $early_derate -cell_delay"
+puts $sdc "set_timing_derate -late $late_derate -cell_delay"
+puts $sdc "set_timing_derate -early $early_derate -net_delay"
+puts $sdc "set_timing_derate -late $late_derate -net_delay"
 foreach {title clock budget inputs outputs} $interfaces {
     if {$title ne ""} {
         puts $sdc ""
@@ -181,11 +171,12 @@ foreach {title clock budget inputs outputs} $interfaces {
 }
 close $sdc
 
-# Arrivals at the model's pins in the top
+# Figures of the raw model in the top
 # The top's driver sees the model's pin capacitance as one lump, where the block's driver sees the
 # extracted net, so its delay differs from the block's by up to 5 ps at SS. The setup and hold
 # values are therefore counted from the arrival that sta gives at each pin of the raw model in a
-# one-instance top under these constraints, and the top then reproduces the block's slack.
+# one-instance top under these constraints, and the top then reproduces the block's slack. The
+# slacks at the top's outputs are taken there too, for the clock-to-output arcs.
 set ports {}
 foreach port [get_ports *] {
     set name [get_full_name $port]
@@ -214,8 +205,8 @@ set driver_libs [glob -nocomplain $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_LVT_
 if {[llength $driver_libs] != 1} {
     error "views: no single INVBUF library at [string toupper $corner]: $driver_libs"
 }
-set pin_arrivals $views_dir/pin_arrivals_$corner.txt
-set script $views_dir/pin_arrivals_$corner.tcl
+set pin_figures $views_dir/pin_figures_$corner.txt
+set script $views_dir/pin_figures_$corner.tcl
 set output [open $script w]
 puts $output "read_liberty [lindex $driver_libs 0]"
 puts $output "read_liberty $raw_model"
@@ -226,31 +217,39 @@ puts $output {
 # Arrivals are read only once timing is up to date, since sta crashes on them before.
 sta::worst_slack_cmd max
 sta::worst_slack_cmd min}
-puts $output "set output \[open $pin_arrivals w\]"
+puts $output "set output \[open $pin_figures w\]"
 puts $output {foreach pin [get_pins -filter {direction == input} u_block/*] {
     set arrivals [lmap property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
         get_property $pin $property
     }]
-    puts $output "[string range [get_full_name $pin] 8 end] $arrivals"
+    puts $output "arrival [string range [get_full_name $pin] 8 end] $arrivals"
+}
+foreach port [get_ports -filter {direction == output}] {
+    set slacks [lmap property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+        get_property $port $property
+    }]
+    puts $output "slack [get_full_name $port] $slacks"
 }
 close $output
 exit}
 close $output
-file delete $pin_arrivals
-exec sta -no_init -no_splash -threads 1 $script > $views_dir/pin_arrivals_$corner.log 2>@1
-set input [open $views_dir/pin_arrivals_$corner.log]
+file delete $pin_figures
+exec sta -no_init -no_splash -threads 1 $script > $views_dir/pin_figures_$corner.log 2>@1
+set input [open $views_dir/pin_figures_$corner.log]
 set messages [read $input]
 close $input
 if {[regexp -line {^(Error|Warning).*$} $messages line]} {
     error "views: sta on the raw model: $line"
 }
-set arrivals {}
-set input [open $pin_arrivals]
+set top_figures {arrival {} slack {}}
+set input [open $pin_figures]
 while {[gets $input line] >= 0} {
-    dict set arrivals [lindex $line 0] [lrange $line 1 end]
+    dict set top_figures [lindex $line 0] [lindex $line 1] [lrange $line 2 end]
 }
 close $input
-foreach file [list $netlist $script $pin_arrivals $views_dir/pin_arrivals_$corner.log] {
+set arrivals [dict get $top_figures arrival]
+set top_slacks [dict get $top_figures slack]
+foreach file [list $netlist $script $pin_figures $views_dir/pin_figures_$corner.log] {
     file delete $file
 }
 
@@ -288,11 +287,11 @@ set crossing_top [crossing_paths]
 # Sign-off conditions
 # The drivers go back where the constraints put them, the clock pins included. Sign-off places them
 # before it picks the register nearest the mean arrival, which can then be another one than here,
-# so each input's slacks are moved by the difference between the two registers' arrivals.
+# so each port's slacks are moved by the difference between the two registers' arrivals.
 foreach args $held_drivers {
     set_driving_cell {*}$args
 }
-set signoff [input_slacks]
+set signoff [port_slacks]
 
 # An input that also reaches registers of the other clock (rst_n, whose pin feeds the register port's
 # readies) gets an arc to each clock in the model, so its slacks are taken per capture clock.
@@ -357,14 +356,6 @@ close $report
 puts [format "views: the clock pins may be skewed by %.1f ps with lite_clk later and %.1f ps with it earlier" \
     $later $earlier]
 
-set_timing_derate -early 1.0 -cell_delay
-set_timing_derate -late 1.0 -cell_delay
-set_timing_derate -early 1.0 -net_delay
-set_timing_derate -late 1.0 -net_delay
-set_timing_derate -early 1.0 -cell_delay $sram_cells
-set_timing_derate -late 1.0 -cell_delay $sram_cells
-set nominal [dict create outputs [output_figures]]
-
 # Setup and hold by input and edge
 # Each is the block's slack at sign-off conditions moved to the model's pin, against the arrival
 # there in the top.
@@ -396,15 +387,29 @@ proc model_constraint {port clock edge check} {
     return [expr {$arrival - $::hold_uncertainty - ($slack + $early_move)}]
 }
 
-# Earliest less latest clock-to-output, nominal, by output and edge
-proc early_shift {port edge} {
-    set figures [dict get $::nominal outputs $port]
-    set latest [lindex $figures [expr {$edge eq "fall"}]]
-    set earliest [lindex $figures [expr {2 + ($edge eq "fall")}]]
-    if {![string is double -strict $latest] || ![string is double -strict $earliest]} {
-        error "views: $port has a clock-to-output arc in the model but no $edge arrival"
+# Clock-to-output shift by output, edge and view
+# The raw arcs start at an ideal clock edge, where sign-off drives the clock pins, which delays the
+# launching registers more than the reference register, and the top reads the tables between load
+# points. Each table is moved at every load by the difference between the top's slack on the raw
+# model and the block's at sign-off conditions, over the top's derate, so the arcs stay nominal and
+# the top reproduces the block's slack at its 10 fF.
+proc arc_shift {port edge check} {
+    set column [expr {2 * ($check eq "hold") + ($edge eq "fall")}]
+    if {![dict exists $::top_slacks $port] || ![dict exists $::port_budgets $port]} {
+        error "views: $port has a clock-to-output arc in the model but no budget or no slack in the top"
     }
-    return [expr {$earliest - $latest}]
+    set slack [lindex [dict get $::signoff $port] $column]
+    set top_slack [lindex [dict get $::top_slacks $port] $column]
+    foreach value [list $slack $top_slack] {
+        if {![string is double -strict $value] || abs($value) > 1e6} {
+            error "views: $port has a clock-to-output arc in the model but no $edge $check slack"
+        }
+    }
+    lassign [dict get $::reference_moves [lindex [dict get $::port_budgets $port] 0]] late_move early_move
+    if {$check eq "setup"} {
+        return [expr {($top_slack - ($slack + $late_move)) / $::late_derate}]
+    }
+    return [expr {($slack - $early_move - $top_slack) / $::early_derate}]
 }
 
 proc model_values {line value} {
@@ -448,7 +453,9 @@ while {[gets $input line] >= 0} {
                 [lindex [split $arc _] 0]]]
             set early_line $line
         } elseif {$arc eq "rising_edge" && $table in {cell_rise cell_fall}} {
-            set early_line [shifted_values $line [early_shift $pin [lindex [split $table _] 1]]]
+            set edge [lindex [split $table _] 1]
+            set early_line [shifted_values $line [arc_shift $pin $edge hold]]
+            set line [shifted_values $line [arc_shift $pin $edge setup]]
         }
     }
     puts $model $line
