@@ -378,7 +378,8 @@ proc model_constraint {port clock edge check} {
             error "views: $port has a $check arc to $clock in the model but no $edge figures"
         }
     }
-    lassign [dict get $::reference_moves $clock] late_move early_move
+    # The input delay counts from the budget clock's reference, on an arc to the other clock too.
+    lassign [dict get $::reference_moves $budget_clock] late_move early_move
     if {$check eq "setup"} {
         # lite_clk rises on every second rising edge of clk, so a path between them has one core period
         set period [expr {min([get_property [get_clocks $clock] period], [get_property [get_clocks $budget_clock] period])}]
