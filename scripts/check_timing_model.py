@@ -20,10 +20,8 @@ CHECKS = {
 PROPERTIES = ["slack_max_rise", "slack_max_fall", "slack_min_rise", "slack_min_fall"]
 
 # Bar
-# The views move the block's own slack to each input pin, so inputs agree to rounding. The
-# clock-to-output arcs are written at an ideal clock edge, where the block's constraints drive the
-# clock pins through BUFx4, and the top reads their tables at 10 fF between points 6 fF apart.
-# Those leave up to 3 ps. An arc beyond 5 ps is one that the model has wrong for the top.
+# The views move the block's own slack at sign-off conditions to each input and output of the
+# model, so ports agree to rounding. An arc beyond 5 ps is one that the model has wrong for the top.
 BAR_PS = 5.0
 SESSION_SECONDS = 1800
 
