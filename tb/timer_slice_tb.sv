@@ -2174,6 +2174,7 @@ module timer_slice_tb;
   // and the third record then comes back slot full. The scoreboard accepts that only when two
   // timers hold the slot.
   // Once the arms are in, TICK_DIV goes to 16 so that every timer expires within a short run.
+  // Long passes over 63, 62 and 48 bins follow, each after a core reset (spread_long_pass).
   localparam int SPREAD_ARMS = 600;
   localparam int SPREAD_BINS = 37;
   localparam int SPREAD_FEW_BINS = 8;
@@ -2189,19 +2190,28 @@ module timer_slice_tb;
   int     spread_taken = 0;
   int     spread_longest = 0;
   int     spread_run = 0;
+  int     spread_low = 0;
+  int     spread_first_low = -1;
   logic   spread_bursts_on = 1'b0;
   int     spread_bursts [64];
 
+  // arm_ready is watched from the first offer to the last accept, also in the cycles without an offer
   always @(posedge clk) begin
-    if (spread_watch && rst_n && spread_taken < spread_arms && arm_valid) begin
+    if (spread_watch && rst_n && spread_taken < spread_arms && (arm_valid || spread_first >= 0)) begin
       if (spread_first < 0) begin
         spread_first = cycle;
       end
-      if (arm_ready) begin
+      if (!arm_ready) begin
+        spread_low++;
+        if (spread_first_low < 0) begin
+          spread_first_low = spread_taken;
+        end
+      end
+      if (arm_valid && arm_ready) begin
         spread_taken++;
         spread_last = cycle;
         spread_run = 0;
-      end else begin
+      end else if (arm_valid) begin
         spread_waits++;
         spread_run++;
         if (spread_run > spread_longest) begin
@@ -2219,8 +2229,12 @@ module timer_slice_tb;
     return (handle * 3511) % HANDLES < SPREAD_HANDLES;
   endfunction
 
+  function automatic longint spread_timeout(input int bin_count, input int k);
+    return longint'(3 + k % bin_count) * 256 + longint'(k % 256);
+  endfunction
+
   // One pass of arms over bins in turn, with handles 7k modulo 4096 from k = first
-  task automatic spread_pass(input int bin_count, input int arms, input int first, output longint span);
+  task automatic spread_pass(input int bin_count, input int arms, input int first, input logic aligned, output longint span);
     longint now;
     spread_first = -1;
     spread_last = -1;
@@ -2228,23 +2242,25 @@ module timer_slice_tb;
     spread_taken = 0;
     spread_longest = 0;
     spread_run = 0;
+    spread_low = 0;
+    spread_first_low = -1;
     spread_arms = arms;
     spread_watch = 1'b1;
     offer_thirds = 1'b1;
     now = now_at(cycle);
     for (int k = 0; k < arms; k++) begin
       longint timeout;
-      if (bin_count == SPREAD_BINS) begin
-        timeout = longint'(3 + k % SPREAD_BINS) * 256 + longint'(k % 256);
-      end else if (bin_count == SPREAD_FEW_BINS) begin
+      if (bin_count == SPREAD_FEW_BINS) begin
         timeout = longint'(3 + k % SPREAD_FEW_BINS) * 256 + longint'(3 * (k / SPREAD_FEW_BINS) + 1);
-      end else begin
+      end else if (aligned) begin
         // Offsets from the window start, so that the 24 us of the pass keep every deadline in its window
         timeout = (((now >> 8) + 3 + longint'(k % bin_count)) << 8) + longint'(14 * (k / bin_count)) - now;
+      end else begin
+        timeout = spread_timeout(bin_count, k);
       end
       send(make_arm((7 * (first + k)) % HANDLES, k[0] ? TYPE_KEEPALIVE : TYPE_RETRANSMIT, timeout));
     end
-    wait_commands_sent(4000);
+    wait_commands_sent(2 * arms + 2000);
     offer_thirds = 1'b0;
 
     // Three cancels of idle handles, so that the scoreboard knows when the last arms were decoded
@@ -2259,11 +2275,14 @@ module timer_slice_tb;
   function automatic void spread_verdict(input string what, input longint span);
     longint most;
     most = longint'(spread_arms - 1 + spread_arms / 2);
-    $display("NOTE far spread over %s: %0d arms in %0d cycles from the first offer to the last accept, arm_ready low for %0d cycles with arm_valid high, at most %0d in a row",
-             what, spread_taken, span, spread_waits, spread_longest);
-    if (spread_taken != spread_arms || spread_waits != 0 || span > most) begin
-      fault($sformatf("far appends over %s, offered in two cycles of three, took %0d cycles for %0d arms with %0d cycles of wait (at most %0d cycles and no wait)",
-                      what, span, spread_taken, spread_waits, most));
+    $display("NOTE far spread over %s: %0d arms in %0d cycles from the first offer to the last accept (%0.3f a cycle), arm_ready low for %0d cycles, %0d of them with arm_valid high, at most %0d in a row",
+             what, spread_taken, span, real'(spread_taken) / real'(span > 0 ? span : 1), spread_low, spread_waits, spread_longest);
+    if (spread_low != 0) begin
+      $display("NOTE far spread over %s: arm_ready first low after %0d arms", what, spread_first_low);
+    end
+    if (spread_taken != spread_arms || spread_low != 0 || span > most) begin
+      fault($sformatf("far appends over %s, offered in two cycles of three, took %0d cycles for %0d arms with arm_ready low for %0d cycles (at most %0d cycles and never low)",
+                      what, span, spread_taken, spread_low, most));
     end
   endfunction
 
@@ -2290,13 +2309,13 @@ module timer_slice_tb;
 
     // 37 bins in turn
     spread_window_start();
-    spread_pass(SPREAD_BINS, SPREAD_ARMS, 0, span);
+    spread_pass(SPREAD_BINS, SPREAD_ARMS, 0, 1'b0, span);
     spread_verdict("37 bins", span);
 
     // Eight bins in turn, once the first pass's batches have left the write FIFOs
     wait_cycles(200);
     spread_window_start();
-    spread_pass(SPREAD_FEW_BINS, SPREAD_ARMS, SPREAD_ARMS, span);
+    spread_pass(SPREAD_FEW_BINS, SPREAD_ARMS, SPREAD_ARMS, 1'b0, span);
     spread_verdict("eight bins", span);
 
     // Every FAR bin in turn, from 8 us into the window. The prefetch that its tick started reads at
@@ -2311,7 +2330,7 @@ module timer_slice_tb;
       spread_bursts[bin] = 0;
     end
     spread_bursts_on = 1'b1;
-    spread_pass(SPREAD_ALL_BINS, SPREAD_ALL_ARMS, 2 * SPREAD_ARMS, span);
+    spread_pass(SPREAD_ALL_BINS, SPREAD_ALL_ARMS, 2 * SPREAD_ARMS, 1'b1, span);
     spread_verdict("63 bins", span);
 
     // Batches closed late in the pass are written as the drains catch up
@@ -2365,6 +2384,144 @@ module timer_slice_tb;
     cycle_limit = tick_at(last_deadline + 8) + 20000;
     wait_until_now(last_deadline + 4);
     finish_checks();
+
+    spread_long_pass(SPREAD_ALL_BINS, 16 * SPREAD_ALL_BINS, "63 bins from 2 us");
+    spread_long_pass(62, 48 * 62, "62 bins from 2 us");
+    spread_long_pass(48, 3000, "48 bins from 2 us");
+  endtask
+
+  // Long far-append passes from 2 us into window 1
+  // Each pass starts from a core reset, so that every arm is a new handle and the prefetch of
+  // window 1 ends long before the first offer. The arms k = 0 to N - 1 have handle 7k modulo 4096,
+  // so no two within four share a table word, type k modulo 2 and timeout
+  // (3 + k modulo B) x 256 + (k modulo 256) us for B bins, and the first is offered at now = 258.
+  // Window 1 holds the whole pass, so no prefetch runs during it. B = 63 visits every FAR window
+  // from cur_w + 3 to cur_w + 65 in turn. No record may leave the port, and every record written
+  // to host memory must be one arm of the pass, written once. A deadline whose offset passes 255
+  // as now moves on belongs to the next window, so each bin's count of records is bounded from
+  // the cycle of acceptance, and its write bursts must carry all its full batches.
+  logic   long_watch = 1'b0;
+  int     long_arms = 0;
+  int     long_bins = 1;
+  int     long_records = 0;
+  int     long_bad = 0;
+  logic   long_written [HANDLES];
+
+  always @(posedge clk) begin
+    if (long_watch && rst_n && m_axi_wvalid && m_axi_wready) begin
+      for (int half = 0; half < 2; half++) begin
+        logic [63:0] record;
+        int handle;
+        int k;
+        longint decoded;
+        record = m_axi_wdata[64*half +: 64];
+        handle = int'(rec_handle(record));
+        k = (handle * 3511) % HANDLES;
+        decoded = longint'(rec_deadline(record)) - spread_timeout(long_bins, k);
+        long_records++;
+        if (k >= long_arms || long_written[handle] || rec_status(record) != ST_ON_TIME || record[47:40] != 8'h00 ||
+            rec_type(record) != (k[0] ? TYPE_KEEPALIVE : TYPE_RETRANSMIT) ||
+            decoded < now_at(last_accept[handle]) || decoded > now_at(last_accept[handle] + 32)) begin
+          long_bad++;
+          if (long_bad <= 4) begin
+            fault($sformatf("record %h written to host memory is no arm of the pass, or written twice", record));
+          end
+        end
+        if (k < long_arms) begin
+          long_written[handle] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Deadlines past window + 65 are FARX and go to the farthest bin
+  function automatic int long_bin(input longint deadline, input longint window);
+    longint target;
+    target = deadline >> 8;
+    return int'((target > window + 65 ? window + 65 : target) & 63);
+  endfunction
+
+  task automatic spread_long_pass(input int bin_count, input int arms, input string what);
+    longint span;
+    longint window;
+    int least [64];
+    int most [64];
+    int bursts;
+    int wrong;
+    board_on = 1'b0;
+    pad_on = 1'b0;
+    commands.delete();
+    apply_reset(1'b1, 1'b0, 4);
+    set_host(40, 0, 1'b0, 1'b0, 0);
+    start_slice(64, 12, HOST_BASE);
+    window = 1;
+    cycle_limit = tick_at((window + 1) << 8) + 20000;
+    for (int handle = 0; handle < HANDLES; handle++) begin
+      long_written[handle] = 1'b0;
+    end
+    for (int bin = 0; bin < 64; bin++) begin
+      spread_bursts[bin] = 0;
+    end
+    long_arms = arms;
+    long_bins = bin_count;
+    long_records = 0;
+    long_bad = 0;
+    long_watch = 1'b1;
+    spread_bursts_on = 1'b1;
+    wait_until_now((window << 8) + 2);
+    spread_pass(bin_count, arms, 0, 1'b0, span);
+    spread_verdict(what, span);
+
+    // Batches closed late in the pass are written as the drains catch up
+    for (int quiet = 0; quiet < 64; quiet = m_axi_awvalid || m_axi_wvalid ? 0 : quiet + 1) begin
+      @(posedge clk);
+    end
+    long_watch = 1'b0;
+    spread_bursts_on = 1'b0;
+    if (now_at(cycle) >> 8 != window) begin
+      fault($sformatf("the far appends over %s and their write bursts took longer than their window", what));
+    end
+
+    // Every full batch written, fewer than eight records of a bin left in staging
+    for (int bin = 0; bin < 64; bin++) begin
+      least[bin] = 0;
+      most[bin] = 0;
+    end
+    for (int k = 0; k < arms; k++) begin
+      int handle;
+      int early;
+      int late;
+      handle = (7 * k) % HANDLES;
+      early = long_bin(now_at(last_accept[handle]) + spread_timeout(bin_count, k), window);
+      late = long_bin(now_at(last_accept[handle] + 32) + spread_timeout(bin_count, k), window);
+      most[early]++;
+      if (late == early) begin
+        least[early]++;
+      end else begin
+        most[late]++;
+      end
+    end
+    bursts = 0;
+    wrong = 0;
+    for (int bin = 0; bin < 64; bin++) begin
+      bursts += spread_bursts[bin];
+      if (8 * spread_bursts[bin] > most[bin] || 8 * spread_bursts[bin] + 8 <= least[bin]) begin
+        wrong++;
+        if (wrong <= 4) begin
+          fault($sformatf("far appends over %s: %0d write bursts to bin %0d, which took %0d to %0d records", what,
+                          spread_bursts[bin], bin, least[bin], most[bin]));
+        end
+      end
+    end
+    if (long_records != 8 * bursts) begin
+      fault($sformatf("far appends over %s: %0d records in %0d write bursts", what, long_records, bursts));
+    end
+    reg_check(ARMS, 32'(arms));
+    reg_check(LATE, 32'h0);
+    reg_check(SLOT_FULL, 32'h0);
+    reg_check(BIN_FULL, 32'h0);
+    $display("NOTE far spread over %s: %0d records written in %0d bursts, %0d left in staging", what,
+             long_records, bursts, arms - long_records);
   endtask
 
   // Prefetch start against the microsecond phase
