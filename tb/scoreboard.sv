@@ -215,6 +215,15 @@ module scoreboard
     release_open(cycle);
   endfunction
 
+  // A command accepted while the scoreboard was off, entered once the time base is known, with
+  // the cycle by which it had been decoded
+  function automatic void enter(input longint cycle, input logic [63:0] command, input longint released);
+    on_accept(cycle, command);
+    void'(open_handles.pop_back());
+    void'(open_cycles.pop_back());
+    latest[int'(cmd_handle(command))].released = released;
+  endfunction
+
   // Timers that could hold a way of the slot while the record was inserted
   function automatic int slot_holders(input int h, input logic [8:0] slot, input longint accepted, input longint cycle);
     int count;

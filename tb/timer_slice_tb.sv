@@ -447,14 +447,13 @@ module timer_slice_tb;
       reset_released <= cycle;
     end
 
-    // Valid and ready outputs are low from the edge after the first one in reset
-    if (core_in_reset() && !core_pin_history[2]) begin
-      if (arm_ready) begin
-        fault("arm_ready high in core reset");
-      end
-      if (exp_valid) begin
-        fault("exp_valid high in core reset");
-      end
+    // arm_ready is low at every edge in reset, and exp_valid from the edge after the first one.
+    // The arm sweep counts its own.
+    if (core_in_reset() && arm_ready && !arm_sweep_on) begin
+      fault("arm_ready high in core reset");
+    end
+    if (core_in_reset() && !core_pin_history[2] && exp_valid) begin
+      fault("exp_valid high in core reset");
     end
     if (rst_n) begin
       if (arm_ready && cycle < reset_released + TABLE_CLEAR_CYCLES) begin
@@ -507,6 +506,9 @@ module timer_slice_tb;
     if (commands.size() == 0 && generator_on && rst_n) begin
       workload_offer();
     end
+    if (commands.size() == 0 && arm_stream_on && rst_n) begin
+      commands.push_back(stream_arm());
+    end
     if (commands.size() == 0 && pad_on && pad_pending > 0) begin
       commands.push_back(filler());
       pad_pending--;
@@ -545,6 +547,9 @@ module timer_slice_tb;
     end
     if (calibrating && is_calibration_handle(handle)) begin
       calibration_accept(command);
+    end
+    if (held_arm_on && command == held_arm && held_arm_accepted < 0) begin
+      held_arm_accepted = cycle;
     end
     if (case_mode) begin
       reach_accept[handle] = cycle;
@@ -605,6 +610,10 @@ module timer_slice_tb;
       ST_SLOT_FULL: slot_full_seen++;
       default: bin_full_seen++;
     endcase
+    if (held_arm_on && handle == int'(cmd_handle(held_arm))) begin
+      held_arm_left = cycle;
+      held_arm_record = record;
+    end
     if (calibrating && is_calibration_handle(handle)) begin
       calibration_record(record);
     end else if (case_mode) begin
@@ -3071,6 +3080,7 @@ module timer_slice_tb;
     finish_checks();
     reset_read_sweep();
     reset_port_sweep();
+    reset_arm_sweep();
   endtask
 
   // A write and a read offered together take turns, the write first after a lite reset. The
@@ -3534,6 +3544,146 @@ module timer_slice_tb;
     if (wrong > SWEEP_SHOWN) begin
       fault($sformatf("%0d more accesses around core resets served wrongly", wrong - SWEEP_SHOWN));
     end
+  endtask
+
+  // Arm port around short core resets
+  // The engine offers an arm in every cycle, with random handles below 0xc00 and timeouts of 100
+  // to 400 us, at TICK_DIV 16. When rst_n is first sampled low at edge E and first sampled high
+  // again at edge H, the core is in reset from E + 2 up to and including H + 1, and arm_ready must
+  // be low at each of those edges, so that no arm is taken there. Resets of 2 to 5 edges are
+  // applied with E on both phases of lite_clk. The arm at the port then stays there until
+  // arm_ready returns after the table clear and the enable write, and its timer must expire on time.
+  logic   arm_stream_on = 1'b0;
+  logic   arm_sweep_on = 1'b0;
+  int     arm_sweep_ready_edges = 0;
+  int     arm_sweep_taken = 0;
+  logic   held_arm_on = 1'b0;
+  logic [63:0] held_arm = '0;
+  longint held_arm_accepted = -1;
+  longint held_arm_left = -1;
+  logic [63:0] held_arm_record = '0;
+
+  function automatic logic [63:0] stream_arm();
+    int handle;
+    handle = random_range(0, 32'hbff);
+    while (held_arm_on && handle == int'(cmd_handle(held_arm))) begin
+      handle = random_range(0, 32'hbff);
+    end
+    return make_arm(handle, random_range(0, 1) == 1 ? TYPE_KEEPALIVE : TYPE_RETRANSMIT, random_range(100, 400));
+  endfunction
+
+  always @(posedge clk) begin
+    if (arm_sweep_on && core_in_reset()) begin
+      if (arm_ready) begin
+        arm_sweep_ready_edges++;
+      end
+      if (arm_ready && arm_valid) begin
+        arm_sweep_taken++;
+      end
+    end
+  end
+
+  task automatic reset_arm_step(input int length, input int parity, inout int wrong);
+    longint first_low;
+    longint offered;
+    longint answered;
+    longint waited;
+    string found;
+    arm_sweep_ready_edges = 0;
+    arm_sweep_taken = 0;
+    first_low = cycle + 8;
+    if (first_low % 2 != parity) begin
+      first_low++;
+    end
+    core_pulse_length = length;
+    core_pulse_at = first_low - 1;
+    wait_until_cycle(first_low + 1);
+    held_arm = commands[0];
+    held_arm_on = 1'b1;
+    held_arm_accepted = -1;
+    held_arm_left = -1;
+    arm_stream_on = 1'b0;
+    board_on = 1'b0;
+    wait_until_cycle(first_low + length + 2);
+    core_pulse_at = -1;
+
+    // Table clear and enable, with the arm still offered
+    wait_table_clear();
+    configure_slice(16, 12, HOST_BASE);
+    offered = cycle;
+    reg_write(CTRL, 32'h1);
+    answered = lite_answered;
+    waited = 0;
+    while (held_arm_accepted < 0 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+
+    // The scoreboard takes the arm once the tick phase is known again
+    sync_time();
+    calibrate();
+    if (held_arm_accepted >= 0) begin
+      board.enter(held_arm_accepted, held_arm, held_arm_accepted + 8);
+      board_on = 1'b1;
+      while (held_arm_left < 0 && cycle < tick_at(now_at(held_arm_accepted) + longint'(cmd_timeout(held_arm)) + 2) + 200) begin
+        @(posedge clk);
+      end
+    end
+    board_on = 1'b1;
+
+    found = "";
+    if (arm_sweep_ready_edges != 0) begin
+      found = {found, $sformatf(", arm_ready high at %0d edges in reset", arm_sweep_ready_edges)};
+    end
+    if (arm_sweep_taken != 0) begin
+      found = {found, $sformatf(", %0d arms taken in reset", arm_sweep_taken)};
+    end
+    if (held_arm_accepted < 0) begin
+      found = {found, ", the waiting arm was not taken after the enable write"};
+    end else if (held_arm_accepted <= offered) begin
+      found = {found, $sformatf(", the waiting arm was taken %0d cycles before the enable write", offered - held_arm_accepted)};
+    end else if (held_arm_accepted > answered + 64) begin
+      found = {found, $sformatf(", the waiting arm was taken %0d cycles after the enable write's response", held_arm_accepted - answered)};
+    end else if (held_arm_left < 0 || rec_status(held_arm_record) != ST_ON_TIME) begin
+      found = {found, ", its timer did not expire on time"};
+    end
+    held_arm_on = 1'b0;
+    if (found != "") begin
+      wrong++;
+      fault($sformatf("arm %h offered across a %0d-edge core reset, rst_n first low at edge %0d%s", held_arm, length,
+                      first_low, found));
+    end else begin
+      $display("NOTE arm port: %0d-edge core reset, rst_n first low at edge %0d: arm %h taken at cycle %0d (enable write offered at %0d, answered at %0d), expired at cycle %0d",
+               length, first_low, held_arm, held_arm_accepted, offered, answered, held_arm_left);
+    end
+  endtask
+
+  task automatic reset_arm_sweep();
+    int wrong;
+    board_on = 1'b0;
+    pad_on = 1'b0;
+    generator_on = 1'b0;
+    commands.delete();
+    apply_reset(1'b1, 1'b0, 4);
+    set_host(40, 20, 1'b0, 1'b0, 0);
+    start_slice(16, 12, HOST_BASE);
+    calibrate();
+    board.configure(1'b0, 1'b0, 1'b1, 0);
+    board_on = 1'b1;
+    cycle_limit = cycle + 120000;
+    arm_sweep_on = 1'b1;
+    wrong = 0;
+    for (int length = 2; length <= 5; length++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        arm_stream_on = 1'b1;
+        wait_cycles(300);
+        reset_arm_step(length, parity, wrong);
+      end
+    end
+    arm_stream_on = 1'b0;
+    arm_sweep_on = 1'b0;
+    $display("NOTE arm port: 8 core resets in a stream of arms, %0d served wrongly", wrong);
+    finish_checks();
   endtask
 
   // End of every scoreboard run
