@@ -40,9 +40,9 @@ module timer_slice_tb;
   // Write bursts outstanding at once
   localparam int WRITE_IDS = 4;
 
-  // Entries of each stager write FIFO. This is not visible at the ports, so it must follow
-  // FIFO_DEPTH in far_stager, or the tests that fill a FIFO stop reaching their hazard.
-  localparam int STAGER_FIFO_DEPTH = 36;
+  // Entries of each stager write FIFO, FIFO_DEPTH in far_stager. held_patch and stager_crowd are
+  // sized from it to fill a FIFO, and stager_depth_probe measures it at the ports.
+  localparam int STAGER_FIFO_DEPTH = 128;
 
   // Clocks and resets
   real period_ns;
@@ -2638,6 +2638,62 @@ module timer_slice_tb;
     wait_until_now(((first_window + ROUNDS + 1) << 8) + 120);
   endtask
 
+  // Depth of the stager's write FIFOs, seen at the ports
+  // With write responses held, far appends to one bin fill four write bursts and a fifth batch,
+  // which then cannot drain. Every later record of the bin waits in its write FIFO, the two FIFOs
+  // fill in turn, and the commit of the next one holds H3 until the arm port stops. The port takes
+  // (WRITE_IDS + 1) x 8 + 2 x depth records and the six that the pipeline and the skid buffer
+  // hold behind the held one, so a STAGER_FIFO_DEPTH two or more entries away from far_stager's
+  // fails here.
+  localparam int BEHIND_LEAST = 3;
+  localparam int BEHIND_MOST = 9;
+
+  logic probe_on = 1'b0;
+  int   probe_taken = 0;
+
+  always @(posedge clk) begin
+    if (probe_on && arm_valid && arm_ready && core_running()) begin
+      probe_taken++;
+    end
+  end
+
+  task automatic stager_depth_probe();
+    int offered;
+    int behind;
+    int idle;
+    longint window;
+    board_on = 1'b0;
+    pad_on = 1'b0;
+    set_host(40, 20, 1'b0, 1'b0, 0);
+    start_slice(16, 14, HOST_BASE);
+    window = (now_at(cycle) >> 8) + 4;
+    host_write_hold = 1'b1;
+    probe_taken = 0;
+    probe_on = 1'b1;
+    offered = (WRITE_IDS + 1) * 8 + 2 * STAGER_FIFO_DEPTH + 2 * BEHIND_MOST;
+    for (int k = 0; k < offered; k++) begin
+      send(make_arm((7 * k) % HANDLES, TYPE_KEEPALIVE, (window << 8) + (k % 256) - now_at(cycle)));
+    end
+    idle = 0;
+    while (idle < 200 && commands.size() > 0) begin
+      @(posedge clk);
+      idle = arm_ready ? 0 : idle + 1;
+    end
+    probe_on = 1'b0;
+    behind = probe_taken - (WRITE_IDS + 1) * 8 - 2 * STAGER_FIFO_DEPTH;
+    $display("NOTE stager write FIFOs: %0d far records taken with the write responses held, %0d beyond %0d batches and two FIFOs of %0d",
+             probe_taken, behind, WRITE_IDS + 1, STAGER_FIFO_DEPTH);
+    if (behind < BEHIND_LEAST || behind > BEHIND_MOST) begin
+      fault($sformatf("the arm port took %0d far records with the write responses held, which does not fit write FIFOs of %0d entries (STAGER_FIFO_DEPTH)",
+                      probe_taken, STAGER_FIFO_DEPTH));
+    end
+
+    // The held records go with a core reset
+    commands.delete();
+    host_write_hold = 1'b0;
+    apply_reset(1'b1, 1'b0, 4);
+  endtask
+
   // Far re-arm held at commit while a compare-and-clear passes it
   // The re-arm of a near timer waits at H3 for stager room, and a compare-and-clear of the
   // handle 0x40 above it, in another word of the same macro, passes and returns in the cycle
@@ -2655,13 +2711,14 @@ module timer_slice_tb;
     int leaves_before [ROUNDS][2];
     longint due_last;
     longint first_target;
+    stager_depth_probe();
     set_host(40, 20, 1'b0, 1'b0, 0);
     start_slice(16, 14, HOST_BASE);
     calibrate();
     board.configure(1'b0, 1'b0, 1'b1, 0);
     board_on = 1'b1;
     pad_on = 1'b1;
-    cycle_limit = cycle + ROUNDS * 1200 + 20000;
+    cycle_limit = cycle + ROUNDS * 2400 + 20000;
     due_last = 0;
     first_target = (now_at(cycle) >> 8) + 5;
 
@@ -2675,11 +2732,15 @@ module timer_slice_tb;
       longint release_cycle;
       held = 12'h800 + ((round & 7) << 7) + ((round >> 3) << 4);
       passing = held | 12'h040;
+      // The previous round's records have left the write FIFOs
+      for (int quiet = 0; quiet < 64; quiet = m_axi_awvalid ? 0 : quiet + 1) begin
+        @(posedge clk);
+      end
       wait_until_now(now_at(cycle) + 1, 1);
       start = now_at(cycle);
       target = first_target + round;
       old_due = (start + 250) & ~longint'(3);
-      passing_due = ((start + 24) & ~longint'(3)) + 1;
+      passing_due = ((start + 17 + FAR_RECORDS / 16) & ~longint'(3)) + 1;
       old_slot[round] = int'(old_due & 511);
       due_last = old_due;
 
@@ -2688,13 +2749,13 @@ module timer_slice_tb;
       send(make_arm(passing, TYPE_RETRANSMIT, passing_due - start));
       wait_commands_sent(64);
 
-      // Far records for the target bin. Rounds eight apart share handles, so the later round
-      // moves those timers to its own bin.
+      // Far records for the target bin, two a microsecond so that all stay in its window. Rounds
+      // four apart share handles, so the later round moves those timers to its own bin.
       host_write_hold = 1'b1;
       for (int index = 0; index < FAR_RECORDS; index++) begin
-        send(make_arm(((round % 8) << 8) + index, TYPE_KEEPALIVE, (target << 8) + index + 2 - start));
+        send(make_arm(((round % 4) << 9) + index, TYPE_KEEPALIVE, (target << 8) + index / 2 + 2 - start));
       end
-      wait_commands_sent(400);
+      wait_commands_sent(800);
       wait_cycles(100);
       if (round % 2 == 1) begin
         send(make_cancel(12'h7ff));
