@@ -573,10 +573,11 @@ Requests that meet
        full or the stager has no room.
    * - staging write against a batch drain
      - A drain once offered goes first on both staging macros. A new drain is
-       not offered while a write FIFO holds 26 records and its head can be
-       written. Appends queue in a write FIFO per macro, whose head waits while its bin's previous batch in that
-       macro is not yet drained. A commit waits only when its FIFO has no
-       room. Host memory receives each batch whole, in append order.
+       not offered while a write FIFO holds 118 records and its head can be
+       written. Appends queue in a write FIFO of 128 records per macro, whose
+       head waits while its bin's previous batch in that macro is not yet
+       drained. A commit waits only when its FIFO has no room. Host memory
+       receives each batch whole, in append order.
    * - two records made in one cycle
      - The scanner's record enters the output queue first.
    * - scanner update and ingress read on one table macro

@@ -408,6 +408,10 @@ takes the table's queue room from the queued words instead of keeping an
 entry per op, and lets ingress read behind a compare-and-clear, which
 brought the workload to 1.0000 and read -13.7 ps at global route (run x5).
 The freeze now stands at commit 9120d04, the RTL of the closure run r18.
+Later changes, each with a failing test of the bench, are listed in the
+README. The largest moved the stager's write FIFOs from flops into two
+two-port macros (section Far tier), which changed the macro count from 15 to
+17 inside the same outline.
 
 Bands
 ~~~~~
@@ -455,6 +459,12 @@ the north row, west to east. The bands fit when:
 At the aspect ratio of 1.3 the height sets the limit, so the core must be at
 least about 204 by 157 um, and the trial outline leaves about 1 um. The
 floorplan script checks both conditions.
+
+The occupancy array has a fence, a square that holds its cells at 55%
+density, above the keep-out and centred on the wheel's east edge. Its lookup
+closes the H3 loop with the ingress and its ways feed the crossbar and the
+scanner, and without the fence the global placer once moved it under the
+north strip, 60 um from the wheel (run x25a, in the record of run r25).
 
 Macros are placed in R0 or MY only, found by master name and placed from the
 outline's dimensions. In a bank pair the west bank is MY and the east bank
@@ -515,7 +525,11 @@ registers. Insertion delays come from the layout runs and are listed in the
 integration notes.
 
 Clock gates are ICGs behind the ``clock_gate`` wrapper, with ``SE`` on
-``scan_en``. The occupancy array is gated in groups of 32 slots. Full scan
+``scan_en``. The occupancy array is gated in groups of 32 slots. A gate's
+clock arrives ahead of its registers by the gate and its own subtree, so its
+enable has that much less than a cycle. Where an enable misses setup after
+the tree and the gated registers' own paths have room, the tree stage puts up
+to three delay buffers at the gate's clock pin, about 25 ps each. Full scan
 uses ASAP7's SDFH flops (QN only, so chains invert), stitched by location
 into eight chains after global placement. Chains 0 to 6 are on ``clk`` and
 chain 7 on ``lite_clk``, and no chain ends on a crossing register. Once the

@@ -398,3 +398,14 @@ run r24.
      - 90,617
      - 57.9% of the core
      - r24_layout.rst
+   * - x25a stager FIFOs in two-port macros (128 / 118), arm_ready cleared ahead of the core reset, ``make views THREADS=12`` from an empty build folder, stopped in detailed routing
+     - 04a2ac0
+     - detailed routing
+     - +2.8 (place), -47.3 (tree), -145.5 (global route)
+     - -0.01 (place), -1.18 (tree), -30.07 (global route)
+     - +9.3 at FF (tree), -13.0 at FF (global route)
+     - 0
+     -
+     - 72,096 placed
+     - 51.0% placed
+     - r25_layout.rst
