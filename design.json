@@ -64,7 +64,7 @@
       "+test=far_slow_host",
       "+test=order_rule +case=order_refill",
       "+test=r1_handle_spacing",
-      "+test=r2_scan_races,r2_shared_word,held_patch,queue_crowd",
+      "+test=r2_scan_races,r2_shared_word,held_patch,queue_crowd,queued_batches",
       "+test=r3_far_alias",
       "+test=r5_enable",
       "+test=r6_window_edge",

@@ -2870,6 +2870,136 @@ module timer_slice_tb;
     finish_checks();
   endtask
 
+  // Closed batches queued in every bin
+  // The stager takes a drained batch's host index from the bin's batch count, less the batches
+  // closed after it whose eighth records still wait in the macro-1 FIFO, which it counts per bin.
+  // Each round holds the write responses and sends full batches to seven bins, one bin after the
+  // other. The first bin drains four batches, which take every write ID, and its fifth stays
+  // staged, so its next records wait at both FIFO heads. Four more batches of that bin and of each
+  // of the six others queue behind them, 112 records a FIFO, so every bin of the round counts four
+  // closes. Ten rounds reach every bin of the ring. Once the responses are released, every burst
+  // must be its bin's next batch (the AXI4 checker) and carry that batch's records in append order.
+  localparam int QUEUED_BATCHES = 4;
+  localparam int QUEUED_BINS = 7;
+  localparam int QUEUED_ROUNDS = 10;
+
+  logic   queued_watch = 1'b0;
+  logic [13:0] queued_expected [64][$];
+  int     queued_written [64];
+  int     queued_bad = 0;
+  logic [63:0] queued_addresses [$];
+  logic [63:0] queued_records [$];
+
+  // W beats may come before their address, so bursts are matched once both are in
+  always @(posedge clk) begin
+    if (queued_watch && rst_n) begin
+      if (m_axi_awvalid && m_axi_awready) begin
+        queued_addresses.push_back(m_axi_awaddr);
+      end
+      if (m_axi_wvalid && m_axi_wready) begin
+        queued_records.push_back(m_axi_wdata[63:0]);
+        queued_records.push_back(m_axi_wdata[127:64]);
+      end
+      while (queued_addresses.size() > 0 && queued_records.size() >= 8) begin
+        logic [63:0] offset;
+        int bin;
+        int batch;
+        offset = queued_addresses.pop_front() - cfg_host_base;
+        bin = int'((offset >> cfg_bin_shift) & 64'h3f);
+        batch = int'((offset & ((64'd1 << cfg_bin_shift) - 1)) >> 6);
+        queued_written[bin]++;
+        for (int position = 0; position < 8; position++) begin
+          logic [63:0] record;
+          int index;
+          record = queued_records.pop_front();
+          index = 8 * batch + position;
+          if (index >= queued_expected[bin].size() || record[63:50] != queued_expected[bin][index]
+              || record[49:40] != '0 || record[13:8] != 6'(bin)) begin
+            queued_bad++;
+            if (queued_bad <= 4) begin
+              fault($sformatf("record %h at position %0d of batch %0d of bin %0d is not the record appended there",
+                              record, position, batch, bin));
+            end
+          end
+        end
+      end
+    end
+  end
+
+  task automatic test_queued_batches();
+    longint window;
+    int arms;
+    int bursts_before;
+    board_on = 1'b0;
+    pad_on = 1'b0;
+    set_host(40, 0, 1'b0, 1'b0, 0);
+    start_slice(64, 12, HOST_BASE);
+    cycle_limit = cycle + QUEUED_ROUNDS * 2000 + 20000;
+
+    // The prefetch of window 1 ends at once, so that FAR takes windows 2 to 65, one for each bin
+    wait_until_now(8);
+    window = now_at(cycle) >> 8;
+    for (int bin = 0; bin < 64; bin++) begin
+      queued_expected[bin].delete();
+      queued_written[bin] = 0;
+    end
+    queued_addresses.delete();
+    queued_records.delete();
+    queued_bad = 0;
+    queued_watch = 1'b1;
+    arms = 0;
+
+    for (int round = 0; round < QUEUED_ROUNDS; round++) begin
+      host_write_hold = 1'b1;
+      bursts_before = axi_write_bursts;
+      for (int slot = 0; slot < QUEUED_BINS; slot++) begin
+        longint target;
+        int batches;
+        target = window + 2 + (QUEUED_BINS * round + slot) % 64;
+        batches = slot == 0 ? WRITE_IDS + 1 + QUEUED_BATCHES : QUEUED_BATCHES;
+        for (int index = 0; index < 8 * batches; index++) begin
+          int handle;
+          logic [1:0] timer_type;
+          handle = (7 * arms) % HANDLES;
+          timer_type = arms[0] ? TYPE_KEEPALIVE : TYPE_RETRANSMIT;
+          queued_expected[int'(target & 63)].push_back({12'(handle), timer_type});
+          send(make_arm(handle, timer_type, (target << 8) + 128 - now_at(cycle)));
+          arms++;
+        end
+      end
+      wait_commands_sent(4000);
+      wait_cycles(40);
+      if (axi_write_bursts - bursts_before != WRITE_IDS) begin
+        fault($sformatf("round %0d: %0d write bursts with the responses held, where the first bin takes every ID and its fifth batch waits",
+                        round, axi_write_bursts - bursts_before));
+      end
+      host_write_hold = 1'b0;
+      for (int quiet = 0; quiet < 64; quiet = m_axi_awvalid || m_axi_wvalid ? 0 : quiet + 1) begin
+        @(posedge clk);
+      end
+    end
+    queued_watch = 1'b0;
+
+    if (now_at(cycle) >> 8 != window) begin
+      fault("the rounds of queued batches ran past their window");
+    end
+    for (int bin = 0; bin < 64; bin++) begin
+      if (8 * queued_written[bin] != queued_expected[bin].size()) begin
+        fault($sformatf("bin %0d: %0d batches written of the %0d appended", bin, queued_written[bin],
+                        queued_expected[bin].size() / 8));
+      end
+    end
+    if (queued_addresses.size() != 0 || queued_records.size() != 0) begin
+      fault($sformatf("%0d write addresses and %0d records without their burst", queued_addresses.size(),
+                      queued_records.size()));
+    end
+    reg_check(ARMS, 32'(arms));
+    reg_check(BIN_FULL, 32'h0);
+    reg_check(LATE, 32'h0);
+    $display("NOTE queued batches: %0d far records in %0d rounds, %0d write bursts, finished at microsecond %0d",
+             arms, QUEUED_ROUNDS, axi_write_bursts, now_at(cycle));
+  endtask
+
   task automatic test_far_slow_host();
     longint boundary [6];
     logic [31:0] status;
@@ -3896,8 +4026,8 @@ module timer_slice_tb;
   end
 
   // Several cases, separated by commas, run one after another with both resets between.
-  // The names held_patch, queue_crowd and far_spread stand for the directed tests of those names,
-  // not for files.
+  // The names held_patch, queue_crowd, far_spread and queued_batches stand for the directed tests
+  // of those names, not for files.
   task automatic run_case_list(input string names, input logic after_run);
     int first;
     first = 0;
@@ -3915,6 +4045,8 @@ module timer_slice_tb;
           test_queue_crowd();
         end else if (names.substr(first, position - 1) == "far_spread") begin
           test_far_spread();
+        end else if (names.substr(first, position - 1) == "queued_batches") begin
+          test_queued_batches();
         end else begin
           run_case(names.substr(first, position - 1));
         end
