@@ -2643,10 +2643,10 @@ module timer_slice_tb;
   // which then cannot drain. Every later record of the bin waits in its write FIFO, the two FIFOs
   // fill in turn, and the commit of the next one holds H3 until the arm port stops. The port takes
   // (WRITE_IDS + 1) x 8 + 2 x depth records and the six that the pipeline and the skid buffer
-  // hold behind the held one, so a STAGER_FIFO_DEPTH two or more entries away from far_stager's
-  // fails here.
-  localparam int BEHIND_LEAST = 3;
-  localparam int BEHIND_MOST = 9;
+  // hold behind the held one. A STAGER_FIFO_DEPTH one entry away from far_stager's moves that
+  // count by two, so it fails here, while the pipeline may differ by one record.
+  localparam int BEHIND_LEAST = 5;
+  localparam int BEHIND_MOST = 7;
 
   logic probe_on = 1'b0;
   int   probe_taken = 0;
