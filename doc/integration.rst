@@ -1341,24 +1341,30 @@ fail. The clock-to-output arcs are made like the input values. The tool
 writes them at an ideal clock edge, and each table is then moved by the same
 amount at every load, so that the top reads at 10 fF the block's own slack at
 sign-off conditions, with the driver on the clock pins, the extracted
-parasitics and the reference register that sign-off picks. On run r24's final
-database (the own checks beside ``make signoff`` at e4769f4) every input
-agreed to within 3.2 ps and every output to within 5.2 ps. The worst
-differences (model minus block, in ps, negative where the model is
+parasitics and the reference register that sign-off picks. The committed
+models are those of run r24 (e4769f4), written before the arcs were made this
+way, and on r24's final database they miss the bar at SS output setup. The
+current script, run on a copy of r24's final database at all three corners
+(scratch run), agreed with the block to within 0.05 ps at every port. The
+worst differences (model minus block, in ps, negative where the model is
 pessimistic) are given below.
 
-======  =============  =============  ==============  ==============
-Corner  Input setup    Input hold     Output setup    Output hold
-======  =============  =============  ==============  ==============
-SS      -2.2           -3.2           +5.2            +2.1
-TT      +0.3           -0.5           +2.1            -2.0
-FF      -1.0           -1.4           +2.5            -0.8
-======  =============  =============  ==============  ==============
+======  ================  =============  =============  ==============  ==============
+Corner  Models            Input setup    Input hold     Output setup    Output hold
+======  ================  =============  =============  ==============  ==============
+SS      committed (r24)   -2.2           -3.2           +5.2            +2.1
+TT      committed (r24)   +0.3           -0.5           +2.1            -2.0
+FF      committed (r24)   -1.0           -1.4           +2.5            -0.8
+SS      current script    0.0            0.0            0.0             0.0
+TT      current script    0.0            0.0            0.0             0.0
+FF      current script    0.0            0.0            0.0             0.0
+======  ================  =============  =============  ==============  ==============
 
-Output setup at SS is 0.2 ps beyond the bar at ``m_axi_awaddr[45]`` (+5.2 ps),
-``exp_data[1]`` (+5.1 ps) and ``scan_out[1]`` (+5.0 ps). The model is
-optimistic there, so the top must keep 5.2 ps of margin at those outputs. The
-check fails and the item is open.
+With the committed models, output setup at SS is 0.2 ps beyond the bar at
+``m_axi_awaddr[45]`` (+5.2 ps), ``exp_data[1]`` (+5.1 ps) and ``scan_out[1]``
+(+5.0 ps), so the top must keep 5.2 ps of margin at those outputs. The item
+stays open until models of a signed-off layout are written by the current
+script and checked.
 
 The macros' own timing comes from the platform's typical-only views derated
 by 10%, so every arc of the block's Liberty that passes through a macro is an

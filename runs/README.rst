@@ -409,3 +409,14 @@ run r24.
      - 72,096 placed
      - 51.0% placed
      - r25_layout.rst
+   * - r25 stager FIFOs in two-port macros, arm_ready ahead of the core reset, occupancy fence, clock-gate delay: ``make views THREADS=12`` from an empty build folder, stopped in the ECO
+     - 7b39aa9 to c2f1e6a
+     - ECO (router stuck at 531 and 537 violations)
+     - -2.2 (place), +1.9 (tree), -42.6 (global route), -62.9 (route)
+     - -0.01 (place), 0.0 (tree), -0.67 (global route), -6.43 (route)
+     - +8.5 at FF (tree), -8.1 at FF (global route), -3.5 at FF (route)
+     - 0
+     - 0 after routing; ECO not routed
+     - 80,365 after routing
+     - 50.9% placed, 54.1% after routing
+     - r25_layout.rst

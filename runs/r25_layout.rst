@@ -6,8 +6,10 @@ two-port 128x64 macros, 128 records each, and ``arm_ready`` cleared from the fir
 reset registers (04a2ac0), with the occupancy array fenced on the spine and the tree stage's
 delay of clock gates whose enables miss setup (7b39aa9, b0a2cb2). The views take the block's own
 output timing into the clock-to-output arcs (7f8fa39, 44dce25). It ran in a fresh clone with an
-empty build folder: ``make views THREADS=12`` at 2ea5244. The final layout's picture is
-runs/r25_final.png.
+empty build folder: ``make views THREADS=12``, started at 7b39aa9 with the later commits up to
+c2f1e6a taken in before each stage ran (b0a2cb2 before the tree, the views script before routing).
+It was stopped in the ECO stage, so it has no final layout and no sign-off run. Its placement,
+with the occupancy array's fence as the square in the middle, is runs/r25_place.png.
 
 Far appends over bins in turn
 -----------------------------
@@ -65,3 +67,68 @@ registers. The tree stage now delays a clock gate whose enable misses setup by u
 buffers at its clock pin, while its gated registers' own paths keep the room (7b39aa9, b0a2cb2).
 On x25a's tree database this took the worst setup from -47.3 to -3.5 ps before the stage's own
 repair. x25a was stopped in detailed routing.
+
+Run r25: setup after routing, and an ECO that did not route
+-----------------------------------------------------------
+
+With the fence the array's cells came to x 80 to 140 um, as in r24, and placement and the tree
+met their targets. The tree stage put 58 delay buffers at clock gates, and the occupancy row
+groups' registers now capture up to 100 ps after the ingress registers that launch into them.
+From the global route on, the H3 lookup lost setup again at each stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS
+     - violating endpoints
+     - hold at FF
+     - cells
+   * - placement
+     - -2.2 ps (TNS -0.01 ns)
+     - 3
+     -
+     - 71,585, utilization 50.9%
+   * - tree
+     - +1.9 ps
+     - 0
+     - +8.5 ps
+     - 80,346
+   * - global route (no overflow)
+     - -42.6 ps (TNS -0.67 ns)
+     - 59
+     - -8.1 ps
+     - 80,365
+   * - detailed route (0 violations)
+     - -62.9 ps (TNS -6.43 ns)
+     - 375
+     - -3.5 ps
+     - 80,365
+
+The worst paths after routing run from ``oc_alloc_slot`` through the row-group lookup and back
+through the ingress into a row group's taken flags, a row-group clock gate's enable or
+``head_old``::
+
+   u_occupancy/row_group[4].group_taken[31]$_DFF_P_/D  1383.5 1446.4  -62.9 (VIOLATED)
+   u_ingress/head_old[1]$_DFF_P_/D                      1370.0 1422.9  -52.9 (VIOLATED)
+   u_occupancy/row_group[12].u_clock_gate/u_icg/ENA     1300.3 1344.9  -44.6 (VIOLATED)
+
+The worst one has about 1,050 ps of logic and wire in 33 stages, hopping 20 to 40 um at a time
+inside the fence and to the ingress cells just south of it. A table macro's write data also
+missed by 42.7 ps, behind a hold buffer placed 28 um from the macro pin that drives the wire at
+300 ps of slew. Each stage's own repair ended at about 0 ps in its own view (the global route's
+at +0.17 ps) and the reroute of the moved nets took the rest away. r24 lost 16 ps from the tree
+to detailed routing on the same loop, r25 65 ps.
+
+The ECO's repair then read +0.15 ps before routing, but its router stopped at 531 violations
+after 64 passes, and again at 537 after the wires of the 907 nets in them were taken away (passes
+7,301, 1,668, 1,241, 634, 537). Most of the first attempt's violations (288 shorts, 188
+end-of-line keep-outs) lay at x 90 to 140 um and y 80 to 100 um, inside the occupancy fence,
+whose cells the fence keeps at 55% with nothing else among them, and which the repair filled
+further. The stage was stopped, so the ECO's and the finish stage's timing were not seen, and
+there are no views, sign-off or own checks of this layout.
+
+Next: a fence that leaves the array more room (a scratch run at 42% was started after the stop)
+or that holds only the global placement, judged at global route, and the H3 loop's wires read
+before any detailed route. Not run: the ECO to the end, the finish stage, views, ``make signoff``
+and the project's own checks on r25.

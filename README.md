@@ -14,38 +14,41 @@ The picture is the final layout of run r24: the handle table's four macros on th
 of four wheel banks around the monitor's keep-out (the square, centred at 40% and 35% of the
 die), staging and refill macros on the east, and the cells between them.
 
-**Signed off: run r24.** Run r24 is the layout of commit df5f76e, with the core reset registered
-twice, the stager's write FIFOs at 36 entries and its drain state kept as coded. `make views
-THREADS=12` from an empty build folder, then `make signoff THREADS=12 RECORD=1` at e4769f4, gave
-`SIGNOFF PASS timer_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record`.
-The project's own checks, run on the same layout beside it (scripts/signoff_all.sh without the
-sign-off step), passed 7 and failed 2, both listed in signoff/pending: the placed utilization is
-53.9% against the floorplan target of 48% +/- 3, and three output setup arcs of the SS timing
-model read up to 5.2 ps more slack than the block (bar 5.0 ps). runs/r24_layout.rst has the run.
-Release 1.0 (run r22, tag release-1.0 at 1b29a4b) was signed off on the earlier RTL and floorplan;
-no release run has been made of r24.
+**Signed off: run r24, on the earlier RTL. The current RTL has no signed-off layout.** Run r24 is
+the layout of commit df5f76e. `make views THREADS=12` from an empty build folder, then `make
+signoff THREADS=12 RECORD=1` at e4769f4, gave `SIGNOFF PASS timer_slice: 29 passed; not
+applicable: frozen, antenna, levels, faults, record`, and the project's own checks beside it
+passed 7 and failed 2 (utilization 53.9%, and the SS timing model's output setup, 5.2 ps against
+a bar of 5.0). runs/r24_layout.rst has the run. Since then the stager's write FIFOs moved into two
+two-port macros and `arm_ready` is cleared ahead of the core reset (04a2ac0), each with tests of
+the bench that fail on r24's RTL and pass now. Their layout, run r25 (7b39aa9 to c2f1e6a), placed
+at 50.9% of the core, within the target, but read -62.9 ps of setup at SS after detailed routing,
+and its ECO did not route clean, so it was stopped (runs/r25_layout.rst, signoff/pending). The
+figures of layout and views below are r24's unless the table says otherwise. Release 1.0 (run
+r22, tag release-1.0 at 1b29a4b) was signed off on the earlier RTL and floorplan; no release run
+has been made of r24 or r25.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | WNS >= 0 | +2.8 ps in `func` (TT +125.7, FF +180.8; the flow's final stage read +8.2 ps); `shift` +5,341.8 ps | r24, sign-off at e4769f4 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | WNS >= 0 | r24: +2.8 ps in `func` (TT +125.7, FF +180.8; the flow's final stage read +8.2 ps), `shift` +5,341.8 ps. **Miss** on the current RTL: r25 read -62.9 ps after detailed routing and was stopped in the ECO | r24, sign-off at e4769f4; r25 |
 | Hold at SS, TT and FF, 10 ps uncertainty | >= 0 | +9.6 ps at FF, +11.9 ps at TT, +12.7 ps at SS | r24 |
 | Data slew | <= 320 ps | every pin within its limit at each corner (sign-off electrical 13 of 13) | r24 |
 | Clock slew at register clock pins, TT | <= 60 ps | 42.7 ps | r24 |
 | Static IR drop per rail (2.0 mW a two-port macro, 1.5 mW a single-port one) | <= 3% | 1.47% (10.3 mV) at worst | r24 |
 | Power at the workload's activity, TT | | 44.8 mW, of which 29.0 mW macros, 6.8 mW clock, 2.2 mW leakage (estimate) | r24 |
 | Sustained arm, cancel or refill inserts a cycle (workload run) | 1.0 | 1.0 | r24, sign-off bench |
-| Far appends offered two cycles in three, spread over bins | no hold of H3 (interface, Rates) | no wait in the bench over 37 bins in turn (600 arms, 898 cycles), eight bins and all 63 FAR bins in turn (16 arms a bin, 1,510 cycles); **miss** for long streams over more than 48 bins in turn: 55 waits in 3,000 arms over 62 bins (scratch run of the bench) | r24 RTL, sign-off bench |
-| No port accepts a transfer while the logic behind it is in reset | requirements | register-port readies low at every `lite_clk` edge in a core reset, in every bench run; 160 accesses around 2- to 5-cycle core resets served as the interface states | r24 RTL, sign-off bench |
+| Far appends offered two cycles in three, spread over bins | no hold of H3 (interface, Rates) | `arm_ready` never low in the bench's `far_spread` run: all 63 FAR bins in turn from 2 us into a window (1,008 arms in 1,511 cycles), 62 bins (2,976 arms in 4,462 cycles), 48 bins (3,000 arms in 4,499 cycles), and the earlier 37-bin, eight-bin and 63-bin passes | current RTL (04a2ac0), `make bench` |
+| No port accepts a transfer while the logic behind it is in reset | requirements | `arm_ready` low at every `clk` edge and the register-port readies at every `lite_clk` edge in a core reset, in every bench run; 8 core resets of 2 to 5 edges across a stream of arms, and 160 register accesses around core resets, served as the interface states | current RTL, `make bench` |
 | Monitor keep-out, 15 x 15 um centred at 40% and 35% of the outline, no cells or signal routing inside | requirements, Floorplan and clocks | centred at (86.81, 58.78) um; keep-out items of the floorplan check pass on r24's placed DEF; abstract open on M1 to M7 over it, M8 closed | r24 |
 | Cells | about 50,000; planned about 70,000 (plan, section Cells and macros) | 81,272 synthesised, 79,738 placed, 90,617 final | r24 |
 | SLVT share of cells | <= 32% | 11.4% | r24, final stage |
-| Utilization, placed (cells, taps and macros over the core) | 48% | **miss**: 53.9% placed (band 45% to 51%), 57.9% final | r24 |
+| Utilization, placed (cells, taps and macros over the core) | 48% | 50.9% placed (band 45% to 51%), 54.1% after routing; r24 on the earlier RTL: 53.9% placed | r25 |
 | Router violations and DRC | clean | 0 router violations after routing and after the ECO; sign-off drc 3 of 3, routing 6 of 6, lvs 7 of 7 | r24 |
 | Bench line and branch coverage | 90% | 98.7% and 97.7% | r24 |
-| Mutants caught (all modules / control logic) | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | r24 |
+| Mutants caught (all modules / control logic) | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | current RTL and bench, `make mutants` (d7581c9) |
 | Scanner update issue, from request to accept at the handle table | <= 12 cycles | at most 12 in 6 stress runs | `make table-stress`, 29477c0 |
 | Bank access from the crossbar's request register to the scanner | <= 8 cycles | 4 cycles for each of the 8 banks on r24's final netlist and on the RTL | r24, own checks |
-| Timing model against the block (hand-off views) | within 5 ps | **miss**: output setup at SS up to 5.2 ps optimistic (3 port groups); all else within 3.2 ps | r24, own checks |
+| Timing model against the block (hand-off views) | within 5 ps | **miss** with the committed models: output setup at SS up to 5.2 ps optimistic (3 port groups). The current views script on a copy of r24's database: within 0.05 ps at every port (scratch run) | r24, own checks |
 
 Die 217.03 x 167.94 um (36,448 um2), core 212.71 x 163.62 um (34,803 um2), fixed since RTL freeze.
 The SRAM figures rest on the macros' typical-only views, so the timing through them, the power
@@ -83,7 +86,7 @@ abstract leaves it open on M1 to M7 (0bfd3e0). The views report the slack betwee
 `lite_clk` and the clock-pin skew that it allows (5fce790, bdd6a26), and the route stage's repair
 stops at 150 iterations (142d659). runs/r23_layout.rst has the run.
 
-Changed for r24 (issue 24), each with a test in the bench's default runs that fails on r23's RTL
+Changed for r24, each with a test in the bench's default runs that fails on r23's RTL
 and passes now: the core takes `rst_n` through a second register, so it enters reset two edges
 after the pin and no register-port ready is high at a `lite_clk` edge in a core reset (966a8fc;
 the `resets` run); and the stager's write FIFOs hold 36 records each with the drain hold at 26
@@ -94,22 +97,42 @@ run showed the netlist's code correct. The state register now keeps its coding (
 rtl check passes. `+strict` and `make bench-strict` are gone. No ECO or metal-change script lies
 outside the flow, so none is named here. runs/r24_layout.rst has the run and the sizing runs.
 
+Changed since r24, each with a test in the bench's default runs that fails on r24's RTL and
+passes now: the stager's write FIFOs keep their records in two two-port 128x64 macros, 128 a
+FIFO with the drain hold at 118, behind four-entry head buffers of flops (04a2ac0; `far_spread`
+over 63, 62 and 48 bins in turn from 2 us into a window, `arm_ready` never low), which also
+brought the placed utilization to 50.9%; and `arm_ready` is cleared from the first of the two
+core reset registers, so it is low at every `clk` edge in a core reset (04a2ac0; the reset
+monitor of every run, and a sweep of 8 core resets across a stream of arms in the `resets`
+run). The bench reads the FIFO depth at the ports (`stager_depth_probe`), and `queued_batches`
+holds closed batches queued in every bin. The views script takes the block's own output slack
+into the clock-to-output arcs (7f8fa39, 44dce25). For the layout, the occupancy array has a fence
+on the spine and the tree delays clock gates whose enables miss setup (7b39aa9, b0a2cb2). No ECO or
+metal-change script lies outside the flow. runs/r25_layout.rst has the layout run.
+
 Open:
 
-- Far appends offered two cycles in three over more than 48 bins in turn for long still hold H3:
-  a scratch run of the bench waited 55 cycles in 3,000 arms over 62 bins. About 56 entries a FIFO
-  would be needed, and at 56 the placed design reached 58.5% of the core and missed setup by
-  69 ps at placement, so the die fixed at RTL freeze does not hold them (runs/r24_layout.rst).
-- The placed utilization is 53.9%, outside the floorplan target of 48% +/- 3, because of the
-  deeper write FIFOs (signoff/pending).
-- The SS timing model's output setup arcs read up to 5.2 ps more slack than the block at
-  `exp_data`, `m_axi_awaddr` and `scan_out` (bar 5.0 ps), with the clock's insertion delay at SS
-  up to 402 ps (signoff/pending).
+- The current RTL has no signed-off layout. Run r25 read -62.9 ps of setup at SS after detailed
+  routing (375 endpoints) on the H3 lookup from `oc_alloc_slot` through the occupancy row groups
+  and the ingress, having lost 65 ps from the tree on, and its ECO router stopped at 531
+  violations inside the occupancy fence (signoff/pending). The figures of layout, power, drop,
+  clocks and views in this README and in the integration notes are r24's.
+
+- The committed timing models are r24's, whose SS output setup arcs read up to 5.2 ps more slack
+  than the block (bar 5.0 ps). The current views script agrees to within 0.05 ps on r24's
+  database, but its models of a signed-off layout are not written yet (signoff/pending).
 - Mutant 8 survives: `csr_lite` answers SLVERR to a read taken while the core is in reset, which
   can no longer happen now that no ready is high then. The same holds for the write's check of
   the core reset at completion.
-- The bench's `STAGER_FIFO_DEPTH` is a copy of the stager's FIFO depth, which the bench cannot
-  read, and stager_crowd's case follows the depth by hand; nothing fails if they drift apart.
+- Mutant 19 survives: without the head buffer's bypass a record reaches staging about 3 cycles
+  later, and no rate or wait that the interface states tells the difference (the worst far
+  spread peaks at 66 of 128 entries either way, and one bin's stream reads 0.834 against 0.832
+  appends a cycle). Mutant 25 (the bin-count groups' clock gate held open) changes power only.
+- The bench's depth probe tells the stager's FIFO depth from the records taken with write
+  responses held, and stager_crowd's case follows the depth by hand. The probe fails at 127 and
+  129 entries; a case that no longer fills the FIFOs would not fail by itself.
+- The bench took 49 s in all in one run on a loaded machine against the 40 s aim (about 34 s at
+  the speed of a quiet machine, not measured).
 - The abstract's opening over the keep-out is enclosed: M1 to M7 stay obstructed round it and M8
   over it, so a monitor placed there by the top has no route out through the block.
 
@@ -122,10 +145,9 @@ Open:
   held), so the violations do not come from wires that the router leaves alone. Its next step
   (5,020 nets within 1 um) was still in its first pass when the session ended, and the full
   reroute has not been tried (runs/r22_release.rst).
-- Mutants 23 (the stager's group clock gate held open in reset, which changes power only), 98 and
-  104 (a reset of the stager's prefetch read-data valid and of a bank's output valid, which a
-  reset of two cycles makes redundant) survive, and no test that the interface allows reaches
-  them.
+- Mutants 101 and 107 (a reset of the stager's prefetch read-data valid and of a bank's output
+  valid, which a reset of two cycles makes redundant) survive, and no test that the interface
+  allows reaches them.
 - The ECO's handler for a router stop on a pin without access point (DRT-1231) has run only on
   r21's routed database, where its rerun ended without a stop but with violations.
 - A flow stage's stamp hashes its inputs with their absolute paths, so a checkout at another path
@@ -134,7 +156,8 @@ Open:
 The hand-off views are built by `make views` from the final database and checked at sign-off:
 the timing model against the block's own timing (bar 5 ps), and the abstract against the final
 DEF. The committed views come from r24's final database (e4769f4), and sign-off's rebuilt check
-passed on them in r24.
+passed on them in r24. They were written by the earlier views script, whose clock-to-output arcs
+differ from the current script's by up to 5.2 ps at SS.
 
 ## Hand-off views
 
