@@ -128,7 +128,10 @@ whose cells the fence keeps at 55% with nothing else among them, and which the r
 further. The stage was stopped, so the ECO's and the finish stage's timing were not seen, and
 there are no views, sign-off or own checks of this layout.
 
-Next: a fence that leaves the array more room (a scratch run at 42% was started after the stop)
-or that holds only the global placement, judged at global route, and the H3 loop's wires read
-before any detailed route. Not run: the ECO to the end, the finish stage, views, ``make signoff``
+A scratch run after the stop gave the fence 42% instead of 55% (a 49.3 um square) and changed
+nothing else. It placed at -18.9 ps (TNS -0.95 ns) and read -42.7 ps after the tree, against
+-2.2 and +1.9 ps at 55%, so the looser fence lengthens the loop's wires more than it helps, and
+it was not routed. Next: the loop's wires and stages read at global route with the fence at 55%,
+a fence that holds only the global placement, and the ECO's room inside the fence, each judged
+at global route before any detailed route. Not run: the ECO to the end, the finish stage, views, ``make signoff``
 and the project's own checks on r25.

@@ -44,8 +44,8 @@ has been made of r24 or r25.
 | SLVT share of cells | <= 32% | 11.4% | r24, final stage |
 | Utilization, placed (cells, taps and macros over the core) | 48% | 50.9% placed (band 45% to 51%), 54.1% after routing; r24 on the earlier RTL: 53.9% placed | r25 |
 | Router violations and DRC | clean | 0 router violations after routing and after the ECO; sign-off drc 3 of 3, routing 6 of 6, lvs 7 of 7 | r24 |
-| Bench line and branch coverage | 90% | 98.7% and 97.7% | r24 |
-| Mutants caught (all modules / control logic) | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | current RTL and bench, `make mutants` (d7581c9) |
+| Bench line and branch coverage | 90% | 98.8% and 97.6% | current RTL and bench, `signoff run --only lock,design,bench,mutants,coverage` at c4e1b4f |
+| Mutants caught (all modules / control logic) | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | current RTL and bench, the same run at c4e1b4f |
 | Scanner update issue, from request to accept at the handle table | <= 12 cycles | at most 12 in 6 stress runs | `make table-stress`, 29477c0 |
 | Bank access from the crossbar's request register to the scanner | <= 8 cycles | 4 cycles for each of the 8 banks on r24's final netlist and on the RTL | r24, own checks |
 | Timing model against the block (hand-off views) | within 5 ps | **miss** with the committed models: output setup at SS up to 5.2 ps optimistic (3 port groups). The current views script on a copy of r24's database: within 0.05 ps at every port (scratch run) | r24, own checks |
