@@ -7,6 +7,26 @@ read_constraints
 
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
+
+# Occupancy fence
+# The fence holds the occupancy array's cells for the global placer only. It is a fenced region, so
+# while it stands no other cell may sit inside it: port, repair, clock-tree and hold buffers on the
+# array's own nets would be legalised outside the square, away from the pins they serve, and the
+# legaliser cannot give a resized or new cell a place beside a locked member. From here on the
+# array's cells are ordinary cells that stay near where the global placer put them.
+set fence_groups 0
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    if {$region ne "NULL" && $region ne ""} {
+        odb::dbRegion_destroy $region
+    }
+    incr fence_groups
+}
+if {[llength [$block getRegions]] != 0} {
+    error "place: [llength [$block getRegions]] regions remain after the fence was taken away"
+}
+puts "place: $fence_groups fence groups taken away after global placement"
 estimate_parasitics -placement
 
 # Port buffers, scan-enable tree and design repair

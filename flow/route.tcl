@@ -36,8 +36,9 @@ repair_design
 # Run r23's repair reached its best slack by iteration 110, then swung between two endpoints for 260
 # iterations without gain until the incremental global route failed (GRT-0229, an edge usage of
 # 65535). The cap stops such a repair while its best result stands; what it leaves is taken up by the
-# threshold swaps of the finish stage.
-repair_timing -setup -skip_last_gasp -max_iterations 150 -verbose
+# threshold swaps of the finish stage. The repair aims 15 ps past the target, since the detailed
+# route's parasitics read 14.6 ps (run r24) and 20.3 ps (run r25) worse than the global route's.
+repair_timing -setup -skip_last_gasp -max_iterations 150 -setup_margin 15 -verbose
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repaired.rpt
