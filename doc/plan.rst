@@ -460,11 +460,14 @@ At the aspect ratio of 1.3 the height sets the limit, so the core must be at
 least about 204 by 157 um, and the trial outline leaves about 1 um. The
 floorplan script checks both conditions.
 
-The occupancy array has a fence, a square that holds its cells at 55%
-density, above the keep-out and centred on the wheel's east edge. Its lookup
-closes the H3 loop with the ingress and its ways feed the crossbar and the
-scanner, and without the fence the global placer once moved it under the
-north strip, 60 um from the wheel (run x25a, in the record of run r25).
+The occupancy array has a fence for the global placer, a square that holds
+its cells at 55% density, above the keep-out and centred on the wheel's east
+edge. Its lookup closes the H3 loop with the ingress and its ways feed the
+crossbar and the scanner, and without the fence the global placer once moved
+it under the north strip, 60 um from the wheel (run x25a, in the record of
+run r25). The placement stage takes the fence away before any buffer goes in,
+so that the tree's, the repairs' and the hold buffers on the array's nets can
+sit among its cells.
 
 Macros are placed in R0 or MY only, found by master name and placed from the
 outline's dimensions. In a bank pair the west bank is MY and the east bank

@@ -268,8 +268,10 @@ puts "eco: [dict size $ndr_nets] clock nets keep their wires and are checked wit
 # the violations go, the second after those of the cells within 1 um of them go as well. In run r21
 # the router could not mend 263 violations in 64 passes, 230 of them between a rerouted net and a
 # net whose wires it had left exactly as they were. If violations still remain, every signal wire
-# goes and the whole block is routed again along the global route's guides.
+# goes, the global route is drawn again for the whole block, since the incremental one kept the
+# guides of every net that the ECO did not touch, and the whole block is routed again along it.
 set route_note "first attempt"
+set new_global_route 0
 set attempts 0
 set cleanups 0
 set stops [dict create]
@@ -290,7 +292,8 @@ while {1} {
             set route_note "attempt after the wires at $violations violations (within $distance um) went"
         } else {
             set more [destroy_all_wires]
-            set route_note "attempt with every signal wire removed, after $violations violations"
+            set new_global_route 1
+            set route_note "attempt with every signal wire removed and a new global route, after $violations violations"
         }
     } else {
         incr attempts
@@ -315,6 +318,14 @@ while {1} {
     }
     set restored [restore_rules_of_unrouted $ndr_nets]
     puts "eco: $more more nets lose their wires ($route_note), $restored of them clock nets"
+    if {$new_global_route} {
+        # The route stage's layer adjustments
+        set_global_routing_layer_adjustment M2 0.45
+        set_global_routing_layer_adjustment M3 0.3
+        set_global_routing_layer_adjustment M4-M7 0.2
+        global_route -congestion_report_file $report_dir/eco_congestion_full.rpt
+        set new_global_route 0
+    }
     set rerouted [expr {$rerouted + $more}]
 }
 dict for {name entry} $ndr_nets {
