@@ -63,13 +63,31 @@ repair_design -slew_margin 15
 repair_timing -setup -skip_last_gasp -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10 -verbose
+set movable {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $cells_before $name] && [threshold_twin $inst]} {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
         }
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend movable $name
     }
+}
+# The cells that move keep two sites clear on each side. The routed neighbours keep their wires and
+# the access vias at their pins, which were chosen with the old neighbours beside them, and a new
+# cell that abuts such a pin can leave it without an access point (DRT-1231) or with a short that
+# the router cannot mend without moving the cell.
+if {[llength $movable]} {
+    set movable_cells {}
+    foreach name $movable {
+        set cell [sta::find_instance $name]
+        if {$cell eq "NULL" || $cell eq ""} {
+            error "eco: no timing instance for the cell $name to legalise"
+        }
+        lappend movable_cells $cell
+    }
+    set_placement_padding -instances $movable_cells -left 2 -right 2
 }
 detailed_placement
 foreach inst [$block getInsts] {
@@ -171,32 +189,7 @@ proc destroy_wires_near {changed bins bin distance} {
     return [destroy_wires $near]
 }
 
-# Nets named in the router's report, and those of every cell within the given distance (um) of a
-# violation
-proc destroy_wires_at_violations {report bins bin distance} {
-    set block [ord::get_db_block]
-    set reach [ord::microns_to_dbu $distance]
-    set nets {}
-    set cells {}
-    foreach line [split [exec cat $report] \n] {
-        foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} {
-                error "eco: no net $name in the router's report"
-            }
-            if {![$net isSpecial]} {
-                lappend nets $net
-            }
-        }
-        if {[regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $line -> x0 y0 x1 y1]} {
-            set box [lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}]
-            lappend cells {*}[cells_within $box $reach $bins $bin]
-        }
-    }
-    return [destroy_wires $cells $nets]
-}
-
-# Every signal net's wires; the global route's guides stay
+# Every signal net's wires
 proc destroy_all_wires {} {
     set destroyed 0
     foreach net [[ord::get_db_block] getNets] {
@@ -264,12 +257,11 @@ puts "eco: [dict size $ndr_nets] clock nets keep their wires and are checked wit
 # on that pin's cell go and it runs again; at the second stop on the same cell, those of the cells
 # within a micron too. Any other stop takes the wires of the cells within 0.5 um, then 3 um, of each
 # changed cell. No cell moves.
-# A route that ends with violations gets two more attempts: the first after the wires of the nets in
-# the violations go, the second after those of the cells within 1 um of them go as well. In run r21
-# the router could not mend 263 violations in 64 passes, 230 of them between a rerouted net and a
-# net whose wires it had left exactly as they were. If violations still remain, every signal wire
-# goes, the global route is drawn again for the whole block, since the incremental one kept the
-# guides of every net that the ECO did not touch, and the whole block is routed again along it.
+# A route that ends with violations gets one more attempt: every signal wire goes, the global route
+# is drawn again for the whole block, since the incremental one keeps the guides of every net that
+# the ECO did not touch, and the whole block is routed again along it. Removing only the wires of
+# the nets in the violations, or of the cells within 1 um of them, has never mended such a route:
+# the router came back to the same count each time.
 set route_note "first attempt"
 set new_global_route 0
 set attempts 0
@@ -283,18 +275,12 @@ while {1} {
     set output [utl::teeStringEnd]
     if {!$failed} {
         set violations [count_violations $report]
-        if {$violations == 0 || $cleanups == 3} break
+        if {$violations == 0 || $cleanups == 1} break
         incr cleanups
         file copy -force $report $report_dir/eco_drc_$cleanups.rpt
-        if {$cleanups < 3} {
-            set distance [expr {$cleanups == 1 ? 0.0 : 1.0}]
-            set more [destroy_wires_at_violations $report $bins $bin $distance]
-            set route_note "attempt after the wires at $violations violations (within $distance um) went"
-        } else {
-            set more [destroy_all_wires]
-            set new_global_route 1
-            set route_note "attempt with every signal wire removed and a new global route, after $violations violations"
-        }
+        set more [destroy_all_wires]
+        set new_global_route 1
+        set route_note "attempt with every signal wire removed and a new global route, after $violations violations"
     } else {
         incr attempts
         puts "eco: detailed route stopped: $message"
