@@ -54,12 +54,13 @@ proc threshold_twin {inst} {
 }
 
 # Repair
-# Slew and load come first, because a few long nets that the global route estimated badly still
-# break them after routing. Only new and resized cells may move, so every other cell is locked
-# while the new ones are legalised. In run r15 the repaired scan-enable nets came back from the
-# router with 25 pins at up to 355 ps against the 320 ps limit, so the repair aims 15% lower.
+# Slew and load come first, for long nets that the global route estimated badly and that break
+# their limits after routing. The repair aims at the limits themselves: the buffers that a margin
+# adds on nets within their limits are long-wire buffers with fanouts of up to 61, placed in gaps
+# beside macro pins and in the occupancy array, and the router could not route them. Only new and
+# resized cells may move, so every other cell is locked while the new ones are legalised.
 global_route -start_incremental
-repair_design -slew_margin 15
+repair_design
 repair_timing -setup -skip_last_gasp -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10 -verbose
