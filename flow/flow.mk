@@ -45,7 +45,7 @@ CTS_INPUTS := $(FLOW_BUILD)/place.odb $(CONSTRAINTS) \
 ROUTE_INPUTS := $(FLOW_BUILD)/cts.odb $(CONSTRAINTS) \
 	$(addprefix $(PROJECT_DIR)/flow/,corners.tcl scan_enable.tcl route.tcl)
 ECO_INPUTS := $(FLOW_BUILD)/route.odb $(CONSTRAINTS) \
-	$(addprefix $(PROJECT_DIR)/flow/,corners.tcl scan_enable.tcl eco.tcl)
+	$(addprefix $(PROJECT_DIR)/flow/,corners.tcl scan_enable.tcl eco.tcl eco_route.tcl)
 FINISH_INPUTS := $(FLOW_BUILD)/eco.odb $(CONSTRAINTS) \
 	$(addprefix $(PROJECT_DIR)/flow/,corners.tcl scan_enable.tcl finish.tcl finish_parasitics.tcl net_names.tcl)
 GDS_INPUTS := $(FLOW_BUILD)/final.odb $(PROJECT_DIR)/flow/stream.py
@@ -133,12 +133,13 @@ $(FLOW_STAMPS)/route: $(FLOW_BUILD)/cts.odb FORCE
 $(FLOW_BUILD)/route.odb: $(FLOW_STAMPS)/route
 	$(call OPENROAD_STAGE,route)
 
-# Timing ECO on the routed database
+# Timing ECO on the routed database, then routing of the edited block in a session of its own
 $(FLOW_STAMPS)/eco: $(FLOW_BUILD)/route.odb FORCE
 	$(call write_stamp,$(ECO_INPUTS))
 
 $(FLOW_BUILD)/eco.odb: $(FLOW_STAMPS)/eco
 	$(call OPENROAD_STAGE,eco)
+	$(call OPENROAD_STAGE,eco_route)
 
 # Fill, final database, netlist and picture
 $(FLOW_STAMPS)/finish: $(FLOW_BUILD)/eco.odb FORCE
