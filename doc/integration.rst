@@ -17,25 +17,25 @@ alignment that the block's timing views assume. Paths between them inside the
 block are timed at one core period, with both clock pins ideal.
 
 The timing models have port arcs only, so they do not show these paths. On the
-final database of run r24, with extracted parasitics and the top's drivers,
-the paths from ``clk`` to ``lite_clk`` have 21.4 ps of hold slack at SS and
-4.9 ps at FF, and those from ``lite_clk`` to ``clk`` 88.9 ps at SS and 36.7 ps
-at FF. Their setup slack is at least 209.2 ps. The top may therefore let
-``lite_clk`` reach its pin at most 4 ps after ``clk``, and at most 36 ps before
+final database of run r26, with extracted parasitics and the top's drivers,
+the paths from ``clk`` to ``lite_clk`` have 34.7 ps of hold slack at SS and
+13.8 ps at FF, and those from ``lite_clk`` to ``clk`` 83.2 ps at SS and 29.1 ps
+at FF. Their setup slack is at least 294.8 ps. The top may therefore let
+``lite_clk`` reach its pin at most 13 ps after ``clk``, and at most 29 ps before
 it. These figures already include the block's clock uncertainty. ``make
 views`` writes the slacks of each corner and their worst paths beside the
 timing models (``clock_crossing_<corner>.txt``).
 
 The insertion delay from each clock pin to the block's registers and macros
 is given below at the slow and fast corners, and the top balances its own trees to those
-figures. They come from the final database of run r24, with extracted
-parasitics, as the flow's final stage reports them.
+figures. They come from the final database of run r26, with extracted
+parasitics, as the flow's final stage reports them (rising edges).
 
 ============  ===================  ===================
 Clock         SS (ps)              FF (ps)
 ============  ===================  ===================
-``clk``       265 to 402           158 to 251
-``lite_clk``  332 to 381           201 to 230
+``clk``       243 to 440           149 to 262
+``lite_clk``  292 to 337           176 to 204
 ============  ===================  ===================
 
 Resets
@@ -79,10 +79,10 @@ The top should face the block's west edge with the transport engine (arm and
 expiry), its east edge with the host interface (AXI4), and its north edge with
 the register bus, the test controller and the clock and reset sources
 (AXI4-Lite, clocks, resets and scan). The south edge has no pins. The table
-below is generated from the pin order and the DEF of the routed block
-(build/flow/final.def), so it is not edited by hand. Positions are pin centres
-in um from the block's south-west corner, measured along the edge, on an
-outline of 217.026 by 167.940 um.
+below is generated from the pin order and the DEF of the routed block (run
+r26's final DEF), so it is not edited by hand. Positions are pin centres in um
+from the block's south-west corner, measured along the edge, on an outline of
+217.026 by 167.940 um.
 
 .. list-table::
    :header-rows: 1
@@ -1076,7 +1076,7 @@ Wheel bank latency
 
 A wheel bank read takes four cycles from the crossbar's request register to the
 data registered at the scanner, for every bank. The bound is eight. The figures
-below come from the final netlist of run r24 (``make signoff`` at e4769f4), simulated in
+below come from the final netlist of run r26 (``make signoff``), simulated in
 Icarus with the kit's cell models and the bank macros' models
 (``scripts/bank_latency.py --netlist``, a step of ``make signoff``). The RTL
 gives the same four cycles (``make bank-latency``).
@@ -1127,14 +1127,14 @@ The macros are counted as the specification counts them, 2.0 mW for each
 two-port and 1.5 mW for each single-port macro. The sign-off command adds
 these figures to whatever each macro's Liberty gives. The platform's fake
 SRAM views carry a placeholder clock energy of 1.345 pJ on each edge of each
-clock pin, about 2.4 mW a clock pin at 900 MHz and 58 mW over the 15 macros,
-which would count the macros' current about three times. The sign-off
+clock pin, about 2.4 mW a clock pin at 900 MHz, which would count the
+macros' current about three times. The sign-off
 configuration therefore names power views of the two macros, which
 ``make macro-views`` writes into the build folder from the platform's
 Liberty without its internal energy tables. Their timing arcs, pins and
 capacitances are the platform's, and the generator fails if any of them
 differs. The platform's leakage of 128.9 uW a macro stays in the views, so
-the 15 macros count 29.0 mW.
+the 17 macros count 33.2 mW.
 
 The chip's bump map is not fixed, so the block's drop is computed as if it
 sat under fine-pitch bumps on a 50 um array, with the first VDD bump 25 um
@@ -1178,14 +1178,16 @@ drop of 1.61% (11.3 mV) on VDD and 3.60% (25.2 mV) on VSS.
      - 3.60% (25.2 mV)
 
 With the specification's figures both rails are worst at a buffer of the
-macros' clock tree (``macro_clock_6`` at (101.7, 146.1) um on VDD and
-``macro_clock_2`` at (101.7, 34.0) um on VSS). With the placeholder energy
+macros' clock tree, in run r26 ``macro_clock_5`` at (72.1, 146.1) um on VDD
+and ``macro_clock_2`` at (101.3, 33.5) um on VSS. With the placeholder energy
+(run r15)
 both are worst at bank macro 1 of the south bank row, near (78.5, 18.7) um,
 because the bank rows then draw most of the current.
 
-The whole sign-off run on run r24's final database (``make signoff`` at
-e4769f4), with the specification's figures, gave 44.8 mW (29.0 mW macros,
-6.8 mW clock, 2.2 mW leakage) and a worst drop of 1.47% (10.3 mV).
+The whole sign-off run on run r26's final database (``make signoff``), with
+the specification's figures, gave 51.4 mW (33.2 mW macros, 8.1 mW clock,
+2.4 mW leakage) and a worst drop of 1.26% (8.8 mV) on VDD and 1.53% (10.7 mV)
+on VSS.
 
 Scan
 ----
@@ -1207,8 +1209,8 @@ loaded. With several corners in one session the fast view would get the slow
 corner's clock-to-output delays, which hides hold misses at the top.
 ``make views-commit`` copies the abstract and the Liberty files into
 ``views/`` to be committed, and sign-off compares the committed files with
-those it rebuilds. The committed views come from run r24's final database
-(commit e4769f4), and sign-off's rebuilt check passed on them in that run.
+those it rebuilds. The committed views come from run r26's final database,
+and sign-off's rebuilt check passed on them in that run.
 
 .. list-table::
    :header-rows: 1
@@ -1324,8 +1326,8 @@ hold), the driver on the data inputs, a 10 fF load on each output, the
 derates (0.95 early, 1.05 late) and the port delays, all as plain numbers.
 The port budgets count from the arrival at the reference register, the
 register nearest the mean clock arrival, at that corner. For example, the
-arm and expiry ports at SS have an input delay of 450 + 334.2 ps (late) and
-287.4 ps (early), from run r24's views. The clock pins have no driver, because the top's trees
+arm and expiry ports at SS have an input delay of 450 + 315.7 ps (late) and
+276.3 ps (early), from run r26's views. The clock pins have no driver, because the top's trees
 drive them and are balanced to the model's insertion delay.
 
 Model check
@@ -1342,29 +1344,18 @@ writes them at an ideal clock edge, and each table is then moved by the same
 amount at every load, so that the top reads at 10 fF the block's own slack at
 sign-off conditions, with the driver on the clock pins, the extracted
 parasitics and the reference register that sign-off picks. The committed
-models are those of run r24 (e4769f4), written before the arcs were made this
-way, and on r24's final database they miss the bar at SS output setup. The
-current script, run on a copy of r24's final database at all three corners
-(scratch run), agreed with the block to within 0.05 ps at every port. The
-worst differences (model minus block, in ps, negative where the model is
-pessimistic) are given below.
+models are those of run r26, and on r26's final database the check gave the
+worst differences below (model minus block, in ps, negative where the model is
+pessimistic), each within 0.05 ps of the block at every port
+(``timing-model-check`` run beside that run's sign-off).
 
-======  ================  =============  =============  ==============  ==============
-Corner  Models            Input setup    Input hold     Output setup    Output hold
-======  ================  =============  =============  ==============  ==============
-SS      committed (r24)   -2.2           -3.2           +5.2            +2.1
-TT      committed (r24)   +0.3           -0.5           +2.1            -2.0
-FF      committed (r24)   -1.0           -1.4           +2.5            -0.8
-SS      current script    0.0            0.0            0.0             0.0
-TT      current script    0.0            0.0            0.0             0.0
-FF      current script    0.0            0.0            0.0             0.0
-======  ================  =============  =============  ==============  ==============
-
-With the committed models, output setup at SS is 0.2 ps beyond the bar at
-``m_axi_awaddr[45]`` (+5.2 ps), ``exp_data[1]`` (+5.1 ps) and ``scan_out[1]``
-(+5.0 ps), so the top must keep 5.2 ps of margin at those outputs. The item
-stays open until models of a signed-off layout are written by the current
-script and checked.
+======  =============  =============  ==============  ==============
+Corner  Input setup    Input hold     Output setup    Output hold
+======  =============  =============  ==============  ==============
+SS      0.0            0.0            0.0             0.0
+TT      0.0            0.0            0.0             0.0
+FF      0.0            0.0            0.0             0.0
+======  =============  =============  ==============  ==============
 
 The macros' own timing comes from the platform's typical-only views derated
 by 10%, so every arc of the block's Liberty that passes through a macro is an

@@ -8,7 +8,7 @@ route. Each run that decided something has a record beside this file.
 
 signoff.csv is generated. The sign-off command writes it in ``make signoff`` when it is absent or
 when ``RECORD=1`` is given, and later whole runs are compared with it. It holds the figures of
-run r24.
+run r26.
 
 .. list-table::
    :header-rows: 1
@@ -420,3 +420,14 @@ run r24.
      - 80,365 after routing
      - 50.9% placed, 54.1% after routing
      - r25_layout.rst
+   * - r26 occupancy fence for the global placer only, global-route repair 15 ps past the target, ECO routed in a session of its own: ``make signoff THREADS=12 RECORD=1`` from an empty build folder
+     - dbf36b2 to a24a2f4
+     - sign-off
+     - +4.2 (place), +2.5 (tree), +9.4 (global route), -16.7 (route), -23.1 (ECO), +8.1 (final), +8.1 (sign-off)
+     - 0.0 (place), 0.0 (tree), 0.0 (global route), -0.18 (route), -0.30 (ECO), 0.0 (final)
+     - +13.7 at FF (tree), -16.1 at FF (global route), -15.2 at FF (route), +4.5 at FF (final)
+     - 0
+     - 0 after routing and after the ECO's route
+     - 71,578 placed, 80,401 final
+     - 50.9% placed, 54.1% final
+     - r26_layout.rst
