@@ -17,9 +17,9 @@ die), the stager's queue, staging and refill macros on the east, and the cells b
 **Signed off: run r26, the layout of the current RTL.** In a fresh clone with an empty build folder,
 `make signoff THREADS=12 RECORD=1` ran the flow at dbf36b2, with the ECO scripts of 9782262,
 1b34a92, f9ea760 and a24a2f4 taken in, each before the ECO stage ran again (each earlier stage ran
-once and none of its inputs changed), and, with the run's views copied into views/ by `make views-
-commit`, the sign-off step ran again at 7bba74f, once the pending row of the slack check was gone:
-`SIGNOFF PASS timer_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record`
+once and none of its inputs changed), and, with the run's views copied into views/ by `make
+views-commit`, the sign-off step ran again at 7bba74f, once the pending row of the slack check was
+gone: `SIGNOFF PASS timer_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record`
 (1,223 s). The project's own checks beside it: all 10 steps of scripts/signoff_all.sh passed (macro
 views, the sign-off step, scan shift, four-state, bank latency on the RTL and on the final netlist,
 floorplan targets, cell mix, channel fill, and the timing model with its bad-input checks).
