@@ -12,7 +12,7 @@ the window before their own. A handle table holds the state of each handle,
 so a cancel or a re-arm reaches a timer in either tier, and the records of
 cancelled far timers are dropped when they come back.
 
-The slice is one flat block, ``timer_slice``, with its 15 SRAM macros placed
+The slice is one flat block, ``timer_slice``, with its 17 SRAM macros placed
 flat and no hardened partition. This plan and the interface together are the
 specification, and what is seen at the ports and registers is given in the
 interface.
