@@ -9,6 +9,10 @@ read_constraints
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 
+read_lef -library $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
+source $flow_dir/rvt.tcl
+read_rvt_corners {ss ff}
+
 source $flow_dir/net_names.tcl
 set renamed [rename_scan_enable_nets]
 puts "finish: $renamed scan-enable nets renamed"
@@ -110,6 +114,56 @@ set swap_note [format "threshold swaps: %d cells to SLVT (%d taken back for hold
     [expr {[dict size $swapped] - $reverted}] $reverted [worst_ps ss max]]
 puts "finish: $swap_note"
 
+# Hold swaps on the routed block
+# The ECO's route moves hold at FF by up to 10 ps from what its repair saw on the routed database
+# (run r26: a scanner queue entry went from 11.5 to 4.5 ps, mostly by the rerouted clock nets), and
+# a top that times the block flat reads its hold a few ps worse again. So on a path under the hold
+# target at FF or SS, the driver nearest the endpoint takes its next slower twin (SLVT to LVT, LVT
+# to RVT), which keeps every wire. A swap goes back when a setup path under the swap target at SS
+# runs through the cell.
+set hold_target 12.0
+set slower {_SL _L _L _R}
+set hold_swapped [dict create]
+set hold_reverted 0
+set hold_before [format "hold at FF %.1f ps, at SS %.1f ps" [worst_ps ff min] [worst_ps ss min]]
+for {set round 1} {$round <= 20} {incr round} {
+    set round_swaps {}
+    foreach scene {ff ss} {
+        foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 5000 -endpoint_path_count 1 \
+                -slack_max $hold_target] {
+            foreach pin [lreverse [[$end path] pins]] {
+                if {[get_property $pin direction] ne "output"} continue
+                set inst [path_inst $pin]
+                if {$inst eq "NULL" || [dict exists $hold_swapped [$inst getName]]} continue
+                set old [[$inst getMaster] getName]
+                if {[regexp {^(ICG|DHL|DLL)} $old] || ![regexp {^(.*)(_SL|_L)$} $old -> base flavour]} continue
+                set new [$db findMaster $base[string map $slower $flavour]]
+                if {$new eq "NULL"} continue
+                $inst swapMaster $new
+                dict set hold_swapped [$inst getName] $old
+                lappend round_swaps $inst
+                break
+            }
+        }
+    }
+    if {![llength $round_swaps]} break
+    foreach end [find_timing_paths -path_delay max -scenes ss -group_path_count 5000 -endpoint_path_count 3 \
+            -slack_max $swap_target] {
+        foreach pin [[$end path] pins] {
+            set inst [path_inst $pin]
+            if {$inst eq "NULL" || $inst ni $round_swaps} continue
+            $inst swapMaster [$db findMaster [dict get $hold_swapped [$inst getName]]]
+            set round_swaps [lsearch -all -inline -not -exact $round_swaps $inst]
+            incr hold_reverted
+        }
+    }
+    puts [format "finish: hold round %d: %d cells slower, setup at SS %.1f ps, hold at FF %.1f ps, at SS %.1f ps" \
+        $round [llength $round_swaps] [worst_ps ss max] [worst_ps ff min] [worst_ps ss min]]
+}
+set hold_note [format "hold swaps: %d cells to a slower threshold (%d taken back for setup), %s before and at FF %.1f ps, at SS %.1f ps after, before extraction" \
+    [expr {[dict size $hold_swapped] - $hold_reverted}] $hold_reverted $hold_before [worst_ps ff min] [worst_ps ss min]]
+puts "finish: $hold_note"
+
 # Fill
 # Every gap in the rows gets a filler of the threshold beside it. Decap cells are left out, because
 # their M1 can come too close to routed wires.
@@ -154,7 +208,7 @@ write_spef $build_dir/final.spef
 foreach corner {ss ff} {
     read_spef -corner $corner $build_dir/final.spef
 }
-report_stage final [list "scan-enable nets renamed: $renamed" $swap_note]
+report_stage final [list "scan-enable nets renamed: $renamed" $swap_note $hold_note]
 
 # Layout picture
 # Only the clock nets' wires are drawn, so that the macros, the cells, the tree and the keep-out stay

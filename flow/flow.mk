@@ -47,10 +47,10 @@ ROUTE_INPUTS := $(FLOW_BUILD)/cts.odb $(CONSTRAINTS) \
 ECO_INPUTS := $(FLOW_BUILD)/route.odb $(CONSTRAINTS) \
 	$(addprefix $(PROJECT_DIR)/flow/,corners.tcl scan_enable.tcl eco.tcl eco_route.tcl)
 FINISH_INPUTS := $(FLOW_BUILD)/eco.odb $(CONSTRAINTS) \
-	$(addprefix $(PROJECT_DIR)/flow/,corners.tcl scan_enable.tcl finish.tcl finish_parasitics.tcl net_names.tcl)
+	$(addprefix $(PROJECT_DIR)/flow/,corners.tcl rvt.tcl scan_enable.tcl finish.tcl finish_parasitics.tcl net_names.tcl)
 GDS_INPUTS := $(FLOW_BUILD)/final.odb $(PROJECT_DIR)/flow/stream.py
 VIEWS_INPUTS := $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(CONSTRAINTS) $(PROJECT_DIR)/constraints/shift.sdc \
-	$(addprefix $(PROJECT_DIR)/flow/,corners.tcl scan_enable.tcl views.tcl) $(PROJECT_DIR)/scripts/check_abstract.py
+	$(addprefix $(PROJECT_DIR)/flow/,corners.tcl rvt.tcl scan_enable.tcl views.tcl) $(PROJECT_DIR)/scripts/check_abstract.py
 
 # A stamp holds the hash of its stage's inputs and settings, and is rewritten only when that hash
 # changes, so a stage is redone when the content of its inputs changes and not their dates.

@@ -12,6 +12,7 @@ import pya
 platform = platform_dir  # noqa: F821 (set by -rd)
 layouts = [
     os.path.join(platform, "gds", "asap7sc7p5t_28_L_220121a.gds"),
+    os.path.join(platform, "gds", "asap7sc7p5t_28_R_220121a.gds"),
     os.path.join(platform, "gds", "asap7sc7p5t_28_SL_220121a.gds"),
 ]
 
@@ -26,6 +27,7 @@ options.lefdef_config.lef_files = [
     for name in (
         "asap7_tech_1x_201209.lef",
         "asap7sc7p5t_28_L_1x_220121a.lef",
+        "asap7sc7p5t_28_R_1x_220121a.lef",
         "asap7sc7p5t_28_SL_1x_220121a.lef",
         "fakeregfile_128x64.lef",
         "fakeram_256x64.lef",

@@ -3,6 +3,8 @@
 source [file join [file dirname [info script]] corners.tcl]
 set corner $::env(VIEW_CORNER)
 read_corners [list $corner]
+source $flow_dir/rvt.tcl
+read_rvt_corners [list $corner]
 read_db $build_dir/final.odb
 set views_dir $build_dir/views
 file mkdir $views_dir

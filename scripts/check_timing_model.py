@@ -57,6 +57,8 @@ close $out
 BLOCK_SESSION = """
 source flow/corners.tcl
 read_corners {corner}
+source flow/rvt.tcl
+read_rvt_corners {corner}
 read_db {odb}
 read_spef {spef}
 set ::clock_tree_built 1
