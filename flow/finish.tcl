@@ -131,7 +131,10 @@ for {set round 1} {$round <= 20} {incr round} {
     foreach scene {ff ss} {
         foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 5000 -endpoint_path_count 1 \
                 -slack_max $hold_target] {
-            foreach pin [lreverse [[$end path] pins]] {
+            # A path's pins run from the endpoint back to the clock source, so the data path ends at
+            # the launching register's clock pin.
+            foreach pin [[$end path] pins] {
+                if {[get_property $pin is_clock]} break
                 if {[get_property $pin direction] ne "output"} continue
                 set inst [path_inst $pin]
                 if {$inst eq "NULL" || [dict exists $hold_swapped [$inst getName]]} continue
@@ -167,7 +170,8 @@ puts "finish: $hold_note"
 # Fill
 # Every gap in the rows gets a filler of the threshold beside it. Decap cells are left out, because
 # their M1 can come too close to routed wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL \
+    FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 check_placement -verbose
 
 # Final database
