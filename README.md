@@ -81,16 +81,31 @@ routed database that did not route.
 
 Open:
 
-- Mutant 8 survives: `csr_lite` answers SLVERR to a read taken while the core is in reset, which
-  can no longer happen now that no ready is high then. The same holds for the write's check of
-  the core reset at completion.
-- Mutant 19 survives: without the head buffer's bypass a record reaches staging about 3 cycles
-  later, and no rate or wait that the interface states tells the difference (the worst far
-  spread peaks at 66 of 128 entries either way, and one bin's stream reads 0.834 against 0.832
-  appends a cycle). Mutant 25 (the bin-count groups' clock gate held open) changes power only.
-- Mutants 101 and 107 (a reset of the stager's prefetch read-data valid and of a bank's output
-  valid, which a reset of two cycles makes redundant) survive, and no test that the interface
-  allows reaches them.
+- Mutants 8, 19, 25, 101 and 107 survive, and no test at the ports can tell them from the RTL.
+  With each of them on, the port signals of all twelve bench runs match those without a mutant
+  cycle for cycle, except that mutant 19 moves some write bursts.
+- Mutant 8 answers OKAY instead of SLVERR to a read whose address handshake comes at a
+  `lite_clk` edge with the core in reset. That edge cannot occur. `arready` is set at a
+  `lite_clk` edge only while `rst_n` is high at the pin, and the core's reset at the next
+  `lite_clk` edge, two `clk` edges later, is that same sample of `rst_n` after its two registers,
+  because `lite_clk` is `clk` divided by two with coinciding rising edges (interface, section
+  Ports). This holds for a reset of any length, and coverage shows the branch never taken.
+- Mutant 19 turns off the head buffer's bypass in the write FIFO of staging macro 0, so a record
+  that finds the FIFO empty goes through the queue macro and reaches the head buffer 3 cycles
+  later. Records, their order and the FIFO counts stay the same. In the far runs, bursts leave up
+  to 2 cycles later in the same order. In the workload run the prefetches shift, and 436 refill
+  inserts take the lane in its 12,000 cycles instead of 425, still at 1.0 operations a cycle. The
+  interface states no cycle bound on a burst or a prefetch start, so a test would need a latency
+  that the specification does not give.
+- Mutant 25 holds the stager's bin-count clock gates open. A count flop changes only at an
+  append to its bin, a prefetch open of its bin or a core reset, and each of these opens its
+  group's gate anyway, so the mutant changes power only.
+- Mutants 101 and 107 drop the reset of the stager's prefetch read-data valid and of bank 6's
+  output valid. Each of these flops copies a valid flag that is itself reset, so it is 0 from
+  the second edge in reset on, and its only reader is in reset at both edges. The interface,
+  section Resets, holds `rst_n` low for at least 2 cycles, which keeps the core in reset for at
+  least two edges. Even a one-edge reset, which the interface does not allow, placed on a
+  returning read of either flop changed nothing at the ports.
 - The bench's depth probe tells the stager's FIFO depth from the records taken with write
   responses held, and stager_crowd's case follows the depth by hand. The probe fails at 127 and
   129 entries; a case that no longer fills the FIFOs would not fail by itself.
