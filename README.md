@@ -109,10 +109,10 @@ Open:
 - The bench's depth probe tells the stager's FIFO depth from the records taken with write
   responses held, and stager_crowd's case follows the depth by hand. The probe fails at 127 and
   129 entries; a case that no longer fills the FIFOs would not fail by itself.
-- The bench's twelve runs take 41 to 42 s in all against the 40 s aim, whatever the load (42.3 s
-  and 42.4 s in two `make bench` runs at load averages of 4 and 7 to 15, 40.6 s and 42.4 s in two
-  sign-off runs at about 11 and 20, on 15 cores). The far run (far_rearm, far_crowded,
-  stager_crowd and far_spread) takes 15 s of it and full_slot 8 s.
+- The bench's twelve runs took 40.6 to 44.5 s in all in five runs against the 40 s aim, at load
+  averages from 4 to about 20 on 15 cores (42.3 s and 42.4 s in two `make bench` runs, the rest
+  inside sign-off runs). The far run (far_rearm, far_crowded, stager_crowd and far_spread) takes
+  15 to 22 s of it and full_slot 8 to 12 s.
 - The abstract's opening over the keep-out is enclosed: M1 to M7 stay obstructed round it and M8
   over it, so a monitor placed there by the top has no route out through the block.
 - Hold at FF is +4.5 ps at sign-off. The sign-off command's help on closing reports hold inside a
