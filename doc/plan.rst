@@ -545,7 +545,13 @@ and a multicycle of nine ``clk`` cycles (four ``lite_clk`` cycles) covers the
 paths from it. Sign-off never reads that exception, because both of its
 modes hold ``scan_en`` by case analysis, and the scan shift simulation holds
 ``scan_en`` high for its whole run. LVT is the first threshold, and
-SLVT may be at most 32% of the cells.
+SLVT may be at most 32% of the cells. Once the block is routed, the finish
+stage changes only thresholds, which keeps every wire. A cell on a path with
+less than 8 ps of setup slack at SS takes its SLVT twin. On a path with less
+than 12 ps of hold slack at FF or SS, the cell nearest the endpoint takes the
+next slower twin (RVT for an LVT cell), unless a path short of 8 ps of setup
+runs through it. The hold target leaves room for a top that times the block
+flat, where hold reads a few ps worse than in the block alone.
 
 Sizes and margins
 -----------------
