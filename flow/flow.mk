@@ -53,10 +53,11 @@ VIEWS_INPUTS := $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(CONSTRAINTS) $
 	$(addprefix $(PROJECT_DIR)/flow/,corners.tcl rvt.tcl scan_enable.tcl views.tcl) $(PROJECT_DIR)/scripts/check_abstract.py
 
 # A stamp holds the hash of its stage's inputs and settings, and is rewritten only when that hash
-# changes, so a stage is redone when the content of its inputs changes and not their dates.
+# changes, so a stage is redone when the content of its inputs changes and not their dates. Paths
+# count from the checkout's root, so that a checkout in another folder keeps its stamps.
 define write_stamp
 	@mkdir -p $(FLOW_STAMPS)
-	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@{ echo '$(2)'; sha256sum $(1); } | sed 's|$(PROJECT_DIR)/||g' | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
