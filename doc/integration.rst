@@ -17,7 +17,7 @@ alignment that the block's timing views assume. Paths between them inside the
 block are timed at one core period, with both clock pins ideal.
 
 The timing models have port arcs only, so they do not show these paths. On the
-final database of run r26, with extracted parasitics and the top's drivers,
+final database of run r27, with extracted parasitics and the top's drivers,
 the paths from ``clk`` to ``lite_clk`` have 34.7 ps of hold slack at SS and
 13.8 ps at FF, and those from ``lite_clk`` to ``clk`` 83.2 ps at SS and 29.1 ps
 at FF. Their setup slack is at least 294.8 ps. The top may therefore let
@@ -28,7 +28,7 @@ timing models (``clock_crossing_<corner>.txt``).
 
 The insertion delay from each clock pin to the block's registers and macros
 is given below at the slow and fast corners, and the top balances its own trees to those
-figures. They come from the final database of run r26, with extracted
+figures. They come from the final database of run r27, with extracted
 parasitics, as the flow's final stage reports them (rising edges).
 
 ============  ===================  ===================
@@ -80,7 +80,7 @@ expiry), its east edge with the host interface (AXI4), and its north edge with
 the register bus, the test controller and the clock and reset sources
 (AXI4-Lite, clocks, resets and scan). The south edge has no pins. The table
 below is generated from the pin order and the DEF of the routed block (run
-r26's final DEF), so it is not edited by hand. Positions are pin centres in um
+r27's final DEF), so it is not edited by hand. Positions are pin centres in um
 from the block's south-west corner, measured along the edge, on an outline of
 217.026 by 167.940 um.
 
@@ -1076,7 +1076,7 @@ Wheel bank latency
 
 A wheel bank read takes four cycles from the crossbar's request register to the
 data registered at the scanner, for every bank. The bound is eight. The figures
-below come from the final netlist of run r26 (``make signoff``), simulated in
+below come from the final netlist of run r27 (``make signoff``), simulated in
 Icarus with the kit's cell models and the bank macros' models
 (``scripts/bank_latency.py --netlist``, a step of ``make signoff``). The RTL
 gives the same four cycles (``make bank-latency``).
@@ -1178,13 +1178,13 @@ drop of 1.61% (11.3 mV) on VDD and 3.60% (25.2 mV) on VSS.
      - 3.60% (25.2 mV)
 
 With the specification's figures both rails are worst at a buffer of the
-macros' clock tree, in run r26 ``macro_clock_5`` at (72.1, 146.1) um on VDD
+macros' clock tree, in run r27 ``macro_clock_5`` at (72.1, 146.1) um on VDD
 and ``macro_clock_2`` at (101.3, 33.5) um on VSS. With the placeholder energy
 (run r15)
 both are worst at bank macro 1 of the south bank row, near (78.5, 18.7) um,
 because the bank rows then draw most of the current.
 
-The whole sign-off run on run r26's final database (``make signoff``), with
+The whole sign-off run on run r27's final database (``make signoff``), with
 the specification's figures, gave 51.4 mW (33.2 mW macros, 8.1 mW clock,
 2.4 mW leakage) and a worst drop of 1.26% (8.8 mV) on VDD and 1.53% (10.7 mV)
 on VSS.
@@ -1209,7 +1209,7 @@ loaded. With several corners in one session the fast view would get the slow
 corner's clock-to-output delays, which hides hold misses at the top.
 ``make views-commit`` copies the abstract and the Liberty files into
 ``views/`` to be committed, and sign-off compares the committed files with
-those it rebuilds. The committed views come from run r26's final database,
+those it rebuilds. The committed views come from run r27's final database,
 and sign-off's rebuilt check passed on them in that run.
 
 .. list-table::
@@ -1327,7 +1327,7 @@ derates (0.95 early, 1.05 late) and the port delays, all as plain numbers.
 The port budgets count from the arrival at the reference register, the
 register nearest the mean clock arrival, at that corner. For example, the
 arm and expiry ports at SS have an input delay of 450 + 315.7 ps (late) and
-276.3 ps (early), from run r26's views. The clock pins have no driver, because the top's trees
+276.3 ps (early), from run r27's views. The clock pins have no driver, because the top's trees
 drive them and are balanced to the model's insertion delay.
 
 Model check
@@ -1344,7 +1344,7 @@ writes them at an ideal clock edge, and each table is then moved by the same
 amount at every load, so that the top reads at 10 fF the block's own slack at
 sign-off conditions, with the driver on the clock pins, the extracted
 parasitics and the reference register that sign-off picks. The committed
-models are those of run r26, and on r26's final database the check gave the
+models are those of run r27, and on r27's final database the check gave the
 worst differences below (model minus block, in ps, negative where the model is
 pessimistic), each within 0.05 ps of the block at every port
 (``timing-model-check`` run beside that run's sign-off).

@@ -8,7 +8,7 @@ route. Each run that decided something has a record beside this file.
 
 signoff.csv is generated. The sign-off command writes it in ``make signoff`` when it is absent or
 when ``RECORD=1`` is given, and later whole runs are compared with it. It holds the figures of
-run r26.
+run r27.
 
 .. list-table::
    :header-rows: 1
@@ -431,3 +431,14 @@ run r26.
      - 71,578 placed, 80,401 final
      - 50.9% placed, 54.1% final
      - r26_layout.rst
+   * - r27 finish stage with hold swaps to a slower threshold, on r26's ECO database: ``make views``, ``make views-commit`` and ``make signoff THREADS=12 RECORD=1`` in r26's build folder
+     - 22f76b1 to 70c83dd
+     - sign-off
+     - +8.1 (final), +8.1 (sign-off)
+     - 0.0 (final)
+     - +11.0 at FF (final), +11.0 at FF, +10.0 at SS (sign-off)
+     - 0
+     - r26's routing, unchanged
+     - 80,401 final (50 RVT)
+     - 54.1% final
+     - r27_layout.rst
