@@ -71,6 +71,22 @@ proc swap_candidate {pin path} {
     return $inst
 }
 
+# Gives each cell of this round's swaps that lies on one of the paths its old master back, and
+# returns the cells still swapped and the count given back.
+proc revert_on_paths {ends round_swaps old_masters} {
+    set reverted 0
+    foreach end $ends {
+        foreach pin [[$end path] pins] {
+            set inst [path_inst $pin]
+            if {$inst eq "NULL" || $inst ni $round_swaps} continue
+            $inst swapMaster [[ord::get_db] findMaster [dict get $old_masters [$inst getName]]]
+            set round_swaps [lsearch -all -inline -not -exact $round_swaps $inst]
+            incr reverted
+        }
+    }
+    return [list $round_swaps $reverted]
+}
+
 proc worst_ps {scene min_max} {
     return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $min_max]]
 }
@@ -96,16 +112,10 @@ for {set round 1} {$round <= 30} {incr round} {
     if {![llength $round_swaps]} break
     # Hold: swapped cells on hold paths below the floor go back
     foreach scene {ff ss} {
-        foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 5000 -endpoint_path_count 3 \
-                -slack_max $hold_floor] {
-            foreach pin [[$end path] pins] {
-                set inst [path_inst $pin]
-                if {$inst eq "NULL" || $inst ni $round_swaps} continue
-                $inst swapMaster [$db findMaster [dict get $swapped [$inst getName]]]
-                set round_swaps [lsearch -all -inline -not -exact $round_swaps $inst]
-                incr reverted
-            }
-        }
+        set ends [find_timing_paths -path_delay min -scenes $scene -group_path_count 5000 -endpoint_path_count 3 \
+            -slack_max $hold_floor]
+        lassign [revert_on_paths $ends $round_swaps $swapped] round_swaps count
+        incr reverted $count
     }
     puts [format "finish: swap round %d: %d cells to SLVT, setup at SS %.1f ps, hold at FF %.1f ps, at SS %.1f ps" \
         $round [llength $round_swaps] [worst_ps ss max] [worst_ps ff min] [worst_ps ss min]]
@@ -150,16 +160,10 @@ for {set round 1} {$round <= 20} {incr round} {
         }
     }
     if {![llength $round_swaps]} break
-    foreach end [find_timing_paths -path_delay max -scenes ss -group_path_count 5000 -endpoint_path_count 3 \
-            -slack_max $swap_target] {
-        foreach pin [[$end path] pins] {
-            set inst [path_inst $pin]
-            if {$inst eq "NULL" || $inst ni $round_swaps} continue
-            $inst swapMaster [$db findMaster [dict get $hold_swapped [$inst getName]]]
-            set round_swaps [lsearch -all -inline -not -exact $round_swaps $inst]
-            incr hold_reverted
-        }
-    }
+    set ends [find_timing_paths -path_delay max -scenes ss -group_path_count 5000 -endpoint_path_count 3 \
+        -slack_max $swap_target]
+    lassign [revert_on_paths $ends $round_swaps $hold_swapped] round_swaps count
+    incr hold_reverted $count
     puts [format "finish: hold round %d: %d cells slower, setup at SS %.1f ps, hold at FF %.1f ps, at SS %.1f ps" \
         $round [llength $round_swaps] [worst_ps ss max] [worst_ps ff min] [worst_ps ss min]]
 }
