@@ -84,3 +84,46 @@ drc 3 of 3, routing 6 of 6, lvs 7 of 7; coverage 98.8% and 97.6%; mutants 27 of 
 (survivors 8, 19, 25, 101 and 107). runs/signoff.csv holds this run's figures. The project's own
 checks in the same run: 10 passed, 0 failed (scan shift 527 s, timing model at SS, TT and FF
 with its bad-input checks 402 s, bank latency on the final netlist 4 cycles for each bank).
+
+Release run
+-----------
+
+After the sign-off run, ``signoff run signoff/timer_slice.toml --release`` ran on the same
+database, with r27's views and runs/signoff.csv in the checkout, in 1,434 s. The same command had
+passed on r26's final database before the finish stage ran again (30 passed, 1,362 s). Its lines for r27::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      7 of 7 items passed, 2 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 58 s
+   PASS  placement    4 of 4 items passed, 66 s
+   PASS  structure    7 of 7 items passed, 73 s
+   PASS  design       14 of 14 items passed, 84 s
+   PASS  crossings    2 of 2 items passed, 157 s
+   PASS  equiv        6 of 6 items passed, 323 s
+   PASS  bench        16 of 16 items passed, 348 s
+   PASS  coverage     3 of 3 items passed, 369 s
+   PASS  grid         7 of 7 items passed, 409 s
+   PASS  lvs          7 of 7 items passed, 450 s
+   PASS  electrical   13 of 13 items passed, 552 s
+   PASS  parasitics   3 of 3 items passed, 556 s
+   PASS  corners      11 of 11 items passed, 558 s
+   PASS  slack        36 of 36 items passed, 560 s
+   PASS  macros       11 of 11 items passed, 1039 s
+   PASS  drc          3 of 3 items passed, 1073 s
+   PASS  power        4 of 4 items passed, 1129 s
+   PASS  gatesim      24 of 24 items passed, 1177 s
+   PASS  exceptions   3 of 3 items passed, 1200 s
+   PASS  constrained  19 of 19 items passed, 1201 s
+   PASS  clocks       16 of 16 items passed, 1201 s
+   PASS  sdc          21 of 21 items passed, 1202 s
+   PASS  mutants      2 of 2 items passed, 1335 s
+   PASS  routing      6 of 6 items passed, 1368 s
+   PASS  ir           2 of 2 items passed, 1391 s
+   PASS  rtl          7 of 7 items passed, 1434 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS timer_slice: 30 passed; not applicable: frozen, antenna, levels, faults

@@ -8,46 +8,49 @@ and kept in host memory over AXI4, and a handle table finds every live timer. Th
 `timer_slice`, flat, in ASAP7 at 900 MHz, with its SRAM macros placed flat. The specification is
 in doc/ (plan, interface, review table and integration notes).
 
-![Final layout of run r26](runs/r26_final.png)
+![Final layout of run r27](runs/r27_final.png)
 
-The picture is the final layout of run r26: the handle table's four macros on the west, two rows
-of four wheel banks around the monitor's keep-out (the square, centred at 40% and 35% of the
-die), the stager's queue, staging and refill macros on the east, and the cells between them.
+The picture is the final layout of run r27, which kept run r26's placement and routing: the
+handle table's four macros on the west, two rows of four wheel banks around the monitor's
+keep-out (the square, centred at 40% and 35% of the die), the stager's queue, staging and refill
+macros on the east, and the cells between them.
 
-**Signed off: run r26, the layout of the current RTL.** In a fresh clone with an empty build folder,
-`make signoff THREADS=12 RECORD=1` ran the flow at dbf36b2, with the ECO scripts of 9782262,
-1b34a92, f9ea760 and a24a2f4 taken in, each before the ECO stage ran again (each earlier stage ran
-once and none of its inputs changed), and, with the run's views copied into views/ by `make
-views-commit`, the sign-off step ran again at 7bba74f, once the pending row of the slack check was
-gone: `SIGNOFF PASS timer_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record`
-(1,223 s). The project's own checks beside it: all 10 steps of scripts/signoff_all.sh passed (macro
-views, the sign-off step, scan shift, four-state, bank latency on the RTL and on the final netlist,
-floorplan targets, cell mix, channel fill, and the timing model with its bad-input checks).
-runs/r26_layout.rst has the run, and runs/signoff.csv its figures. Release 1.0 (run r22, tag
-release-1.0 at 1b29a4b) was signed off on an earlier RTL and floorplan; no release run has been made
-of r26.
+**Signed off: run r27, the layout of the current RTL.** Run r26 ran the flow in a fresh clone with
+an empty build folder (`make signoff THREADS=12 RECORD=1` at dbf36b2, with the ECO scripts of
+9782262, 1b34a92, f9ea760 and a24a2f4 taken in, each before the ECO stage ran again). Run r27 took
+r26's build folder and ran the new finish stage, which swaps cells on short paths to a slower
+threshold for hold, then the GDS, the views, `make views-commit` and `make signoff THREADS=12
+RECORD=1` at 70c83dd: `SIGNOFF PASS timer_slice: 29 passed; not applicable: frozen, antenna,
+levels, faults, record` (1,671 s). The project's own checks beside it: all 10 steps of
+scripts/signoff_all.sh passed (macro views, the sign-off step, scan shift, four-state, bank
+latency on the RTL and on the final netlist, floorplan targets, cell mix, channel fill, and the
+timing model with its bad-input checks). The release run, `signoff run signoff/timer_slice.toml
+--release`, passed on r27's final database (`SIGNOFF PASS timer_slice: 30 passed; not applicable:
+frozen, antenna, levels, faults`, 1,434 s), as it had on r26's. runs/r27_layout.rst and
+runs/r26_layout.rst have the runs, and runs/signoff.csv r27's figures. Release 1.0 (run r22, tag
+release-1.0 at 1b29a4b) was signed off on an earlier RTL and floorplan.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | WNS >= 0 | +8.1 ps in `func` (TT +167.7, FF +217.0), `shift` +5,408.8 ps | r26 sign-off |
-| Hold at SS, TT and FF, 10 ps uncertainty | >= 0 | +4.5 ps at FF, +11.0 ps at TT, +10.0 ps at SS | r26 sign-off |
-| Data slew | <= 320 ps | every pin within its limit at each corner (sign-off electrical 13 of 13) | r26 sign-off |
-| Clock slew at register clock pins, TT | <= 60 ps | 48.2 ps; port skew 24.0 ps (limit 55.6 ps on `clk`) | r26 sign-off |
-| Static IR drop per rail (2.0 mW a two-port macro, 1.5 mW a single-port one) | <= 3% | VDD 1.26% (8.8 mV), VSS 1.53% (10.7 mV) | r26 sign-off |
-| Power at the workload's activity, TT | | 51.4 mW, of which 33.2 mW macros (17), 8.1 mW clock, 2.4 mW leakage (estimate) | r26 sign-off |
-| Sustained arm, cancel or refill inserts a cycle (workload run) | 1.0 | 1.0 | r26 sign-off bench |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | WNS >= 0 | +8.1 ps in `func` (TT +167.7, FF +217.0), `shift` +5,408.8 ps | r27 sign-off |
+| Hold at SS, TT and FF, 10 ps uncertainty | >= 0 | +11.0 ps at FF, +11.0 ps at TT, +10.0 ps at SS | r27 sign-off |
+| Data slew | <= 320 ps | every pin within its limit at each corner (sign-off electrical 13 of 13) | r27 sign-off |
+| Clock slew at register clock pins, TT | <= 60 ps | 48.2 ps; port skew 24.0 ps (limit 55.6 ps on `clk`) | r27 sign-off |
+| Static IR drop per rail (2.0 mW a two-port macro, 1.5 mW a single-port one) | <= 3% | VDD 1.26% (8.8 mV), VSS 1.53% (10.7 mV) | r27 sign-off |
+| Power at the workload's activity, TT | | 51.4 mW, of which 33.2 mW macros (17), 8.1 mW clock, 2.4 mW leakage (estimate) | r27 sign-off |
+| Sustained arm, cancel or refill inserts a cycle (workload run) | 1.0 | 1.0 | r27 sign-off bench |
 | Far appends offered two cycles in three, spread over bins | no hold of H3 (interface, Rates) | `arm_ready` never low in the bench's `far_spread` run: all 63 FAR bins in turn from 2 us into a window (1,008 arms in 1,511 cycles), 62 bins (2,976 arms in 4,462 cycles), 48 bins (3,000 arms in 4,499 cycles), and the earlier 37-bin, eight-bin and 63-bin passes | current RTL (04a2ac0), `make bench` |
 | No port accepts a transfer while the logic behind it is in reset | requirements | `arm_ready` low at every `clk` edge and the register-port readies at every `lite_clk` edge in a core reset, in every bench run; 8 core resets of 2 to 5 edges across a stream of arms, and 160 register accesses around core resets, served as the interface states | current RTL, `make bench` |
 | Monitor keep-out, 15 x 15 um centred at 40% and 35% of the outline, no cells or signal routing inside | requirements, Floorplan and clocks | centred at (86.81, 58.78) um; keep-out items of the floorplan check pass on r26's placed DEF; abstract open on M1 to M7 over it, M8 closed | r26 |
-| Cells | about 50,000; planned about 70,000 (plan, section Cells and macros) | 72,872 synthesised, 71,578 placed, 80,401 final | r26 |
-| SLVT share of cells | <= 32% | 13.8% | r26, final stage |
+| Cells | about 50,000; planned about 70,000 (plan, section Cells and macros) | 72,872 synthesised, 71,578 placed, 80,401 final (50 of them RVT) | r26, r27 final |
+| SLVT share of cells | <= 32% | 13.7% | r27, final stage |
 | Utilization, placed (cells, taps and macros over the core) | 48% | 50.9% placed (band 45% to 51%; floorplan check 14 of 14), 54.1% after routing | r26 |
-| Router violations and DRC | clean | 0 router violations after routing and after the ECO's route; sign-off drc 3 of 3, routing 6 of 6, lvs 7 of 7 | r26 |
-| Bench line and branch coverage | 90% | 98.8% and 97.6% | r26 sign-off |
-| Mutants caught (all modules / control logic) | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 (survivors 8, 19, 25, 101, 107) | r26 sign-off |
+| Router violations and DRC | clean | 0 router violations after routing and after the ECO's route (r26); sign-off drc 3 of 3, routing 6 of 6, lvs 7 of 7 (r27) | r26, r27 sign-off |
+| Bench line and branch coverage | 90% | 98.8% and 97.6% | r27 sign-off |
+| Mutants caught (all modules / control logic) | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 (survivors 8, 19, 25, 101, 107) | r27 sign-off |
 | Scanner update issue, from request to accept at the handle table | <= 12 cycles | at most 12 in 6 stress runs | `make table-stress`, 29477c0 |
-| Bank access from the crossbar's request register to the scanner | <= 8 cycles | 4 cycles for each of the 8 banks on r26's final netlist and on the RTL | r26, own checks |
-| Timing model against the block (hand-off views) | within 5 ps | within 0.05 ps at every port, at SS, TT and FF | r26, own checks |
+| Bank access from the crossbar's request register to the scanner | <= 8 cycles | 4 cycles for each of the 8 banks on r27's final netlist and on the RTL | r27, own checks |
+| Timing model against the block (hand-off views) | within 5 ps | within 0.05 ps at every port, at SS, TT and FF | r27, own checks |
 
 Die 217.03 x 167.94 um (36,448 um2), core 212.71 x 163.62 um (34,803 um2), fixed since RTL freeze.
 The SRAM figures rest on the macros' typical-only views, so the timing through them, the power
@@ -75,9 +78,12 @@ repair aims 15 ps past the target and stops at 150 iterations (r23, r26); the EC
 and load at their limits and setup and hold with the routed parasitics, then takes every signal
 wire away and routes the block again in a session of its own, as the route stage does (r26); and
 setup closes in the finish stage, where an LVT cell on a path under 8 ps of slack takes its SLVT
-twin by odb, which keeps every wire (r20; r26: 144 cells). The views take the block's own output
-slack into the clock-to-output arcs. runs/r26_layout.rst has the run, with the ECOs of the
-routed database that did not route.
+twin by odb, which keeps every wire (r20; r26: 144 cells). In the same stage the driver nearest
+the endpoint of a path under 12 ps of hold at FF or SS takes its next slower twin (SLVT to LVT,
+LVT to RVT), unless a setup path under 8 ps runs through it (r27: 57 cells, hold at FF from
++4.5 to +11.0 ps). The views take the block's own output slack into the clock-to-output arcs.
+runs/r26_layout.rst has the routing run, with the ECOs of the routed database that did not
+route, and runs/r27_layout.rst the hold swaps.
 
 Open:
 
@@ -109,15 +115,16 @@ Open:
 - The bench's depth probe tells the stager's FIFO depth from the records taken with write
   responses held, and stager_crowd's case follows the depth by hand. The probe fails at 127 and
   129 entries; a case that no longer fills the FIFOs would not fail by itself.
-- The bench's twelve runs took 40.6 to 44.5 s in all in five runs against the 40 s aim, at load
-  averages from 4 to about 20 on 15 cores (42.3 s and 42.4 s in two `make bench` runs, the rest
+- The bench's twelve runs took 40.6 to 47.6 s in all in six measured runs against the 40 s aim,
+  at load averages from 4 to about 20 on 15 cores (42.3 s and 42.4 s in two `make bench` runs, the rest
   inside sign-off runs). The far run (far_rearm, far_crowded, stager_crowd and far_spread) takes
   15 to 22 s of it and full_slot 8 to 12 s.
 - The abstract's opening over the keep-out is enclosed: M1 to M7 stay obstructed round it and M8
   over it, so a monitor placed there by the top has no route out through the block.
-- Hold at FF is +4.5 ps at sign-off. The sign-off command's help on closing reports hold inside a
-  block read 4 to 6 ps worse in flat timing at a top than alone, so the top should time the block
-  flat at FF before it relies on this margin.
+- Hold is +10.0 ps at SS at sign-off, on the path from `scan_in[1]` to its first scan flop, which
+  the hold swaps cannot reach because the port drives the flop directly. The sign-off command's
+  notes on closing report hold inside a block 4 to 6 ps worse in flat timing at a top than alone,
+  so the top should still time the block flat before it relies on the margin.
 - The ECO's route is a full detailed route of the block (about 65 minutes on 14 threads in r26).
   Why a session that reads the routed database routes worse than one that reads a database
   without wires was not found; three ECOs that routed incrementally held 169, 142 and 71
@@ -127,13 +134,11 @@ Open:
 - The tree stage gave a different database once (r21) from the same inputs at the same thread
   count: two cells mirrored the other way by the mirroring pass. r19, r20, r22 gave equal ones,
   and 28 reruns of the pass on the rebuilt input gave r20's. The cause was not found.
-- A flow stage's stamp hashes its inputs with their absolute paths, so a checkout at another path
-  redoes every stage even where no content changed.
 
 The hand-off views are built by `make views` from the final database and checked at sign-off:
 the timing model against the block's own timing (bar 5 ps), and the abstract against the final
-DEF. The committed views come from r26's final database; sign-off's rebuilt check passed on them
-in r26.
+DEF. The committed views come from r27's final database; sign-off's rebuilt check passed on them
+in r27.
 
 ## Hand-off views
 
@@ -176,7 +181,7 @@ and the simulators.
 | `make signoff` | rebuilds the block to GDS and the views, then runs every check of the sign-off command in both modes and at every corner, and the project's own checks (scripts/signoff_all.sh) |
 
 build/ is a work area that starts empty. Each flow stage is redone when the content of its
-inputs changes.
+inputs changes, wherever the checkout lies.
 
 ## Repository
 
