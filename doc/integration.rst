@@ -1149,7 +1149,11 @@ and ir only, with the same workload and bumps. The first is the block's
 figure. The second counts the platform's placeholder energy on top of the
 specification's figures and is kept for comparison with earlier records.
 On the release database (run r22) the second count gave 102.5 mW, with a
-drop of 1.61% (11.3 mV) on VDD and 3.60% (25.2 mV) on VSS.
+drop of 1.61% (11.3 mV) on VDD and 3.60% (25.2 mV) on VSS. On run r27's
+final database, with 17 macros, it gave 119.3 mW (101.1 mW macros), with a
+drop of 1.61% (11.2 mV) on VDD and 3.74% (26.2 mV) on VSS, worst at bank
+macro 2 of the south row. The VSS figure is over the 3% limit, which the
+block meets with the specification's count of the macros (1.53%).
 
 .. list-table::
    :header-rows: 1
