@@ -442,3 +442,14 @@ run r27.
      - 80,401 final (50 RVT)
      - 54.1% final
      - r27_layout.rst
+   * - r28 rebuild of the signed-off layout: ``make views THREADS=12`` in a fresh clone with an empty build folder
+     - 22af63c, 1973252 from the finish stage on
+     - views
+     - +4.2 (place), +2.5 (tree), +9.4 (global route), -16.7 (route), -23.1 (ECO), +8.1 (final)
+     - 0.0 (place), 0.0 (tree), 0.0 (global route), -0.18 (route), -0.30 (ECO), 0.0 (final)
+     - +13.7 at FF (tree), +11.0 at FF (final)
+     - 0
+     - 0 after routing and after the ECO's route
+     - 71,578 placed, 80,401 final
+     - 50.9% placed, 54.1% final
+     - r28_rebuild.rst (every DEF, netlist, view and the GDS equal to r26's and r27's)

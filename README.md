@@ -27,8 +27,12 @@ latency on the RTL and on the final netlist, floorplan targets, cell mix, channe
 timing model with its bad-input checks). The release run, `signoff run signoff/timer_slice.toml
 --release`, passed on r27's final database (`SIGNOFF PASS timer_slice: 30 passed; not applicable:
 frozen, antenna, levels, faults`, 1,434 s), as it had on r26's. runs/r27_layout.rst and
-runs/r26_layout.rst have the runs, and runs/signoff.csv r27's figures. Release 1.0 (run r22, tag
-release-1.0 at 1b29a4b) was signed off on an earlier RTL and floorplan.
+runs/r26_layout.rst have the runs, and runs/signoff.csv r27's figures. Run r28 then rebuilt the
+block in a fresh clone with an empty build folder (`make views THREADS=12`, at 22af63c with
+1973252 taken in before the finish stage), and every DEF, netlist and view that it wrote equals
+r26's or r27's byte for byte (runs/r28_rebuild.rst), so the committed files give the signed-off
+layout. Release 1.0 (run r22, tag release-1.0 at 1b29a4b) was signed off on an earlier RTL and
+floorplan.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -133,7 +137,8 @@ Open:
   own 55 ps aim (sign-off reads 48.2 ps at TT against its 60 ps limit).
 - The tree stage gave a different database once (r21) from the same inputs at the same thread
   count: two cells mirrored the other way by the mirroring pass. r19, r20, r22 gave equal ones,
-  and 28 reruns of the pass on the rebuilt input gave r20's. The cause was not found.
+  28 reruns of the pass on the rebuilt input gave r20's, and r28 rebuilt r26's tree exactly. The
+  cause was not found.
 
 The hand-off views are built by `make views` from the final database and checked at sign-off:
 the timing model against the block's own timing (bar 5 ps), and the abstract against the final
